@@ -1,0 +1,796 @@
+=======================
+Kudus-DDP specification
+=======================
+
+Kudus-DDP sits in the receive direction of one port of the storage HBA, between the TCP offload
+engine (TOE) and the PCIe DMA. It takes iSCSI Data-In PDU segments from the TOE on a 256-bit stream,
+checks the CRC32C data digest of every PDU although its segments can arrive in any order and
+interleaved with other PDUs, and writes the payload straight into the task's host buffer over a
+256-bit AXI4 write master. The chip has two instances, one per port.
+
+The block is hardened flat as ``kudus_ddp`` in ASAP7 with a 943 ps core clock (1.06 GHz at the SS
+corner). It has about 48,000 instances and nine SRAM macros. What is seen at the ports and registers
+is specified in Kudus-DDP interface, and this note covers the design behind it.
+
+Operation
+---------
+
+A segment passes through the block as follows.
+
+- The ingress unit takes the beats from the TOE and classifies them as the two BHS beats and the
+  data beats.
+- The header unit takes the ITT, DSL, buffer offset and opcode from the BHS.
+- The task unit looks the task up by ITT bits 9 to 0 in the 1,024-entry task table and checks the
+  connection and ITT bits 17 to 10.
+- The CRC unit folds the data beats into one partial digest per segment.
+- The combine unit multiplies the partial by a power of x that depends on where the segment sits in
+  its PDU, XORs it into the PDU's accumulator and checks the digest when the last byte has landed.
+- The place unit maps the segment's bytes to host addresses through the SGL cache, cuts them into
+  AXI4 bursts, rotates the bytes into their lanes and writes them.
+- Each OKAY write response and each digest verdict counts the task down. The task complete event
+  leaves when the count reaches zero.
+
+Data beats wait in a delay line while the header, task and SGL lookups run. Because the BHS comes
+two beats ahead of the first data beat, the lookups start early enough to place the first byte
+within the latency limit.
+
+Segment format
+--------------
+
+Every segment describes itself, so that it can be placed without state from earlier segments. The
+only state shared between the segments of a PDU is the digest accumulator.
+
+- A segment is two BHS beats followed by its data beats, at least one. Beat 0 carries BHS bytes 0 to
+  31 and beat 1 carries bytes 32 to 47.
+- The sideband on beat 0 gives the connection, the PDU handle (accumulator slot and generation), the
+  segment's offset in the PDU and its length. The length lets the AW leave before tlast.
+- Offsets count over the PDU's byte space of T = roundup4(DSL) + 4 bytes, that is the data, the
+  pad to a multiple of 4 and the 4-byte data digest. Pad and digest bytes go into the CRC but are
+  never placed.
+- The TOE delivers every byte of a PDU exactly once. The largest DSL (2^24 - 1) puts the digest at
+  offsets 2^24 to 2^24 + 3, so offsets are 25 bits wide.
+- A segment whose opcode is not Data-In (0x25) is neither placed nor combined.
+
+The beat layout and the BHS field positions are given in Kudus-DDP interface, Segment format.
+
+Digest arithmetic
+-----------------
+
+We treat the received digest as trailing data. With a correct digest the CRC register over the
+whole PDU then ends at a fixed constant, so no digest register is kept per PDU.
+
+Polynomial values are held reflected, as in the CRC register, so bit 31 holds the coefficient of
+x^0 and bit 0 that of x^31. P is the CRC32C polynomial 0x1EDC6F41 (0x82F63B78 reflected). R(M) is the
+raw reflected register over the byte sequence M, with init 0 and no final XOR. R is linear,
+R(M || 0^k) = R(M) x^(8k) mod P, and leading zero bytes do not change it.
+
+- **Init folding.** For the PDU bytes B[0 .. T-1] let B'[i] = B[i] XOR 0xFF for i < 4 and B[i]
+  otherwise. This folds the all-ones init into the data. For a PDU with a correct digest,
+  R(B') = K = 0xB798B438, the CRC32C residue.
+- **Partial.** For a segment at offset o with L bytes in N data beats, the CRC unit computes
+  p = R(B'[o .. o+L-1] || 0^pad), where pad = 32 N - L is the zero fill of the last data beat.
+  A lane with tkeep high whose PDU position (o + 32 j + lane in data beat j) is below 4 is
+  inverted. A lane with tkeep low is taken as zero and never inverted, because its position
+  belongs to another segment. The unit never needs to shift the last beat.
+- **Exponent.** The combine unit uses e = n + lastbytes, where n = T - o - L is the number of bytes
+  after the segment and lastbytes = L - 32 (N - 1) is the count of bytes in the last beat
+  (1 to 32). Since lastbytes is at most L, e is at most T - o, which is at most 2^24 + 4 and
+  needs all 25 bits.
+- **Extra factor.** The contribution c = p x^(8e) mod P equals R(segment || 0^(T-o-L) || 0^32),
+  because pad + e = 32 + T - o - L. Every contribution therefore carries one factor x^256 more
+  than the segment's place needs. We keep it rather than remove it, so the accumulator of a whole
+  PDU is R(B') x^256 mod P.
+- **Check.** A PDU is good when its accumulator equals CHECK = K x^256 mod P = 0x05D9D92D. The RTL
+  computes both constants with constant functions, and the values here are for the models and
+  unit tests.
+
+The combine unit raises x^8 to the power e with COMBINE_MULTIPLIERS = M digits (3 to 6). The 25
+bits of e are split into M digits from bit 0 up, with widths as equal as possible and the wider
+digits first. Digit k has value d and starts at bit s_k, and it selects x^(8 d 2^s_k) mod P from its
+own table. The partial is multiplied by the M selected constants in M chained GF(2) 32 x 32
+multipliers mod P. The tables come from constant functions. The unit takes one partial per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M
+     - digit widths from bit 0
+     - table entries in all
+   * - 3
+     - 9, 8, 8
+     - 1,024
+   * - 4
+     - 7, 6, 6, 6
+     - 320
+   * - 5
+     - 5, 5, 5, 5, 5
+     - 160
+   * - 6
+     - 5, 4, 4, 4, 4, 4
+     - 112
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - unit
+     - job
+     - macros
+   * - ``clock_unit``
+     - Divides core_clk by two for reg_clk, aligned to reg_clk_phase. Selects core_clk for reg_clk in
+       test mode. Stages both resets.
+     -
+   * - ``ingress``
+     - TOE skid buffer with registered tready. Classifies beats as BHS beat 0, BHS beat 1 or data.
+       Stops the stream on hold.
+     -
+   * - ``header_unit``
+     - Issues the task lookup from BHS beat 0 (ITT and connection) and passes the header fields
+       (opcode, DSL, ITT, buffer offset) with the sideband after beat 1.
+     -
+   * - ``task_unit``
+     - Task table lookup with a fixed latency of 4 cycles, hit check, count updates from write
+       responses and digest verdicts, task complete events, CSR task commands and the flush request
+       of a load.
+     - four fakeram_256x128 (``task_bank``)
+   * - ``crc_unit``
+     - CRC32C of 256 bits per cycle over two register stages, init folding and zero fill, one
+       partial per Data-In segment with its exponent e.
+     -
+   * - ``combine_unit``
+     - Partial times x^(8e) through the digit tables and the multiplier chain, accumulator read,
+       XOR and write with forwarding, digest verdict.
+     - two fakeregfile_128x64 (``accumulator_file``)
+   * - ``place_unit``
+     - Pairs each header with its task entry, bounds check, SGL cache and miss requests, burst cuts,
+       byte rotation, AW and W, outstanding burst table, B handling, task flush walk, CSR SGL
+       commands.
+     - two fakeram_256x128 and one fakeram_256x64 (``sgl_cache``)
+   * - ``event_unit``
+     - Event FIFO of 16 entries onto the event stream, digest error events and the 12 counters.
+     -
+   * - ``csr_unit``
+     - AXI4-Lite slave on reg_clk, LIST_BASE, task and SGL command handshakes, status and counters.
+     -
+
+The wrappers ``clock_gate``, ``clock_buffer`` and ``clock_mux`` hold the only kit cells in the RTL.
+The SRAMs are reached only through ``task_bank``, ``accumulator_file`` and ``sgl_cache``.
+
+Pipeline
+--------
+
+Each stage has about 14 gate levels at most, every macro output is registered before any select,
+and no path has more than one macro access between registers. We cut the known long paths in the
+RTL from the first synthesis.
+
+- The 256-bit CRC XOR tree is split over two stages.
+- The byte rotator is split into a 16-byte step and a 1-byte step, one stage each.
+- Each task macro's output is registered before the 4:1 bank select.
+- toe_tready and dma_wready each drive only a skid buffer.
+- The accumulator forward path (12-bit handle compare, select, XOR) stays within one cycle.
+
+The plan for the first data beat is counted from cycle 0, the cycle in which the TOE hands it over.
+BHS beat 0 is taken in cycle -2 and beat 1 in cycle -1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - cycle
+     - header and task
+     - data and place
+   * - -1
+     - beat 0 on the internal beat bus
+     -
+   * - 0
+     - lookup issued (ITT, connection), beat 1 on the beat bus
+     - first data beat taken at the TOE
+   * - 1
+     - task bank read, header fields valid
+     - data beat into the delay line and CRC stage 1
+   * - 2
+     - bank output registers
+     - CRC stage 2
+   * - 3
+     - bank select and hit check
+     -
+   * - 4
+     - task entry valid
+     - header and entry paired, page space position, element index, set, bounds sum
+   * - 5
+     -
+     - tag and data macros read, bounds compare
+   * - 6
+     -
+     - macro outputs registered
+   * - 7
+     -
+     - tag compare, way select, host address
+   * - 8
+     -
+     - burst cut and AWLEN, rotation 16-byte step
+   * - 9
+     -
+     - AW valid, rotation 1-byte step
+   * - 10
+     -
+     - W beat with the first placed byte
+
+The first W handshake comes at cycle 10 on a cache hit without backpressure, against the limit of
+13, which leaves 3 cycles. Each piece of a segment takes one element lookup, and the lookup of the
+next piece runs while the current piece's beats are written, so a hit adds no bubble.
+
+In the combine unit the accumulator read is issued so that its data arrives with the contribution.
+The update (forward select, XOR, verdict compare) takes one cycle and the write follows in the
+next, so two updates can be in flight and both are forwarded.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 22 34 16
+
+   * - macro
+     - count
+     - size (um)
+     - organization
+     - wrapper
+   * - fakeram_256x128
+     - 4
+     - 16.72 x 84
+     - task table, 1,024 x 128, bank = task index bits 9 and 8, row = bits 7 to 0
+     - ``task_bank``
+   * - fakeram_256x128
+     - 2
+     - 16.72 x 84
+     - SGL element data, one macro per way, row = set
+     - ``sgl_cache``
+   * - fakeram_256x64
+     - 1
+     - 16.72 x 42
+     - SGL tags, both ways of a set in one row
+     - ``sgl_cache``
+   * - fakeregfile_128x64
+     - 2
+     - 8.36 x 33.6
+     - accumulators, 256 x 64, bank = slot bit 0, row = slot bits 7 to 1
+     - ``accumulator_file``
+
+The macros cover 9,690 um2. Every macro is clocked by core_clk (both clocks of the register
+files). The fakeram macros are single port and give read data the cycle after the read, undefined
+in any other cycle, so it is captured in that cycle. The register files are two port, with read
+data registered on rclk, and a read and a write of one row in the same cycle return the old data.
+All macros have a typical timing view only, so they take the 10% derate, and every figure that rests
+on them is an estimate. The repository carries its own behavioural models with the macros' pin
+names for simulation, and synthesis takes the macros as black boxes.
+
+Accumulator entry
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:0
+     - CRC accumulator
+   * - 56:32
+     - bytes landed (25 bits)
+   * - 60:57
+     - generation
+   * - 61
+     - open
+   * - 63:62
+     - zero
+
+A segment of handle (generation g, slot s) takes the entry as empty (accumulator 0, landed 0) if it
+is not open or holds another generation. The update adds L to landed and XORs the contribution into
+the accumulator. When landed reaches T or more the PDU is finished. Its verdict is good exactly when
+landed equals T and the accumulator equals CHECK, and the entry is written closed. Otherwise the
+entry is written open with generation g.
+
+A segment of the same handle one or two cycles later must see this result, so the unit forwards from
+both updates in flight, comparing all 12 handle bits. The TOE reuses a slot with a new generation
+only when its previous PDU takes no more segments, and the generation makes a stale open entry read
+as empty.
+
+Task entry
+~~~~~~~~~~
+
+The entry fills one 128-bit row. The bit layout is in Kudus-DDP interface, Task entry.
+
+- **Remaining count (34 bits).** It is kept by hardware, and a load sets it to twice the expected
+  length. The rules are under Task count and completion below.
+- **Expected length (32 bits).** It is kept in the entry for the bounds check, so no segment can be
+  placed beyond the buffer.
+- **Page-list index (20 bits).** The task's page list starts at LIST_BASE + index x 4096. A 20-bit
+  index in 4 KiB units from one 64-bit base fits where a full pointer would not.
+- **Page size code (3 bits).** Codes 0 to 4 give 4, 8, 16, 32 and 64 KiB pages. Codes 5 to 7 are
+  reserved and make every lookup of the entry a tag miss.
+- **First-page offset (16 bits).** The offset of the buffer's first byte in its first page.
+- **Connection and ITT bits 17 to 10.** Both are checked on every lookup.
+- **Valid.** It is cleared by an invalidate command and when the task completes.
+
+A lookup hits when the entry is valid, its connection and ITT bits 17 to 10 match the segment and
+its page size code is at most 4.
+
+Task count and completion
+-------------------------
+
+The host reads the buffer as soon as it sees the task complete event, so the event must follow every
+write of the task and only come once every PDU has passed its digest check. A PDU with a bad digest
+is resent, and its bytes are written a second time. We therefore count both the bytes and the
+verdicts.
+
+- A load sets the count to 2 x expected length.
+- Every OKAY write response subtracts the burst's bytes.
+- Every good verdict of a PDU whose ITT hits subtracts its DSL.
+- Every bad verdict of a PDU whose ITT hits adds its DSL back, which cancels the bytes of the failed
+  attempt. The resent PDU then subtracts its bytes and its DSL again.
+- A verdict whose ITT does not hit, and a write response for an entry that is not valid, change
+  nothing.
+- When an update leaves the count at exactly zero, the task complete event is sent and the entry's
+  valid bit is cleared.
+
+A count of 2 x expected length needs 33 bits. The 34th bit gives room above that for bad verdicts
+that are applied before the bytes of their PDU have been credited. The count is taken modulo 2^34,
+and only an update that lands on zero completes the task. A load with an expected length of zero
+gives a count of zero and no event.
+
+Lookups have priority in a task bank and take at most one cycle in three, so count updates and CSR
+commands use the free cycles of the addressed bank. Updates of one task are applied in the order in
+which they arrive, each on the result of the one before. A verdict is applied within a few cycles,
+and a resent PDU follows the digest error event by a round trip to the initiator, so the count never
+passes zero while a bad verdict is still queued.
+
+A write error response gives no credit, and neither does a segment that is not placed (bounds error,
+SGL error). Such a task never completes, and software aborts it after the error event.
+
+SGL page list and cache
+-----------------------
+
+The SGL of a task is a page list. Element k is 16 bytes at LIST_BASE + list index x 4096 + 16 k and
+maps page k of the buffer to a host address of any byte alignment, with a valid bit. The element
+index of a buffer position is then a shift, and a miss fetches one element.
+
+Placement
+~~~~~~~~~
+
+Only data bytes are placed, that is positions o to min(o + L, DSL) - 1 of the PDU. A segment with
+o >= DSL places nothing.
+
+- The buffer position of PDU position x is b = buffer offset + x.
+- Before any AW, the segment is checked against the expected length. The sum buffer offset +
+  min(o + L, DSL) must not exceed it, or else nothing of the segment is placed and a bounds error
+  event is sent.
+- The page space position is q = first-page offset + b. With the page size S = 4096 << code, the
+  element is k = q / S, the in-page offset is r = q mod S, and the host address is
+  element[k].address + r.
+- The placed range is cut at every page boundary (in q) and at every 4 KiB host-address boundary.
+  Each piece is one AXI4 burst of at most 4 KiB, so at most 128 beats. A piece never crosses a
+  4 KiB line of host memory.
+- The W beats carry each byte in lane (host address mod 32), with wstrb marking exactly the burst's
+  bytes. W follows AW order without interleaving.
+- An element whose valid bit is 0 is not used. The segment gets an SGL error event and nothing of it
+  is placed.
+
+The first-page offset must be below S. With that, k stays below 2^20 for every buffer shorter than
+4 GiB less one page.
+
+Cache
+~~~~~
+
+The cache is two-way set-associative with 256 sets and holds 512 elements.
+
+- The set is k[7:0] XOR task[7:0], so that the first pages of different tasks spread over the sets.
+- The tag macro row holds both ways of a set, way 0 in bits 31:0 and way 1 in bits 63:32. Each half
+  has a valid bit, the task index (10 bits) and k (20 bits), and the way 0 half also holds the LRU
+  way. The row layout is in Kudus-DDP interface, SGL cache tag row.
+- One data macro per way holds the element's 128 bits in the row of its set.
+- A lookup reads the tag row and both data rows in one cycle. A hit needs a valid half with the same
+  task and k.
+- Hits do not write the tag macro. The LRU bit is written with each fill and points to the other
+  way, so replacement follows the order of fills.
+
+Miss and prefetch
+~~~~~~~~~~~~~~~~~
+
+A miss stalls the segment until its fill has been written. The unit requests element k, and it also
+requests k + 1 when page k + 1 starts below first-page offset + expected length, so that a segment
+crossing into the next page usually hits. At most two requests are outstanding, and fills come back
+in request order, one per request.
+
+A fill is installed into its set, in the way that already holds the same tag if there is one, else
+in the LRU way. A lookup of a set with an outstanding request waits until that fill has been
+written, and then looks up. A miss therefore never requests an element that is already on its way,
+and a lookup never sees a half-written line. A fill that matches no outstanding request is dropped
+with an unmatched fill event.
+
+Flush on load
+~~~~~~~~~~~~~
+
+A task index is reused by a new task, and its new page list can differ. Before a load writes the
+entry, the task unit asks the place unit to flush the task.
+
+- The place unit first waits until no burst of the task is outstanding and no fill for it is
+  pending. A late write response of the old task can then no longer be credited to the new one.
+- It then walks the 256 sets and clears every line whose tag holds the task index. The walk uses the
+  tag macro's free cycles, and other traffic goes on.
+- After the walk it answers, and the task unit writes the new entry.
+
+A segment that reads the entry before the load's write sees the old entry. Software must therefore
+stop the TOE from delivering segments of the old task before it loads the entry. When the new task
+uses other ITT bits 17 to 10, whatever of the old task still arrives is rejected as a tag miss.
+
+Outstanding bursts
+~~~~~~~~~~~~~~~~~~
+
+The place unit keeps a table of 16 entries by AXI ID, each with a valid bit, the task index and the
+burst's byte count. An AW takes the lowest free ID and waits when none is free. An OKAY response
+credits the bytes to the task and frees the ID. Any other response sends a write error event and
+frees the ID without credit. A response whose ID is not in use is dropped with an unmatched B event,
+so a neighbour that breaks the reset rule cannot corrupt a later task.
+
+Events
+------
+
+The task unit, the place unit and the event unit itself (digest errors) feed one event FIFO of 16
+entries. The format and codes are in Kudus-DDP interface, Events.
+
+- Every event is delivered, and none is ever dropped. A source without room waits, and each unit
+  raises hold early enough that nothing it must report is lost. While the event stream is
+  backpressured, the block stops taking TOE beats, write responses and fills.
+- Events of one source leave in the order in which they happened.
+- The event unit serves a queued digest error event ahead of a task event, so a digest error event
+  of a PDU always leaves before the complete event of its task.
+- The complete event of a task follows every write response of the task and every verdict of its
+  PDUs. This holds by construction of the count.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func
+     - shift
+   * - core_clk
+     - port core_clk
+     - 943 ps
+     - 10 ns
+   * - reg_clk
+     - core_clk divided by two in ``clock_unit``
+     - 1,886 ps
+     - core_clk through the test mux
+
+reg_clk runs only ``csr_unit``, and every other register is on core_clk. The two clocks are related
+and the rising edges of reg_clk fall on rising edges of core_clk. Paths between them are timed as
+synchronous paths, and they carry only registered level handshakes, so there is no synchronizer.
+
+- The divider flop loads reg_clk_phase while core_rst_n is low and toggles on its own afterwards.
+  reg_clk_phase is high in the core cycle that ends on a rising edge of the chip's own register
+  clock, so our reg_clk has the edges that the chip's CSR master uses. A glitch on the input after
+  reset cannot move reg_clk.
+- reg_clk leaves the divider flop through a clock buffer (``u_divider_buffer``), where the SDC
+  defines the generated clock, and then passes the test mux (``u_test_mux``), which selects core_clk
+  when test_mode is 1.
+- The clock tree has an M5 to M7 trunk near the centre, and the macro clock pins are on the register
+  tree. Insertion delay stays within 350 ps on core_clk and 420 ps on reg_clk. Skew stays within
+  80 ps, and this also holds between core_clk and reg_clk registers that exchange data.
+- Port budgets count from the mean clock arrival at the registers. The ``csr_`` ports are timed
+  against reg_clk and reg_clk_phase against core_clk.
+
+Resets
+------
+
+core_rst_n and reg_rst_n are synchronous and active low, each on its own clock. ``clock_unit``
+stages each through one register of its domain. Every register has a synchronous reset or none,
+because the ASAP7 scan flops have no asynchronous reset. The TOE, the PCIe DMA, the SGL fetcher and
+the event consumer are reset with core_rst_n, and the CSR master with reg_rst_n, as AXI4 requires of
+both ends of a channel. No port takes a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 37 37
+
+   * - reset
+     - minimum
+     - what it clears
+     - what the other domain sees
+   * - core_rst_n
+     - 4 core_clk cycles
+     - Every core register: pipelines, FIFOs, burst table, counters, the pending SGL requests. The
+       macros are cleared by the initialization walk after the reset.
+     - The reg domain runs on. STATUS shows the core not ready and the counters read 0. A task or
+       SGL command pending at the reset, or written during it, stays busy and is carried out in whole
+       after the walk.
+   * - reg_rst_n
+     - 2 reg_clk cycles (4 core_clk cycles)
+     - Every ``csr_unit`` register and its AXI4-Lite state. LIST_BASE and TASK_DATA read 0.
+     - Core traffic goes on. Misses after the reset use LIST_BASE = 0 until software writes it
+       again. A command the core has already taken is completed by the core, and its result is
+       discarded.
+
+- The core minimum covers the staging register and the divider's alignment to reg_clk_phase, and it
+  lets two reg_clk edges see the core in reset, so that ``csr_unit`` sees the command handshakes
+  return to idle.
+- The reg minimum covers the staging register and keeps the command requests low for a whole
+  reg_clk cycle, so that the core sees every request fall.
+- While reg_reset is high, ``csr_unit`` takes no transfer and all its readies are low. A transfer
+  offered from the first cycle after reg_rst_n rises waits until the readies rise and is then
+  carried out.
+- A core port transfer offered from the first cycle after core_rst_n rises waits until the
+  initialization walk has ended.
+- Both resets together clear both domains, and no command is pending afterwards because the reg
+  reset drops the requests.
+- After a reg reset, STATUS shows a command busy until the core has dropped the acknowledge of a
+  command it had taken, and no new command starts before that.
+
+After a core reset, each unit with macros clears them in an initialization walk and then raises its
+ready. The walks run together. The task unit writes rows 0 to 255 of all four banks (256 cycles),
+the place unit writes the 256 tag rows (256 cycles), and the combine unit writes the 128 rows of both
+register files (128 cycles). The SGL data macros are not cleared, because the tags' valid bits cover
+them. Until every ready is high the block takes nothing on any core port (toe_tready, dma_bready and
+sgl_fill_ready low) and drives no valid (dma_awvalid, dma_wvalid, sgl_req_valid, evt_valid low).
+STATUS bit 0 shows the end of the walk.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - core_clk
+   * - func
+     - 0
+     - 0
+     - 943 ps
+   * - shift
+     - 1
+     - free
+     - 10 ns
+
+In shift mode scan_en is left free, so that the shift paths (scan_en = 1) and the capture paths
+(scan_en = 0) are both timed. The test mux gives every register core_clk.
+
+- Every flop becomes an SDFH scan flop after synthesis. Scan is inserted by an odb script, because
+  the kit's scan flops have no asynchronous reset and only a QN output.
+- There are 8 chains, from scan_in[i] to scan_out[i], balanced to within one flop and stitched in
+  placement order. Each flop's QN feeds the next flop's SI, so a bit comes out of a chain inverted
+  once for every flop of the chain.
+- In the RTL, scan_out is tied to 0 and scan_in is unused. Sign-off holds scan_en and test_mode at
+  0 for the functional netlist checks.
+- The macros are not on the chains. Their inputs and outputs are observed through the registers
+  around them.
+
+Clock gating
+------------
+
+Wide register banks that are written rarely sit behind clock gates. These are the delay line and
+event FIFO entries, the burst table entries and staging registers of 32 bits or more.
+``clock_gate`` wraps ICGx1_ASAP7_75t_L with its SE pin on scan_en, so every gated clock runs during
+shift. Registers behind a gate still take a synchronous reset where they need one.
+
+Floorplan
+---------
+
+The data flow runs west to east across the short side of the block. Ingress, header and CRC sit near
+the west edge, combine in the middle, and place with the AXI4 master near the east edge.
+
+Outline
+~~~~~~~
+
+The outline (the die) is a rectangle whose height is 1.4 times its width. The core is inset from it
+by a margin for the pins on every side and is sized at a starting utilization of 50%. Utilization
+counts the macros and the cells over the core area, with the cells taken after scan insertion and
+with their padding sites. With 9,690 um2 of macros and a cell area A, the core area is
+2 (9,690 + A) um2. Leaving the margin aside, the width is the square root of that area over 1.4,
+and the height is 1.4 times the width. The cell area comes from the first synthesis.
+
+The cell area from the first synthesis and the outline it gives have not been entered yet.
+
+The outline is fixed at RTL freeze.
+
+Macros
+~~~~~~
+
+The fakeram signal pins lie on the west edge of the macro in R0, so a macro in MY has them on its
+east edge. Macros are placed on the manufacturing grid by script, found by master name.
+
+- **Task bank.** The four task macros stand along the south edge in the western half, in two facing
+  pairs. In each pair the western macro is MY and the eastern one R0, so both face a shared channel,
+  which holds the task unit's address registers and the per-macro output registers.
+- **Accumulators.** The two register files face each other (MY and R0) along the south edge east of
+  the task bank, under the combine unit.
+- **SGL cache.** The three cache macros hang from the north edge in the eastern half, above the
+  AXI4 master. From west to east they are the tag macro (R0, pins west, toward the lookup logic),
+  data way 0 (MY) and data way 1 (R0), the two data macros facing a shared channel.
+
+Where no pins face, macros stand back to back. On its pin side every macro keeps a channel of
+10.8 um, shared by a facing pair, which holds the macro's registers and about five hold buffers for
+every input. The channels are held at 30% placement density, so that the registers and the hold
+buffers added later have room. At 0.073 um2 per buffer (BUFx2_ASAP7_75t_L) the buffers alone need
+the following width along one macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - signal inputs
+     - hold buffers
+     - buffer area (um2)
+     - width at 30% (um)
+   * - fakeram_256x128
+     - 138
+     - 690
+     - 50.3
+     - 2.0
+   * - fakeram_256x64
+     - 74
+     - 370
+     - 27.0
+     - 2.1
+   * - fakeregfile_128x64
+     - 144
+     - 720
+     - 52.5
+     - 5.2
+
+A task pair's channel also holds 276 output and address flops (0.394 um2 each as SDFHx1 with its
+padding). With both macros' buffers that is about 210 um2, which needs 8.3 um over the 84 um height
+at 30%, within the 10.8 um channel. The register file pair needs 10.4 um for its buffers, so its
+registers spread above the macros. The task bank is 4 x 16.72 + 2 x 10.8 = 88.5 um wide, and it
+stays in the western half when the core is at least 177 um wide. At a smaller width the bank
+reaches past the middle of the south edge, and the register files move east with it.
+
+Pins
+~~~~
+
+Pins use M4 on the west and east edges and M5 on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - ports
+     - pins
+     - place
+   * - ``toe_``
+     - 352
+     - middle 60% of the west edge
+   * - ``dma_``
+     - 389
+     - east edge, below the SGL cache
+   * - ``sgl_``, ``evt_``
+     - 326
+     - north edge, west of the SGL cache
+   * - ``csr_``, reg_clk_phase
+     - 107
+     - north edge, west of the ``sgl_`` and ``evt_`` pins
+   * - clock, resets, scan, test_mode
+     - 21
+     - south edge, east of the register files
+
+Manufacturability rules
+-----------------------
+
+One rules script applies the product's three rules to a copy of the platform outside the repository
+at build time.
+
+- One M6 and one M7 track in four is reserved for chip routing over the block. The M6 and M7 pitch
+  is 64 nm, so the reserved tracks are 256 nm apart. The reserved track is the first of each group
+  of four, counted from the die origin. No block shape, signal or supply, lies on a reserved
+  track, and the LEF abstract marks them.
+- Clock nets from the root to the last buffer level use M5 to M7 only. The nets from the last buffer
+  level to the registers may use the lower layers.
+- Every cell with five or more signal pins gets one site (54 nm) of padding on each side. The SDFH
+  scan flops have five (D, SI, SE, CLK, QN), so every scan flop is padded. The ICG has four and is
+  not padded.
+
+A report from the final routed database shows zero block shapes on reserved tracks, no clock wire
+below M5 between the root and the last buffer level (pin vias aside), and padding intact on every
+pin-dense cell.
+
+Power grid
+----------
+
+- M1 and M2 rails along the rows.
+- M5 straps over the whole core, the macros included, because the macro supply pins are on M4.
+- An M8 and M9 mesh, which is where the supply enters the block.
+- No M6 or M7 straps. At a 64 nm pitch any strap wider than one track, with its spacing, covers a
+  reserved track. M5 joins M8 through via stacks whose M6 and M7 landings sit on unreserved tracks.
+
+Static IR drop stays within 3% per rail, 18.9 mV at the SS corner's 0.63 V. The macros are taken at
+3.0 mW per fakeram_256x128, 2.0 mW per fakeram_256x64 and 1.5 mW per fakeregfile_128x64, 23 mW in
+all (36.5 mA). The cell power comes from the workload run's activity.
+
+Vt plan
+-------
+
+Flops, clock buffers and the logic are LVT. SLVT is used only by repair on critical paths and stays
+within 32% of the cells.
+
+Main sizes and margins
+----------------------
+
+- **Throughput.** One beat per cycle gives 256 bits / 0.943 ns = 271.5 Gb/s against the target of
+  271 Gb/s. The target therefore allows 0.17% of cycles without a beat, about one in 570. A
+  1,448-byte segment takes 48 beats (two BHS beats and 46 data beats) and carries 255.9 Gb/s of
+  payload against the port's 200 Gb/s.
+- **Combine rate.** A segment has at least three beats, so partials come at most one every three
+  cycles, and the combine unit takes one every cycle.
+- **Latency.** The first W beat leaves at cycle 10 of 13 on a hit (see Pipeline).
+- **W beats.** A 1,448-byte piece needs 46 or 47 W beats, so one burst per segment keeps up with the
+  48 input beats. When the pages are 4 KiB aligned in host memory, the cuts add no beat.
+- **Delay line.** The first data beat waits about 7 cycles, so about 8 beats are in the 16-entry
+  delay line at one beat per cycle. The 4 beats that can still come after hold rises fit.
+- **Burst table.** At one burst per 48-cycle segment the 16 IDs cover 768 cycles (724 ns) of
+  write-response latency before AW waits. At the worst of four bursts per 1,448-byte segment they
+  cover 192 cycles (181 ns).
+- **Interface budgets.** The setup uncertainty is 28 ps and the hold uncertainty 8 ps. Each port is
+  driven by BUFx4_ASAP7_75t_R and loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 18 28
+
+   * - ports
+     - edge
+     - period (ps)
+     - outside (ps)
+     - inside, after uncertainty (ps)
+   * - ``toe_`` in and toe_tready out
+     - west
+     - 943
+     - 613
+     - 302
+   * - ``dma_``
+     - east
+     - 943
+     - 377
+     - 538
+   * - ``sgl_``, ``evt_``
+     - north
+     - 943
+     - 470
+     - 445
+   * - ``csr_``
+     - north
+     - 1,886
+     - 849
+     - 1,009
+   * - reg_clk_phase and the south pins
+     - north, south
+     - 943
+     - 471.5
+     - 443.5
+
+The TOE leaves 302 ps at each end, so the ingress registers toe_tkeep and the other inputs straight
+from the pins, and toe_tready comes straight from a register.
+
+Size
+----
+
+COMBINE_MULTIPLIERS sets the number of GF(2) multipliers in the combine chain (3 to 6, planned 4).
+Fewer multipliers need larger digit tables (see Digest arithmetic), so the value moves the cell
+count while the combine rate stays at one per cycle. Every value is a complete design, and the cell
+count is not monotonic in it. The value is set after the first synthesis to the one that comes
+nearest 48,000 instances among those that close the combine stage at 943 ps.
+
+The values tried in the first synthesis, their cell counts and combine stage slack, and the value
+chosen have not been entered yet.
+
+RTL freeze
+----------
+
+RTL freeze has not been declared yet. At freeze the outline is fixed and joins the sign-off limits,
+and coverage joins CI.
