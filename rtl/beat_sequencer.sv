@@ -1,0 +1,270 @@
+// Beat sequencer: expands piece descriptors into W beats over a two-beat window of data beats.
+module beat_sequencer (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         advance,        // every stage behind the sequencer can move
+
+  input  logic [46:0]  descriptor,
+  input  logic         descriptor_valid,
+  output logic         descriptor_pop,
+
+  input  logic [256:0] beat,           // segment-last flag and data
+  input  logic         beat_available,
+  output logic         beat_pop,
+
+  output logic [255:0] window_low,
+  output logic [255:0] window_high,
+  output logic         control_valid,
+  output logic [31:0]  control_mask,   // lanes taken from the high beat
+  output logic [4:0]   control_shift,
+  output logic [31:0]  control_strobe,
+  output logic         control_last
+);
+
+  // DESCRIPTOR FIELDS
+  logic        head_discard;
+  logic        head_last;
+  logic [4:0]  head_lane;
+  logic [6:0]  head_chunk;
+  logic [15:0] head_length;
+  logic [15:0] head_start;
+  logic        head_first;
+
+  assign {head_discard, head_first, head_last, head_lane, head_chunk, head_length, head_start} = descriptor;
+
+  // PENDING BEAT STATE
+  logic        phase_first;     // pending beat is beat 0 of the head descriptor
+  logic [10:0] target;          // data beat of the pending beat's first byte, after beat 0
+  logic [11:0] beats_left;      // beats still to issue, after beat 0
+  logic [6:0]  chunk;
+  logic [4:0]  shift;
+  logic [4:0]  end_lane;
+  logic        wraps_at_end;
+
+  // BEAT 0 OF THE HEAD DESCRIPTOR
+  logic [4:0]  first_shift;
+  logic [5:0]  first_room;
+  logic        first_single;
+  logic [4:0]  first_end;
+  logic        first_needs_high;
+  logic [16:0] first_beats_minus1;
+  logic [15:0] second_start;
+  logic [5:0]  first_wrap_sum;
+
+  assign first_shift        = head_start[4:0] - head_lane;
+  assign first_room         = 6'd32 - {1'b0, head_lane};
+  assign first_single       = head_length[15:6] == 10'd0 && head_length[5:0] <= first_room;
+  assign first_end          = head_lane + head_length[4:0] - 5'd1;
+  assign first_needs_high   = head_start[4:0] > head_lane && {1'b0, head_length} > 17'd32 - {12'd0, head_start[4:0]};
+  assign first_beats_minus1 = ({1'b0, head_length} + {12'd0, head_lane} - 17'd1) >> 5;
+  assign second_start       = head_start + 16'd32 - {11'd0, head_lane};
+  assign first_wrap_sum     = {1'b0, first_shift} + {1'b0, first_end};
+
+  // PENDING BEAT CONTROLS
+  logic        pending;
+  logic        pending_final;
+  logic        pending_needs_high;
+  logic [10:0] pending_target;
+  logic [31:0] pending_strobe;
+  logic [31:0] pending_mask;
+  logic [4:0]  pending_shift;
+  logic        pending_wlast;
+  logic [31:0] lanes_from_start;
+  logic [31:0] lanes_to_end;
+  logic        later_final;
+
+  assign later_final = beats_left == 12'd1;
+
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      lanes_from_start[lane] = 5'(lane) >= head_lane;
+      lanes_to_end[lane]     = 5'(lane) <= (phase_first ? first_end : end_lane);
+      pending_mask[lane]     = 5'(lane) < (phase_first ? head_start[4:0] : shift);
+    end
+  end
+
+  always_comb begin
+    if (phase_first) begin
+      pending            = descriptor_valid && !head_discard;
+      pending_final      = first_single;
+      pending_needs_high = first_needs_high;
+      pending_target     = head_start[15:5];
+      pending_strobe     = lanes_from_start & (first_single ? lanes_to_end : 32'hFFFF_FFFF);
+      pending_shift      = first_shift;
+      pending_wlast      = first_single || head_chunk == 7'd127;
+    end else begin
+      pending            = 1'b1;
+      pending_final      = later_final;
+      pending_needs_high = shift != 5'd0 && (!later_final || wraps_at_end);
+      pending_target     = target;
+      pending_strobe     = later_final ? lanes_to_end : 32'hFFFF_FFFF;
+      pending_shift      = shift;
+      pending_wlast      = later_final || chunk == 7'd127;
+    end
+  end
+
+  // WINDOW
+  logic         low_valid;
+  logic         high_valid;
+  logic         low_last;
+  logic         high_last;
+  logic [10:0]  position;      // data beats of the current segment already dropped
+  logic [1:0]   ends_owed;     // segments finished by the sequencer whose beats are still held
+  logic         drain;
+  logic         pop_low;
+  logic         pop_high;
+  logic         keep_low;
+  logic         move_high;
+  logic [1:0]   held_after;
+  logic         fetch;
+  logic         low_valid_next;
+  logic         high_valid_next;
+  logic [1:0]   ends_dropped;
+  logic [10:0]  position_next;
+  logic [1:0]   ends_after;
+
+  assign drain     = ends_owed != 2'd0;
+  // The target is never more than one beat ahead of the position, so the low bits decide.
+  assign pop_low   = advance && low_valid && (drain || (pending && pending_target[0] != position[0]));
+  assign pop_high  = advance && low_valid && high_valid && drain && (!low_last || ends_owed[1]);
+  assign keep_low  = low_valid && !pop_low;
+  assign move_high = pop_low && !pop_high && high_valid;
+
+  always_comb begin
+    if (pop_high)
+      held_after = 2'd0;
+    else if (pop_low)
+      held_after = {1'b0, high_valid};
+    else
+      held_after = {1'b0, low_valid} + {1'b0, high_valid};
+  end
+
+  assign fetch           = advance && beat_available && held_after != 2'd2;
+  assign beat_pop        = fetch;
+  assign low_valid_next  = held_after != 2'd0 || fetch;
+  assign high_valid_next = held_after == 2'd2 || (held_after == 2'd1 && fetch);
+  assign ends_dropped    = {1'b0, pop_low && low_last} + {1'b0, pop_high && high_last};
+  assign ends_after      = ends_owed - ends_dropped;
+
+  always_comb begin
+    if (pop_high && high_last)
+      position_next = 11'd0;
+    else if (pop_low && low_last)
+      position_next = pop_high ? 11'd1 : 11'd0;
+    else
+      position_next = position + {10'd0, pop_low} + {10'd0, pop_high};
+  end
+
+  // ISSUE
+  logic issue;
+  logic issue_final;
+  logic take_discard;
+  logic ends_added;
+
+  assign issue        = advance && pending && ends_after == 2'd0 && pending_target[0] == position_next[0]
+                     && low_valid_next && (high_valid_next || !pending_needs_high);
+  assign issue_final  = issue && pending_final;
+  assign take_discard = advance && phase_first && descriptor_valid && head_discard && ends_after != 2'd3;
+  assign ends_added   = (issue_final && head_last) || take_discard;
+
+  assign descriptor_pop = issue_final || take_discard;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      low_valid   <= 1'b0;
+      high_valid  <= 1'b0;
+      position    <= 11'd0;
+      ends_owed   <= 2'd0;
+      phase_first <= 1'b1;
+    end else begin
+      low_valid   <= low_valid_next;
+      high_valid  <= high_valid_next;
+      position    <= position_next;
+      ends_owed   <= ends_after + {1'b0, ends_added};
+      if (issue)
+        phase_first <= pending_final;
+    end
+  end
+
+  // WINDOW DATA
+  logic low_load;
+  logic high_load;
+  logic low_from_high;
+  logic low_clk;
+  logic high_clk;
+
+  assign low_from_high = move_high;
+  assign low_load      = move_high || (!keep_low && fetch && held_after == 2'd0);
+  assign high_load     = fetch && held_after == 2'd1;
+
+  clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (low_load),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (high_load),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    window_low <= low_from_high ? window_high : beat[255:0];
+  end
+
+  always_ff @(posedge high_clk) begin
+    window_high <= beat[255:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (low_load)
+      low_last <= low_from_high ? high_last : beat[256];
+    if (high_load)
+      high_last <= beat[256];
+  end
+
+  // BEAT STATE UPDATE
+  always_ff @(posedge clk) begin
+    if (issue && phase_first) begin
+      target       <= second_start[15:5];
+      beats_left   <= first_beats_minus1[11:0];
+      chunk        <= head_chunk + 7'd1;
+      shift        <= first_shift;
+      end_lane     <= first_end;
+      wraps_at_end <= first_shift != 5'd0 && first_wrap_sum[5];
+    end else if (issue) begin
+      target     <= target + 11'd1;
+      beats_left <= beats_left - 12'd1;
+      chunk      <= chunk + 7'd1;
+    end
+  end
+
+  // CONTROL REGISTER
+  logic control_clk;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    control_mask   <= pending_mask;
+    control_shift  <= pending_shift;
+    control_strobe <= pending_strobe;
+    control_last   <= pending_wlast;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      control_valid <= 1'b0;
+    else if (advance)
+      control_valid <= issue;
+  end
+
+endmodule

@@ -1,0 +1,122 @@
+// Burst planner: cuts each page piece into AXI4 bursts at 4 KiB host boundaries.
+module burst_planner (
+  input  logic         clk,
+  input  logic         reset,
+
+  input  logic [106:0] piece,            // task, low host address with carry, length, element address
+  input  logic         piece_valid,
+  output logic         piece_pop,
+
+  input  logic         id_available,
+  input  logic [3:0]   free_id,
+  input  logic         burst_ready,
+  output logic         burst_valid,
+  output logic [3:0]   burst_id,
+  output logic [63:0]  burst_address,
+  output logic [7:0]   burst_length,
+  output logic         allocate,
+  output logic [9:0]   allocate_task,
+  output logic [12:0]  allocate_bytes
+);
+
+  // CURRENT PIECE
+  logic        busy;
+  logic [63:0] address;
+  logic [15:0] remaining;
+  logic [9:0]  task_index;
+  logic        at_boundary;    // address is 4 KiB aligned after the first burst
+
+  logic        load;
+
+  assign load      = !busy && piece_valid;
+  assign piece_pop = load;
+
+  logic [47:0] upper_next;
+
+  // The upper increment is built from four 12-bit blocks, to avoid a 48-bit ripple.
+  logic [2:0] block_full;
+  logic [3:0] block_carry;
+
+  assign block_carry = {&block_full[2:0], &block_full[1:0], block_full[0], 1'b1};
+
+  for (genvar block = 0; block < 3; block++) begin : g_full
+    assign block_full[block] = &piece[16 + 12*block +: 12];
+  end
+
+  for (genvar block = 0; block < 4; block++) begin : g_block
+    assign upper_next[12*block +: 12] = block_carry[block] ? piece[16 + 12*block +: 12] + 12'd1
+                                                           : piece[16 + 12*block +: 12];
+  end
+
+  // PIECE LOAD
+  // The hit stage adds the low 16 bits; only the carry into the upper part is applied here.
+  always_ff @(posedge clk) begin
+    if (reset)
+      busy <= 1'b0;
+    else if (load)
+      busy <= 1'b1;
+    else if (handoff && held_final)
+      busy <= 1'b0;
+  end
+
+  // NEXT BURST
+  logic [12:0] room;
+  logic [12:0] bytes;
+  logic [13:0] span;
+
+  assign room  = at_boundary ? 13'd4096 : 13'd4096 - {1'b0, address[11:0]};
+  assign bytes = remaining <= {3'd0, room} ? remaining[12:0] : room;
+  assign span  = {9'd0, address[4:0]} + {1'b0, bytes} - 14'd1;
+
+  logic        held_valid;
+  logic [63:0] held_address;
+  logic [7:0]  held_length;
+  logic [12:0] held_bytes;
+  logic [9:0]  held_task;
+  logic        held_final;
+  logic        compute;
+  logic        handoff;
+
+  assign compute = !held_valid && busy;
+  assign handoff = held_valid && id_available && burst_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+    end else begin
+      if (compute)
+        held_valid <= 1'b1;
+      else if (handoff)
+        held_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      address     <= {piece[96] ? upper_next : piece[63:16], piece[95:80]};
+      remaining   <= piece[79:64];
+      task_index  <= piece[106:97];
+      at_boundary <= 1'b0;
+    end else if (handoff) begin
+      address     <= {address[63:12] + 52'd1, 12'd0};
+      remaining   <= remaining - {3'd0, held_bytes};
+      at_boundary <= 1'b1;
+    end
+    if (compute) begin
+      held_address <= address;
+      held_length  <= span[12:5];
+      held_bytes   <= bytes;
+      held_task    <= task_index;
+      held_final   <= remaining == {3'd0, bytes};
+    end
+  end
+
+  assign burst_valid    = held_valid && id_available;
+  assign burst_id       = free_id;
+  assign burst_address  = held_address;
+  assign burst_length   = held_length;
+  assign allocate       = handoff;
+  assign allocate_task  = held_task;
+  assign allocate_bytes = held_bytes;
+
+endmodule
