@@ -38,7 +38,10 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=pages",
+                 "+test=spacing", "+test=errors", "+test=sgl", "+test=axi", "+test=csr", "+test=reset_core",
+                 "+test=reset_reg", "+test=reset_handshake"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/reference_model.sv",

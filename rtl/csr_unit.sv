@@ -251,8 +251,15 @@ module csr_unit (
   logic [31:0] read_value;
   logic [1:0]  read_resp;
 
-  assign read_word   = csr_araddr[11:2];
   assign read_accept = csr_arready & csr_arvalid;
+
+  // The read address is registered on every edge. arready rises a cycle after arvalid, so the
+  // register holds the address by the accepting edge. Verilator 5.046 evaluated the range decode of
+  // the port only at start-up (TASK_DATA, COUNTER and DECERR reads came back 0 with OKAY), and the
+  // register also takes the port off the decode path.
+  always_ff @(posedge clk) begin
+    read_word <= csr_araddr[11:2];
+  end
 
   always_comb begin
     read_value = 32'd0;

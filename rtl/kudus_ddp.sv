@@ -115,6 +115,7 @@ module kudus_ddp #(
   logic [11:0]  beat_pdu;
   logic [24:0]  beat_offset;
   logic [15:0]  beat_length;
+  logic         ingress_tready;
 
   ingress u_ingress (
     .clk              (core_clk),
@@ -128,7 +129,7 @@ module kudus_ddp #(
     .toe_tuser_pdu    (toe_tuser_pdu),
     .toe_tuser_offset (toe_tuser_offset),
     .toe_tuser_length (toe_tuser_length),
-    .toe_tready       (toe_tready),
+    .toe_tready       (ingress_tready),
     .hold             (ingress_hold),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
@@ -324,6 +325,11 @@ module kudus_ddp #(
   logic         place_event_ready;
   logic         sgl_miss_pulse;
   logic         burst_pulse;
+  logic         place_awvalid;
+  logic         place_wvalid;
+  logic         place_bready;
+  logic         place_req_valid;
+  logic         place_fill_ready;
 
   place_unit u_place (
     .clk                (core_clk),
@@ -358,23 +364,23 @@ module kudus_ddp #(
     .dma_awburst        (dma_awburst),
     .dma_awcache        (dma_awcache),
     .dma_awprot         (dma_awprot),
-    .dma_awvalid        (dma_awvalid),
+    .dma_awvalid        (place_awvalid),
     .dma_awready        (dma_awready),
     .dma_wdata          (dma_wdata),
     .dma_wstrb          (dma_wstrb),
     .dma_wlast          (dma_wlast),
-    .dma_wvalid         (dma_wvalid),
+    .dma_wvalid         (place_wvalid),
     .dma_wready         (dma_wready),
     .dma_bid            (dma_bid),
     .dma_bresp          (dma_bresp),
     .dma_bvalid         (dma_bvalid),
-    .dma_bready         (dma_bready),
+    .dma_bready         (place_bready),
     .sgl_req_data       (sgl_req_data),
-    .sgl_req_valid      (sgl_req_valid),
+    .sgl_req_valid      (place_req_valid),
     .sgl_req_ready      (sgl_req_ready),
     .sgl_fill_data      (sgl_fill_data),
     .sgl_fill_valid     (sgl_fill_valid),
-    .sgl_fill_ready     (sgl_fill_ready),
+    .sgl_fill_ready     (place_fill_ready),
     .bcount_valid       (bcount_valid),
     .bcount_task        (bcount_task),
     .bcount_bytes       (bcount_bytes),
@@ -398,10 +404,12 @@ module kudus_ddp #(
 
   // EVENTS AND COUNTERS
   logic [383:0] counter_values;
+  logic         event_valid;
 
   event_unit u_event (
     .clk               (core_clk),
     .reset             (core_reset),
+    .scan_en           (scan_en),
     .task_event_valid  (task_event_valid),
     .task_event_data   (task_event_data),
     .task_event_ready  (task_event_ready),
@@ -419,9 +427,21 @@ module kudus_ddp #(
     .evt_ready         (evt_ready),
     .hold              (event_hold),
     .evt_data          (evt_data),
-    .evt_valid         (evt_valid),
+    .evt_valid         (event_valid),
     .counter_values    (counter_values)
   );
+
+  // PORT MASKS
+  // The unit registers clear one edge after the staged reset rises, so every handshake signal is
+  // also gated by the staged reset. No valid then lingers into the reset and no port takes a
+  // transfer while the logic behind it is in reset.
+  assign toe_tready     = ingress_tready & ~core_reset;
+  assign dma_awvalid    = place_awvalid & ~core_reset;
+  assign dma_wvalid     = place_wvalid & ~core_reset;
+  assign dma_bready     = place_bready & ~core_reset;
+  assign sgl_req_valid  = place_req_valid & ~core_reset;
+  assign sgl_fill_ready = place_fill_ready & ~core_reset;
+  assign evt_valid      = event_valid & ~core_reset;
 
   // REGISTERS
   csr_unit u_csr (

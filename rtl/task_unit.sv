@@ -44,9 +44,11 @@ module task_unit (
   output logic [9:0]   flush_task
 );
 
-  // Update queue sizing. Credits are taken while fewer than CreditLevel updates wait, and hold is
-  // raised from HoldLevel, so the rest of the queue covers the digest verdicts of the segments still
-  // in the CRC and combine pipelines when the ingress stops.
+  // Update queue sizing. Credits are taken only while fewer than CreditLevel updates wait, and hold
+  // rises the cycle after the queue reaches HoldLevel. A verdict arrives 8 cycles after the last beat
+  // of its segment left the ingress, which passes at most 4 more beats once hold is high, so at most
+  // 12 beats (4 segment ends) are still on their way. The queue then peaks at 8 + 4 = 12 entries,
+  // even while a stalled event stream keeps the update engine from taking any.
   localparam int QueueDepth  = 16;
   localparam int CreditLevel = 8;
   localparam int HoldLevel   = 4;
@@ -79,6 +81,7 @@ module task_unit (
   // Entry: [51] digest, [50] good, [49:40] task, [39:16] amount, [15:8] connection, [7:0] ITT[17:10].
   // A credit and a verdict can arrive together, and the credit is then queued first.
   logic [4:0]  queue_count;
+  logic [4:0]  queue_count_next;
   logic [3:0]  queue_write_pointer;
   logic [3:0]  queue_read_pointer;
   logic        credit_push;
@@ -119,19 +122,29 @@ module task_unit (
 
   assign queue_head = queue_entry[queue_read_pointer];
 
+  assign queue_count_next = queue_count + {4'd0, credit_push} + {4'd0, digest_valid} - {4'd0, queue_pop};
+
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_count         <= 5'd0;
       queue_write_pointer <= 4'd0;
       queue_read_pointer  <= 4'd0;
     end else begin
-      queue_count         <= queue_count + {4'd0, credit_push} + {4'd0, digest_valid} - {4'd0, queue_pop};
+      queue_count         <= queue_count_next;
       queue_write_pointer <= queue_write_pointer + {3'd0, credit_push} + {3'd0, digest_valid};
       if (queue_pop) begin
         queue_read_pointer <= queue_read_pointer + 4'd1;
       end
     end
   end
+
+  // Verdicts have no ready, so a push into a full queue would lose one. Icarus does not take
+  // concurrent assertions.
+`ifndef __ICARUS__
+  assert property (@(posedge clk) disable iff (reset)
+                   {1'b0, queue_count} + {5'd0, credit_push} + {5'd0, digest_valid}
+                   <= 6'(QueueDepth) + {5'd0, queue_pop});
+`endif
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -307,29 +320,53 @@ module task_unit (
   // A register reset drops the request while the core may still work on the command. The core then
   // raises the acknowledge at once and holds it until the command is finished, so that the register
   // side shows the command busy and starts no other before the entry has been written.
+  //
+  // A load first writes the new entry with its valid bit clear, so that new lookups of the task miss,
+  // and lets the lookups already in the pipeline reach the place unit. Only then is the flush asked
+  // for. Updates queued before the flush answer are applied next, to the invalid entry, so that no
+  // late credit of the old task reaches the new one. A final read-modify-write sets the valid bit.
   typedef enum logic [2:0] {
     CmdIdle,
+    CmdClear,
+    CmdSettle,
     CmdFlush,
+    CmdDrain,
     CmdAccess,
     CmdRun,
     CmdAck
   } command_state_t;
 
+  localparam int SettleCycles = 8;   // lookup latency of four, with margin
+
   command_state_t cmd_state;
   logic [1:0]     cmd_op_q;
   logic [9:0]     cmd_index_q;
+  logic           load_valid;
+  logic [2:0]     settle_count;
+  logic [4:0]     drain_count;
+  logic           cmd_take;
+  logic           load_take;
+  logic           clear_written;
   logic           cmd_start;
   logic           cmd_finish;
 
-  assign cmd_start = (bg_state == BgIdle) & (cmd_state == CmdAccess);
+  // The load data is taken into the write data register in the same cycle as the command, because
+  // a register reset clears the staging registers behind cmd_data.
+  assign cmd_take      = (cmd_state == CmdIdle) & ready_q & cmd_req & ~flush_done;
+  assign load_take     = cmd_take & (cmd_op == OpLoad) & (bg_state == BgIdle);
+  assign clear_written = (cmd_state == CmdClear) & (bg_state == BgWrite) & bg_grant;
+  assign cmd_start     = (bg_state == BgIdle) & (cmd_state == CmdAccess);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      cmd_state   <= CmdIdle;
-      cmd_op_q    <= 2'd0;
-      cmd_index_q <= 10'd0;
-      cmd_ack     <= 1'b0;
-      flush_req   <= 1'b0;
+      cmd_state    <= CmdIdle;
+      cmd_op_q     <= 2'd0;
+      cmd_index_q  <= 10'd0;
+      cmd_ack      <= 1'b0;
+      flush_req    <= 1'b0;
+      load_valid   <= 1'b0;
+      settle_count <= 3'd0;
+      drain_count  <= 5'd0;
     end else begin
       if ((cmd_state != CmdIdle) & (cmd_state != CmdAck) & ~cmd_req) begin
         cmd_ack <= 1'b1;
@@ -337,25 +374,50 @@ module task_unit (
 
       case (cmd_state)
         CmdIdle: begin
-          if (ready_q & cmd_req & ~flush_done) begin
+          if (load_take) begin
             cmd_op_q    <= cmd_op;
             cmd_index_q <= cmd_index;
-            if (cmd_op == OpLoad) begin
-              flush_req <= 1'b1;
-              cmd_state <= CmdFlush;
-            end else if (cmd_op == 2'd0) begin
-              cmd_ack   <= 1'b1;
-              cmd_state <= CmdAck;
-            end else begin
-              cmd_state <= CmdAccess;
-            end
+            load_valid  <= cmd_data[121];
+            cmd_state   <= CmdClear;
+          end else if (cmd_take & (cmd_op == 2'd0)) begin
+            cmd_op_q  <= cmd_op;
+            cmd_ack   <= 1'b1;
+            cmd_state <= CmdAck;
+          end else if (cmd_take & (cmd_op != OpLoad)) begin
+            cmd_op_q    <= cmd_op;
+            cmd_index_q <= cmd_index;
+            cmd_state   <= CmdAccess;
+          end
+        end
+
+        CmdClear: begin
+          settle_count <= 3'd0;
+          if (clear_written) begin
+            cmd_state <= CmdSettle;
+          end
+        end
+
+        CmdSettle: begin
+          settle_count <= settle_count + 3'd1;
+          if (settle_count == 3'(SettleCycles - 1)) begin
+            flush_req <= 1'b1;
+            cmd_state <= CmdFlush;
           end
         end
 
         CmdFlush: begin
           if (flush_done) begin
-            flush_req <= 1'b0;
+            flush_req   <= 1'b0;
+            drain_count <= queue_count_next;
+            cmd_state   <= CmdDrain;
+          end
+        end
+
+        CmdDrain: begin
+          if (drain_count == 5'd0) begin
             cmd_state <= CmdAccess;
+          end else if (queue_pop) begin
+            drain_count <= drain_count - 5'd1;
           end
         end
 
@@ -409,12 +471,13 @@ module task_unit (
   logic [127:0] write_data_next;
   logic         write_data_clk;
 
-  assign update_start = (bg_state == BgIdle) & (cmd_state != CmdAccess) & ready_q
+  assign update_start = (bg_state == BgIdle) & (cmd_state != CmdAccess) & ~load_take & ready_q
                       & (queue_count != 5'd0) & ~event_valid;
   assign queue_pop    = update_start;
 
+  // The final step of a load finds the entry it wrote itself, with the valid bit clear.
   assign job_entry = bank_read_data[job_task[9:8]];
-  assign job_hit   = job_entry[121]
+  assign job_hit   = (job_entry[121] | (job_command & (cmd_op_q == OpLoad)))
                    & (~job_digest | ((job_entry[112:105] == job_conn)
                                    & (job_entry[120:113] == job_check)
                                    & (job_entry[88:86] <= 3'd4)));
@@ -432,14 +495,15 @@ module task_unit (
   assign job_zero = write_data_q[33:0] == 34'd0;
 
   // A load counts twice the expected length, once for the bytes written and once for the digests.
-  assign load_entry = {6'd0, cmd_data[121:34], 1'b0, cmd_data[65:34], 1'b0};
+  assign load_entry = {6'd0, 1'b0, cmd_data[120:34], 1'b0, cmd_data[65:34], 1'b0};
 
   always_comb begin
     if (bg_state == BgFinish) begin
       write_data_next = {write_data_q[127:122], write_data_q[121] & (job_command | ~job_zero),
                          write_data_q[120:0]};
     end else if (bg_state == BgModify) begin
-      write_data_next = {6'd0, job_entry[121] & ~job_command, job_entry[120:34], job_count};
+      write_data_next = {6'd0, job_command ? (cmd_op_q == OpLoad) & load_valid : job_entry[121],
+                         job_entry[120:34], job_count};
     end else begin
       write_data_next = load_entry;
     end
@@ -447,7 +511,7 @@ module task_unit (
 
   // The register is also loaded for jobs that end without a write, which is harmless because
   // only BgWrite passes it to a macro.
-  assign write_data_load = (cmd_start & (cmd_op_q == OpLoad)) | (bg_state == BgModify) | (bg_state == BgFinish);
+  assign write_data_load = load_take | (bg_state == BgModify) | (bg_state == BgFinish);
 
   clock_gate u_write_data_gate (
     .clk         (clk),
@@ -479,15 +543,16 @@ module task_unit (
     end else begin
       case (bg_state)
         BgIdle: begin
-          if (cmd_start) begin
+          if (load_take) begin
+            job_task    <= cmd_index;
+            job_command <= 1'b1;
+            job_digest  <= 1'b0;
+            bg_state    <= BgWrite;
+          end else if (cmd_start) begin
             job_task    <= cmd_index_q;
             job_command <= 1'b1;
             job_digest  <= 1'b0;
-            if (cmd_op_q == OpLoad) begin
-              bg_state <= BgWrite;
-            end else begin
-              bg_state <= BgRead;
-            end
+            bg_state    <= BgRead;
           end else if (update_start) begin
             job_task    <= queue_head[49:40];
             job_command <= 1'b0;
@@ -544,7 +609,7 @@ module task_unit (
     end
   end
 
-  assign cmd_finish = job_command
+  assign cmd_finish = job_command & (cmd_state == CmdRun)
                     & (((bg_state == BgModify) & (cmd_op_q == OpRead))
                      | ((bg_state == BgFinish) & ~job_hit_q)
                      | ((bg_state == BgWrite) & bg_grant));

@@ -214,6 +214,7 @@ module task_tb;
   logic [31:0]  lookup_itt_history [5];
   logic [7:0]   lookup_conn_history [5];
   int           lookups_checked = 0;
+  logic         last_hit = 1'b0;
 
   function automatic logic [127:0] make_entry(input logic [31:0] expected, input logic [19:0] list_index,
                                               input logic [2:0] page_code, input logic [15:0] first_offset,
@@ -247,6 +248,7 @@ module task_tb;
         hit   = entry[121] & (entry[112:105] == lookup_conn_history[3]) & (entry[120:113] == itt[17:10])
               & (entry[88:86] <= 3'd4);
         lookups_checked++;
+        last_hit = entry_hit;
         if ((entry_hit !== hit) | (entry_task !== itt[9:0])) begin
           $display("ERROR: lookup of task %0d: hit %b, expected %b", itt[9:0], entry_hit, hit);
           errors++;
@@ -424,6 +426,7 @@ module task_tb;
   logic [127:0] entry_a;
   logic [127:0] entry_b;
   logic [127:0] entry_c;
+  logic [127:0] entry_old;
   logic [127:0] read_back;
   logic [31:0]  value;
   int           flushes_before;
@@ -459,15 +462,30 @@ module task_tb;
     entry_b = make_entry(32'd5000, 20'h12345, 3'd0, 16'h0FFF, 8'h22, 8'hA5, 1'b1);
     entry_c = make_entry(32'd64, 20'h00001, 3'd4, 16'h0000, 8'h33, 8'h3C, 1'b1);
 
-    // A command written while the load waits for its flush is refused, and a lookup in that
-    // window still sees the old (empty) entry.
+    // The old entry hits until the load clears its valid bit, which happens before the flush is
+    // asked for. A lookup in that window misses, and a command written then is refused.
+    entry_old = make_entry(32'd300, 20'h00777, 3'd1, 16'h0040, 8'h11, 8'h5A, 1'b1);
+    load_task(10'h2C3, entry_old);
+    lookup(10'h2C3, 8'h5A, 8'h11);
+    repeat (6) @(posedge core_clk);
+    if (!last_hit) begin
+      $display("ERROR: the old entry of task 0x2C3 does not hit before the load");
+      errors++;
+    end
     flush_delay = 60;
     fork
       load_task(10'h2C3, entry_a);
       begin
         wait (flush_req);
+        expected_table[10'h2C3][121] = 1'b0;
         repeat (8) @(posedge core_clk);
+        last_hit = 1'b1;
         lookup(10'h2C3, 8'h5A, 8'h11);
+        repeat (6) @(posedge core_clk);
+        if (last_hit) begin
+          $display("ERROR: a lookup during the load hits the entry");
+          errors++;
+        end
         csr_write(12'h030, {14'd0, 2'd2, 6'd0, 10'h2C3}, 2'd2);
       end
     join
@@ -579,7 +597,8 @@ module task_tb;
     check_count(10'h105, 34'd10000, 1'b0);
 
     // REGISTER RESET DURING A LOAD
-    // The core finishes the load it has taken, and STATUS shows the command busy until then.
+    // The core finishes the load it has taken, with the data it took, and STATUS shows the command
+    // busy until then.
     flush_delay = 120;
     flushes_before = flush_count;
     for (int word = 0; word < 4; word++) begin
@@ -603,8 +622,9 @@ module task_tb;
       $display("ERROR: the interrupted load was not finished");
       errors++;
     end
-    expected_table[10'h3A1] = 128'd0;
+    expected_table[10'h3A1] = entry_c;
     lookup(10'h3A1, 8'h3C, 8'h33);
+    check_count(10'h3A1, 34'd128, 1'b1);
 
     // HOLD
     // Eight verdicts in eight cycles outrun the update engine.
