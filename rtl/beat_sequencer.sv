@@ -5,8 +5,10 @@ module beat_sequencer (
   input  logic         scan_en,
   input  logic         advance,        // every stage behind the sequencer can move
 
-  input  logic [46:0]  descriptor,
+  input  logic [47:0]  descriptor,
+  input  logic         successor_discard,
   input  logic         descriptor_valid,
+  input  logic         successor_valid,
   output logic         descriptor_pop,
 
   input  logic [256:0] beat,           // segment-last flag and data
@@ -19,11 +21,13 @@ module beat_sequencer (
   output logic [31:0]  control_mask,   // lanes taken from the high beat
   output logic [4:0]   control_shift,
   output logic [31:0]  control_strobe,
-  output logic         control_last
+  output logic         control_last,
+  output logic         segment_end     // the sequencer has finished a segment's descriptors
 );
 
   // DESCRIPTOR FIELDS
   logic        head_discard;
+  logic        head_tentative;
   logic        head_last;
   logic [4:0]  head_lane;
   logic [6:0]  head_chunk;
@@ -31,7 +35,27 @@ module beat_sequencer (
   logic [15:0] head_start;
   logic        head_first;
 
-  assign {head_discard, head_first, head_last, head_lane, head_chunk, head_length, head_start} = descriptor;
+  assign {head_discard, head_tentative, head_first, head_last, head_lane, head_chunk, head_length, head_start} = descriptor;
+
+  // TENTATIVE HEAD
+  // A tentative descriptor is confirmed by the next descriptor, its second piece, and cancelled
+  // when a discard follows it instead. Until then it may issue its first beat, which waits in the
+  // control register. A tentative descriptor whose first beat is its last is popped at once, and
+  // the next head then decides.
+  logic unconfirmed;     // a popped tentative descriptor waits for the next head
+  logic head_open;
+  logic head_cancel;
+  logic late_cancel;
+  logic control_loaded;
+  logic control_speculative;
+  logic control_hold;
+  logic step;
+
+  assign head_open    = (descriptor_valid && head_tentative && !successor_valid) || (unconfirmed && !descriptor_valid);
+  assign head_cancel  = descriptor_valid && head_tentative && successor_valid && successor_discard;
+  assign late_cancel  = unconfirmed && descriptor_valid && head_discard;
+  assign control_hold = control_loaded && control_speculative && (head_open || head_cancel || late_cancel);
+  assign step         = advance && !control_hold;
 
   // PENDING BEAT STATE
   logic        phase_first;     // pending beat is beat 0 of the head descriptor
@@ -86,7 +110,7 @@ module beat_sequencer (
 
   always_comb begin
     if (phase_first) begin
-      pending            = descriptor_valid && !head_discard;
+      pending            = descriptor_valid && !head_discard && !head_cancel;
       pending_final      = first_single;
       pending_needs_high = first_needs_high;
       pending_target     = head_start[15:5];
@@ -94,7 +118,7 @@ module beat_sequencer (
       pending_shift      = first_shift;
       pending_wlast      = first_single || head_chunk == 7'd127;
     end else begin
-      pending            = 1'b1;
+      pending            = !head_open && !head_cancel;
       pending_final      = later_final;
       pending_needs_high = shift != 5'd0 && (!later_final || wraps_at_end);
       pending_target     = target;
@@ -126,8 +150,8 @@ module beat_sequencer (
 
   assign drain     = ends_owed != 2'd0;
   // The target is never more than one beat ahead of the position, so the low bits decide.
-  assign pop_low   = advance && low_valid && (drain || (pending && pending_target[0] != position[0]));
-  assign pop_high  = advance && low_valid && high_valid && drain && (!low_last || ends_owed[1]);
+  assign pop_low   = step && low_valid && (drain || (pending && pending_target[0] != position[0]));
+  assign pop_high  = step && low_valid && high_valid && drain && (!low_last || ends_owed[1]);
   assign keep_low  = low_valid && !pop_low;
   assign move_high = pop_low && !pop_high && high_valid;
 
@@ -140,7 +164,7 @@ module beat_sequencer (
       held_after = {1'b0, low_valid} + {1'b0, high_valid};
   end
 
-  assign fetch           = advance && beat_available && held_after != 2'd2;
+  assign fetch           = step && beat_available && held_after != 2'd2;
   assign beat_pop        = fetch;
   assign low_valid_next  = held_after != 2'd0 || fetch;
   assign high_valid_next = held_after == 2'd2 || (held_after == 2'd1 && fetch);
@@ -162,13 +186,14 @@ module beat_sequencer (
   logic take_discard;
   logic ends_added;
 
-  assign issue        = advance && pending && ends_after == 2'd0 && pending_target[0] == position_next[0]
+  assign issue        = step && pending && ends_after == 2'd0 && pending_target[0] == position_next[0]
                      && low_valid_next && (high_valid_next || !pending_needs_high);
   assign issue_final  = issue && pending_final;
-  assign take_discard = advance && phase_first && descriptor_valid && head_discard && ends_after != 2'd3;
+  assign take_discard = step && phase_first && descriptor_valid && head_discard && ends_after != 2'd3;
   assign ends_added   = (issue_final && head_last) || take_discard;
+  assign segment_end  = ends_added;
 
-  assign descriptor_pop = issue_final || take_discard;
+  assign descriptor_pop = issue_final || take_discard || head_cancel;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -177,13 +202,20 @@ module beat_sequencer (
       position    <= 11'd0;
       ends_owed   <= 2'd0;
       phase_first <= 1'b1;
+      unconfirmed <= 1'b0;
     end else begin
       low_valid   <= low_valid_next;
       high_valid  <= high_valid_next;
       position    <= position_next;
       ends_owed   <= ends_after + {1'b0, ends_added};
-      if (issue)
+      if (head_cancel)
+        phase_first <= 1'b1;
+      else if (issue)
         phase_first <= pending_final;
+      if (issue_final && head_open)
+        unconfirmed <= 1'b1;
+      else if (descriptor_valid)
+        unconfirmed <= 1'b0;
     end
   end
 
@@ -254,17 +286,22 @@ module beat_sequencer (
   );
 
   always_ff @(posedge control_clk) begin
-    control_mask   <= pending_mask;
-    control_shift  <= pending_shift;
-    control_strobe <= pending_strobe;
-    control_last   <= pending_wlast;
+    control_mask        <= pending_mask;
+    control_shift       <= pending_shift;
+    control_strobe      <= pending_strobe;
+    control_last        <= pending_wlast;
+    control_speculative <= head_open;
   end
 
   always_ff @(posedge clk) begin
     if (reset)
-      control_valid <= 1'b0;
-    else if (advance)
-      control_valid <= issue;
+      control_loaded <= 1'b0;
+    else if ((head_cancel || late_cancel) && control_speculative)
+      control_loaded <= 1'b0;
+    else if (step)
+      control_loaded <= issue;
   end
+
+  assign control_valid = control_loaded && !control_hold;
 
 endmodule

@@ -16,7 +16,8 @@ module burst_planner (
   output logic [7:0]   burst_length,
   output logic         allocate,
   output logic [9:0]   allocate_task,
-  output logic [12:0]  allocate_bytes
+  output logic [12:0]  allocate_bytes,
+  output logic         piece_done
 );
 
   // CURRENT PIECE
@@ -27,6 +28,16 @@ module burst_planner (
   logic        at_boundary;    // address is 4 KiB aligned after the first burst
 
   logic        load;
+
+  // HELD BURST
+  logic        held_valid;
+  logic [63:0] held_address;
+  logic [7:0]  held_length;
+  logic [12:0] held_bytes;
+  logic [9:0]  held_task;
+  logic        held_final;
+  logic        compute;
+  logic        handoff;
 
   assign load      = !busy && piece_valid;
   assign piece_pop = load;
@@ -67,15 +78,6 @@ module burst_planner (
   assign room  = at_boundary ? 13'd4096 : 13'd4096 - {1'b0, address[11:0]};
   assign bytes = remaining <= {3'd0, room} ? remaining[12:0] : room;
   assign span  = {9'd0, address[4:0]} + {1'b0, bytes} - 14'd1;
-
-  logic        held_valid;
-  logic [63:0] held_address;
-  logic [7:0]  held_length;
-  logic [12:0] held_bytes;
-  logic [9:0]  held_task;
-  logic        held_final;
-  logic        compute;
-  logic        handoff;
 
   assign compute = !held_valid && busy;
   assign handoff = held_valid && id_available && burst_ready;
@@ -118,5 +120,6 @@ module burst_planner (
   assign allocate       = handoff;
   assign allocate_task  = held_task;
   assign allocate_bytes = held_bytes;
+  assign piece_done     = handoff && held_final;
 
 endmodule

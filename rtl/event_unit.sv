@@ -68,6 +68,7 @@ module event_unit (
     .push_data (push_data),
     .pop       (pop),
     .head      (head),
+    .second    (),
     .not_empty (available),
     .count     (count)
   );

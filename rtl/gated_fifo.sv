@@ -10,6 +10,7 @@ module gated_fifo #(
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
   output logic [WIDTH-1:0]           head,
+  output logic [WIDTH-1:0]           second,      // entry behind the head
   output logic                       not_empty,
   output logic [$clog2(DEPTH):0]     count
 );
@@ -55,6 +56,7 @@ module gated_fifo #(
   end
 
   assign head      = storage[read_pointer];
+  assign second    = storage[read_pointer + 1'b1];
   assign not_empty = count != '0;
 
 endmodule

@@ -98,6 +98,7 @@ module place_unit (
     .push_data ({beat_last, beat_data}),
     .pop       (beat_pop),
     .head      (beat_head),
+    .second    (),
     .not_empty (beat_available),
     .count     (beat_count)
   );
@@ -116,7 +117,7 @@ module place_unit (
   logic         miss_accept;
   logic         fills_pending;
   logic         wdesc_push;
-  logic [46:0]  wdesc_data;
+  logic [47:0]  wdesc_data;
   logic [3:0]   wdesc_count;
   logic         piece_push;
   logic [106:0] piece_data;
@@ -178,6 +179,7 @@ module place_unit (
   logic unmatched_fill;
   logic unmatched_fill_taken;
   logic flush_blocked;
+  logic table_busy;
 
   sgl_cache u_cache (
     .clk                  (clk),
@@ -216,7 +218,8 @@ module place_unit (
   );
 
   // DESCRIPTOR QUEUES
-  logic [46:0] wdesc_head;
+  logic [47:0] wdesc_head;
+  logic [47:0] wdesc_second;
   logic        wdesc_available;
   logic        wdesc_pop;
   logic [106:0] piece_head;
@@ -224,7 +227,7 @@ module place_unit (
   logic        piece_pop;
 
   gated_fifo #(
-    .WIDTH (47),
+    .WIDTH (48),
     .DEPTH (8)
   ) u_wdesc_queue (
     .clk       (clk),
@@ -234,6 +237,7 @@ module place_unit (
     .push_data (wdesc_data),
     .pop       (wdesc_pop),
     .head      (wdesc_head),
+    .second    (wdesc_second),
     .not_empty (wdesc_available),
     .count     (wdesc_count)
   );
@@ -249,12 +253,14 @@ module place_unit (
     .push_data (piece_data),
     .pop       (piece_pop),
     .head      (piece_head),
+    .second    (),
     .not_empty (piece_available),
     .count     (piece_count)
   );
 
   // W DATAPATH
   logic         advance;
+  logic         segment_end;
   logic [255:0] window_low;
   logic [255:0] window_high;
   logic         control_valid;
@@ -273,7 +279,9 @@ module place_unit (
     .scan_en          (scan_en),
     .advance          (advance),
     .descriptor       (wdesc_head),
+    .successor_discard (wdesc_second[47]),
     .descriptor_valid (wdesc_available),
+    .successor_valid  (wdesc_count >= 4'd2),
     .descriptor_pop   (wdesc_pop),
     .beat             (beat_head),
     .beat_available   (beat_available),
@@ -284,7 +292,8 @@ module place_unit (
     .control_mask     (control_mask),
     .control_shift    (control_shift),
     .control_strobe   (control_strobe),
-    .control_last     (control_last)
+    .control_last     (control_last),
+    .segment_end      (segment_end)
   );
 
   byte_rotator u_rotator (
@@ -316,6 +325,7 @@ module place_unit (
   logic        allocate;
   logic [9:0]  allocate_task;
   logic [12:0] allocate_bytes;
+  logic        piece_done;
 
   burst_planner u_burst_planner (
     .clk            (clk),
@@ -332,7 +342,8 @@ module place_unit (
     .burst_length   (burst_length),
     .allocate       (allocate),
     .allocate_task  (allocate_task),
-    .allocate_bytes (allocate_bytes)
+    .allocate_bytes (allocate_bytes),
+    .piece_done     (piece_done)
   );
 
   // AXI4 MASTER
@@ -407,8 +418,75 @@ module place_unit (
     .event_data     (table_event_data),
     .event_taken    (table_event_taken),
     .query_task     (flush_task),
-    .query_busy     (flush_blocked)
+    .query_busy     (table_busy)
   );
+
+  // FLUSH TRACKING
+  // A flush waits for every segment whose task entry arrived before the request to leave the
+  // sequencer, then for the pieces queued by then to reach the burst table, and then for the
+  // table and the fills. The task unit sends no entry of the flushed task after the request.
+  typedef enum logic [1:0] {
+    TRACK_IDLE,
+    TRACK_SEGMENTS,
+    TRACK_PIECES,
+    TRACK_CLEAR
+  } track_state_t;
+
+  track_state_t track_state;
+  logic [5:0]   segments_entered;
+  logic [5:0]   segments_left;
+  logic [5:0]   segment_target;
+  logic [5:0]   pieces_entered;
+  logic [5:0]   pieces_left;
+  logic [5:0]   piece_target;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      segments_entered <= 6'd0;
+      segments_left    <= 6'd0;
+      pieces_entered   <= 6'd0;
+      pieces_left      <= 6'd0;
+    end else begin
+      segments_entered <= segments_entered + {5'd0, entry_valid};
+      segments_left    <= segments_left + {5'd0, segment_end};
+      pieces_entered   <= pieces_entered + {5'd0, piece_push};
+      pieces_left      <= pieces_left + {5'd0, piece_done};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      track_state <= TRACK_IDLE;
+    end else begin
+      case (track_state)
+        TRACK_IDLE: begin
+          if (flush_req)
+            track_state <= TRACK_SEGMENTS;
+        end
+        TRACK_SEGMENTS: begin
+          if (segments_left == segment_target)
+            track_state <= TRACK_PIECES;
+        end
+        TRACK_PIECES: begin
+          if (pieces_left == piece_target)
+            track_state <= TRACK_CLEAR;
+        end
+        default: begin
+          if (!flush_req)
+            track_state <= TRACK_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (track_state == TRACK_IDLE)
+      segment_target <= segments_entered + {5'd0, entry_valid};
+    if (track_state == TRACK_SEGMENTS)
+      piece_target <= pieces_entered + {5'd0, piece_push};
+  end
+
+  assign flush_blocked = table_busy || track_state != TRACK_CLEAR;
 
   // EVENTS
   logic event_load;

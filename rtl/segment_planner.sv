@@ -41,7 +41,7 @@ module segment_planner (
   input  logic          fills_pending,
 
   output logic          wdesc_push,
-  output logic [46:0]   wdesc_data,     // discard, first, last, lane, chunk, length, start byte
+  output logic [47:0]   wdesc_data,     // discard, tentative, first, last, lane, chunk, length, start byte
   input  logic [3:0]    wdesc_free,
   output logic          piece_push,
   output logic [106:0]  piece_data,     // task, low host address with carry, length, element address
@@ -111,14 +111,16 @@ module segment_planner (
   logic        header_full;
   logic [15:0] header_place_bytes;
   logic [32:0] header_buffer_end;
+  logic [15:0] header_place_last;    // place bytes minus one
 
+  assign header_place_last  = header_place_bytes - 16'd1;
   assign header_full        = header_segment_end <= {2'b0, header_dsl};
   assign header_place_bytes = !header_starts_in_data ? 16'd0 : (header_full ? header_length : header_data_left[15:0]);
   assign header_buffer_end  = header_full ? header_buffer_start + {17'd0, header_length} : header_buffer_dsl;
   assign header_start_upper = {1'b0, header_buffer_start[32:16]} + 18'd1;
 
   // Header queue entry: opcode, connection, PDU, ITT[17:0], buffer start, place bytes, buffer end.
-  localparam int HEADER_WIDTH = 6 + 8 + 12 + 18 + 33 + 18 + 16 + 33;
+  localparam int HEADER_WIDTH = 6 + 8 + 12 + 18 + 33 + 18 + 16 + 16 + 33;
 
   logic [HEADER_WIDTH-1:0] header_head;
   logic                    header_available;
@@ -134,9 +136,10 @@ module segment_planner (
     .scan_en   (scan_en),
     .push      (header_valid_q),
     .push_data ({header_opcode, header_conn, header_pdu, header_itt, header_buffer_start,
-                 header_start_upper, header_place_bytes, header_buffer_end}),
+                 header_start_upper, header_place_bytes, header_place_last, header_buffer_end}),
     .pop       (take),
     .head      (header_head),
+    .second    (),
     .not_empty (header_available),
     .count     (header_count)
   );
@@ -168,6 +171,7 @@ module segment_planner (
     .push_data (entry_port),
     .pop       (take && entry_queued),
     .head      (entry_head),
+    .second    (),
     .not_empty (entry_queued),
     .count     (entry_count)
   );
@@ -193,7 +197,10 @@ module segment_planner (
   logic [32:0] take_buffer_start;
   logic [17:0] take_start_upper;
   logic [16:0] take_space_lower;
+  logic [33:0] take_page_space;
+  logic [19:0] take_index;
   logic [15:0] take_place_bytes;
+  logic [15:0] take_place_last;
   logic [32:0] take_buffer_end;
   logic        take_hit;
   logic [9:0]  take_task;
@@ -203,17 +210,22 @@ module segment_planner (
   logic [31:0] take_expected;
 
   assign {take_opcode, take_conn, take_pdu, take_itt, take_buffer_start, take_start_upper, take_place_bytes,
-          take_buffer_end} = header_head;
-  assign take_space_lower = {1'b0, take_buffer_start[15:0]} + {1'b0, take_first_offset};
+          take_place_last, take_buffer_end} = header_head;
   assign {take_hit, take_task, take_list_index, take_page_code, take_first_offset, take_expected} = entry_taken;
+  assign take_space_lower = {1'b0, take_buffer_start[15:0]} + {1'b0, take_first_offset};
+  assign take_page_space  = {take_space_lower[16] ? take_start_upper : {1'b0, take_buffer_start[32:16]},
+                             take_space_lower[15:0]};
+  assign take_index       = 20'(take_page_space >> (5'd12 + {2'd0, take_page_code}));
 
   logic        segment_valid;
+  logic        segment_early;         // first element lookup issued in the take cycle
   logic        engine_accept;
   logic [5:0]  segment_opcode;
   logic [7:0]  segment_conn;
   logic [11:0] segment_pdu;
   logic [17:0] segment_itt;
   logic [15:0] segment_place_bytes;
+  logic [15:0] segment_place_last;
   logic        segment_hit;
   logic [9:0]  segment_task;
   logic [2:0]  segment_page_code;
@@ -241,11 +253,11 @@ module segment_planner (
       segment_pdu         <= take_pdu;
       segment_itt         <= take_itt;
       segment_place_bytes <= take_place_bytes;
+      segment_place_last  <= take_place_last;
       segment_hit         <= take_hit;
       segment_task        <= take_task;
       segment_page_code   <= take_page_code;
-      segment_page_space  <= {take_space_lower[16] ? take_start_upper : {1'b0, take_buffer_start[32:16]},
-                              take_space_lower[15:0]};
+      segment_page_space  <= take_page_space;
       segment_in_bounds   <= take_buffer_end <= {1'b0, take_expected};
       segment_first_offset <= take_first_offset;
       segment_expected    <= take_expected;
@@ -258,8 +270,11 @@ module segment_planner (
   logic [16:0] page_size;
   logic [15:0] page_mask;
   logic [19:0] first_index;
+  logic [19:0] second_index;
   logic [15:0] first_offset;
   logic [16:0] first_space;
+  logic [16:0] first_end;            // in-page offset of the last byte, page bits above it
+  logic        first_last;           // the segment ends in its first page
   logic [15:0] second_remaining;
   logic        fits_one_page;
 
@@ -267,10 +282,13 @@ module segment_planner (
   assign page_size        = 17'd1 << page_shift;
   assign page_mask        = 16'(page_size - 17'd1);
   assign first_index      = 20'(segment_page_space >> page_shift);
+  assign second_index     = first_index + 20'd1;
   assign first_offset     = segment_page_space[15:0] & page_mask;
   assign first_space      = page_size - {1'b0, first_offset};
+  assign first_end        = {1'b0, first_offset} + {1'b0, segment_place_last};
+  assign first_last       = (first_end & ~{1'b0, page_mask}) == 17'd0;
   assign second_remaining = segment_place_bytes + first_offset - page_size[15:0];
-  assign fits_one_page    = ((segment_place_bytes - 16'd1) >> page_shift) == 16'd0;
+  assign fits_one_page    = (segment_place_last >> page_shift) == 16'd0;
 
   // ENGINE CONTEXT
   engine_state_t engine_state;
@@ -287,7 +305,7 @@ module segment_planner (
   logic [19:0]   context_first_index;
   logic [15:0]   context_first_offset;
   logic [16:0]   context_first_space;
-  logic          context_single;       // segment spans at most two pages, pieces checked together
+  logic          context_single;       // segment spans at most two pages, the first piece goes out tentatively
   logic          context_commit;       // pieces are pushed as they hit
   logic [3:0]    error_code;
   logic [19:0]   error_detail;
@@ -324,7 +342,15 @@ module segment_planner (
   logic        iterator_stop;
 
   // LOOKUP PIPELINE
+  // A lookup issued in the take cycle has its stage 1 fields computed from the segment registers.
   logic        stage1_valid;
+  logic        stage1_early;
+  logic [19:0] stage1_index_q;
+  logic [15:0] stage1_offset_q;
+  logic [15:0] stage1_start_q;
+  logic [15:0] stage1_remaining_q;
+  logic [16:0] stage1_space_q;
+  logic        stage1_first_q;
   logic [19:0] stage1_index;
   logic [15:0] stage1_offset;
   logic [15:0] stage1_start;
@@ -344,21 +370,37 @@ module segment_planner (
   logic        stage2_last;
   logic [15:0] stage2_length;
 
-  assign stage1_last   = {1'b0, stage1_remaining} <= stage1_space;
+  always_comb begin
+    if (stage1_early) begin
+      stage1_index     = first_index;
+      stage1_offset    = first_offset;
+      stage1_start     = 16'd0;
+      stage1_remaining = segment_place_bytes;
+      stage1_space     = first_space;
+      stage1_first     = 1'b1;
+      stage1_last      = first_last;
+    end else begin
+      stage1_index     = stage1_index_q;
+      stage1_offset    = stage1_offset_q;
+      stage1_start     = stage1_start_q;
+      stage1_remaining = stage1_remaining_q;
+      stage1_space     = stage1_space_q;
+      stage1_first     = stage1_first_q;
+      stage1_last      = {1'b0, stage1_remaining_q} <= stage1_space_q;
+    end
+  end
+
   assign stage1_length = stage1_last ? stage1_remaining : stage1_space[15:0];
 
-  // STASH (pieces held until the whole segment has hit)
+  // STASH (first piece held for the AW side until the second piece has hit)
   logic        stash0_valid;
   logic [63:0] stash0_address;
   logic [16:0] stash0_low;
   logic [15:0] stash0_length;
-  logic [15:0] stash0_start;
-  logic        stash0_first;
   logic        stash1_valid;
   logic [63:0] stash1_address;
   logic [16:0] stash1_low;
   logic [15:0] stash1_length;
-  logic [15:0] stash1_start;
 
   // Every piece in flight or stashed has a queue place reserved before its lookup starts.
   logic [2:0] pieces_owed;
@@ -367,17 +409,34 @@ module segment_planner (
   assign pieces_owed     = {2'd0, stage1_valid} + {2'd0, stage2_valid} + {2'd0, stash0_valid} + {2'd0, stash1_valid};
   assign space_for_piece = {1'b0, wdesc_free} > {2'd0, pieces_owed} && {1'b0, piece_free} > {2'd0, pieces_owed};
 
+  // The first element is looked up in the take cycle when the engine is free and the entry comes
+  // straight from the task unit. Segments that turn out to need no lookup drop the result.
+  logic issue_early;
   logic issue_from_segment;
   logic issue_from_iterator;
   logic issue;
+  logic [7:0] early_set;
+  logic [7:0] segment_set;
+  logic [7:0] iterator_set;
 
-  assign issue_from_segment  = accept_lookup && space_for_piece;
+  assign issue_early         = take && !segment_valid && engine_state == ENGINE_IDLE && !entry_queued
+                            && !stage1_valid && !stage2_valid && space_for_piece;
+  assign issue_from_segment  = accept_lookup && space_for_piece && (!segment_early || fits_one_page);
   assign issue_from_iterator = engine_state == ENGINE_LOOKUP && !iterator_stop && !(stage1_valid && stage1_last)
-                            && space_for_piece;
-  assign lookup_request      = issue_from_segment || issue_from_iterator;
-  assign lookup_set          = (engine_state == ENGINE_IDLE ? first_index[7:0] : iterator_index[7:0])
-                             ^ (engine_state == ENGINE_IDLE ? segment_task[7:0] : context_task[7:0]);
+                            && !(stage2_valid && stage2_last) && space_for_piece;
+  assign early_set           = take_index[7:0] ^ take_task[7:0];
+  assign segment_set         = (segment_early ? second_index[7:0] : first_index[7:0]) ^ segment_task[7:0];
+  assign iterator_set        = iterator_index[7:0] ^ context_task[7:0];
+  assign lookup_request      = issue_early || issue_from_segment || issue_from_iterator;
+  assign lookup_set          = issue_early ? early_set : (engine_state == ENGINE_IDLE ? segment_set : iterator_set);
   assign issue               = lookup_request && lookup_grant;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      segment_early <= 1'b0;
+    else if (take)
+      segment_early <= issue_early && lookup_grant;
+  end
 
   // HIT STAGE
   logic        hit0;
@@ -390,6 +449,7 @@ module segment_planner (
   logic [16:0] piece_low;        // host address bits 15:0 of the piece and the carry above them
   logic        stage2_good;
   logic        stage2_abort;
+  logic        stage1_kill;
 
   assign hit0            = tag_row[31] && tag_row[29:20] == context_task && tag_row[19:0] == stage2_index;
   assign hit1            = tag_row[63] && tag_row[61:52] == context_task && tag_row[51:32] == stage2_index;
@@ -402,31 +462,44 @@ module segment_planner (
   assign stage2_good     = stage2_valid && (hit0 || hit1) && element_valid;
   assign stage2_abort    = stage2_valid && !stage2_good;
 
+  // Nothing follows a piece that failed or the last piece, and a take-cycle lookup of a segment in
+  // error is dropped.
+  assign stage1_kill = stage2_abort || (stage2_good && stage2_last) || (stage1_early && engine_accept && accept_error);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stage1_valid <= 1'b0;
+      stage1_early <= 1'b0;
       stage2_valid <= 1'b0;
     end else begin
-      stage1_valid <= issue && !stage2_abort && !(stage2_good && stage2_last && !context_commit && !context_single);
-      stage2_valid <= stage1_valid && !stage2_abort && !(stage2_good && stage2_last && !context_commit && !context_single);
+      stage1_valid <= issue && !stage2_abort && !(stage2_good && stage2_last);
+      stage1_early <= issue && issue_early;
+      stage2_valid <= stage1_valid && !stage1_kill;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_from_segment) begin
-      stage1_index     <= first_index;
-      stage1_offset    <= first_offset;
-      stage1_start     <= 16'd0;
-      stage1_remaining <= segment_place_bytes;
-      stage1_space     <= first_space;
-      stage1_first     <= 1'b1;
+    if (issue && issue_from_segment && segment_early) begin
+      stage1_index_q     <= second_index;
+      stage1_offset_q    <= 16'd0;
+      stage1_start_q     <= first_space[15:0];
+      stage1_remaining_q <= second_remaining;
+      stage1_space_q     <= page_size;
+      stage1_first_q     <= 1'b0;
+    end else if (issue && issue_from_segment) begin
+      stage1_index_q     <= first_index;
+      stage1_offset_q    <= first_offset;
+      stage1_start_q     <= 16'd0;
+      stage1_remaining_q <= segment_place_bytes;
+      stage1_space_q     <= first_space;
+      stage1_first_q     <= 1'b1;
     end else if (issue) begin
-      stage1_index     <= iterator_index;
-      stage1_offset    <= iterator_offset;
-      stage1_start     <= iterator_start;
-      stage1_remaining <= iterator_remaining;
-      stage1_space     <= iterator_space;
-      stage1_first     <= iterator_first;
+      stage1_index_q     <= iterator_index;
+      stage1_offset_q    <= iterator_offset;
+      stage1_start_q     <= iterator_start;
+      stage1_remaining_q <= iterator_remaining;
+      stage1_space_q     <= iterator_space;
+      stage1_first_q     <= iterator_first;
     end
     if (stage1_valid) begin
       stage2_index     <= stage1_index;
@@ -441,17 +514,25 @@ module segment_planner (
   end
 
   // RESULT ACTIONS
+  // A two-page segment sends its first piece to the W side at once, marked tentative. The W side
+  // holds it back until the next W descriptor arrives: the second piece confirms it, a discard
+  // cancels it. Its AW piece waits in the stash until the second piece has hit.
+  logic push_w_now;
+  logic push_w_tentative;
+  logic discard_push;
   logic push_piece_now;
   logic push_stash0;
   logic push_stash1;
   logic segment_done;
   logic to_commit;
 
-  assign push_stash1    = stash1_valid;
-  assign push_stash0    = stage2_good && context_single && stage2_last && stash0_valid;
-  assign push_piece_now = stage2_good && ((context_single && stage2_last && !stash0_valid) || context_commit);
-  assign segment_done   = stage2_good && stage2_last && (context_single || context_commit);
-  assign to_commit      = stage2_good && stage2_last && !context_single && !context_commit;
+  assign push_w_now       = stage2_good && (context_single || context_commit);
+  assign push_w_tentative = stage2_good && context_single && !stage2_last;
+  assign push_stash1      = stash1_valid;
+  assign push_stash0      = stage2_good && context_single && stage2_last && stash0_valid;
+  assign push_piece_now   = stage2_good && ((context_single && stage2_last && !stash0_valid) || context_commit);
+  assign segment_done     = stage2_good && stage2_last && (context_single || context_commit);
+  assign to_commit        = stage2_good && stage2_last && !context_single && !context_commit;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -459,68 +540,52 @@ module segment_planner (
       stash1_valid <= 1'b0;
     end else begin
       stash1_valid <= push_stash0;
-      if (stage2_good && context_single && !stage2_last)
+      if (push_w_tentative)
         stash0_valid <= 1'b1;
-      else if (push_stash0 || (stage2_valid && !stage2_good && !stage2_miss))
+      else if (push_stash0 || discard_push)
         stash0_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage2_good && context_single && !stage2_last) begin
+    if (push_w_tentative) begin
       stash0_address <= element_address;
       stash0_low     <= piece_low;
       stash0_length  <= stage2_length;
-      stash0_start   <= stage2_start;
-      stash0_first   <= stage2_first;
     end
     if (push_stash0) begin
       stash1_address <= element_address;
       stash1_low     <= piece_low;
       stash1_length  <= stage2_length;
-      stash1_start   <= stage2_start;
     end
   end
 
   // DESCRIPTOR PUSH
-  logic        discard_push;
   logic [63:0] push_address;
   logic [16:0] push_low;
   logic [15:0] push_length;
-  logic [15:0] push_start;
-  logic        push_first;
-  logic        push_last;
 
   always_comb begin
     push_address = element_address;
     push_low     = piece_low;
     push_length  = stage2_length;
-    push_start   = stage2_start;
-    push_first   = stage2_first;
-    push_last    = stage2_last;
     if (push_stash1) begin
       push_address = stash1_address;
       push_low     = stash1_low;
       push_length  = stash1_length;
-      push_start   = stash1_start;
-      push_first   = 1'b0;
-      push_last    = 1'b1;
     end else if (push_stash0) begin
       push_address = stash0_address;
       push_low     = stash0_low;
       push_length  = stash0_length;
-      push_start   = stash0_start;
-      push_first   = stash0_first;
-      push_last    = 1'b0;
     end
   end
 
   assign piece_push = push_stash1 || push_stash0 || push_piece_now;
-  assign wdesc_push = piece_push || discard_push;
   assign piece_data = {context_task, push_low, push_length, push_address};
-  assign wdesc_data = discard_push ? {1'b1, 46'd0}
-                                   : {1'b0, push_first, push_last, push_low[4:0], push_low[11:5],
-                                      push_length, push_start};
+  assign wdesc_push = push_w_now || discard_push;
+  assign wdesc_data = discard_push ? {1'b1, 47'd0}
+                                   : {1'b0, push_w_tentative, stage2_first, stage2_last, piece_low[4:0], piece_low[11:5],
+                                      stage2_length, stage2_start};
 
   // ENGINE
   logic        miss_seen_pending;
@@ -542,12 +607,15 @@ module segment_planner (
       context_commit <= 1'b0;
       sgl_miss_pulse <= 1'b0;
     end else begin
-      sgl_miss_pulse <= stage2_miss;
+      sgl_miss_pulse <= engine_state == ENGINE_LOOKUP && stage2_miss;
       case (engine_state)
         ENGINE_IDLE: begin
           if (engine_accept) begin
-            engine_state   <= accept_error ? ENGINE_ERROR : ENGINE_LOOKUP;
             context_commit <= 1'b0;
+            if (accept_error)
+              engine_state <= ENGINE_ERROR;
+            else
+              engine_state <= ENGINE_LOOKUP;
           end
         end
         ENGINE_LOOKUP: begin
@@ -565,14 +633,22 @@ module segment_planner (
             engine_state <= ENGINE_IDLE;
         end
         ENGINE_MISS_DRAIN: begin
-          if (!fills_pending)
-            engine_state <= miss_seen_pending ? ENGINE_LOOKUP : ENGINE_MISS_ADDRESS;
+          if (!fills_pending) begin
+            if (miss_seen_pending)
+              engine_state <= ENGINE_LOOKUP;
+            else
+              engine_state <= ENGINE_MISS_ADDRESS;
+          end
         end
         ENGINE_MISS_ADDRESS: engine_state <= ENGINE_MISS_CHECK;
         ENGINE_MISS_CHECK:   engine_state <= ENGINE_MISS_REQUEST;
         ENGINE_MISS_REQUEST: begin
-          if (miss_accept)
-            engine_state <= (miss_second || !miss_prefetch) ? ENGINE_MISS_WAIT : ENGINE_MISS_ADDRESS;
+          if (miss_accept) begin
+            if (miss_second || !miss_prefetch)
+              engine_state <= ENGINE_MISS_WAIT;
+            else
+              engine_state <= ENGINE_MISS_ADDRESS;
+          end
         end
         default: begin
           if (!fills_pending)
@@ -609,11 +685,17 @@ module segment_planner (
   end
 
   // Iterator: loaded at accept, stepped on each issue, rewound to a missed piece or to the first piece.
+  logic first_issued;
+  logic second_issued;
+
+  assign first_issued  = segment_early || (issue_from_segment && lookup_grant);
+  assign second_issued = segment_early && issue_from_segment && lookup_grant;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       iterator_stop <= 1'b0;
     end else if (engine_accept) begin
-      iterator_stop <= 1'b0;
+      iterator_stop <= second_issued || (segment_early && first_last);
     end else if (engine_state == ENGINE_LOOKUP && stage2_abort) begin
       iterator_stop <= 1'b0;
     end else if (to_commit) begin
@@ -625,8 +707,8 @@ module segment_planner (
 
   always_ff @(posedge clk) begin
     if (engine_accept) begin
-      if (issue_from_segment) begin
-        iterator_index     <= first_index + 20'd1;
+      if (first_issued) begin
+        iterator_index     <= second_index;
         iterator_offset    <= 16'd0;
         iterator_start     <= first_space[15:0];
         iterator_remaining <= second_remaining;

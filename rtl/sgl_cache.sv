@@ -62,6 +62,14 @@ module sgl_cache (
     COMMAND_DONE
   } command_state_t;
 
+  // FILL PORT
+  logic         fill_valid_q;
+  logic         fill_matched_q;
+  logic [127:0] fill_data_q;
+
+  assign sgl_fill_ready = ready && !fill_valid_q;
+  assign unmatched_fill = fill_valid_q && !fill_matched_q;
+
   // MACROS
   logic        tag_enable;
   logic        tag_write;
@@ -188,25 +196,11 @@ module sgl_cache (
   end
 
   // FILL REGISTER
-  logic         fill_valid_q;
-  logic         fill_matched_q;
-  logic [127:0] fill_data_q;
-  logic         fill_accept;
-  logic         fill_clk;
-
-  assign sgl_fill_ready = ready && !fill_valid_q;
-  assign fill_accept    = sgl_fill_valid && sgl_fill_ready;
-  assign unmatched_fill = fill_valid_q && !fill_matched_q;
-
-  clock_gate u_fill_gate (
-    .clk         (clk),
-    .enable      (fill_accept),
-    .test_enable (scan_en),
-    .gated_clk   (fill_clk)
-  );
-
-  always_ff @(posedge fill_clk) begin
-    fill_data_q <= sgl_fill_data;
+  // The fill is taken by plain flops in its handshake cycle. sgl_fill_valid feeds no clock gate and
+  // no shared net, because the data is only held by the fetcher in that cycle.
+  always_ff @(posedge clk) begin
+    if (sgl_fill_valid && sgl_fill_ready)
+      fill_data_q <= sgl_fill_data;
   end
 
   // A fill matches the oldest request; none can be installing while the register is free.
@@ -214,7 +208,7 @@ module sgl_cache (
     if (reset) begin
       fill_valid_q   <= 1'b0;
       fill_matched_q <= 1'b0;
-    end else if (fill_accept) begin
+    end else if (sgl_fill_valid && sgl_fill_ready) begin
       fill_valid_q   <= 1'b1;
       fill_matched_q <= pending_count != 2'd0;
     end else if (install_done || (unmatched_fill && unmatched_fill_taken)) begin

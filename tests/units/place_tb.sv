@@ -326,7 +326,7 @@ module place_tb;
       beat_last  <= b.last;
       beat_keep  <= '1;
       if (b.kind == 2'd0) begin
-        entry_due.push_back(cycle + 5);
+        entry_due.push_back(cycle + 6);
         entry_segment.push_back(b.segment);
       end
       if (b.kind == 2'd1) begin
