@@ -415,9 +415,10 @@ page list and cache.
   lanes with wstrb low is not specified.
 - Bursts are issued in byte order: segments in the order the TOE delivered them and, within a
   segment, in increasing position.
-- W beats follow AW order, and the beats of two bursts never interleave. The first W beat of a burst
-  can be presented before, with or after its AW, as AXI4 allows.
+- W beats follow AW order, and the beats of two bursts never interleave.
 - An ID is not used again until its response has been taken. Responses can come in any order.
+  dma_bready is low in the cycle after each response, so responses are taken at most one every two
+  cycles.
 
 SGL request and fill
 --------------------
@@ -740,9 +741,6 @@ command's effect is complete, and its read data in place, when the busy bit read
 
 - A write to TASK_COMMAND while the task command is busy returns SLVERR (2) and is ignored, and so
   does a write to SGL_COMMAND while the SGL command is busy.
-- A write to TASK_DATA0 to TASK_DATA3 while the task command is busy is taken with OKAY. Whether
-  the command uses it, or a read command overwrites it, is not specified, so software writes them
-  only while the command is idle.
 - A write with op 0 (or SGL op 3) only updates the register and starts nothing.
 - **Load (task op 1).** The task is flushed from the SGL cache first (Kudus-DDP specification, Flush
   on load). The entry is then written from TASK_DATA0 to TASK_DATA3, with bits 33:0 replaced by
@@ -770,14 +768,32 @@ Where requests meet
      - Also forwarded. From three cycles on, the result is read from the register file. The digest is
        the same as for segments combined one by one.
    * - Segments of two generations of one slot within two cycles
-     - Not specified. The TOE reuses a slot only when its previous PDU takes no more segments. An
-       older generation's open entry reads as empty.
+     - The newest update of the slot decides. A segment whose generation differs from it starts from
+       an empty entry, so a new PDU only has to differ in generation from the PDU before it on the
+       slot. The TOE changes a slot's generation for each new PDU on it and sends no more segments of
+       the previous PDU.
    * - SGL fill, and a lookup of the same set
-     - The lookup waits until the fill has been written and then sees the new line. Lookups of other
-       sets go on, in any order against the fill.
+     - Never at the same time. No lookup is issued while a request is outstanding, and a fill install
+       (three cycles) takes the tag port ahead of lookups. A lookup after the install sees the new
+       line.
+   * - Two fills back to back
+     - sgl_fill_ready is low in the cycle after each fill. It rises again when the fill has been
+       installed, at least three cycles later, or for an unmatched fill when its event has been
+       taken. Fills are taken at most one every two cycles, and fills that match a request at most
+       one every four.
+   * - W beat ready before its AW
+     - W beats are not held for their AW. The first W beat of a burst can be presented before, with
+       or after its AW, as AXI4 allows, although the AW usually leads. The AW of the first piece of a
+       segment that is cut in two waits until the second piece has hit, and its W beat waits as well.
    * - Task load, and a lookup of the same entry
-     - A lookup that reads the bank before the load's write sees the old entry, and one after it the
-       new entry.
+     - A lookup that reads the bank before the load's first write sees the old entry. The load first
+       writes the new entry with valid clear, so lookups from then until its last write (after the
+       flush) are tag misses. Lookups after the last write see the new entry.
+   * - TASK_DATA write while the task command is busy
+     - Taken with OKAY. A load uses TASK_DATA as it is when the core takes the command, which can be
+       some cycles after the command write or after the walk of a core reset. A read command
+       overwrites all four words when it finishes. Software therefore writes them only while the
+       command is idle.
    * - Task read or invalidate, and count updates of the same entry
      - The command and each update take effect whole, in the order in which the task unit takes
        them, and that order is free. After an invalidate no update changes the entry.
@@ -790,27 +806,40 @@ Where requests meet
      - Lookups go first, and the lookup sees the entry before or after the update. Only the valid
        bit can differ, so a lookup just after the completing update is a tag miss.
    * - Two count updates of one task
-     - Applied in arrival order, each on the result of the one before. Write responses and verdicts
-       of one task can arrive in any order.
+     - Applied one at a time in arrival order, each on the result of the one before. A write response
+       and a verdict that arrive in the same cycle are applied response first. Write responses and
+       verdicts of one task can arrive in any order.
    * - OKAY response for a task whose entry is no longer valid
      - The ID is freed, and the entry is not changed. No event is sent.
-   * - Event FIFO full
-     - Nothing is dropped. Each source waits, and the block stops taking TOE beats, write responses
-       and fills until there is room.
+   * - Events from several sources at once
+     - A digest error event goes first, then a task complete event, then a place unit event. Within
+       the place unit a write error or unmatched B event goes ahead of an unmatched fill event, and
+       that ahead of a segment event.
+   * - Event queue filling up
+     - Nothing is dropped. Digest error events always enter the queue. Task and place events enter
+       only while fewer than 8 are queued, which keeps the rest for digest events, and at 8 the block
+       stops taking TOE beats. A source whose event cannot enter waits. Write responses and fills
+       that need an event then wait too. OKAY responses stop once 8 count updates wait in the task
+       unit, because no update starts while a complete event waits.
    * - AXI4 error response (bresp other than 0)
-     - Write error event with bresp and bid. The ID is freed and the bytes are not credited, so the
-       task does not complete.
+     - Write error event with the burst's task index, bresp and bid, and zero connection, handle and
+       ITT bits 17:10. The ID is freed and the bytes are not credited, so the task does not
+       complete.
    * - Write response with an ID not in use
-     - Taken and dropped, unmatched B event.
+     - Taken and dropped, never credited. Unmatched B event with bresp and bid and every other field
+       zero.
    * - Fill with no request outstanding
-     - Taken and dropped, unmatched fill event.
+     - Taken and dropped, never installed. Unmatched fill event.
    * - CSR command during a core reset
      - The write is taken (OKAY, unless the command is busy) and the command stays busy. It is
        carried out in whole after the initialization walk. A command pending or in progress when
-       the reset starts is also carried out again in whole after the walk.
+       the reset starts is also carried out again in whole after the walk, unless the register side
+       had already seen its acknowledge. Such a command counts as done, and the walk clears what it
+       wrote.
    * - Reg reset during a command
-     - A command the core has taken is completed by the core, and its read data is discarded. One the
-       core has not seen is lost. After the reset, STATUS shows the command busy until the core has
-       finished, and no new command starts before that.
+     - A command the core has taken is completed by the core, and its read data is discarded. A load
+       completes with the TASK_DATA it took at the start. The core raises the acknowledge as soon as
+       the request drops and holds it until the command has finished, so STATUS shows the command
+       busy and a new command write gets SLVERR until then. A command the core has not seen is lost.
    * - CSR read and write outstanding together
      - Served independently. If they address the same register, the order is free.

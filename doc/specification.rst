@@ -9,8 +9,9 @@ interleaved with other PDUs, and writes the payload straight into the task's hos
 256-bit AXI4 write master. The chip has two instances, one per port.
 
 The block is hardened flat as ``kudus_ddp`` in ASAP7 with a 943 ps core clock (1.06 GHz at the SS
-corner). It has about 48,000 instances and nine SRAM macros. What is seen at the ports and registers
-is specified in Kudus-DDP interface, and this note covers the design behind it.
+corner). It was planned at about 48,000 instances, and the first synthesis estimate is about 67,800
+cells (see Size), with nine SRAM macros. What is seen at the ports and registers is specified in
+Kudus-DDP interface, and this note covers the design behind it.
 
 Operation
 ---------
@@ -170,62 +171,52 @@ RTL from the first synthesis.
 - The byte rotator is split into a 16-byte step and a 1-byte step, one stage each.
 - Each task macro's output is registered before the 4:1 bank select.
 - toe_tready and dma_wready each drive only a skid buffer.
-- The accumulator forward path (12-bit handle compare, select, XOR) stays within one cycle.
+- The accumulator update sums and compares every candidate old entry in parallel, so the slot
+  compare only selects among finished results.
 
-The plan for the first data beat is counted from cycle 0, the cycle in which the TOE hands it over.
-BHS beat 0 is taken in cycle -2 and beat 1 in cycle -1.
+Cycles count clock edges from the one at which the TOE hands over the first data beat (cycle 0).
+BHS beat 0 is taken at cycle -2 and beat 1 at cycle -1. A beat reaches the internal beat bus one
+cycle after it is taken. The task lookup is issued at cycle 0, the cycle after beat 0 is on the
+bus, and its entry arrives 4 cycles later. The place unit then runs as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 46 46
+   :widths: 8 92
 
    * - cycle
-     - header and task
-     - data and place
-   * - -1
-     - beat 0 on the internal beat bus
-     -
-   * - 0
-     - lookup issued (ITT, connection), beat 1 on the beat bus
-     - first data beat taken at the TOE
-   * - 1
-     - task bank read, header fields valid
-     - data beat into the delay line and CRC stage 1
-   * - 2
-     - bank output registers
-     - CRC stage 2
-   * - 3
-     - bank select and hit check
-     -
+     - place unit
    * - 4
-     - task entry valid
-     - header and entry paired, page space position, element index, set, bounds sum
+     - Entry arrives, and header and entry are paired. Page space sum, element index and set are
+       computed. The tag and data macros are read for the first piece at once when the engine is
+       idle and the entry comes straight from the task unit.
    * - 5
-     -
-     - tag and data macros read, bounds compare
+     - Macro outputs registered, piece geometry computed. A segment no longer than a page also
+       reads element k + 1 now, and the result is dropped if the segment ends in its first page.
    * - 6
-     -
-     - macro outputs registered
+     - Tag compare and host address. The first piece's W descriptor is pushed, marked tentative if
+       a second piece follows.
    * - 7
-     -
-     - tag compare, way select, host address
+     - The second piece is compared. Its descriptor confirms the first one, or a discard cancels it.
+       The sequencer issues the first beat.
    * - 8
-     -
-     - burst cut and AWLEN, rotation 16-byte step
+     - Control register. A tentative beat waits until it is confirmed (a miss of the second piece
+       holds it until the fill), and a cancelled one is dropped. Merge and 16-byte rotation step.
    * - 9
-     -
-     - AW valid, rotation 1-byte step
+     - 1-byte rotation step into the W register.
    * - 10
-     -
-     - W beat with the first placed byte
+     - W handshake.
 
-The first W handshake comes at cycle 10 on a cache hit without backpressure, against the limit of
-13, which leaves 3 cycles. Each piece of a segment takes one element lookup, and the lookup of the
-next piece runs while the current piece's beats are written, so a hit adds no bubble.
+The AW of the first piece of a split segment is queued only once the second piece has hit. On a
+plain hit the first W handshake comes at cycle 10, against the limit of 13. Behind a cut, data beats
+of a segment leave 2 or 3 W beats later, and a W backlog from the segment before can add one. The
+worst measured is 13 cycles (hit_latency_cycles of ``+test=workload``).
 
-In the combine unit the accumulator read is issued so that its data arrives with the contribution.
-The update (forward select, XOR, verdict compare) takes one cycle and the write follows in the
-next, so two updates can be in flight and both are forwarded.
+A segment's partial leaves the CRC unit 2 cycles after its last beat is on the beat bus, and the
+combine unit gives the verdict M + 2 cycles after the partial (6 cycles for M = 4). The combine unit
+reads the accumulator M - 1 cycles after the partial arrives and registers the read data. The update
+(forward select, XOR, landed sum, verdict compare) and the macro write happen in one cycle. The read
+of a segment two cycles behind falls in the cycle of that write and returns the old row, so the unit
+forwards from the updates one and two cycles ahead (see Accumulator entry).
 
 Memories
 --------
@@ -294,9 +285,15 @@ landed equals T and the accumulator equals CHECK, and the entry is written close
 entry is written open with generation g.
 
 A segment of the same handle one or two cycles later must see this result, so the unit forwards from
-both updates in flight, comparing all 12 handle bits. The TOE reuses a slot with a new generation
-only when its previous PDU takes no more segments, and the generation makes a stale open entry read
-as empty.
+both updates in flight. It compares the 8-bit slot first and takes the newest update of the slot,
+and only then applies the generation and open checks to it. If that update holds another
+generation or is closed, the segment starts from an empty entry and older sources are not used. A
+compare of all 12 handle bits would pass over a newer update of another generation and could take
+an abandoned PDU's partial when one slot carries generations 0, 1 and 0 in three consecutive
+cycles. With the slot compare first, any sequence of generations is handled.
+
+The TOE must keep two rules for this. A slot's generation changes for each new PDU on that slot, and
+a slot is given to a new PDU only when its previous PDU takes no more segments.
 
 Task entry
 ~~~~~~~~~~
@@ -313,7 +310,8 @@ The entry fills one 128-bit row. The bit layout is in Kudus-DDP interface, Task 
   reserved and make every lookup of the entry a tag miss.
 - **First-page offset (16 bits).** The offset of the buffer's first byte in its first page.
 - **Connection and ITT bits 17 to 10.** Both are checked on every lookup.
-- **Valid.** It is cleared by an invalidate command and when the task completes.
+- **Valid.** A load sets it in its last step (from TASK_DATA3 bit 25). It is cleared by an
+  invalidate command and when the task completes.
 
 A lookup hits when the entry is valid, its connection and ITT bits 17 to 10 match the segment and
 its page size code is at most 4.
@@ -341,11 +339,24 @@ that are applied before the bytes of their PDU have been credited. The count is 
 and only an update that lands on zero completes the task. A load with an expected length of zero
 gives a count of zero and no event.
 
-Lookups have priority in a task bank and take at most one cycle in three, so count updates and CSR
-commands use the free cycles of the addressed bank. Updates of one task are applied in the order in
-which they arrive, each on the result of the one before. A verdict is applied within a few cycles,
-and a resent PDU follows the digest error event by a round trip to the initiator, so the count never
-passes zero while a bad verdict is still queued.
+Lookups have priority in a task bank, with a fixed latency of 4 cycles, and take at most one cycle
+in three. Count updates and CSR commands use the free cycles of the addressed bank, one job at a
+time.
+
+- Write response credits and verdicts share one update queue of 16 entries, in arrival order. A
+  credit and a verdict of the same cycle are queued credit first. A later write response therefore
+  never overtakes a verdict, and each update works on the result of the one before.
+- Updates are applied one at a time as a read-modify-write of about 6 to 7 cycles. None starts while
+  a task complete event waits for the event unit.
+- Credits are taken while fewer than 8 updates wait, and hold rises when 4 or more wait. Verdicts
+  have no ready. A verdict reaches the task unit 8 cycles after its segment's last beat left the
+  ingress, and the ingress passes at most 4 beats once hold has risen, so at most 4 verdicts arrive
+  after hold and the queue peaks at 12 entries. An assertion in the RTL fires on an overflow.
+- A queued command waits for the update in progress and then goes ahead of the queued updates.
+
+A verdict waits behind at most 11 queued updates, which takes under 100 cycles while the event
+stream takes events. A resent PDU follows the digest error event by a round trip to the initiator,
+so the count never passes zero while a bad verdict is still queued.
 
 A write error response gives no credit, and neither does a segment that is not placed (bounds error,
 SGL error). Such a task never completes, and software aborts it after the error event.
@@ -364,9 +375,9 @@ Only data bytes are placed, that is positions o to min(o + L, DSL) - 1 of the PD
 o >= DSL places nothing.
 
 - The buffer position of PDU position x is b = buffer offset + x.
-- Before any AW, the segment is checked against the expected length. The sum buffer offset +
-  min(o + L, DSL) must not exceed it, or else nothing of the segment is placed and a bounds error
-  event is sent.
+- Before any AW, a segment that places bytes is checked against the expected length. The sum buffer
+  offset + min(o + L, DSL) must not exceed it, or else nothing of the segment is placed and a bounds
+  error event is sent.
 - The page space position is q = first-page offset + b. With the page size S = 4096 << code, the
   element is k = q / S, the in-page offset is r = q mod S, and the host address is
   element[k].address + r.
@@ -374,9 +385,26 @@ o >= DSL places nothing.
   Each piece is one AXI4 burst of at most 4 KiB, so at most 128 beats. A piece never crosses a
   4 KiB line of host memory.
 - The W beats carry each byte in lane (host address mod 32), with wstrb marking exactly the burst's
-  bytes. W follows AW order without interleaving.
+  bytes. W follows AW order without interleaving. W beats are not held for their AW, as AXI4
+  allows, although the AW usually leads.
 - An element whose valid bit is 0 is not used. The segment gets an SGL error event and nothing of it
   is placed.
+
+The place unit takes the segments one at a time in arrival order. It looks up the element of each
+page a segment touches and hands each page's piece to a burst planner, which cuts it into bursts at
+the 4 KiB host-address boundaries. When it takes a segment, it checks in this order: opcode, tag
+miss, no bytes to place, bounds. The first that applies ends the segment,
+with an opcode error, tag miss or bounds error event, or with no event for a segment that places no
+bytes. The element valid bits are checked by the lookups that follow.
+
+- A segment of at most one page touches at most two pages, so it needs at most two element
+  lookups. They go back to back, and the first page's piece goes to the W side marked tentative. It
+  is confirmed when the second element hits and dropped when that element is invalid, and its AW is
+  queued only after the confirmation. A miss of the second element holds the tentative beat until
+  the fill.
+- A longer segment first looks up every element to check it, then looks them up again and pushes
+  each page's piece as it hits. An element that turns invalid only in the second pass leaves the
+  earlier pieces placed (see Known limitations).
 
 The first-page offset must be below S. With that, k stays below 2^20 for every buffer shorter than
 4 GiB less one page.
@@ -393,38 +421,53 @@ The cache is two-way set-associative with 256 sets and holds 512 elements.
 - One data macro per way holds the element's 128 bits in the row of its set.
 - A lookup reads the tag row and both data rows in one cycle. A hit needs a valid half with the same
   task and k.
-- Hits do not write the tag macro. The LRU bit is written with each fill and points to the other
-  way, so replacement follows the order of fills.
+- Hits do not write the tag macro. The LRU bit is written only when a fill is installed, and it then
+  points to the other way, so replacement follows the order of fills.
+- The tag macro has one port, served in this order: the walk after reset, a fill install (read,
+  wait, write, three cycles), a lookup, a step of the task flush walk (a read-modify-write in cycles
+  with no lookup), a step of the flush-all walk (a write), a tag row read command.
 
 Miss and prefetch
 ~~~~~~~~~~~~~~~~~
 
-A miss stalls the segment until its fill has been written. The unit requests element k, and it also
-requests k + 1 when page k + 1 starts below first-page offset + expected length, so that a segment
-crossing into the next page usually hits. At most two requests are outstanding, and fills come back
-in request order, one per request.
+A miss stalls the segment. If fills are still pending when the miss is seen, the unit waits for
+them and looks up again. Otherwise it requests element k, and also k + 1 when page k + 1 starts
+below first-page offset + expected length, so that a segment crossing into the next page usually
+hits. It then waits until every fill has been installed and retries from the missed piece. At most
+two requests are outstanding, and fills come back in request order, one per request.
 
 A fill is installed into its set, in the way that already holds the same tag if there is one, else
-in the LRU way. A lookup of a set with an outstanding request waits until that fill has been
-written, and then looks up. A miss therefore never requests an element that is already on its way,
-and a lookup never sees a half-written line. A fill that matches no outstanding request is dropped
-with an unmatched fill event.
+in the LRU way. No lookup is issued while a request is outstanding, and the install takes the tag
+port ahead of lookups, so a fill and a lookup of the same set never overlap. A miss therefore never
+requests an element that is already on its way, and a lookup never sees a half-written line. A fill
+is taken in its handshake cycle, and sgl_fill_ready stays low until it has been installed, so fills
+come at most one every two cycles. A fill that matches no outstanding request is dropped with an
+unmatched fill event and never installed.
 
 Flush on load
 ~~~~~~~~~~~~~
 
-A task index is reused by a new task, and its new page list can differ. Before a load writes the
-entry, the task unit asks the place unit to flush the task.
+A task index is reused by a new task, and its new page list can differ. A reload may therefore go
+ahead only when no burst, fill, queued segment or queued count update of the task is left. The load
+runs as follows.
 
-- The place unit first waits until no burst of the task is outstanding and no fill for it is
-  pending. A late write response of the old task can then no longer be credited to the new one.
-- It then walks the 256 sets and clears every line whose tag holds the task index. The walk uses the
-  tag macro's free cycles, and other traffic goes on.
-- After the walk it answers, and the task unit writes the new entry.
+- The task unit takes the load data with the command and writes the new entry with its valid bit
+  clear, so new lookups of the task miss.
+- It waits 8 cycles, so that lookups already in the pipeline (latency 4) reach the place unit, and
+  then raises the flush request.
+- The place unit waits until every segment it had taken before the request has left the sequencer
+  and its pieces have reached the burst table, no burst of the task is outstanding and no fill for
+  it is pending. It then walks the 256 sets and clears every line whose tag holds the task index,
+  with one read-modify-write per set in cycles with no lookup, so other traffic goes on. After the
+  walk it answers.
+- The task unit applies the count updates queued before the answer. They find the entry invalid and
+  change nothing, so no late credit of the old task reaches the new one.
+- A final read-modify-write sets the valid bit, and the command finishes.
 
-A segment that reads the entry before the load's write sees the old entry. Software must therefore
-stop the TOE from delivering segments of the old task before it loads the entry. When the new task
-uses other ITT bits 17 to 10, whatever of the old task still arrives is rejected as a tag miss.
+A segment that reads the entry before the load's first write sees the old entry. Software must
+therefore stop the TOE from delivering segments of the old task before it loads the entry. When the
+new task uses other ITT bits 17 to 10, whatever of the old task still arrives is rejected as a tag
+miss.
 
 Outstanding bursts
 ~~~~~~~~~~~~~~~~~~
@@ -432,23 +475,43 @@ Outstanding bursts
 The place unit keeps a table of 16 entries by AXI ID, each with a valid bit, the task index and the
 burst's byte count. An AW takes the lowest free ID and waits when none is free. An OKAY response
 credits the bytes to the task and frees the ID. Any other response sends a write error event and
-frees the ID without credit. A response whose ID is not in use is dropped with an unmatched B event,
-so a neighbour that breaks the reset rule cannot corrupt a later task.
+frees the ID without credit. A response whose ID is not in use is dropped with an unmatched B event
+and never credited, so a neighbour that breaks the reset rule cannot corrupt a later task.
 
 Events
 ------
 
-The task unit, the place unit and the event unit itself (digest errors) feed one event FIFO of 16
+The task unit, the place unit and the event unit itself (digest errors) feed one event queue of 16
 entries. The format and codes are in Kudus-DDP interface, Events.
 
-- Every event is delivered, and none is ever dropped. A source without room waits, and each unit
-  raises hold early enough that nothing it must report is lost. While the event stream is
-  backpressured, the block stops taking TOE beats, write responses and fills.
-- Events of one source leave in the order in which they happened.
-- The event unit serves a queued digest error event ahead of a task event, so a digest error event
-  of a PDU always leaves before the complete event of its task.
+- Every event is delivered, and none is ever dropped. Digest verdicts have no ready, so a digest
+  error event always enters the queue. Task and place events enter only while fewer than 8 are
+  queued, which keeps 8 places for digest events, and hold rises at 8. At most 4 verdicts can still
+  come after hold (see Task count and completion), so the queue never overflows.
+- In one cycle a digest error event goes first, then a task event, then a place event. Within the
+  place unit a waiting write response event goes ahead of a waiting unmatched fill event, and that
+  ahead of a waiting segment event.
+- Events of one kind from one unit leave in the order in which they happened.
+- A digest error event enters the queue in the cycle of its verdict, when the verdict itself only
+  enters the task unit's update queue. The complete event that the verdict can cause is therefore
+  queued later, and the host never sees a complete event before the digest error event of one of
+  the task's PDUs.
 - The complete event of a task follows every write response of the task and every verdict of its
   PDUs. This holds by construction of the count.
+- The per-code counters count events as they are delivered, one cycle after the transfer.
+
+Registers and commands
+----------------------
+
+``csr_unit`` takes AW and W together. It raises both readies in the reg_clk cycle after it sees both
+valids, and the response follows in the next cycle. The read address is registered on every reg_clk
+edge and decoded from that register, so arready rises a cycle after arvalid and the read data comes
+a cycle later. Each command passes to the core as a four-phase level handshake (request,
+acknowledge, request low, acknowledge low) and is busy until the acknowledge has dropped.
+
+The task unit copies TASK_DATA into its write data register in the cycle it takes a load, which can
+be some cycles after the command write. What a TASK_DATA write during a busy command does is given
+in Kudus-DDP interface, Where requests meet.
 
 Clocks
 ------
@@ -493,7 +556,10 @@ core_rst_n and reg_rst_n are synchronous and active low, each on its own clock. 
 stages each through one register of its domain. Every register has a synchronous reset or none,
 because the ASAP7 scan flops have no asynchronous reset. The TOE, the PCIe DMA, the SGL fetcher and
 the event consumer are reset with core_rst_n, and the CSR master with reg_rst_n, as AXI4 requires of
-both ends of a channel. No port takes a transfer while the logic behind it is in reset.
+both ends of a channel. No port takes a transfer while the logic behind it is in reset. The core
+port handshake outputs (toe_tready, dma_bready, sgl_fill_ready, dma_awvalid, dma_wvalid,
+sgl_req_valid, evt_valid) are forced low while the staged core reset is high, and the readies and
+valids of ``csr_unit`` while reg_reset is high.
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +575,8 @@ both ends of a channel. No port takes a transfer while the logic behind it is in
        macros are cleared by the initialization walk after the reset.
      - The reg domain runs on. STATUS shows the core not ready and the counters read 0. A task or
        SGL command pending at the reset, or written during it, stays busy and is carried out in whole
-       after the walk.
+       after the walk. One the core had already acknowledged counts as done, and the walk clears
+       what it wrote. The host reloads every task that was running.
    * - reg_rst_n
      - 2 reg_clk cycles (4 core_clk cycles)
      - Every ``csr_unit`` register and its AXI4-Lite state. LIST_BASE and TASK_DATA read 0.
@@ -529,8 +596,10 @@ both ends of a channel. No port takes a transfer while the logic behind it is in
   initialization walk has ended.
 - Both resets together clear both domains, and no command is pending afterwards because the reg
   reset drops the requests.
-- After a reg reset, STATUS shows a command busy until the core has dropped the acknowledge of a
-  command it had taken, and no new command starts before that.
+- When a reg reset drops the request of a command the core has taken, the core raises the
+  acknowledge at once and holds it until the command has finished. STATUS shows the command busy
+  until then, and a new command write gets SLVERR. A load completes with the data it took at the
+  start, because the reset clears TASK_DATA.
 
 After a core reset, each unit with macros clears them in an initialization walk and then raises its
 ready. The walks run together. The task unit writes rows 0 to 255 of all four banks (256 cycles),
@@ -728,11 +797,14 @@ Main sizes and margins
   payload against the port's 200 Gb/s.
 - **Combine rate.** A segment has at least three beats, so partials come at most one every three
   cycles, and the combine unit takes one every cycle.
-- **Latency.** The first W beat leaves at cycle 10 of 13 on a hit (see Pipeline).
+- **Latency.** The first W beat leaves at cycle 10 on a plain hit, and the worst measured on split
+  segments is 13, against the limit of 13 (see Pipeline).
 - **W beats.** A 1,448-byte piece needs 46 or 47 W beats, so one burst per segment keeps up with the
   48 input beats. When the pages are 4 KiB aligned in host memory, the cuts add no beat.
-- **Delay line.** The first data beat waits about 7 cycles, so about 8 beats are in the 16-entry
-  delay line at one beat per cycle. The 4 beats that can still come after hold rises fit.
+- **Delay line.** On a hit a data beat leaves the 16-entry delay line about 6 cycles after it
+  entered, and up to 3 cycles later behind a cut, so at one beat per cycle it holds about 6 to 10
+  beats. The place unit raises hold when the delay line reaches 12 entries or three segments wait
+  between BHS beat 0 and their take, and the 4 beats that can still come after hold fit.
 - **Burst table.** At one burst per 48-cycle segment the 16 IDs cover 768 cycles (724 ns) of
   write-response latency before AW waits. At the worst of four bursts per 1,448-byte segment they
   cover 192 cycles (181 ns).
@@ -775,19 +847,109 @@ Main sizes and margins
      - 443.5
 
 The TOE leaves 302 ps at each end, so the ingress registers toe_tkeep and the other inputs straight
-from the pins, and toe_tready comes straight from a register.
+from the pins, and toe_tready comes from a register through one AND gate with the staged core
+reset.
 
 Size
 ----
 
-COMBINE_MULTIPLIERS sets the number of GF(2) multipliers in the combine chain (3 to 6, planned 4).
-Fewer multipliers need larger digit tables (see Digest arithmetic), so the value moves the cell
-count while the combine rate stays at one per cycle. Every value is a complete design, and the cell
-count is not monotonic in it. The value is set after the first synthesis to the one that comes
-nearest 48,000 instances among those that close the combine stage at 943 ps.
+COMBINE_MULTIPLIERS sets the number of GF(2) multipliers in the combine chain (3 to 6). Fewer
+multipliers need larger digit tables (see Digest arithmetic), so the value moves the cell count
+while the combine rate stays at one per cycle. Every value is a complete design. The value chosen
+is the one that comes nearest 48,000 instances among those that close the combine stage at 943 ps.
 
-The values tried in the first synthesis, their cell counts and combine stage slack, and the value
-chosen have not been entered yet.
+We synthesized the combine unit alone for each value, with Yosys and the ABC speed script at the
+ASAP7 LVT SS corner, before placement and without its two register files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M
+     - cells
+     - flops
+     - worst slack (ps)
+   * - 3
+     - 15,959
+     - 1,064
+     - +225
+   * - 4
+     - 13,952
+     - 1,259
+     - +236
+   * - 5
+     - 15,211
+     - 1,456
+     - +296
+   * - 6
+     - 17,370
+     - 1,649
+     - +290
+
+All four values close 943 ps. M = 4 has the fewest cells, so it comes nearest 48,000 for the whole
+design, and COMBINE_MULTIPLIERS = 4 is set. The units synthesized the same way, before buffering,
+give the following counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - macros, not counted
+   * - ``ingress``
+     - 3,715
+     -
+   * - ``header_unit``
+     - 423
+     -
+   * - ``task_unit``
+     - 7,208
+     - 4
+   * - ``csr_unit``
+     - 2,593
+     -
+   * - ``clock_unit``
+     - 16
+     -
+   * - ``crc_unit``
+     - 4,087
+     -
+   * - ``combine_unit`` (M = 4)
+     - 13,952
+     - 2
+   * - ``place_unit``
+     - 32,289 (9,990 flops)
+     - 3
+   * - ``event_unit``
+     - 3,559
+     -
+   * - total
+     - about 67,800
+     - 9
+
+The design is therefore about 40% over the 48,000 estimate, before buffering, scan and repair add to
+it. The place unit dominates. Its 16-entry beat FIFO (the delay line) alone is 4,112 flops, which it
+needs to absorb the lookups' head start and the 4 beats that can still come after hold at one beat
+per cycle. The combine unit is next, with its digit tables and multiplier chain. No logic was cut or
+added to move the count toward 48,000.
+
+These figures are Yosys estimates made before the flow. The cell count of the flow's own synthesis
+will replace them.
+
+Known limitations
+-----------------
+
+- **Resend race.** After a bad verdict the host resends the PDU, and the resent PDU's bursts go to
+  the same addresses as the bad PDU's. If a bad burst is still outstanding on another AXI ID, AXI4
+  keeps no order between the two, so the bad write can land last and the task then completes with
+  bad data in its buffer. The block has no fence against this. The system must ensure that the
+  host's resend comes after the bad PDU's write responses, or that the memory keeps the order of
+  writes to one address across IDs. The first normally holds, because the resend needs the digest
+  error event, a SNACK and a round trip to the target. The message model passes only with a fence
+  (no new burst of the task after a bad verdict while a burst taken before the verdict is
+  outstanding), which the RTL does not have.
+- **Page list changed under a running task.** A segment longer than one page whose element turns
+  invalid between the two lookup passes gets an SGL error event with its earlier pieces already
+  placed. This needs software to change the page list of a running task.
 
 RTL freeze
 ----------
