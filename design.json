@@ -1,8 +1,6 @@
 {
   "top": "kudus_ddp",
   "files": [
-    "rtl/clock_buffer.sv",
-    "rtl/clock_mux.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_unit.sv",
     "rtl/sram_256x128.sv",

@@ -14,31 +14,28 @@ module clock_unit (
 );
 
   logic divider_q;
-  logic divided_clk;
   logic core_reset_q;
   logic reg_reset_q;
 
   // DIVIDER
-  // The divider copies the phase input while core_rst_n is low, so that after every core reset
-  // reg_clk rises on the core edge that the chip's own register clock rises on.
+  // divider_q is high in every core cycle that ends on a reg_clk rising edge, the same meaning as
+  // reg_clk_phase, so while core_rst_n is low it takes the inverse of the phase for the next cycle.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      divider_q <= reg_clk_phase;
+      divider_q <= ~reg_clk_phase;
     end else begin
       divider_q <= ~divider_q;
     end
   end
 
-  clock_buffer u_divider_buffer (
-    .clk_in  (divider_q),
-    .clk_out (divided_clk)
-  );
-
-  clock_mux u_test_mux (
-    .clk0    (divided_clk),
-    .clk1    (core_clk),
-    .select  (test_mode),
-    .clk_out (reg_clk)
+  // The gate passes every second core pulse, so reg_clk rises with core_clk in the same delta and
+  // core-to-register transfers never race in zero-delay simulation. Its test enable passes every
+  // core pulse in test mode.
+  clock_gate u_divider_gate (
+    .clk         (core_clk),
+    .enable      (divider_q),
+    .test_enable (test_mode),
+    .gated_clk   (reg_clk)
   );
 
   // RESET STAGING

@@ -18,8 +18,6 @@ for model in "$stdcell"/asap7sc7p5t_*_RVT_*.v; do
 done
 
 sources=(
-  rtl/clock_buffer.sv
-  rtl/clock_mux.sv
   rtl/clock_gate.sv
   rtl/clock_unit.sv
   rtl/sram_256x128.sv
