@@ -138,12 +138,14 @@ module task_unit (
     end
   end
 
-  // Verdicts have no ready, so a push into a full queue would lose one. Icarus does not take
-  // concurrent assertions.
+  // Verdicts have no ready, so a push into a full queue would lose one. Synthesis and Icarus do not
+  // take concurrent assertions.
+`ifndef SYNTHESIS
 `ifndef __ICARUS__
   assert property (@(posedge clk) disable iff (reset)
                    {1'b0, queue_count} + {5'd0, credit_push} + {5'd0, digest_valid}
                    <= 6'(QueueDepth) + {5'd0, queue_pop});
+`endif
 `endif
 
   always_ff @(posedge clk) begin
