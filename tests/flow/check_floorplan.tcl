@@ -146,6 +146,25 @@ foreach inst $macros {
   }
 }
 
+# Orientation by role, west to east: facing pairs in the task bank and the accumulators,
+# then the tag facing the core ahead of the cache's data pair
+proc role_of {inst} {
+  set master [[$inst getMaster] getName]
+  if {$master eq "fakeregfile_128x64"} { return accumulators }
+  if {[string match *task* [$inst getName]]} { return task }
+  return cache
+}
+set expected_orientations {task {MY R0 MY R0} accumulators {MY R0} cache {R0 MY R0}}
+dict for {role expected} $expected_orientations {
+  set members {}
+  foreach inst $macros {
+    if {[role_of $inst] eq $role} { lappend members [list [[$inst getBBox] xMin] $inst] }
+  }
+  set orientations {}
+  foreach member [lsort -integer -index 0 $members] { lappend orientations [[lindex $member 1] getOrient] }
+  if {$orientations ne $expected} { fail "$role macros are oriented $orientations from west to east, expected $expected" }
+}
+
 # Keep-out: no row, and once legalized no cell, within the keep-out of a macro
 set keepout_dbu [expr {round($keepout * 1000)}]
 set legal [expr {[info exists ::env(KUDUS_CHECK_LEGAL)] && $::env(KUDUS_CHECK_LEGAL)}]
@@ -222,17 +241,33 @@ if {[$block getMinRoutingLayer] < 1 || $signal_high ne "M7"} {
 if {$::env(MAX_ROUTING_LAYER) ne "M7"} { fail "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), not M7" }
 
 # SCAN CHAINS
-proc port_side_net {bterm} {
-  # Looks through a port buffer, when there is one, to the net on the core side
-  set net [$bterm getNet]
-  if {$net eq "NULL"} { return NULL }
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [string match BUFx* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    set buffer [[lindex $iterms 0] getInst]
-    if {[$bterm getIoType] eq "INPUT"} { return [[$buffer findITerm Y] getNet] }
-    return [[$buffer findITerm A] getNet]
+# Repair puts buffers on chain nets and in front of ports, so a chain is followed through them
+proc is_buffer {inst} { regexp {^(BUF|HB)} [[$inst getMaster] getName] }
+
+proc scan_fanout {net} {
+  set flops {}
+  set ports {}
+  set queue [list $net]
+  set visited [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $visited $net]} continue
+    dict set visited $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[is_buffer $inst]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
+    }
   }
-  return $net
+  return [list $flops $ports]
 }
 
 proc enable_source {net} {
@@ -244,7 +279,7 @@ proc enable_source {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return "" }
+    if {$driver eq "" || ![is_buffer $driver]} { return "" }
     set net [[$driver findITerm A] getNet]
   }
   return ""
@@ -258,24 +293,27 @@ set seen [dict create]
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set end [port_side_net $scan_out]
-  set net [port_side_net $scan_in]
+  if {$scan_in eq "NULL"} { fail "no port scan_in\[$chain\]"; continue }
+  set net [$scan_in getNet]
   set length 0
-  while {$net ne "NULL" && $net ne $end} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-        if {$next ne ""} { fail "chain $chain forks at net [$net getName]" }
-        set next [$iterm getInst]
-      }
+  set reached 0
+  while {$net ne "NULL"} {
+    lassign [scan_fanout $net] next_flops ports
+    if {"scan_out\[$chain\]" in $ports} {
+      set reached [expr {[llength $next_flops] == 0}]
+      break
     }
-    if {$next eq "" || [dict exists $seen $next]} break
+    if {[llength $next_flops] != 1} {
+      if {[llength $next_flops] > 1} { fail "chain $chain forks at net [$net getName]" }
+      break
+    }
+    set next [lindex $next_flops 0]
+    if {[dict exists $seen $next]} { fail "chain $chain runs into [$next getName] a second time"; break }
     dict set seen $next $chain
     incr length
     set net [[$next findITerm QN] getNet]
   }
-  if {$net ne $end || $end eq "NULL"} { fail "chain $chain does not reach scan_out\[$chain\]" }
+  if {!$reached} { fail "chain $chain does not end on scan_out\[$chain\]" }
   lappend lengths $length
 }
 puts "scan chain lengths: $lengths"

@@ -18,7 +18,6 @@ proc sta::sta_warn {id message} {
   lappend ::sdc_warnings "STA-$id $message"
   sta::sta_warn_flow $id $message
 }
-set ::clock_tree_built 1
 read_sdc $::env(KUDUS_SDC)
 rename sta::sta_warn {}
 rename sta::sta_warn_flow sta::sta_warn

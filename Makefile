@@ -1,0 +1,57 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     := $(CURDIR)/build
+FLOW_WORK := $(BUILD)/flow
+VARIANT   ?= base
+NUM_CORES ?= 8
+RESULTS   := $(FLOW_WORK)/results/asap7/kudus_ddp/$(VARIANT)
+
+# The platform's config.mk assigns DONT_USE_CELLS outright, so only the command line reaches it.
+# DFFHQx4 is barred because it has no scan twin, and RVT serves only as the SDC's port driver.
+# SDF* stays usable, so that repair can size the scan flops.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: platform synth floorplan place ci-flow check-placed check-floorplan clean-flow
+
+# PLATFORM
+platform:
+	python3 flow/rules/apply_rules.py
+
+# FLOW STAGES
+synth: platform
+	$(ORFS) synth
+
+floorplan: platform
+	$(ORFS) floorplan
+
+place: platform
+	$(ORFS) place
+
+$(RESULTS)/%.odb: platform
+	$(ORFS) $@
+
+# Any other flow target, for example orfs-clean_place or orfs-do-2_1_floorplan
+orfs-%:
+	$(ORFS) $*
+
+# CHECKS
+check-placed:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+		KUDUS_CHECK_DB=$(RESULTS)/3_3_place_gp.odb
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+		KUDUS_FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb KUDUS_CHECK_DB=$(RESULTS)/3_3_place_gp.odb
+
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-placed check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/results/asap7/kudus_ddp/$(VARIANT) $(FLOW_WORK)/logs/asap7/kudus_ddp/$(VARIANT) \
+		$(FLOW_WORK)/reports/asap7/kudus_ddp/$(VARIANT) $(FLOW_WORK)/objects/asap7/kudus_ddp/$(VARIANT)

@@ -1,0 +1,1 @@
+source $::env(KUDUS_FLOW)/scan/insert_scan.tcl

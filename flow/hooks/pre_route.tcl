@@ -1,0 +1,2 @@
+source $::env(KUDUS_RULES)/padding.tcl
+source $::env(KUDUS_RULES)/clock_routing.tcl
