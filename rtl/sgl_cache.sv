@@ -291,7 +291,10 @@ module sgl_cache (
 
   assign command_walk_start = command_state == COMMAND_IDLE && sgl_cmd_req && ready && sgl_cmd_op == 2'd1
                            && !walk_active && !flush_start;
-  assign sgl_cmd_ack        = command_state == COMMAND_DONE;
+  // A request that drops before its command is done was cut by a register reset. The
+  // acknowledge then stays high until the command has finished, so the CSR side reads it busy.
+  assign sgl_cmd_ack        = command_state == COMMAND_DONE
+                           || (command_state != COMMAND_IDLE && !sgl_cmd_req);
 
   always_ff @(posedge clk) begin
     if (reset) begin
