@@ -17,7 +17,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: platform synth floorplan place ci-flow check-placed check-floorplan clean-flow
+.PHONY: platform synth floorplan place ci-flow check-placed check-floorplan clean-flow \
+	ci unit-tests four-state model signoff-ci early
 
 # PLATFORM
 platform:
@@ -55,3 +56,35 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 clean-flow:
 	rm -rf $(FLOW_WORK)/results/asap7/kudus_ddp/$(VARIANT) $(FLOW_WORK)/logs/asap7/kudus_ddp/$(VARIANT) \
 		$(FLOW_WORK)/reports/asap7/kudus_ddp/$(VARIANT) $(FLOW_WORK)/objects/asap7/kudus_ddp/$(VARIANT)
+
+# TESTS
+unit-tests:
+	bash tests/units/run.sh
+	bash tests/units/run_place.sh
+	bash tests/units/run_task.sh
+
+four-state:
+	bash tests/four_state/run.sh
+
+# Model checking takes about four minutes, so it stays out of CI.
+model:
+	$(MAKE) --no-print-directory -C model BUILD=$(BUILD)/model
+
+# SIGN-OFF
+signoff-ci:
+	signoff run signoff/kudus_ddp.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci
+
+early: $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/kudus_ddp.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out $(BUILD)/signoff/early
+
+ci: unit-tests four-state signoff-ci ci-flow early
+
+# REPORTS
+STAGE ?= 3_place
+stage-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reports/stage_report.tcl RUN_LOG_NAME_STEM=report_$(STAGE) \
+		KUDUS_REPORT_DB=$(RESULTS)/$(STAGE).odb
+
+stage-picture:
+	QT_QPA_PLATFORM=offscreen KUDUS_REPORT_DB=$(RESULTS)/$(STAGE).odb KUDUS_REPORT_PNG=$(BUILD)/flow/reports/$(STAGE).png \
+		openroad -gui -no_splash -exit flow/reports/picture.tcl

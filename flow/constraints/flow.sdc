@@ -9,3 +9,9 @@ if {![file exists $constraints/func.sdc] && [info exists ::env(SDC_FILE)]} {
     set constraints [file dirname [file normalize $::env(SDC_FILE)]]
 }
 source $constraints/func.sdc
+
+# scan_en changes only in shift mode, where core_clk runs at 10 ns, so its paths get ten core cycles here
+# and the shift mode's own constraints time them at that period. The hold multiplier keeps their hold
+# check on the launch edge.
+set_multicycle_path 10 -setup -from [get_ports scan_en]
+set_multicycle_path 9 -hold -from [get_ports scan_en]

@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one flow run of kudus_ddp; the records beside this file give the cause and fix of each
+run that decided something. Slack is at the slow corner for setup and the fast corner for hold,
+with placement parasitics and ideal clocks, in the func mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area
+     - record
+   * - s1
+     - unit syntheses
+     - synthesis of the combine unit, 3 to 6 multipliers
+     - +225 to +296 ps
+     - 0
+     - not read
+     - n/a
+     - n/a
+     - n/a
+     - s1_combine_multipliers.rst
+   * - p1
+     - before the place unit rework
+     - detailed placement
+     - -218.9 ps
+     - -19,547.9 ps
+     - +6.2 ps (SS)
+     - not run
+     - not run
+     - 10,278 um2 synthesized
+     - p1_first_placement.rst
+   * - p2
+     - 1cf3daa
+     - detailed placement
+     - -3.8 ps
+     - -4.2 ps
+     - -12.2 ps
+     - not run
+     - not run
+     - 11,895 um2 placed
+     - p2_placement.rst

@@ -1,0 +1,80 @@
+# Kudus-DDP
+
+Kudus-DDP checks the iSCSI data digest and places Data-In payload directly into host memory for one
+receive port of a storage HBA. It takes PDU segments from the TCP offload engine on a 256-bit
+AXI4-Stream, possibly out of order, folds each segment into a CRC32C partial, combines the partials
+of a PDU by multiplication with x^(8n) mod P, looks the initiator task tag up in a 1,024-entry task
+table, maps the buffer offset through a 512-element SGL cache and writes the payload over a 256-bit
+AXI4 write master. Digest errors and task completions leave on a 64-bit event stream. The block is
+hardened flat as `kudus_ddp` on ASAP7 at 943 ps (1.06 GHz), with nine SRAM macros.
+
+![Placed kudus_ddp, run p2](runs/p2_placement.png)
+
+The picture is the placed design of run p2: the four task macros along the south edge in the
+west, the two accumulator register files east of them, and the SGL cache macros hanging from the
+north edge in the east.
+
+## Status
+
+The design is **not signed off**. The RTL, the testbench, the protocol models and the flow through
+placement are in place; the clock tree, routing, GDS and the whole sign-off run have not been done.
+RTL freeze has not been declared. Figures below come from commit 1cf3daa for the flow (run p2) and
+from the current commit for the bench.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| Throughput (throughput_gbps) | at least 271 Gb/s | 271.47 Gb/s | bench, `+test=workload` |
+| Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles | 13 | bench, largest over the twelve runs |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | WNS -3.8 ps after placement, no repair yet | run p2 |
+| Hold at FF | >= 0 | -12.2 ps after placement, no hold repair yet | run p2 |
+| Register clock | 1,886 ps, divided from core_clk | defined in the SDC | flow/constraints/func.sdc |
+| Scan shift | 100 MHz | shift mode SDC at 10 ns; scan shift simulation not run yet | flow/constraints/shift.sdc |
+| Uncertainty | 28 ps setup, 8 ps hold | as the SDC sets | flow/constraints/func.sdc |
+| Port budgets (toe 613, dma 377, sgl and evt 470, csr 849 ps) | as stated | set from the mean clock arrival | `signoff run --early` in CI |
+| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | not built yet | open |
+| SLVT share | at most 32% | 4.6% after placement | run p2 |
+| Outline | height 1.4 times width, 50% start | 181.44 x 254.88 um, 49.4% at floorplan | run p1, p2 |
+| Signal layers | M1 to M7 outside reserved tracks | M2 to M7 set in the flow; not routed yet | flow/config.mk |
+| Static IR drop | at most 3% per rail | not run | open |
+| Reserved tracks, clock layers, padding | zero violations | not run on a routed database | open |
+| Size | about 48,000 instances | 71,517 synthesized cells | run p2 |
+| Coverage | 90% lines and branches | 99.0% lines, 97.9% branches | `signoff run --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff run --only mutants` |
+
+Open items are listed with their figures in signoff/pending. The design is about 48% above the
+planned 48,000 instances; the size section of the specification says why.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; top `kudus_ddp` |
+| models/ | behavioural models of the three SRAM macros, with the macros' own pins |
+| tb/ | top-level testbench and reference model |
+| model/ | Murphi models of the message protocol and the combine pipeline (`make model`) |
+| tests/ | unit benches, the four-state reset test, the flow checks |
+| flow/ | rules script, SDC by mode, ORFS configuration, floorplan, grid, scan and hook scripts |
+| signoff/ | sign-off configuration and the locked limits |
+| doc/ | specification, interface, design review |
+| runs/ | run table, run records and the layout picture |
+
+## Tools
+
+The project needs OpenROAD-flow-scripts with ASAP7 (`FLOW_HOME`), OpenROAD, Yosys, Verilator,
+Icarus Verilog, Python 3 and the sign-off command `signoff`, which judges every result. `make model`
+also needs Rumur (Debian package `rumur`).
+
+## Building and testing
+
+The test command, which CI runs:
+
+```
+make ci
+```
+
+It runs the unit benches, the four-state reset test, `signoff run signoff/kudus_ddp.toml --only
+lock,design,bench,coverage,mutants`, the flow through global placement with the placement and
+floorplan checks, and `signoff run --early` on the placed database. Other targets: `make platform`
+(rules script), `make synth`, `make floorplan`, `make place`, `make stage-report STAGE=3_place`,
+`make stage-picture STAGE=3_place` and `make model`. build/ holds every result and can be a link to a
+cache folder.
