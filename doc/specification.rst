@@ -157,7 +157,7 @@ Units
      - AXI4-Lite slave on reg_clk, LIST_BASE, task and SGL command handshakes, status and counters.
      -
 
-The wrappers ``clock_gate``, ``clock_buffer`` and ``clock_mux`` hold the only kit cells in the RTL.
+The wrapper ``clock_gate`` holds the only kit cell in the RTL (ICGx1_ASAP7_75t_L).
 The SRAMs are reached only through ``task_bank``, ``accumulator_file`` and ``sgl_cache``.
 
 Pipeline
@@ -530,19 +530,23 @@ Clocks
    * - reg_clk
      - core_clk divided by two in ``clock_unit``
      - 1,886 ps
-     - core_clk through the test mux
+     - core_clk through the divider gate's test enable
 
 reg_clk runs only ``csr_unit``, and every other register is on core_clk. The two clocks are related
 and the rising edges of reg_clk fall on rising edges of core_clk. Paths between them are timed as
 synchronous paths, and they carry only registered level handshakes, so there is no synchronizer.
 
-- The divider flop loads reg_clk_phase while core_rst_n is low and toggles on its own afterwards.
-  reg_clk_phase is high in the core cycle that ends on a rising edge of the chip's own register
-  clock, so our reg_clk has the edges that the chip's CSR master uses. A glitch on the input after
-  reset cannot move reg_clk.
-- reg_clk leaves the divider flop through a clock buffer (``u_divider_buffer``), where the SDC
-  defines the generated clock, and then passes the test mux (``u_test_mux``), which selects core_clk
-  when test_mode is 1.
+- The divider is a register that is high in every core cycle ending on a reg_clk rising edge, the
+  meaning of reg_clk_phase. While core_rst_n is low it loads the inverse of reg_clk_phase for the
+  next cycle, and afterwards it toggles on its own. Our reg_clk so has the edges that the chip's CSR
+  master uses, and a glitch on the input after reset cannot move it.
+- The divider enables a clock gate (``u_divider_gate``) on core_clk, which passes every second core
+  pulse. reg_clk is therefore high for the first half of every second core cycle, and the SDC
+  defines it on the gate's output with edges 1, 2 and 5 of core_clk. The gate's test enable is
+  test_mode, so in test mode every core pulse passes and the whole design runs on core_clk.
+- A gate rather than a divided flop output gives reg_clk its edge in the same simulation step as
+  core_clk. With a flop output the register domain's edge comes a step later, so in zero-delay
+  simulation its registers would take the core values of the next cycle.
 - The clock tree has an M5 to M7 trunk near the centre, and the macro clock pins are on the register
   tree. Insertion delay stays within 350 ps on core_clk and 420 ps on reg_clk. Skew stays within
   80 ps, and this also holds between core_clk and reg_clk registers that exchange data.
@@ -629,7 +633,7 @@ Modes and scan
      - 10 ns
 
 In shift mode scan_en is left free, so that the shift paths (scan_en = 1) and the capture paths
-(scan_en = 0) are both timed. The test mux gives every register core_clk.
+(scan_en = 0) are both timed. The divider gate gives every register core_clk.
 
 - Every flop becomes an SDFH scan flop after synthesis. Scan is inserted by an odb script, because
   the kit's scan flops have no asynchronous reset and only a QN output.
@@ -665,7 +669,11 @@ with their padding sites. With 9,690 um2 of macros and a cell area A, the core a
 2 (9,690 + A) um2. Leaving the margin aside, the width is the square root of that area over 1.4,
 and the height is 1.4 times the width. The cell area comes from the first synthesis.
 
-The cell area from the first synthesis and the outline it gives have not been entered yet.
+The flow's synthesis gives 10,278 um2 of cells (run p1 in the run records). Scan flops and one
+site of padding on each side of every pin-dense cell bring that to about 12,500 um2, so the core is
+about 44,400 um2. The floorplan script rounds to the placement grid: the die is 181.44 um by
+254.88 um (height 1.405 times width) and the core 177.12 um by 250.56 um, at 49.4% utilization after
+the floorplan.
 
 The outline is fixed at RTL freeze.
 
