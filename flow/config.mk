@@ -71,6 +71,12 @@ export HOLD_SLACK_MARGIN         = 10
 export SKIP_CTS_REPAIR_TIMING    = 1
 export SKIP_REPORT_METRICS       = 1
 
+# CLOCK TREE
+# BUFx12 drives the M5 trunk; with the tree's wires estimated on M5 this keeps insertion delay
+# under the 350 ps limit at the slow corner.
+export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_BUF_DISTANCE = 60
+
 # HOOKS
 export POST_FLOORPLAN_TCL    = $(KUDUS_FLOW)/hooks/post_floorplan.tcl
 export PRE_GLOBAL_PLACE_TCL  = $(KUDUS_FLOW)/hooks/pre_place.tcl
