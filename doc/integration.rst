@@ -1,0 +1,109 @@
+=============================
+Kudus-DDP integration notes
+=============================
+
+These notes are for the chip team that places two copies of ``kudus_ddp``, one for each port's
+receive direction. The ports, registers and formats are in the Kudus-DDP interface, and the
+behaviour is in the Kudus-DDP specification. The block is not signed off yet. Figures below name
+the run that gave them, and what has not been built is said so.
+
+Instance
+--------
+
+The block is one flat level, ``kudus_ddp``, with the parameter ``COMBINE_MULTIPLIERS`` left at its
+default of 4. Both copies use the same hardened layout. They share no signal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - outline
+     - 181.44 um by 254.88 um (run p2), fixed at RTL freeze, which has not been declared
+   * - signal layers
+     - M2 to M7, with one M6 and one M7 track in four left free for chip routing
+   * - supply layers
+     - M8 and M9 mesh, pins VDD and VSS on M9
+   * - pins
+     - M4 and M5 only
+   * - macros inside
+     - six fakeram_256x128, one fakeram_256x64, two fakeregfile_128x64
+
+Pin sides
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+   * - west
+     - ``toe_``
+   * - east
+     - ``dma_``
+   * - north
+     - ``sgl_req_``, ``sgl_fill_``, ``evt_``, ``csr_``, reg_clk_phase
+   * - south
+     - core_clk, core_rst_n, reg_rst_n, scan_en, test_mode, scan_in, scan_out
+
+Clocks and resets
+-----------------
+
+- core_clk runs at 943 ps in the functional mode and 10 ns in shift. The block divides it by two
+  for its register clock, so the chip supplies one clock only.
+- reg_clk_phase must be high in the core cycle that ends on a rising edge of the chip's own
+  530 MHz register clock, and must follow that clock through every core reset. The ``csr_`` ports
+  are timed against that register clock, with 849 ps of its 1,886 ps period on each side.
+- core_rst_n and reg_rst_n are synchronous and active low. core_rst_n must be low for at least 4
+  core cycles and reg_rst_n for at least 2 register cycles. The TOE, the PCIe DMA, the SGL fetcher
+  and the event consumer must be reset with core_rst_n, and the CSR master with reg_rst_n.
+- After core_rst_n rises, the block clears its tables for about 260 core cycles and takes nothing
+  on its core ports until STATUS bit 0 reads 1.
+- A core reset clears the task table, so software reloads every running task afterwards.
+
+Port timing
+-----------
+
+Every budget counts from the mean clock arrival at the block's registers. Each input is driven
+by a BUFx4 and each output sees 4 fF in the block's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input and output budget inside the block
+     - neighbour
+   * - ``toe_``
+     - 613 ps
+     - TOE, across the die behind a repeater channel
+   * - ``dma_``
+     - 377 ps
+     - PCIe DMA, adjacent on the east
+   * - ``sgl_``, ``evt_``
+     - 470 ps
+     - SGL fetcher and event consumer, north
+   * - ``csr_``
+     - 849 ps of 1,886 ps, on the register clock
+     - CSR master, north
+   * - others
+     - half a period
+     -
+
+System rules
+------------
+
+- The SGL fetcher answers miss requests in request order, one fill for each request.
+- The TOE changes a slot's generation for every new PDU on that slot, and reuses a slot only once
+  its previous PDU takes no more segments.
+- Software stops the TOE for a task before it loads that task's entry again.
+- A PDU resent after a digest error must not reach the block while write responses of the failed
+  PDU are still outstanding. The host's resend follows the digest error event, a SNACK and a round
+  trip to the target, but no hardware enforces the order. The known limitations of the
+  specification give the reason.
+
+Hand-off views
+--------------
+
+The GDS, the LEF abstract that marks the reserved tracks, the netlist, the SDC by mode, Liberty
+and SPEF are not produced yet, because the flow stops after placement. The SDC by mode is in
+flow/constraints (func.sdc and shift.sdc). The pin order comes from flow/floorplan.tcl.
