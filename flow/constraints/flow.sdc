@@ -10,8 +10,8 @@ if {![file exists $constraints/func.sdc] && [info exists ::env(SDC_FILE)]} {
 }
 source $constraints/func.sdc
 
-# scan_en changes only in shift mode, where core_clk runs at 10 ns, so its paths get ten core cycles here
-# and the shift mode's own constraints time them at that period. The hold multiplier keeps their hold
-# check on the launch edge.
-set_multicycle_path 10 -setup -from [get_ports scan_en]
-set_multicycle_path 9 -hold -from [get_ports scan_en]
+# scan_en changes only in shift mode, where core_clk runs at 10 ns, so here its paths need only settle
+# within 9 ns, and the shift mode's own constraints time them at that period. A maximum delay rather
+# than a multicycle path, because scan_en reaches both clocks and a multicycle counts the capture
+# clock's cycles. Their hold checks stay as the clocks give them.
+set_max_delay 9000 -from [get_ports scan_en]
