@@ -48,3 +48,13 @@ with placement parasitics and ideal clocks, in the func mode.
      - not run
      - 11,895 um2 placed
      - p2_placement.rst
+   * - c1
+     - 50b5287
+     - clock tree, repair stopped
+     - -490.9 ps
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - c1_clock_tree.rst
