@@ -88,3 +88,31 @@ stage-report:
 stage-picture:
 	QT_QPA_PLATFORM=offscreen KUDUS_REPORT_DB=$(RESULTS)/$(STAGE).odb KUDUS_REPORT_PNG=$(BUILD)/flow/reports/$(STAGE).png \
 		openroad -gui -no_splash -exit flow/reports/picture.tcl
+
+# OWN SIGN-OFF CHECKS
+# They judge the final database unless SIGNOFF_DB names another, for example
+# 'make check-scan SIGNOFF_DB=$(RESULTS)/3_3_place_gp.odb' or, before routing,
+# 'make check-manufacturability SIGNOFF_DB=$(RESULTS)/3_place.odb KUDUS_PLACED_ONLY=1'.
+SIGNOFF_DB ?= $(RESULTS)/6_final.odb
+
+.PHONY: check-scan check-manufacturability check-clock-tree check-cell-mix check-own
+
+check-scan:
+	bash tests/signoff/scan_shift.sh $(SIGNOFF_DB)
+
+check-manufacturability:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/signoff/manufacturability.tcl RUN_LOG_NAME_STEM=check_manufacturability \
+		KUDUS_CHECK_DB=$(SIGNOFF_DB)
+
+# One corner a session, so that a generated clock's latency does not mix them
+check-clock-tree:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/signoff/clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_slow \
+		KUDUS_CHECK_DB=$(SIGNOFF_DB) KUDUS_CORNER=slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/signoff/clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_fast \
+		KUDUS_CHECK_DB=$(SIGNOFF_DB) KUDUS_CORNER=fast
+
+check-cell-mix:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/signoff/cell_mix.tcl RUN_LOG_NAME_STEM=check_cell_mix \
+		KUDUS_CHECK_DB=$(SIGNOFF_DB)
+
+check-own: check-scan check-manufacturability check-clock-tree check-cell-mix

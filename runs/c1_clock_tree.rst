@@ -12,24 +12,37 @@ corner with placement parasitics and propagated clocks.
 
    * - item
      - after placement (p2)
-     - after the tree (c1)
+     - after the tree (c1), slow
+     - after the tree (c1), fast
      - limit
    * - func setup WNS at SS
      - -3.8 ps
      - -490.9 ps
+     -
      - 0
    * - core_clk insertion delay
      - ideal
-     - 197.5 to 563.0 ps
+     - 367.1 to 563.0 ps
+     - 227.2 to 333.4 ps
      - 350 ps
    * - core_clk skew
      - ideal
-     - 365.5 ps
+     - 195.9 ps
+     - 106.2 ps
      - 80 ps
    * - reg_clk insertion delay
      - ideal
-     - 955.9 to 1,881.3 ps
+     - 950.7 to 1,033.3 ps
+     - 572.6 to 619.8 ps
      - 420 ps
+   * - worst core_clk to reg_clk pair
+     - ideal
+     - 607.0 ps
+     - 351.6 ps
+     - 80 ps
+
+Insertion delay and skew are from tests/signoff/clock_tree.tcl (flop and memory clock pins, one
+corner a session, placement parasitics with the clock on M5).
 
 Cause. The builder puts every clock gate's clock pin, 106 of them, on the macro tree of core_clk
 with the nine memories (``Clock net "core_clk" for macros has 117 sinks``), and then inserts chains

@@ -153,7 +153,7 @@ for {set first 0} {$first < [llength $flops_in_order]} {incr first $leaf_size} {
   set group [lrange $flops_in_order $first [expr {$first + $leaf_size - 1}]]
   set index [llength $leaves]
   set leaf [odb::dbInst_create $block $buffer "scan_enable_leaf_$index"]
-  set net [odb::dbNet_create $block "scan_enable_leaf_$index"]
+  set net [odb::dbNet_create $block "scan_enable_leaf_net_$index"]
   [$leaf findITerm Y] connect $net
   foreach flop $group { [$flop findITerm SE] connect $net }
   place_at_centre $leaf $group
@@ -163,7 +163,7 @@ for {set first 0} {$first < [llength $leaves]} {incr first $branch_size} {
   set group [lrange $leaves $first [expr {$first + $branch_size - 1}]]
   set index [expr {$first / $branch_size}]
   set branch [odb::dbInst_create $block $buffer "scan_enable_branch_$index"]
-  set net [odb::dbNet_create $block "scan_enable_branch_$index"]
+  set net [odb::dbNet_create $block "scan_enable_branch_net_$index"]
   [$branch findITerm Y] connect $net
   [$branch findITerm A] connect $scan_enable
   foreach leaf $group { [$leaf findITerm A] connect $net }

@@ -32,7 +32,7 @@ from the current commit for the bench.
 | Scan shift | 100 MHz | shift mode SDC at 10 ns; scan shift simulation not run yet | flow/constraints/shift.sdc |
 | Uncertainty | 28 ps setup, 8 ps hold | as the SDC sets | flow/constraints/func.sdc |
 | Port budgets (toe 613, dma 377, sgl and evt 470, csr 849 ps) | as stated | set from the mean clock arrival | `signoff run --early` in CI |
-| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | 365.5 ps skew, 563 ps insertion on core_clk in the first tree | run c1, open |
+| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | first tree at SS: core_clk skew 195.9 ps, insertion up to 563 ps, reg_clk up to 1,033 ps | run c1, open |
 | SLVT share | at most 32% | 4.6% after placement | run p2 |
 | Outline | height 1.4 times width, 50% start | 181.44 x 254.88 um, 49.4% at floorplan | run p1, p2 |
 | Signal layers | M1 to M7 outside reserved tracks | M2 to M7 set in the flow; not routed yet | flow/config.mk |
