@@ -106,10 +106,12 @@ check-manufacturability:
 
 # One corner a session, so that a generated clock's latency does not mix them
 check-clock-tree:
+	status=0; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/signoff/clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_slow \
-		KUDUS_CHECK_DB=$(SIGNOFF_DB) KUDUS_CORNER=slow
+		KUDUS_CHECK_DB=$(SIGNOFF_DB) KUDUS_CORNER=slow || status=1; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/signoff/clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_fast \
-		KUDUS_CHECK_DB=$(SIGNOFF_DB) KUDUS_CORNER=fast
+		KUDUS_CHECK_DB=$(SIGNOFF_DB) KUDUS_CORNER=fast || status=1; \
+	exit $$status
 
 check-cell-mix:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/signoff/cell_mix.tcl RUN_LOG_NAME_STEM=check_cell_mix \

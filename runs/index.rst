@@ -58,3 +58,13 @@ with placement parasitics and ideal clocks, in the func mode.
      - not run
      - not read
      - c1_clock_tree.rst
+   * - c2
+     - 50b5287
+     - clock tree without macro insertion delay, no repair
+     - -112.5 ps
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - c2_clock_tree.rst

@@ -17,9 +17,9 @@ north edge in the east.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the protocol models and the flow through
-placement are in place. A first clock tree (run c1) missed its limits by far, because the tree
-builder balanced the 106 clock gates with delay chains; routing, GDS and the whole sign-off run have
-not been done. RTL freeze has not been declared. Figures below come from commit 1cf3daa for the flow (run p2) and
+placement are in place. Two clock trees (runs c1 and c2) missed their limits: the tree builder
+first balanced the 106 clock gates with delay chains, and without them the memories and the gated
+registers still lie 205 ps apart. Routing, GDS and the whole sign-off run have not been done. RTL freeze has not been declared. Figures below come from commit 1cf3daa for the flow (run p2) and
 from the current commit for the bench.
 
 | target | limit | measured | source |
@@ -32,7 +32,7 @@ from the current commit for the bench.
 | Scan shift | 100 MHz | shift mode SDC at 10 ns; scan shift simulation not run yet | flow/constraints/shift.sdc |
 | Uncertainty | 28 ps setup, 8 ps hold | as the SDC sets | flow/constraints/func.sdc |
 | Port budgets (toe 613, dma 377, sgl and evt 470, csr 849 ps) | as stated | set from the mean clock arrival | `signoff run --early` in CI |
-| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | first tree at SS: core_clk skew 195.9 ps, insertion up to 563 ps, reg_clk up to 1,033 ps | run c1, open |
+| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | second tree at SS: core_clk skew 205.2 ps, insertion up to 526 ps, reg_clk up to 536 ps | run c2, open |
 | SLVT share | at most 32% | 4.6% after placement | run p2 |
 | Outline | height 1.4 times width, 50% start | 181.44 x 254.88 um, 49.4% at floorplan | run p1, p2 |
 | Signal layers | M1 to M7 outside reserved tracks | M2 to M7 set in the flow; not routed yet | flow/config.mk |
