@@ -19,8 +19,10 @@ north edge in the east.
 The design is **not signed off**. The RTL, the testbench, the protocol models and the flow through
 placement are in place. Two clock trees (runs c1 and c2) missed their limits: the tree builder
 first balanced the 106 clock gates with delay chains, and without them the memories and the gated
-registers still lie 205 ps apart. Routing, GDS and the whole sign-off run have not been done. RTL freeze has not been declared. Figures below come from commit 1cf3daa for the flow (run p2) and
-from the current commit for the bench.
+registers still lie 205 ps apart. Routing, GDS and the whole sign-off run have not been done.
+RTL freeze has not been declared. The placement figures come from commit 1cf3daa (run p2), the
+clock tree figures from commit 50b5287 (runs c1 and c2), and the bench, coverage and mutant figures
+from the commit that carries this README.
 
 | target | limit | measured | source |
 |---|---|---|---|
