@@ -118,3 +118,14 @@ check-cell-mix:
 		KUDUS_CHECK_DB=$(SIGNOFF_DB)
 
 check-own: check-scan check-manufacturability check-clock-tree check-cell-mix
+
+# WHOLE SIGN-OFF
+# Rebuilds everything to GDS and runs the sign-off command and the own checks. It takes hours and
+# stays out of CI; every failure it reports is listed in signoff/pending until fixed.
+.PHONY: signoff
+signoff: $(RESULTS)/6_final.odb
+	status=0; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	signoff run signoff/kudus_ddp.toml -j $(NUM_CORES) || status=1; \
+	exit $$status
