@@ -15,11 +15,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Functional mode: the divider gate's test enable is low, so reg_clk carries only the divided pulses.
 set_case_analysis 0 [get_ports test_mode]
 
-# Functional mode: scan flops and clock gates take their functional inputs. The flow's constraints
-# leave scan_en free instead, so that repair also sees the shift paths.
-if {![info exists ::scan_en_free] || !$::scan_en_free} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+# Functional mode: scan flops and clock gates take their functional inputs.
+set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
