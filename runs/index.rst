@@ -68,3 +68,13 @@ with placement parasitics and ideal clocks, in the func mode.
      - not run
      - not read
      - c2_clock_tree.rst
+   * - c3
+     - 50b5287
+     - clock tree and hold repair, stopped
+     - not read
+     - not read
+     - -8,530.8 ps on scan enable pins
+     - not run
+     - not run
+     - +2.9% in repair
+     - c3_scan_enable_repair.rst
