@@ -69,7 +69,7 @@ with placement parasitics and ideal clocks, in the func mode.
      - not read
      - c2_clock_tree.rst
    * - c3
-     - 50b5287
+     - 68c67ab
      - clock tree and hold repair, stopped
      - not read
      - not read
