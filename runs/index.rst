@@ -78,3 +78,13 @@ with placement parasitics and ideal clocks, in the func mode.
      - not run
      - +2.9% in repair
      - c3_scan_enable_repair.rst
+   * - c4
+     - 7f004e2
+     - clock tree, setup repaired, hold repair failed
+     - +0.1 ps
+     - -1,841.6 ps (start points)
+     - -250.3 ps
+     - not run
+     - not run
+     - +5.3% in repair
+     - c4_hold_repair.rst
