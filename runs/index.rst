@@ -82,7 +82,7 @@ with placement parasitics and ideal clocks, in the func mode.
      - 7f004e2
      - clock tree, setup repaired, hold repair failed
      - +0.1 ps
-     - -1,841.6 ps (start points)
+     - 0.0 ps
      - -250.3 ps
      - not run
      - not run
