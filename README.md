@@ -17,21 +17,22 @@ north edge in the east.
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the protocol models and the flow through
-placement are in place. Two clock trees (runs c1 and c2) missed their limits: the tree builder
-first balanced the 106 clock gates with delay chains, and without them the memories and the gated
-registers still lie 205 ps apart. Routing, GDS and the whole sign-off run have not been done.
-RTL freeze has not been declared. The placement figures come from commit 1cf3daa (run p2), the
-clock tree figures from commit 50b5287 (runs c1 and c2), and the bench, coverage and mutant figures
-from the commit that carries this README.
+placement are in place. The clock tree misses its limits (runs c1 to c4): the tree builder first
+balanced the 106 clock gates with delay chains, and without them the memories and the gated
+registers still lie 205 ps apart, so hold repair stops at its buffer limit. Routing, GDS and the
+whole sign-off run have not been done, and RTL freeze has not been declared. The placement figures
+come from commit 1cf3daa (run p2), the clock tree figures from runs c1 to c4 (commits in
+runs/index.rst), and the bench, coverage and mutant figures from the commit that carries this
+README.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | Throughput (throughput_gbps) | at least 271 Gb/s | 271.47 Gb/s | bench, `+test=workload` |
 | Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles | 13 | bench, largest over the twelve runs |
-| Core clock at SS, setup | 943 ps, WNS >= 0 | WNS -3.8 ps after placement, no repair yet | run p2 |
-| Hold at FF | >= 0 | -12.2 ps after placement, no hold repair yet | run p2 |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | -3.8 ps after placement (p2); +0.1 ps after the tree and setup repair, placement parasitics (c4) | runs p2, c4 |
+| Hold | >= 0, at FF too | -250.3 ps after hold repair stopped at its buffer limit (c4) | run c4, open |
 | Register clock | 1,886 ps, divided from core_clk | defined in the SDC | flow/constraints/func.sdc |
-| Scan shift | 100 MHz | shift mode SDC at 10 ns; scan shift simulation not run yet | flow/constraints/shift.sdc |
+| Scan shift | 100 MHz | shift mode SDC at 10 ns; shift through all 8 chains passes on the placed database | tests/signoff/scan_shift.sh |
 | Uncertainty | 28 ps setup, 8 ps hold | as the SDC sets | flow/constraints/func.sdc |
 | Port budgets (toe 613, dma 377, sgl and evt 470, csr 849 ps) | as stated | set from the mean clock arrival | `signoff run --early` in CI |
 | Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | second tree at SS: core_clk skew 205.2 ps, insertion up to 526 ps, reg_clk up to 536 ps | run c2, open |
