@@ -73,10 +73,8 @@ export SKIP_REPORT_METRICS       = 1
 
 # CLOCK TREE
 # BUFx12 drives the M5 trunk, with the tree's wires estimated on M5.
-# The builder puts the clock gates on the memories' tree and balances that tree with delay chains
-# that ran the register clock 600 ps late (run c1), so macro insertion delay is left out.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 60 \
-  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -no_insertion_delay
+export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_BUF_DISTANCE = 60
 
 # HOOKS
 export POST_FLOORPLAN_TCL    = $(KUDUS_FLOW)/hooks/post_floorplan.tcl

@@ -57,6 +57,13 @@ proc driver_of {net} {
   return NULL
 }
 
+proc on_register_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} { return 0 }
+  set driver [driver_of $net]
+  expr {$driver ne "NULL" && [[$driver getInst] getName] eq "u_clock.u_divider_gate.u_icg"}
+}
+
 # FLOPS IN LOCATION ORDER
 set flops {}
 foreach inst [$block getInsts] {
@@ -82,6 +89,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
   set order {}
   foreach entry [concat $up $down] { lappend order [lindex $entry 0] }
+
+  # Registers on reg_clk lead their chain. The register clock reaches them after core_clk reaches
+  # its registers, so a chain that crossed from core_clk to reg_clk would begin with a hold miss.
+  set register_clock_flops {}
+  set core_clock_flops {}
+  foreach flop $order {
+    if {[on_register_clock $flop]} {
+      lappend register_clock_flops $flop
+    } else {
+      lappend core_clock_flops $flop
+    }
+  }
+  set order [concat $register_clock_flops $core_clock_flops]
 
   set last [lindex $order end]
   if {[string match $synchronizer_pattern [$last getName]]} {
