@@ -88,3 +88,13 @@ with placement parasitics and ideal clocks, in the func mode.
      - not run
      - +5.3% in repair
      - c4_hold_repair.rst
+   * - c5
+     - 68c67ab
+     - clock tree without reg_clk in the build, no repair
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - c5_register_clock_gate.rst
