@@ -640,6 +640,10 @@ In shift mode scan_en is left free, so that the shift paths (scan_en = 1) and th
 - There are 8 chains, from scan_in[i] to scan_out[i], balanced to within one flop and stitched in
   placement order. Each flop's QN feeds the next flop's SI, so a bit comes out of a chain inverted
   once for every flop of the chain.
+- Within a chain, the flops on reg_clk come first. In shift mode every register takes core_clk, but
+  the CSR registers still get it through the divider gate and so later than their core neighbours.
+  A chain that crossed from core_clk to reg_clk would therefore begin with a hold miss, and one that
+  crosses the other way cannot.
 - In the RTL, scan_out is tied to 0 and scan_in is unused. Sign-off holds scan_en and test_mode at
   0 for the functional netlist checks.
 - The macros are not on the chains. Their inputs and outputs are observed through the registers
