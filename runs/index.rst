@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is one flow run of kudus_ddp; the records beside this file give the cause and fix of each
-run that decided something. Slack is at the slow corner for setup and the fast corner for hold,
-with placement parasitics and ideal clocks, in the func mode.
+Each row is one flow run of kudus_ddp, and the records beside this file give the cause and fix of
+each run that decided something. Slack is in the func mode, at the slow corner for setup and the
+fast corner for hold, with placement parasitics and ideal clocks before the tree and propagated
+clocks after it, unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +99,13 @@ with placement parasitics and ideal clocks, in the func mode.
      - not run
      - not read
      - c5_register_clock_gate.rst
+   * - c6
+     - 466572f
+     - global route
+     - -45.1 ps
+     - -1,805.3 ps
+     - -75.4 ps (SS), -52.9 ps (FF)
+     - 0
+     - not run
+     - 13,643 um2 with taps
+     - c6_global_route.rst

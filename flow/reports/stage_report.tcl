@@ -1,15 +1,22 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(KUDUS_REPORT_DB)
+
+# Once the tree is built the SDC propagates the clocks and counts port budgets from their mean
+# arrival at the registers.
+if {[llength [get_nets -quiet clknet_*]] > 0} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(KUDUS_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # PARASITICS
-# Before the tree the clocks are ideal; after it they are propagated and the SDC has set them so.
-if {[llength [get_nets -quiet clknet_*]] > 0} {
-  set_propagated_clock [all_clocks]
+# After global routing the routes give the estimate, before it the placement does.
+if {[string match 5_* [file tail $::env(KUDUS_REPORT_DB)]]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
 
 # SLACK BY CORNER
 foreach name {slow fast} {

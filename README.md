@@ -8,37 +8,37 @@ table, maps the buffer offset through a 512-element SGL cache and writes the pay
 AXI4 write master. Digest errors and task completions leave on a 64-bit event stream. The block is
 hardened flat as `kudus_ddp` on ASAP7 at 943 ps (1.06 GHz), with nine SRAM macros.
 
-![Placed kudus_ddp, run p2](runs/p2_placement.png)
+![kudus_ddp after global routing, run c6](runs/c6_global_route.png)
 
-The picture is the placed design of run p2: the four task macros along the south edge in the
-west, the two accumulator register files east of them, and the SGL cache macros hanging from the
-north edge in the east.
+The picture is the design of run c6 after the clock tree, repair and global routing, with the nets
+hidden: the four task macros along the south edge in the west, the two accumulator register files
+east of them, and the SGL cache macros hanging from the north edge in the east.
 
 ## Status
 
 The design is **not signed off**. The RTL, the testbench, the protocol models and the flow through
-placement are in place. The clock tree misses its limits (runs c1 to c4): the tree builder first
-balanced the 106 clock gates with delay chains, and without them the memories and the gated
-registers still lie 205 ps apart, so hold repair stops at its buffer limit. Routing, GDS and the
-whole sign-off run have not been done, and RTL freeze has not been declared. The placement figures
-come from commit 1cf3daa (run p2), the clock tree figures from runs c1 to c4 (commits in
-runs/index.rst), and the bench, coverage and mutant figures from the commit that carries this
+global routing are in place. Global routing has no overflow, but after the clock tree and repair
+(run c6) setup misses by 45 ps and hold by 75 ps at SS, and the tree misses its insertion and skew
+limits at SS by 126 ps and 30 ps, because the clock gates' groups of very different size are not
+balanced. Detailed routing, GDS and the whole sign-off run have not been done, and RTL freeze has
+not been declared. Flow figures come from the runs named in the table, whose commits are in
+runs/index.rst; the bench, coverage and mutant figures come from the commit that carries this
 README.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | Throughput (throughput_gbps) | at least 271 Gb/s | 271.47 Gb/s | bench, `+test=workload` |
 | Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles | 13 | bench, largest over the twelve runs |
-| Core clock at SS, setup | 943 ps, WNS >= 0 | -3.8 ps after placement (p2); +0.1 ps after the tree and setup repair, placement parasitics (c4) | runs p2, c4 |
-| Hold | >= 0, at FF too | -250.3 ps after hold repair stopped at its buffer limit (c4) | run c4, open |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | -3.8 ps after placement (p2); -45.1 ps after the tree, repair and global routing (c6) | runs p2, c6 |
+| Hold | >= 0, at FF too | -75.4 ps at SS, -52.9 ps at FF after repair and global routing | run c6, open |
 | Register clock | 1,886 ps, divided from core_clk | defined in the SDC | flow/constraints/func.sdc |
 | Scan shift | 100 MHz | shift mode SDC at 10 ns; shift through all 8 chains passes on the placed database | tests/signoff/scan_shift.sh |
 | Uncertainty | 28 ps setup, 8 ps hold | as the SDC sets | flow/constraints/func.sdc |
 | Port budgets (toe 613, dma 377, sgl and evt 470, csr 849 ps) | as stated | set from the mean clock arrival | `signoff run --early` in CI |
-| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | second tree at SS: core_clk skew 205.2 ps, insertion up to 526 ps, reg_clk up to 536 ps | run c2, open |
-| SLVT share | at most 32% | 4.6% after placement | run p2 |
+| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | at SS: core_clk skew 110.3 ps, insertion up to 475.9 ps; reg_clk up to 421.8 ps; all met at FF | run c6, open |
+| SLVT share | at most 32% | 4.54% after global routing | run c6 |
 | Outline | height 1.4 times width, 50% start | 181.44 x 254.88 um, 49.4% at floorplan | run p1, p2 |
-| Signal layers | M1 to M7 outside reserved tracks | M2 to M7 set in the flow; not routed yet | flow/config.mk |
+| Signal layers | M1 to M7 outside reserved tracks | global route on M2 to M7 with the reserved tracks taken out, no overflow; not routed in detail | run c6 |
 | Static IR drop | at most 3% per rail | not run | open |
 | Reserved tracks, clock layers, padding | zero violations | not run on a routed database | open |
 | Size | about 48,000 instances | 71,517 synthesized cells | run p2 |
