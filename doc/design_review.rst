@@ -93,8 +93,9 @@ Plan
      - serious
      - No M6 or M7 straps. M5 joins M8 through via stacks that land on unreserved tracks, and the
        manufacturability report checks supply shapes as well as signals.
-     - Planned: the manufacturability report on the routed database. There is no routed database
-       yet, so nothing covers this case now.
+     - ``tests/signoff/manufacturability.tcl``: on the placed and tree databases none of the 9,702
+       supply shapes on M6 and M7 touches a reserved track. Its wire checks wait for a routed
+       database, which does not exist yet.
    * - R8
      - A DSL of 2^24 - 1 puts the digest at offsets 2^24 to 2^24 + 3, which a 24-bit offset wraps
        to 0. The init was folded in again and the digest bytes were written over the first data
