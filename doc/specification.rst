@@ -944,8 +944,9 @@ needs to absorb the lookups' head start and the 4 beats that can still come afte
 per cycle. The combine unit is next, with its digit tables and multiplier chain. No logic was cut or
 added to move the count toward 48,000.
 
-These figures are Yosys estimates made before the flow. The cell count of the flow's own synthesis
-will replace them.
+These figures are Yosys estimates made before the flow. The flow's own synthesis of the whole
+design gives 71,517 cells (run p2 in the run records), about 48% over the estimate, and the placed
+design holds 71,107 standard cells before the clock tree and repair.
 
 Known limitations
 -----------------
