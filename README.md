@@ -32,7 +32,7 @@ README.
 | Core clock at SS, setup | 943 ps, WNS >= 0 | -3.8 ps after placement (p2); -45.1 ps after the tree, repair and global routing (c6) | runs p2, c6 |
 | Hold | >= 0, at FF too | -75.4 ps at SS, -52.9 ps at FF after repair and global routing | run c6, open |
 | Register clock | 1,886 ps, divided from core_clk | defined in the SDC | flow/constraints/func.sdc |
-| Scan shift | 100 MHz | shift mode SDC at 10 ns; shift through all 8 chains passes on the placed database | tests/signoff/scan_shift.sh |
+| Scan shift | 100 MHz | shift mode SDC at 10 ns; shift through all 8 chains passes on the database of run c6 | tests/signoff/scan_shift.sh |
 | Uncertainty | 28 ps setup, 8 ps hold | as the SDC sets | flow/constraints/func.sdc |
 | Port budgets (toe 613, dma 377, sgl and evt 470, csr 849 ps) | as stated | set from the mean clock arrival | `signoff run --early` in CI |
 | Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | at SS: core_clk skew 110.3 ps, insertion up to 475.9 ps; reg_clk up to 421.8 ps; all met at FF | run c6, open |
