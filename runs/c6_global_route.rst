@@ -60,6 +60,9 @@ The hold misses left are spread over the core registers, whose clock still sprea
 between the task banks' read registers and the planner's queues. Global routing has room to spare,
 with the reserved tracks taken out of M6 and M7 (30% less capacity there).
 
+A further build of the tree on the same placement with -balance_levels gave the same spread
+(core_clk skew 112.3 ps at SS), so that option is not kept.
+
 Not run: detailed routing, because hold is not met and the tree still misses its insertion and skew
 limits at SS. The next steps are a tree that balances the gated groups (or gated groups of similar
 size), and hold repair with the SI paths between gated groups in view.
