@@ -40,7 +40,7 @@ README.
 | Outline | height 1.4 times width, 50% start | 181.44 x 254.88 um, 49.4% at floorplan | run p1, p2 |
 | Signal layers | M1 to M7 outside reserved tracks | global route on M2 to M7 with the reserved tracks taken out, no overflow; not routed in detail | run c6 |
 | Static IR drop | at most 3% per rail | not run | open |
-| Reserved tracks, clock layers, padding | zero violations | not run on a routed database | open |
+| Reserved tracks, clock layers, padding | zero violations | on run c6's database: no supply, port or macro shape on a reserved track, padding intact on 25,171 cells; wires not routed yet | tests/signoff/manufacturability.tcl, open |
 | Size | about 48,000 instances | 71,517 synthesized cells | run p2 |
 | Coverage | 90% lines and branches | 99.0% lines, 97.9% branches | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff run --only mutants` |
