@@ -72,9 +72,19 @@ export SKIP_CTS_REPAIR_TIMING    = 1
 export SKIP_REPORT_METRICS       = 1
 
 # CLOCK TREE
-# BUFx12 drives the M5 trunk, with the tree's wires estimated on M5.
-export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export CTS_BUF_DISTANCE = 60
+# SLVT buffers on the M5 trunk. Large clock gates are cloned by placement before the build,
+# and the tree's own delay buffers give way to the balance passes after it, which delay early
+# leaves only (flow/clock). Dummy loads would only slow the leaves that the passes adjust.
+export CTS_BUF_LIST         = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_BUF_DISTANCE     = 80
+export CTS_CLUSTER_SIZE     = 30
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+	-sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+	-buf_list "$(CTS_BUF_LIST)" -dont_use_dummy_load
+export KUDUS_SPLIT_LIMIT       = 64
+export KUDUS_BALANCE_CELL      = BUFx2_ASAP7_75t_SL
+export KUDUS_MACRO_CLOCK_CELL  = BUFx12_ASAP7_75t_SL
 
 # HOOKS
 export POST_FLOORPLAN_TCL    = $(KUDUS_FLOW)/hooks/post_floorplan.tcl

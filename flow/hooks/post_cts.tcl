@@ -1,11 +1,25 @@
-# The flow skips its own repair after the tree (SKIP_CTS_REPAIR_TIMING), because the SDC
-# must be read again once the tree is built, so that the port budgets count from the
-# propagated clock arrivals.
-set ::clock_tree_built 1
-read_sdc $::env(KUDUS_SDC)
+source $::env(KUDUS_FLOW)/clock/attach_macro_clocks.tcl
+global_connect
 source $::env(KUDUS_RULES)/clock_routing.tcl
 source $::env(KUDUS_RULES)/padding.tcl
 
+# BALANCE
+# reg_clk is still undefined here, so its registers are timed as core_clk through the divider gate
+set_propagated_clock [all_clocks]
+source $::env(KUDUS_FLOW)/clock/prepare_balance.tcl
+source $::env(KUDUS_FLOW)/clock/balance_groups.tcl
+detailed_placement
+source $::env(KUDUS_FLOW)/clock/balance_groups.tcl
+detailed_placement
+global_connect
+
+# The flow skips its own repair after the tree (SKIP_CTS_REPAIR_TIMING), because the SDC
+# must be read again once the tree is built, so that the port budgets count from the
+# propagated clock arrivals. OpenSTA cannot replace those delays, so the SDC is read once.
+set ::clock_tree_built 1
+read_sdc $::env(KUDUS_SDC)
+
+# REPAIR
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -8,3 +8,8 @@ set_wire_rc -clock -layer M5
 # clock, core_clk runs through that gate like any other clock gate. The post-tree hook reads the
 # SDC again, which defines reg_clk anew.
 delete_generated_clock [get_clocks reg_clk]
+
+# CLOCK GATES AND MACROS
+source $::env(KUDUS_FLOW)/clock/split_gates.tcl
+source $::env(KUDUS_FLOW)/clock/detach_macro_clocks.tcl
+global_connect
