@@ -90,7 +90,9 @@ foreach clock [dict keys $insertion_limits] {
 # LATENCY AT EVERY SINK
 # Sinks are the register clock pins the timer knows (flops and the macros' clocked pins) and every
 # other clock pin of a macro. The latency is the late arrival of the active edge, counted from
-# the clock's edge at the port, so that of reg_clk includes its divider.
+# the edge's arrival at the input of the first cell behind the core_clk port, so that of reg_clk
+# includes its divider. That arrival is mostly the delay of the driver that the constraints put
+# outside the block (a BUFx4 at the slow corner, about 40 ps).
 set sinks [sta::all_registers -clock_pins]
 set sink_names [dict create]
 foreach pin $sinks { dict set sink_names [get_full_name $pin] 1 }
@@ -107,6 +109,19 @@ foreach inst [$block getInsts] {
 
 # The arrival search runs only on demand
 sta::worst_slack_cmd max
+set port_arrival ""
+foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set vertex [lindex [[get_pins [$iterm getName /]] vertices] 0]
+  dict for {key seconds} [::clock_arrival::edges $vertex rise max] {
+    lassign $key clock - edge
+    if {$clock ne "core_clk" || $edge ne "rise"} continue
+    set picoseconds [expr {$seconds * 1e12}]
+    if {$port_arrival eq "" || $picoseconds < $port_arrival} { set port_arrival $picoseconds }
+  }
+}
+if {$port_arrival eq ""} { error "clock_tree: no core_clk arrival at the first cell behind the port" }
+puts [format "clock_tree: core_clk reaches the first cell behind its port %.1f ps after the edge" $port_arrival]
 set latencies [dict create]
 set unclocked 0
 foreach pin $sinks {
@@ -116,7 +131,7 @@ foreach pin $sinks {
   set found 0
   dict for {key seconds} [::clock_arrival::edges $vertex $edge max] {
     lassign $key clock - -
-    dict set latencies $clock [get_full_name $pin] [expr {$seconds * 1e12}]
+    dict set latencies $clock [get_full_name $pin] [expr {$seconds * 1e12 - $port_arrival}]
     set found 1
   }
   if {!$found} {
