@@ -89,6 +89,17 @@ by a BUFx4 and each output sees 4 fF in the block's constraints.
      - half a period
      -
 
+Power
+-----
+
+The block's VDD and VSS pins are the M9 straps of its mesh, 1.6 um wide on a 10.8 um pitch. We
+assume that the chip feeds them from flip-chip bumps over the block, each rail on a 50 um square
+array with VSS offset from VDD by half a pitch both ways, and a 16 um pad under each bump. The
+static drop limit of 3% per rail is judged with current entering at the M9 straps under those
+pads only (the power sources of the sign-off configuration, printed by
+flow/power/bump_sources.tcl). A chip that feeds the block more sparsely must check the drop
+again.
+
 System rules
 ------------
 
