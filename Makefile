@@ -89,6 +89,14 @@ stage-picture:
 	QT_QPA_PLATFORM=offscreen KUDUS_REPORT_DB=$(RESULTS)/$(STAGE).odb KUDUS_REPORT_PNG=$(BUILD)/flow/reports/$(STAGE).png \
 		openroad -gui -no_splash -exit flow/reports/picture.tcl
 
+# HAND-OFF VIEWS
+# One corner a session, since with both loaded the fast view gets slow clock-to-output times.
+# The LEF, the netlist (6_final.v), the SPEF (6_final.spef) and the GDS lie beside the database.
+.PHONY: handoff
+handoff: $(RESULTS)/6_final.odb
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+
 # OWN SIGN-OFF CHECKS
 # They judge the final database unless SIGNOFF_DB names another, for example
 # 'make check-scan SIGNOFF_DB=$(RESULTS)/3_3_place_gp.odb' or, before routing,
