@@ -135,5 +135,5 @@ signoff: $(RESULTS)/6_final.odb
 	status=0; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
-	signoff run signoff/kudus_ddp.toml -j $(NUM_CORES) || status=1; \
+	signoff run signoff/kudus_ddp.toml -D variant=$(VARIANT) -j $(NUM_CORES) || status=1; \
 	exit $$status

@@ -548,8 +548,15 @@ synchronous paths, and they carry only registered level handshakes, so there is 
   core_clk. With a flop output the register domain's edge comes a step later, so in zero-delay
   simulation its registers would take the core values of the next cycle.
 - The clock tree has an M5 to M7 trunk near the centre, and the macro clock pins are on the register
-  tree. Insertion delay stays within 350 ps on core_clk and 420 ps on reg_clk. Skew stays within
-  80 ps, and this also holds between core_clk and reg_clk registers that exchange data.
+  tree. Insertion delay stays within 350 ps on core_clk and 420 ps on reg_clk, counted from the
+  first cell behind the core_clk port. Skew stays within 80 ps, and this also holds between
+  core_clk and reg_clk registers that exchange data.
+- The layout clones every clock gate with more than 64 registers, one copy for each placement
+  cluster, so that no gate needs more than two buffer levels below it. The divider gate is not
+  cloned, because reg_clk is defined on its output. Its clock pin hangs from the tree's first
+  buffer instead.
+- After the tree is built, every leaf that is early is delayed at its input by BUFx2 stages,
+  as many as best split its shortfall at SS and at FF (flow/clock).
 - Port budgets count from the mean clock arrival at the registers. The ``csr_`` ports are timed
   against reg_clk and reg_clk_phase against core_clk.
 

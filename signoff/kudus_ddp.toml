@@ -2,10 +2,13 @@ include = "signoff/kudus_ddp.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/kudus_ddp/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/kudus_ddp/base/6_final.odb"
-gds = "build/flow/results/asap7/kudus_ddp/base/6_final.gds"
+synth = "build/flow/results/asap7/kudus_ddp/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/kudus_ddp/$variant/6_final.odb"
+gds = "build/flow/results/asap7/kudus_ddp/$variant/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,4 +1,5 @@
 source $::env(KUDUS_FLOW)/clock/attach_macro_clocks.tcl
+source $::env(KUDUS_FLOW)/clock/channel_buffers.tcl
 global_connect
 source $::env(KUDUS_RULES)/clock_routing.tcl
 source $::env(KUDUS_RULES)/padding.tcl
