@@ -69,6 +69,7 @@ export GPL_ROUTABILITY_DRIVEN    = 1
 # TIMING
 export HOLD_SLACK_MARGIN         = 10
 export SKIP_CTS_REPAIR_TIMING    = 1
+export SKIP_INCREMENTAL_REPAIR   = 1
 export SKIP_REPORT_METRICS       = 1
 
 # CLOCK TREE
@@ -96,6 +97,7 @@ export POST_DETAIL_PLACE_TCL = $(KUDUS_FLOW)/hooks/post_place.tcl
 export PRE_CTS_TCL           = $(KUDUS_FLOW)/hooks/pre_cts.tcl
 export POST_CTS_TCL          = $(KUDUS_FLOW)/hooks/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(KUDUS_FLOW)/hooks/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(KUDUS_FLOW)/hooks/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(KUDUS_FLOW)/hooks/pre_route.tcl
 export PRE_FINAL_REPORT_TCL  = $(KUDUS_FLOW)/hooks/pre_final_report.tcl
 

@@ -1,0 +1,19 @@
+# REPAIR AFTER GLOBAL ROUTING
+# The flow's own repair here (SKIP_INCREMENTAL_REPAIR) is replaced, because its hold repair
+# stalled on a few endpoints and went on adding a useless buffer a pass (run c8). This one is
+# bounded by the number of buffers that it may add, and reaching the bound (RSZ-0060, an error)
+# ends the repair, not the step.
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+if {[catch {repair_timing_helper -max_buffer_percent 1.5} message]} {
+  puts "repair after global routing: $message"
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
