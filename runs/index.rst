@@ -109,3 +109,23 @@ clocks after it, unless the row says otherwise.
      - not run
      - 13,643 um2 with taps
      - c6_global_route.rst
+   * - c7
+     - 466572f placement, 8e9cfc0 tree
+     - global route, without repair after it
+     - -13.2 ps (global route, during the repair that was stopped)
+     - not read
+     - -121.3 ps (FF, global route parasitics)
+     - 0
+     - detailed routing stopped for c8
+     - not read
+     - c7_clock_balance.rst
+   * - c8
+     - 466572f placement, 5936878 flow
+     - global route with bounded repair; detailed routing
+     - -0.0 ps (global route)
+     - -0.0 ps
+     - -43.0 ps, TNS -3,853 ps (global route, both corners in one session)
+     - 0
+     - see record
+     - 23,637 um2 with macros, 53% utilization
+     - c8_first_pass.rst

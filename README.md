@@ -16,37 +16,40 @@ east of them, and the SGL cache macros hanging from the north edge in the east.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the protocol models and the flow through
-global routing are in place. Global routing has no overflow, but after the clock tree and repair
-(run c6) setup misses by 45 ps and hold by 75 ps at SS, and the tree misses its insertion and skew
-limits at SS by 126 ps and 30 ps, because the clock gates' groups of very different size are not
-balanced. Detailed routing, GDS and the whole sign-off run have not been done, and RTL freeze has
-not been declared. Flow figures come from the runs named in the table, whose commits are in
-runs/index.rst; the bench, coverage and mutant figures come from the commit that carries this
-README.
+The design is **not signed off**. The RTL is frozen as of commit 3fba07a, the last change under
+rtl/, with the outline of 181.44 x 254.88 um. Run c8 takes the placement of run c6 through the clock
+tree, repair, global routing, detailed routing and GDS. With placement parasitics the clock tree
+meets its insertion and skew limits at both corners (run c7). After global routing setup is met at
+SS, but the task banks' read registers are clocked up to 70 ps after their neighbours, and hold
+misses by 43 ps (3,853 ps TNS), mostly on their scan inputs. The whole sign-off of run c8 and the
+own checks on its final database are recorded in runs/c8_first_pass.rst as far as they have run, and
+items still open are listed with their figures in signoff/pending. Flow figures come from the runs
+named in the table, whose commits are in runs/index.rst; the bench, coverage and mutant figures come
+from the commit that carries this README.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | Throughput (throughput_gbps) | at least 271 Gb/s | 271.47 Gb/s | bench, `+test=workload` |
 | Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles | 13 | bench, largest over the twelve runs |
-| Core clock at SS, setup | 943 ps, WNS >= 0 | -3.8 ps after placement (p2); -45.1 ps after the tree, repair and global routing (c6) | runs p2, c6 |
-| Hold | >= 0, at FF too | -75.4 ps at SS, -52.9 ps at FF after repair and global routing | run c6, open |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | met (WNS -0.0 ps, no failing endpoint) after global routing | run c8 |
+| Hold | >= 0, at FF too | -43.0 ps, TNS -3,853 ps after global routing (both corners in one session) | run c8, open |
 | Register clock | 1,886 ps, divided from core_clk | defined in the SDC | flow/constraints/func.sdc |
 | Scan shift | 100 MHz | shift mode SDC at 10 ns; shift through all 8 chains passes on the database of run c6 | tests/signoff/scan_shift.sh |
 | Uncertainty | 28 ps setup, 8 ps hold | as the SDC sets | flow/constraints/func.sdc |
 | Port budgets (toe 613, dma 377, sgl and evt 470, csr 849 ps) | as stated | set from the mean clock arrival | `signoff run --early` in CI |
-| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | at SS: core_clk skew 110.3 ps, insertion up to 475.9 ps; reg_clk up to 421.8 ps; all met at FF | run c6, open |
-| SLVT share | at most 32% | 4.54% after global routing | run c6 |
-| Outline | height 1.4 times width, 50% start | 181.44 x 254.88 um, 49.4% at floorplan | run p1, p2 |
-| Signal layers | M1 to M7 outside reserved tracks | global route on M2 to M7 with the reserved tracks taken out, no overflow; not routed in detail | run c6 |
-| Static IR drop | at most 3% per rail | not run | open |
-| Reserved tracks, clock layers, padding | zero violations | on run c6's database: no supply, port or macro shape on a reserved track, padding intact on 25,171 cells; wires not routed yet | tests/signoff/manufacturability.tcl, open |
-| Size | about 48,000 instances | 71,517 synthesized cells | run p2 |
+| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | before routing, at SS: core_clk skew 35.9 ps, insertion 299.4 to 335.3 ps; reg_clk 310.3 to 322.5 ps; at FF skew 16.9 ps | run c7, tests/signoff/clock_tree.tcl |
+| SLVT share | at most 32% | 10.2% after global routing | run c8 |
+| Outline | height 1.4 times width, 50% start | 181.44 x 254.88 um, 49.4% at floorplan, 53% after global routing | runs p2, c8 |
+| Signal layers | M1 to M7 outside reserved tracks | global route on M2 to M7 with the reserved tracks taken out, no overflow | run c8 |
+| Static IR drop | at most 3% per rail | bump feed points set; drop not yet read | open |
+| Reserved tracks, clock layers, padding | zero violations | on run c6's database: no supply, port or macro shape on a reserved track, padding intact on 25,171 cells | tests/signoff/manufacturability.tcl, open |
+| Size | about 48,000 instances | 71,517 synthesized cells, 92,734 after the tree, repair and global routing | runs p2, c8 |
 | Coverage | 90% lines and branches | 99.0% lines, 97.9% branches | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff run --only mutants` |
 
-Open items are listed with their figures in signoff/pending. The design is about 48% above the
-planned 48,000 instances; the size section of the specification says why.
+Insertion delay is counted from the first cell behind the core_clk port. The BUFx4 that the
+constraints place outside the block adds 44.9 ps at SS. The design is about 48% above the planned
+48,000 instances; the size section of the specification says why.
 
 ## Repository
 
@@ -57,7 +60,7 @@ planned 48,000 instances; the size section of the specification says why.
 | tb/ | top-level testbench and reference model |
 | model/ | Murphi models of the message protocol and the combine pipeline (`make model`) |
 | tests/ | unit benches, the four-state reset test, the flow checks |
-| flow/ | rules script, SDC by mode, ORFS configuration, floorplan, grid, scan and hook scripts |
+| flow/ | rules script, SDC by mode, ORFS configuration, floorplan, grid, scan, clock tree and hook scripts |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, design review |
 | runs/ | run table, run records and the layout picture |
@@ -82,3 +85,10 @@ floorplan checks, and `signoff run --early` on the placed database. Other target
 (rules script), `make synth`, `make floorplan`, `make place`, `make stage-report STAGE=3_place`,
 `make stage-picture STAGE=3_place` and `make model`. build/ holds every result and can be a link to a
 cache folder.
+
+`make signoff` builds everything from synthesis to GDS and then runs the four-state test, the own
+checks on the final database (scan shift, manufacturability, clock tree at each corner, cell mix)
+and `signoff run signoff/kudus_ddp.toml` in both modes. It takes hours and stays out of CI.
+`VARIANT=name` keeps a run's results apart, and the sign-off configuration takes the same name
+(`-D variant=name`). `make handoff` writes the abstract LEF and a Liberty view for each corner
+beside the final database, which also holds the netlist, the SPEF and the GDS.
