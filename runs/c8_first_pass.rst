@@ -26,3 +26,25 @@ routing is now our own hook (flow/hooks/post_global_route.tcl), with the number 
 add bounded. A bound of 3% of the instances was reached after 2,930 hold buffers with TNS still at
 -120.6 ps, and the flow's RSZ-0060 error then stopped the step. The hook now catches that error
 and the bound is 1.5%, which took TNS below -500 ps on the earlier try.
+
+After global routing
+--------------------
+
+Global routing has no overflow (19.3% of resources, M6 7.4%, M7 1.0%). The repair added 10
+buffers for slew and 1,465 for hold before reaching its bound. make stage-report on the result,
+both corners in one session with global-route parasitics::
+
+    worst slack max -0.0     tns max -0.0
+    worst slack min -43.0    tns min -3853.0
+    standard cells 92734, SLVT 9490 (10.2%)
+    Design area 23637 um^2 53% utilization.
+
+The leaves' arrivals with global-route parasitics lie within 57 ps at SS (347.3 to 404.6 ps from
+the edge) and 47 ps at FF for core_clk. The latest are still the read registers of task bank 1,
+whose gate sits in a macro channel. The worst hold path runs from a bank 0 read register to a
+bank 1 read register's scan input, with the capture clock 72 ps later than the launch clock.
+
+Own checks on the global-route database: the scan shift passes through all 8 chains (16,486
+flops, 2,060 to 2,061 a chain, 2,125 shifts), and the manufacturability report finds no supply,
+port or macro shape on the 996 M6 and 709 M7 reserved tracks and padding intact on 25,171 cells
+(wires not routed yet).
