@@ -48,3 +48,19 @@ Own checks on the global-route database: the scan shift passes through all 8 cha
 flops, 2,060 to 2,061 a chain, 2,125 shifts), and the manufacturability report finds no supply,
 port or macro shape on the 996 M6 and 709 M7 reserved tracks and padding intact on 25,171 cells
 (wires not routed yet).
+
+Detailed routing
+----------------
+
+Detailed routing ran from the global route above on 8 threads and ended with no violation
+after seven iterations (26,204 markers after the 0th, 3,037 after the 1st, 1,789, 62, 4, 4
+and 0 after the 6th). It took 1 h 37 min and 36 GB at its peak, with 606,420 um of signal wire and 922,624 vias.
+
+Not done in this pass
+---------------------
+
+Fill, the final report, the GDS, the whole sign-off and the own checks on the final database
+were started after detailed routing but had not finished when this pass ended, so none of their
+figures is recorded here. The next steps are to run them from the routed database, and to move
+the task bank 1 read gate out of its channel delay, which sets both the latest leaf and most hold
+misses.

@@ -8,24 +8,25 @@ table, maps the buffer offset through a 512-element SGL cache and writes the pay
 AXI4 write master. Digest errors and task completions leave on a 64-bit event stream. The block is
 hardened flat as `kudus_ddp` on ASAP7 at 943 ps (1.06 GHz), with nine SRAM macros.
 
-![kudus_ddp after global routing, run c6](runs/c6_global_route.png)
+![kudus_ddp after detailed routing, run c8](runs/c8_detailed_route.png)
 
-The picture is the design of run c6 after the clock tree, repair and global routing, with the nets
-hidden: the four task macros along the south edge in the west, the two accumulator register files
-east of them, and the SGL cache macros hanging from the north edge in the east.
+The picture is run c8 after detailed routing: the four task macros along the south edge in the
+west, the two accumulator register files east of them, and the SGL cache macros hanging from the
+north edge in the east.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen as of commit 3fba07a, the last change under
 rtl/, with the outline of 181.44 x 254.88 um. Run c8 takes the placement of run c6 through the clock
-tree, repair, global routing, detailed routing and GDS. With placement parasitics the clock tree
-meets its insertion and skew limits at both corners (run c7). After global routing setup is met at
-SS, but the task banks' read registers are clocked up to 70 ps after their neighbours, and hold
-misses by 43 ps (3,853 ps TNS), mostly on their scan inputs. The whole sign-off of run c8 and the
-own checks on its final database are recorded in runs/c8_first_pass.rst as far as they have run, and
-items still open are listed with their figures in signoff/pending. Flow figures come from the runs
-named in the table, whose commits are in runs/index.rst; the bench, coverage and mutant figures come
-from the commit that carries this README.
+tree, repair and global routing to detailed routing with no router violation; fill, the final
+report, GDS and the whole sign-off were still running when this pass ended. With placement
+parasitics the clock tree meets its insertion and skew limits at both corners (run c7). After global
+routing setup is met at SS, but the task banks' read registers are clocked up to 70 ps after their
+neighbours, and hold misses by 43 ps (3,853 ps TNS), mostly on their scan inputs. The whole sign-off
+of run c8 and the own checks on its final database are recorded in runs/c8_first_pass.rst as far as
+they have run, and items still open are listed with their figures in signoff/pending. Flow figures
+come from the runs named in the table, whose commits are in runs/index.rst; the bench, coverage and
+mutant figures come from the commit that carries this README.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -40,7 +41,7 @@ from the commit that carries this README.
 | Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | before routing, at SS: core_clk skew 35.9 ps, insertion 299.4 to 335.3 ps; reg_clk 310.3 to 322.5 ps; at FF skew 16.9 ps | run c7, tests/signoff/clock_tree.tcl |
 | SLVT share | at most 32% | 10.2% after global routing | run c8 |
 | Outline | height 1.4 times width, 50% start | 181.44 x 254.88 um, 49.4% at floorplan, 53% after global routing | runs p2, c8 |
-| Signal layers | M1 to M7 outside reserved tracks | global route on M2 to M7 with the reserved tracks taken out, no overflow | run c8 |
+| Signal layers | M1 to M7 outside reserved tracks | global route on M2 to M7 with the reserved tracks taken out, no overflow; detailed route with no router violation | run c8 |
 | Static IR drop | at most 3% per rail | bump feed points set; drop not yet read | open |
 | Reserved tracks, clock layers, padding | zero violations | on run c6's database: no supply, port or macro shape on a reserved track, padding intact on 25,171 cells | tests/signoff/manufacturability.tcl, open |
 | Size | about 48,000 instances | 71,517 synthesized cells, 92,734 after the tree, repair and global routing | runs p2, c8 |
