@@ -56,11 +56,60 @@ Detailed routing ran from the global route above on 8 threads and ended with no 
 after seven iterations (26,204 markers after the 0th, 3,037 after the 1st, 1,789, 62, 4, 4
 and 0 after the 6th). It took 1 h 37 min and 36 GB at its peak, with 606,420 um of signal wire and 922,624 vias.
 
-Not done in this pass
----------------------
+Final database and sign-off
+---------------------------
 
-Fill, the final report, the GDS, the whole sign-off and the own checks on the final database
-were started after detailed routing but had not finished when this pass ended, so none of their
-figures is recorded here. The next steps are to run them from the routed database, and to move
-the task bank 1 read gate out of its channel delay, which sets both the latest leaf and most hold
-misses.
+Fill, the final report and the GDS (127 MB) followed. The whole sign-off then ran in six
+groups side by side (`signoff run ... -D variant=c8 --only ...`, each with its own folder), with
+the own checks beside them. These had finished when the pass ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on run c8
+   * - lock, design, bench, coverage, mutants, goals, size
+     - pass (power 87.2 mW on the workload)
+   * - gatesim, equiv, crossings
+     - pass
+   * - placement, grid, antenna, lvs, power, corners, parasitics
+     - pass
+   * - slack
+     - setup met in both modes at every corner; hold -9.5 ps in func at FF (195 of 34,250
+       endpoints, 0.41 ns in all), -2.6 ps at TT (12), -12.6 ps in shift at FF (205), mostly scan
+       inputs
+   * - electrical
+     - the scan enable tree has no buffering for slew (5.5 ns at a gate's SE, 303 pins over),
+       scan_en drives 378 fF, and 7 scan ports have no port buffer
+   * - ir
+     - VDD drops 11.7% (82.2 mV) at u_combine.u_accumulators.u_bank0, against 3%
+   * - structure
+     - 52 constant outputs (fixed AXI4 fields) and 4 unread inputs (CSR address bits 1:0) are
+       not yet listed under [[allow]]
+   * - record
+     - no runs/signoff.csv yet
+   * - rtl, macros, routing, drc, clocks, sdc, constrained, exceptions
+     - still running when the pass ended, not recorded
+   * - four-state test, scan shift (8 chains, 2,125 shifts), cell mix
+     - pass on the final database
+   * - clock tree, SPEF of the final database
+     - pass: core_clk 265.1 to 320.1 ps at SS, skew 55.0 ps; 181.2 to 225.2 ps at FF, skew
+       44.0 ps; reg_clk 276.9 to 301.1 ps at SS; worst core_clk to reg_clk pair 17.0 ps
+   * - manufacturability
+     - fails: 806 clock trunk shapes below M5 away from any pin (short M4 jogs). No routed shape
+       lies on a reserved track, and padding is intact on 25,171 cells
+
+The flow's own drop analysis in the final report, fed in its own way, reads 31.3% worst and
+2.5% average on VDD, so the grid has a weak spot that both analyses see near the accumulator
+register files.
+
+Next steps
+----------
+
+- Buffer the scan enable tree and the scan ports (the flow holds scan_en at 0, so repair never
+  sized that tree).
+- Mend the grid near the accumulator register files, then read the drop again.
+- Keep clock trunk jogs off M4 (tighter layer range or guides for trunk nets).
+- Close the last hold misses by an ECO on the routed database, and list the constant AXI4 fields
+  and CSR address bits under [[allow]].
+- Move the task bank 1 read gate out of its channel delay, which sets the latest leaf.

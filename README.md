@@ -18,32 +18,32 @@ north edge in the east.
 
 The design is **not signed off**. The RTL is frozen as of commit 3fba07a, the last change under
 rtl/, with the outline of 181.44 x 254.88 um. Run c8 takes the placement of run c6 through the clock
-tree, repair and global routing to detailed routing with no router violation; fill, the final
-report, GDS and the whole sign-off were still running when this pass ended. With placement
-parasitics the clock tree meets its insertion and skew limits at both corners (run c7). After global
-routing setup is met at SS, but the task banks' read registers are clocked up to 70 ps after their
-neighbours, and hold misses by 43 ps (3,853 ps TNS), mostly on their scan inputs. The whole sign-off
-of run c8 and the own checks on its final database are recorded in runs/c8_first_pass.rst as far as
-they have run, and items still open are listed with their figures in signoff/pending. Flow figures
-come from the runs named in the table, whose commits are in runs/index.rst; the bench, coverage and
+tree, repair, global and detailed routing (no router violation), fill and GDS, and the whole sign-
+off ran on it in groups. Setup is met in both modes at every corner, and gatesim, equiv, crossings,
+lvs, power, placement, grid and antenna pass. Open are small hold misses (12.6 ps at worst, mostly
+scan inputs), the unbuffered scan enable tree (slew), a 11.7% VDD drop near the accumulator register
+files, 806 clock trunk jogs on M4, and the listing of constant AXI4 fields. The checks rtl, macros,
+routing, drc, clocks, sdc, constrained and exceptions were still running when this pass ended.
+runs/c8_first_pass.rst has every result, and signoff/pending lists what is open. Flow figures come
+from the runs named in the table, whose commits are in runs/index.rst; the bench, coverage and
 mutant figures come from the commit that carries this README.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | Throughput (throughput_gbps) | at least 271 Gb/s | 271.47 Gb/s | bench, `+test=workload` |
 | Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles | 13 | bench, largest over the twelve runs |
-| Core clock at SS, setup | 943 ps, WNS >= 0 | met (WNS -0.0 ps, no failing endpoint) after global routing | run c8 |
-| Hold | >= 0, at FF too | -43.0 ps, TNS -3,853 ps after global routing (both corners in one session) | run c8, open |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | met in func and shift at every corner | run c8, sign-off slack |
+| Hold | >= 0, at FF too | -9.5 ps func FF (195 endpoints), -12.6 ps shift FF (205 endpoints) | run c8, sign-off slack, open |
 | Register clock | 1,886 ps, divided from core_clk | defined in the SDC | flow/constraints/func.sdc |
-| Scan shift | 100 MHz | shift mode SDC at 10 ns; shift through all 8 chains passes on the database of run c6 | tests/signoff/scan_shift.sh |
+| Scan shift | 100 MHz | shift mode SDC at 10 ns; shift through all 8 chains passes on the final database of run c8 | tests/signoff/scan_shift.sh |
 | Uncertainty | 28 ps setup, 8 ps hold | as the SDC sets | flow/constraints/func.sdc |
 | Port budgets (toe 613, dma 377, sgl and evt 470, csr 849 ps) | as stated | set from the mean clock arrival | `signoff run --early` in CI |
-| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | before routing, at SS: core_clk skew 35.9 ps, insertion 299.4 to 335.3 ps; reg_clk 310.3 to 322.5 ps; at FF skew 16.9 ps | run c7, tests/signoff/clock_tree.tcl |
+| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | final SPEF, SS: core_clk 265.1 to 320.1 ps, skew 55.0 ps; reg_clk 276.9 to 301.1 ps; FF skew 44.0 ps | run c8, tests/signoff/clock_tree.tcl |
 | SLVT share | at most 32% | 10.2% after global routing | run c8 |
 | Outline | height 1.4 times width, 50% start | 181.44 x 254.88 um, 49.4% at floorplan, 53% after global routing | runs p2, c8 |
 | Signal layers | M1 to M7 outside reserved tracks | global route on M2 to M7 with the reserved tracks taken out, no overflow; detailed route with no router violation | run c8 |
-| Static IR drop | at most 3% per rail | bump feed points set; drop not yet read | open |
-| Reserved tracks, clock layers, padding | zero violations | on run c6's database: no supply, port or macro shape on a reserved track, padding intact on 25,171 cells | tests/signoff/manufacturability.tcl, open |
+| Static IR drop | at most 3% per rail | 11.7% on VDD near the accumulator register files | run c8, sign-off ir, open |
+| Reserved tracks, clock layers, padding | zero violations | final database: no shape on a reserved track, padding intact on 25,171 cells; 806 clock trunk jogs on M4 | run c8, tests/signoff/manufacturability.tcl, open |
 | Size | about 48,000 instances | 71,517 synthesized cells, 92,734 after the tree, repair and global routing | runs p2, c8 |
 | Coverage | 90% lines and branches | 99.0% lines, 97.9% branches | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff run --only mutants` |
