@@ -70,7 +70,7 @@ the own checks beside them. These had finished when the pass ended:
      - result on run c8
    * - lock, design, bench, coverage, mutants, goals, size
      - pass (power 87.2 mW on the workload)
-   * - gatesim, equiv, crossings
+   * - gatesim, equiv, rtl, crossings
      - pass
    * - placement, grid, antenna, lvs, power, corners, parasitics
      - pass
@@ -88,7 +88,7 @@ the own checks beside them. These had finished when the pass ended:
        not yet listed under [[allow]]
    * - record
      - no runs/signoff.csv yet
-   * - rtl, macros, routing, drc, clocks, sdc, constrained, exceptions
+   * - macros, routing, drc, clocks, sdc, constrained, exceptions
      - still running when the pass ended, not recorded
    * - four-state test, scan shift (8 chains, 2,125 shifts), cell mix
      - pass on the final database

@@ -121,11 +121,11 @@ clocks after it, unless the row says otherwise.
      - c7_clock_balance.rst
    * - c8
      - 466572f placement, 5936878 flow
-     - global route with bounded repair; detailed routing
-     - -0.0 ps (global route)
-     - -0.0 ps
-     - -43.0 ps, TNS -3,853 ps (global route, both corners in one session)
+     - GDS and whole sign-off in groups
+     - met (sign-off, both modes, every corner)
      - 0
-     - see record
+     - -9.5 ps func FF, -12.6 ps shift FF (sign-off)
+     - 0
+     - 0 router violations; deck still running
      - 23,637 um2 with macros, 53% utilization
      - c8_first_pass.rst

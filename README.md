@@ -19,14 +19,14 @@ north edge in the east.
 The design is **not signed off**. The RTL is frozen as of commit 3fba07a, the last change under
 rtl/, with the outline of 181.44 x 254.88 um. Run c8 takes the placement of run c6 through the clock
 tree, repair, global and detailed routing (no router violation), fill and GDS, and the whole sign-
-off ran on it in groups. Setup is met in both modes at every corner, and gatesim, equiv, crossings,
-lvs, power, placement, grid and antenna pass. Open are small hold misses (12.6 ps at worst, mostly
-scan inputs), the unbuffered scan enable tree (slew), a 11.7% VDD drop near the accumulator register
-files, 806 clock trunk jogs on M4, and the listing of constant AXI4 fields. The checks rtl, macros,
-routing, drc, clocks, sdc, constrained and exceptions were still running when this pass ended.
-runs/c8_first_pass.rst has every result, and signoff/pending lists what is open. Flow figures come
-from the runs named in the table, whose commits are in runs/index.rst; the bench, coverage and
-mutant figures come from the commit that carries this README.
+off ran on it in groups. Setup is met in both modes at every corner, and gatesim, equiv, rtl,
+crossings, lvs, power, placement, grid and antenna pass. Open are small hold misses (12.6 ps at
+worst, mostly scan inputs), the unbuffered scan enable tree (slew), a 11.7% VDD drop near the
+accumulator register files, 806 clock trunk jogs on M4, and the listing of constant AXI4 fields. The
+checks macros, routing, drc, clocks, sdc, constrained and exceptions were still running when this
+pass ended. runs/c8_first_pass.rst has every result, and signoff/pending lists what is open. Flow
+figures come from the runs named in the table, whose commits are in runs/index.rst; the bench,
+coverage and mutant figures come from the commit that carries this README.
 
 | target | limit | measured | source |
 |---|---|---|---|
