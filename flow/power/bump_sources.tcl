@@ -17,24 +17,29 @@ foreach {rail start_x start_y} [list VDD [expr {$bump_pitch / 2}] [expr {$bump_p
   set net [$block findNet $rail]
   if {$net eq "NULL"} { error "bump_sources: no net $rail" }
 
-  # M9 strap centres of this rail
+  # M9 straps of this rail: centre, bottom and top
   set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
   }
-  set straps [lsort -real -unique $straps]
+  set straps [lsort -real -index 0 -unique $straps]
   if {[llength $straps] == 0} { error "bump_sources: $rail has no M9 straps" }
 
   set points {}
   for {set x $start_x} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
     for {set y $start_y} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
       foreach strap $straps {
-        if {abs($strap - $x) > $pad_size / 2} continue
+        lassign $strap centre bottom top
+        if {abs($centre - $x) > $pad_size / 2} continue
         foreach dy {-6.0 0.0 6.0} {
-          lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
+          # A pad over the die's edge feeds only the strap that lies under it
+          set point [expr {$y + $dy}]
+          if {$point < $bottom || $point > $top} continue
+          lappend points [format {["M9", %.3f, %.3f]} $centre $point]
         }
       }
     }
