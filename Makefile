@@ -127,13 +127,38 @@ check-cell-mix:
 
 check-own: check-scan check-manufacturability check-clock-tree check-cell-mix
 
+# ECO AFTER ROUTING
+# The flow times both corners in one session and misses a few hold checks that sign-off, one
+# corner a session, finds after routing. The routed database of VARIANT is timed on sign-off's
+# extraction of its final layout, mended in a variant of its own (flow/eco/routed_eco.tcl) and
+# finished there.
+ECO_VARIANT    ?= $(VARIANT)_eco
+ECO_RESULTS    := $(FLOW_WORK)/results/asap7/kudus_ddp/$(ECO_VARIANT)
+ECO_PARASITICS := $(BUILD)/signoff/$(VARIANT)_parasitics
+ECO_HOLD_MARGIN ?= 5
+
+.PHONY: eco
+eco: $(RESULTS)/6_final.odb
+	signoff run signoff/kudus_ddp.toml -D variant=$(VARIANT) --only parasitics -j $(NUM_CORES) \
+		--out $(ECO_PARASITICS)
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_1_grt.* \
+		$(RESULTS)/5_2_route.odb $(ECO_RESULTS)/
+	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) orfs-run RUN_SCRIPT=$(CURDIR)/flow/eco/routed_eco.tcl \
+		RUN_LOG_NAME_STEM=5_2_eco KUDUS_ECO_SPEF=$(ECO_PARASITICS)/parasitics/SS.spef \
+		KUDUS_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) orfs-do-5_3_fillcell orfs-do-5_route \
+		orfs-do-5_route.sdc orfs-do-finish orfs-do-gds
+
 # WHOLE SIGN-OFF
-# Rebuilds everything to GDS and runs the sign-off command and the own checks. It takes hours and
-# stays out of CI; every failure it reports is listed in signoff/pending until fixed.
+# Rebuilds everything to GDS, mends hold by the ECO and runs the sign-off command and the own
+# checks on the result. It takes hours and stays out of CI; every failure it reports is listed in
+# signoff/pending until fixed.
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.odb
+signoff: eco
 	status=0; \
 	$(MAKE) --no-print-directory four-state || status=1; \
-	$(MAKE) --no-print-directory check-own || status=1; \
-	signoff run signoff/kudus_ddp.toml -D variant=$(VARIANT) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory check-own SIGNOFF_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
+	signoff run signoff/kudus_ddp.toml -D variant=$(ECO_VARIANT) -j $(NUM_CORES) || status=1; \
 	exit $$status

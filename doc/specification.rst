@@ -793,13 +793,16 @@ Power grid
 
 - M1 and M2 rails along the rows.
 - M5 straps over the whole core, the macros included, because the macro supply pins are on M4.
-- An M8 and M9 mesh, which is where the supply enters the block.
+- Over each accumulator register file, an M5 strap pair on every fourth free M7 line (1.024 um).
+- An M8 and M9 mesh, which is where the supply enters the block. M8 pairs repeat every 5.12 um.
 - No M6 or M7 straps. At a 64 nm pitch any strap wider than one track, with its spacing, covers a
   reserved track. M5 joins M8 through via stacks whose M6 and M7 landings sit on unreserved tracks.
 
-Static IR drop stays within 3% per rail, 18.9 mV at the SS corner's 0.63 V. The macros are taken at
-3.0 mW per fakeram_256x128, 2.0 mW per fakeram_256x64 and 1.5 mW per fakeregfile_128x64, 23 mW in
-all (36.5 mA). The cell power comes from the workload run's activity.
+Static IR drop stays within 3% per rail, 18.9 mV at the SS corner's 0.63 V. The plan took the macros
+at 3.0 mW per fakeram_256x128, 2.0 mW per fakeram_256x64 and 1.5 mW per fakeregfile_128x64, 23 mW
+in all (36.5 mA). The workload run gives more: 55.6 mW for the nine macros, 7.3 mW for each register
+file (sign-off power on run c8). With the core grid alone one register file dropped 11.7%, hence
+their own straps and the denser M8. The cell power comes from the workload run's activity.
 
 Vt plan
 -------

@@ -86,6 +86,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
 export KUDUS_SPLIT_LIMIT       = 64
 export KUDUS_BALANCE_CELL      = BUFx2_ASAP7_75t_SL
 export KUDUS_MACRO_CLOCK_CELL  = BUFx12_ASAP7_75t_SL
+export KUDUS_PORT_BUFFER       = BUFx4_ASAP7_75t_L
 
 # HOOKS
 export POST_FLOORPLAN_TCL    = $(KUDUS_FLOW)/hooks/post_floorplan.tcl
@@ -98,7 +99,7 @@ export PRE_CTS_TCL           = $(KUDUS_FLOW)/hooks/pre_cts.tcl
 export POST_CTS_TCL          = $(KUDUS_FLOW)/hooks/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(KUDUS_FLOW)/hooks/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(KUDUS_FLOW)/hooks/post_global_route.tcl
-export PRE_DETAIL_ROUTE_TCL  = $(KUDUS_FLOW)/hooks/pre_route.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(KUDUS_FLOW)/hooks/pre_detail_route.tcl
 export PRE_FINAL_REPORT_TCL  = $(KUDUS_FLOW)/hooks/pre_final_report.tcl
 
 # THREADS

@@ -41,8 +41,8 @@ set m5_pitch [expr {21 * $m7_pitch}]
 set m5_offset [strap_offset $core_left $m7_offset $m7_pitch 0.3]
 
 set m8_width 1.6
-set m8_pair [expr {20 * $m6_pitch}]
-set m8_pitch [expr {40 * $m6_pitch}]
+set m8_pair [expr {10 * $m6_pitch}]
+set m8_pitch [expr {20 * $m6_pitch}]
 set m8_offset [strap_offset $core_bottom $m6_offset $m6_pitch 2.0]
 
 set m9_width 1.6
@@ -68,3 +68,20 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
   -orient {R0 R180 MX MY} -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# REGISTER FILE GRIDS
+# Each accumulator register file draws about 10 mA. Fed by the core grid's M5 straps alone, one
+# of them dropped 11.7% (run c8), so each gets a strap pair on every fourth free M7 line. Its
+# grid ends 0.5 um above the macro, in the gap below the next M8 strap: a core M5 strap that
+# restarted inside an M8 strap got a via stack off the free lines, on a reserved M6 track.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set left [expr {[[$inst getBBox] xMin] / double($dbu)}]
+  set grid regfile_[string map {. _} [$inst getName]]
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list [$inst getName]] \
+    -halo {1.08 1.08 1.08 0.5}
+  add_pdn_stripe -grid $grid -layer M5 -width $m5_width -spacing [expr {$m5_pair - $m5_width}] \
+    -pitch [expr {4 * $m7_pitch}] -offset [strap_offset $left $m7_offset $m7_pitch 0.2]
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M8} -max_rows 1 -max_columns 1
+}

@@ -3,14 +3,18 @@
 # stalled on a few endpoints and went on adding a useless buffer a pass (run c8). This one is
 # bounded by the number of buffers that it may add, and reaching the bound (RSZ-0060, an error)
 # ends the repair, not the step.
+# scan_en is free for this repair, so that its tree meets the slew limit with routed wires as well
+# (run c9: up to 575 ps at a clock gate's SE pin after global routing)
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-if {[catch {repair_timing_helper -max_buffer_percent 1.5} message]} {
+if {[catch {repair_timing_helper -max_buffer_percent 3} message]} {
   puts "repair after global routing: $message"
 }
 global_route -start_incremental

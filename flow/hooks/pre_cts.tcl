@@ -13,3 +13,16 @@ delete_generated_clock [get_clocks reg_clk]
 source $::env(KUDUS_FLOW)/clock/split_gates.tcl
 source $::env(KUDUS_FLOW)/clock/detach_macro_clocks.tcl
 global_connect
+
+# SCAN ENABLE
+# The flow's constraints hold scan_en at 0, so placement repair left its net unbuffered (run c8:
+# 378 fF on the port, 5.5 ns slew at the clock gates' SE pins). The hold is lifted for one
+# round of slew and load repair only, because setup and hold repair on that tree chased an
+# input budget that only the shift mode sets (runs c1 and c3).
+source $::env(KUDUS_FLOW)/scan/port_buffers.tcl
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_connect

@@ -1,0 +1,79 @@
+# ECO on the routed database for hold, the scan enable tree's slew and the clock trunk's layers,
+# timed on the sign-off extraction of the same layout. Cells already placed are locked, so only
+# new and resized cells move, and only their nets and the clock trunk nets that still have guides
+# below M5 lose their wires before detailed routing runs again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+source $::env(KUDUS_FLOW)/hooks/pre_route.tcl
+set_propagated_clock [all_clocks]
+
+set spef $::env(KUDUS_ECO_SPEF)
+if {![file isfile $spef]} { error "ECO: no file $spef" }
+read_spef $spef
+
+proc timing_summary {label} {
+  puts "ECO: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+timing_summary before
+
+# REPAIR
+# scan_en is free for one round of slew repair, as in the repair after global routing
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(KUDUS_ECO_HOLD_MARGIN) -setup_margin 0 \
+  -max_buffer_percent 2 -verbose
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name $inst
+  }
+}
+puts "ECO: [dict size $changed] cells added or resized"
+
+# PLACEMENT
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# The nets of new and resized cells are routed again from scratch
+set touched {}
+dict for {name inst} $changed {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental -allow_congestion
+timing_summary "after placement"
+
+# The clock trunk's guides below M5 move up, and those nets are routed again too
+source $::env(KUDUS_FLOW)/clock/trunk_guides.tcl
+
+# ROUTING
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -verbose 1 -droute_end_iter 64
+if {![design_is_routed]} { error "ECO: design has unrouted nets" }
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
