@@ -19,7 +19,7 @@ default of 4. Both copies use the same hardened layout. They share no signal.
    * - item
      - value
    * - outline
-     - 181.44 um by 254.88 um (run p2), fixed at RTL freeze, which has not been declared
+     - 181.44 um by 254.88 um (run p2), fixed at RTL freeze (commit 3fba07a)
    * - signal layers
      - M2 to M7, with one M6 and one M7 track in four left free for chip routing
    * - supply layers
@@ -115,6 +115,8 @@ System rules
 Hand-off views
 --------------
 
-The GDS, the LEF abstract that marks the reserved tracks, the netlist, the SDC by mode, Liberty
-and SPEF are not produced yet, because the flow stops after placement. The SDC by mode is in
+``make signoff`` leaves the GDS (6_final.gds), the netlist (6_final.v), the SPEF (6_final.spef) and
+the DEF in the results folder of the ECO variant, for example
+build/flow/results/asap7/kudus_ddp/base_eco. ``make handoff VARIANT=base_eco`` writes the abstract
+LEF and a Liberty view for each corner there, one corner a session. The SDC by mode is in
 flow/constraints (func.sdc and shift.sdc). The pin order comes from flow/floorplan.tcl.

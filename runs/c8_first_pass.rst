@@ -85,11 +85,12 @@ the own checks beside them. These had finished when the pass ended:
      - VDD drops 11.7% (82.2 mV) at u_combine.u_accumulators.u_bank0, against 3%
    * - structure
      - 52 constant outputs (fixed AXI4 fields) and 4 unread inputs (CSR address bits 1:0) are
-       not yet listed under [[allow]]
+       not yet listed under [[allow]]; passes once they are (same netlist, next session)
    * - record
      - no runs/signoff.csv yet
    * - macros, routing, drc, clocks, sdc, constrained, exceptions
-     - still running when the pass ended, not recorded
+     - still running when the first session ended; run again on the same GDS and database in the
+       next session, all pass (drc on 99 of the die's 494 windows, as the check draws them)
    * - four-state test, scan shift (8 chains, 2,125 shifts), cell mix
      - pass on the final database
    * - clock tree, SPEF of the final database

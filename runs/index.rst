@@ -126,6 +126,6 @@ clocks after it, unless the row says otherwise.
      - 0
      - -9.5 ps func FF, -12.6 ps shift FF (sign-off)
      - 0
-     - 0 router violations; deck still running
+     - 0 router violations; sign-off drc passes
      - 23,637 um2 with macros, 53% utilization
      - c8_first_pass.rst

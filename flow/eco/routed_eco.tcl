@@ -42,6 +42,41 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# CLOCK LEAVES
+# A leaf buffer that the channel rule moved to a macro channel's mouth can end far from its
+# registers (run c9: clkbuf_leaf_144_core_clk_regs 63 um from its 30 flops, 85 ps of clock slew at
+# TT against 60). Such a leaf gets a second buffer of the same cell among its registers.
+set leaf_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { set driver $pin; continue }
+    set master [[$pin getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock]} { lappend sinks $pin }
+  }
+  if {$driver eq "NULL" || [llength $sinks] < 2} continue
+  set xs {}
+  set ys {}
+  foreach pin $sinks {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set unit [$block getDbUnitsPerMicron]
+  if {max(abs($driver_x - $centre_x), abs($driver_y - $centre_y)) <= 20 * $unit} continue
+  insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -net [get_nets [$net getName]] \
+    -location [list [expr {$centre_x / double($unit)}] [expr {$centre_y / double($unit)}]] \
+    -buffer_name eco_leaf_buffer_$leaf_index -net_name eco_leaf_net_$leaf_index
+  puts "ECO: [$net getName] gets a leaf buffer among its [llength $sinks] registers"
+  incr leaf_index
+}
+
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
@@ -89,7 +124,37 @@ timing_summary "after placement"
 source $::env(KUDUS_FLOW)/clock/trunk_guides.tcl
 
 # ROUTING
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -verbose 1 -droute_end_iter 64
+# Detailed routing on the routed block can stop with DRT-1231 on a pin of a net that the ECO did
+# not touch (run c9_eco, a scan enable pin 21 minutes in). That net loses its wires too, and the
+# router runs again, at most three times.
+# Nets that an earlier attempt named in DRT-1231 can be given in KUDUS_ECO_REROUTE_NETS
+foreach name [expr {[info exists ::env(KUDUS_ECO_REROUTE_NETS)] ? $::env(KUDUS_ECO_REROUTE_NETS) : {}}] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "ECO: no net $name" }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
+set attempt 0
+while {[catch {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -verbose 1 -droute_end_iter 64
+} message]} {
+  # The error's text, with the pin, is only in the log
+  set log [open [file join $::env(LOG_DIR) 5_2_eco.log]]
+  set lines [read $log]
+  close $log
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $lines]
+  if {[incr attempt] > 3 || ![string match *DRT-1231* $message] || ![llength $found]} {
+    error "ECO: detailed routing failed: $message"
+  }
+  set pin_name [lindex $found end]
+  set pin [$block findITerm $pin_name]
+  if {$pin eq "NULL"} { set pin [$block findITerm [string map {\\ {}} $pin_name]] }
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "ECO: no pin $pin_name" }
+  set wire [[$pin getNet] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  puts "ECO: routing again without the wires of [[$pin getNet] getName] ($pin_name)"
+}
 if {![design_is_routed]} { error "ECO: design has unrouted nets" }
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -87,9 +87,12 @@ floorplan checks, and `signoff run --early` on the placed database. Other target
 `make stage-picture STAGE=3_place` and `make model`. build/ holds every result and can be a link to a
 cache folder.
 
-`make signoff` builds everything from synthesis to GDS and then runs the four-state test, the own
-checks on the final database (scan shift, manufacturability, clock tree at each corner, cell mix)
-and `signoff run signoff/kudus_ddp.toml` in both modes. It takes hours and stays out of CI.
+`make signoff` builds everything from synthesis to GDS, runs `make eco` and then runs the
+four-state test, the own checks on the final database (scan shift, manufacturability, clock tree
+at each corner, cell mix) and `signoff run signoff/kudus_ddp.toml` in both modes on the ECO's
+result. `make eco` times the routed database on sign-off's extraction of its final layout, adds
+hold buffers, repairs the scan enable tree's slew, lifts the clock trunk off M4 and routes again,
+in the variant `VARIANT_eco` (flow/eco/routed_eco.tcl). It all takes hours and stays out of CI.
 `VARIANT=name` keeps a run's results apart, and the sign-off configuration takes the same name
 (`-D variant=name`). `make handoff` writes the abstract LEF and a Liberty view for each corner
 beside the final database, which also holds the netlist, the SPEF and the GDS.
