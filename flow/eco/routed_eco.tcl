@@ -35,7 +35,8 @@ proc timing_summary {label} {
 timing_summary before
 
 # REPAIR
-# scan_en is free for one round of slew repair, as in the repair after global routing
+# scan_en and test_mode are free for one round of slew repair, which the flow's constraints hide
+# from repair (run c9: 471 ps at the divider gate's SE pin, on the unbuffered test_mode port)
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -77,9 +78,10 @@ foreach net [$block getNets] {
   incr leaf_index
 }
 
-unset_case_analysis [get_ports scan_en]
+source $::env(KUDUS_FLOW)/scan/port_buffers.tcl
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design_helper
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(KUDUS_ECO_HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent 2 -verbose
 

@@ -20,9 +20,9 @@ global_connect
 # round of slew and load repair only, because setup and hold repair on that tree chased an
 # input budget that only the shift mode sets (runs c1 and c3).
 source $::env(KUDUS_FLOW)/scan/port_buffers.tcl
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design_helper
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_connect

@@ -1,7 +1,7 @@
 # SCAN PORT BUFFERS
 # The scan ports appear after the flow has buffered its ports, so run c8 ended with 7 scan ports
-# wired straight to the logic. Each scan port that does not drive or receive exactly one buffer
-# gets one here. A dont_touch mark on these buffers stopped repair_design (RSZ-3006 on a scan
+# wired straight to the logic. Each scan port, and test_mode, that does not drive or receive
+# exactly one buffer gets one here. A dont_touch mark on these buffers stopped repair_design (RSZ-3006 on a scan
 # output net), so they carry none.
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster $::env(KUDUS_PORT_BUFFER)]
@@ -17,7 +17,7 @@ set core [$block getCoreArea]
 set added 0
 foreach port [$block getBTerms] {
   set name [$port getName]
-  if {![string match scan_* $name]} continue
+  if {![string match scan_* $name] && $name ne "test_mode"} continue
   set net [$port getNet]
   if {[single_buffer $net]} continue
 
