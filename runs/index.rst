@@ -129,3 +129,13 @@ clocks after it, unless the row says otherwise.
      - 0 router violations; sign-off drc passes
      - 23,637 um2 with macros, 53% utilization
      - c8_first_pass.rst
+   * - c9
+     - 466572f floorplan, d50c0bf flow
+     - GDS and whole sign-off in one run
+     - +12.3 ps (sign-off, both modes, every corner)
+     - 0
+     - -7.6 ps FF, 19 endpoints func, 27 shift (sign-off)
+     - 0
+     - 0 router violations; sign-off drc passes
+     - 23,678 um2 with macros, 53.4% utilization
+     - c9_second_pass.rst

@@ -8,43 +8,43 @@ table, maps the buffer offset through a 512-element SGL cache and writes the pay
 AXI4 write master. Digest errors and task completions leave on a 64-bit event stream. The block is
 hardened flat as `kudus_ddp` on ASAP7 at 943 ps (1.06 GHz), with nine SRAM macros.
 
-![kudus_ddp after detailed routing, run c8](runs/c8_detailed_route.png)
+![kudus_ddp final layout, run c9](runs/c9_final.png)
 
-The picture is run c8 after detailed routing: the four task macros along the south edge in the
+The picture is the final layout of run c9: the four task macros along the south edge in the
 west, the two accumulator register files east of them, and the SGL cache macros hanging from the
 north edge in the east.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen as of commit 3fba07a, the last change under
-rtl/, with the outline of 181.44 x 254.88 um. Run c8 takes the placement of run c6 through the clock
-tree, repair, global and detailed routing (no router violation), fill and GDS, and the whole sign-
-off ran on it in groups. Setup is met in both modes at every corner, and gatesim, equiv, rtl,
-crossings, lvs, power, placement, grid and antenna pass. Open are small hold misses (12.6 ps at
-worst, mostly scan inputs), the unbuffered scan enable tree (slew), a 11.7% VDD drop near the
-accumulator register files, 806 clock trunk jogs on M4, and the listing of constant AXI4 fields. The
-checks macros, routing, drc, clocks, sdc, constrained and exceptions were still running when this
-pass ended. runs/c8_first_pass.rst has every result, and signoff/pending lists what is open. Flow
-figures come from the runs named in the table, whose commits are in runs/index.rst; the bench,
-coverage and mutant figures come from the commit that carries this README.
+rtl/, with the outline of 181.44 x 254.88 um. Run c9 rebuilt the layout from the floorplan with a
+denser grid, scan port buffers and scan enable repair, routed with no router violation and went to
+GDS, and the whole sign-off ran on it in one command: 25 checks pass, among them drc, lvs,
+routing, ir (VDD 1.93%, VSS 2.97%), power, gatesim, equiv and rtl. Open are hold (-7.6 ps at FF on
+19 endpoints, mostly scan inputs), the clock slew of one leaf at TT (84.8 ps against 60), slew on
+77 pins (the unbuffered test_mode port and one 62-load net) and 1,139 clock trunk shapes on M4.
+The ECO stage written for these (make eco) is described in runs/c9_second_pass.rst. signoff/pending
+lists what is open. Flow figures come from the runs named in the table, whose commits are in
+runs/index.rst; the bench, coverage and mutant figures come from the commit that carries this
+README.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | Throughput (throughput_gbps) | at least 271 Gb/s | 271.47 Gb/s | bench, `+test=workload` |
 | Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles | 13 | bench, largest over the twelve runs |
-| Core clock at SS, setup | 943 ps, WNS >= 0 | met in func and shift at every corner | run c8, sign-off slack |
-| Hold | >= 0, at FF too | -9.5 ps func FF (195 endpoints), -12.6 ps shift FF (205 endpoints) | run c8, sign-off slack, open |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | +12.3 ps, met in func and shift at every corner | run c9, sign-off slack |
+| Hold | >= 0, at FF too | -7.6 ps at FF (19 endpoints func, 27 shift), -1.9 ps at SS | run c9, sign-off slack, open |
 | Register clock | 1,886 ps, divided from core_clk | defined in the SDC | flow/constraints/func.sdc |
-| Scan shift | 100 MHz | shift mode SDC at 10 ns; shift through all 8 chains passes on the final database of run c8 | tests/signoff/scan_shift.sh |
+| Scan shift | 100 MHz | shift mode SDC at 10 ns; shift through all 8 chains passes on the final database of run c9 | tests/signoff/scan_shift.sh |
 | Uncertainty | 28 ps setup, 8 ps hold | as the SDC sets | flow/constraints/func.sdc |
 | Port budgets (toe 613, dma 377, sgl and evt 470, csr 849 ps) | as stated | set from the mean clock arrival | `signoff run --early` in CI |
-| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | final SPEF, SS: core_clk 265.1 to 320.1 ps, skew 55.0 ps; reg_clk 276.9 to 301.1 ps; FF skew 44.0 ps | run c8, tests/signoff/clock_tree.tcl |
-| SLVT share | at most 32% | 10.2% after global routing | run c8 |
-| Outline | height 1.4 times width, 50% start | 181.44 x 254.88 um, 49.4% at floorplan, 53% after global routing | runs p2, c8 |
-| Signal layers | M1 to M7 outside reserved tracks | global route on M2 to M7 with the reserved tracks taken out, no overflow; detailed route with no router violation | run c8 |
-| Static IR drop | at most 3% per rail | 11.7% on VDD near the accumulator register files | run c8, sign-off ir, open |
-| Reserved tracks, clock layers, padding | zero violations | final database: no shape on a reserved track, padding intact on 25,171 cells; 806 clock trunk jogs on M4 | run c8, tests/signoff/manufacturability.tcl, open |
-| Size | about 48,000 instances | 71,517 synthesized cells, 92,734 after the tree, repair and global routing | runs p2, c8 |
+| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | final SPEF, SS: core_clk 231.5 to 304.2 ps, skew 72.6 ps; reg_clk 263.3 to 294.6 ps; FF skew 39.8 ps | run c9, tests/signoff/clock_tree.tcl |
+| SLVT share | at most 32% | 9.3% on the final database | run c9, tests/signoff/cell_mix.tcl |
+| Outline | height 1.4 times width, 50% start | 181.44 x 254.88 um, 49.4% at floorplan, 53.4% final | runs p2, c9 |
+| Signal layers | M1 to M7 outside reserved tracks | global route on M2 to M7 with the reserved tracks taken out, no overflow; detailed route with no router violation; sign-off routing and drc pass | run c9 |
+| Static IR drop | at most 3% per rail | VDD 1.93%, VSS 2.97%, both at accumulator register file 0 | run c9, sign-off ir |
+| Reserved tracks, clock layers, padding | zero violations | final database: no shape on a reserved track, padding intact on 25,171 cells; 1,139 clock trunk shapes on M4 | run c9, tests/signoff/manufacturability.tcl, open |
+| Size | about 48,000 instances | 71,489 synthesized cells, 93,261 after the tree, repair and global routing | runs p2, c9 |
 | Coverage | 90% lines and branches | 99.0% lines, 97.9% branches | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff run --only mutants` |
 
