@@ -126,9 +126,24 @@ routed before the trunk guide hook.
 ECO
 ---
 
-The ECO of run c9 (make eco, commit of this record's flow) adds leaf buffers on the three leaves
+The ECO of run c9 (make eco) adds leaf buffers on the three leaves
 whose buffers stand more than 20 um from their flops, buffers test_mode, frees scan_en and
 test_mode for slew repair (8 buffers), inserts 554 hold buffers with a 5 ps margin in its own view
 (594 endpoints), and moves 765 guides of 176 trunk nets off M4. Its first detailed route stopped
-21 minutes in with DRT-1231 on scan_enable_leaf_net_209, a net it had not touched; the next attempt
-removes that net's wires as well.
+21 minutes in with DRT-1231 on scan_enable_leaf_net_209, a net it had not touched. The second
+attempt (``make eco VARIANT=c9 ECO_REROUTE_NETS=scan_enable_leaf_net_209``) removes that net's
+wires as well and passed that point; it was still in detailed routing, at 2,511 markers in its
+1st iteration, when this record was written, so nothing of run c9_eco is signed off or recorded
+here.
+
+Still open
+----------
+
+- The outcome of run c9_eco: hold, clock slew, electrical and trunk layers are all expected to
+  move there, and none is shown yet.
+- The 62-load net with 380 ps of slew at SS in run c9 is not under case analysis in the flow's
+  view as far as was read; the ECO's slew repair found only 7 violations, so that net may stay
+  over.
+- VSS passes the drop limit by 0.03% of the supply.
+- The repair after global routing still stalls on one scan input and stops at its buffer bound,
+  having added about 700 buffers after the stall.
