@@ -146,4 +146,4 @@ Still open
   over.
 - VSS passes the drop limit by 0.03% of the supply.
 - The repair after global routing still stalls on one scan input and stops at its buffer bound,
-  having added about 700 buffers after the stall.
+  having added several hundred buffers after the stall.
