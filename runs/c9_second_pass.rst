@@ -131,10 +131,14 @@ whose buffers stand more than 20 um from their flops, buffers test_mode, frees s
 test_mode for slew repair (8 buffers), inserts 554 hold buffers with a 5 ps margin in its own view
 (594 endpoints), and moves 765 guides of 176 trunk nets off M4. Its first detailed route stopped
 21 minutes in with DRT-1231 on scan_enable_leaf_net_209, a net it had not touched. The second
-attempt (``make eco VARIANT=c9 ECO_REROUTE_NETS=scan_enable_leaf_net_209``) removes that net's
-wires as well and passed that point; it was still in detailed routing, at 2,511 markers in its
-1st iteration, when this record was written, so nothing of run c9_eco is signed off or recorded
-here.
+attempt (``make eco VARIANT=c9 ECO_REROUTE_NETS=scan_enable_leaf_net_209``) removed that net's
+wires as well and passed that point, but in its 2nd iteration, about an hour in, DRT-1231 named
+two more untouched pins (u_place.u_beat_fifo.g_entry[1].value[96]/D and g_entry[11].value[192]/SI).
+The retry in the script removed only the last one's net and started over, and its router was
+again in its 1st iteration (4,536 markers) when the pass ended, so run c9_eco has no result and
+nothing of it is signed off or recorded here. The retry now removes the nets of every pin that
+the log names. On this routed block the ECO router's first pass alone takes about 30 minutes at 8
+threads and 36 GB.
 
 Still open
 ----------

@@ -127,8 +127,9 @@ source $::env(KUDUS_FLOW)/clock/trunk_guides.tcl
 
 # ROUTING
 # Detailed routing on the routed block can stop with DRT-1231 on a pin of a net that the ECO did
-# not touch (run c9_eco, a scan enable pin 21 minutes in). That net loses its wires too, and the
-# router runs again, at most three times.
+# not touch (run c9_eco: a scan enable pin 21 minutes in, then two data pins in the second try).
+# The nets of every pin named so far lose their wires too, and the router runs again, at most
+# three times.
 # Nets that an earlier attempt named in DRT-1231 can be given in KUDUS_ECO_REROUTE_NETS
 foreach name [expr {[info exists ::env(KUDUS_ECO_REROUTE_NETS)] ? $::env(KUDUS_ECO_REROUTE_NETS) : {}}] {
   set net [$block findNet $name]
@@ -150,13 +151,14 @@ while {[catch {
   if {[incr attempt] > 3 || ![string match *DRT-1231* $message] || ![llength $found]} {
     error "ECO: detailed routing failed: $message"
   }
-  set pin_name [lindex $found end]
-  set pin [$block findITerm $pin_name]
-  if {$pin eq "NULL"} { set pin [$block findITerm [string map {\\ {}} $pin_name]] }
-  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "ECO: no pin $pin_name" }
-  set wire [[$pin getNet] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  puts "ECO: routing again without the wires of [[$pin getNet] getName] ($pin_name)"
+  foreach {match pin_name} $found {
+    set pin [$block findITerm $pin_name]
+    if {$pin eq "NULL"} { set pin [$block findITerm [string map {\\ {}} $pin_name]] }
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "ECO: no pin $pin_name" }
+    set wire [[$pin getNet] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "ECO: routing again without the wires of the nets of [expr {[llength $found] / 2}] pins"
 }
 if {![design_is_routed]} { error "ECO: design has unrouted nets" }
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
