@@ -138,10 +138,12 @@ ECO_PARASITICS := $(BUILD)/signoff/$(VARIANT)_parasitics
 ECO_HOLD_MARGIN ?= 5
 ECO_REROUTE_NETS ?=
 
-.PHONY: eco
-eco: $(RESULTS)/6_final.odb
+$(ECO_PARASITICS)/parasitics/SS.spef: $(RESULTS)/6_final.odb
 	signoff run signoff/kudus_ddp.toml -D variant=$(VARIANT) --only parasitics -j $(NUM_CORES) \
 		--out $(ECO_PARASITICS)
+
+.PHONY: eco
+eco: $(ECO_PARASITICS)/parasitics/SS.spef
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_* $(RESULTS)/4_* $(RESULTS)/5_1_grt.* \

@@ -130,10 +130,15 @@ source $::env(KUDUS_FLOW)/clock/trunk_guides.tcl
 # not touch (run c9_eco: a scan enable pin 21 minutes in, then two data pins in the second try).
 # The nets of every pin named so far lose their wires too, and the router runs again, at most
 # three times.
-# Nets that an earlier attempt named in DRT-1231 can be given in KUDUS_ECO_REROUTE_NETS
+# Nets, or pins, that an earlier attempt named in DRT-1231 can be given in KUDUS_ECO_REROUTE_NETS
 foreach name [expr {[info exists ::env(KUDUS_ECO_REROUTE_NETS)] ? $::env(KUDUS_ECO_REROUTE_NETS) : {}}] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { error "ECO: no net $name" }
+  # A list element loses the backslashes of an escaped bracket, which the database keeps
+  set net NULL
+  foreach form [list $name [string map {[ \\[ ] \\]} $name]] {
+    if {$net eq "NULL"} { set net [$block findNet $form] }
+    if {$net eq "NULL" && [set pin [$block findITerm $form]] ne "NULL"} { set net [$pin getNet] }
+  }
+  if {$net eq "NULL"} { error "ECO: no net or connected pin $name" }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
