@@ -78,8 +78,10 @@ foreach net [$block getNets] {
   incr leaf_index
 }
 
-source $::env(KUDUS_FLOW)/scan/port_buffers.tcl
 unset_case_analysis [get_ports {scan_en test_mode}]
+# Before any edit of a signal net, while each still has its extracted wire
+source $::env(KUDUS_FLOW)/eco/load_slew.tcl
+source $::env(KUDUS_FLOW)/scan/port_buffers.tcl
 repair_design_helper
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $::env(KUDUS_ECO_HOLD_MARGIN) -setup_margin 0 \
