@@ -90,12 +90,15 @@ stage-picture:
 		openroad -gui -no_splash -exit flow/reports/picture.tcl
 
 # HAND-OFF VIEWS
-# One corner a session, since with both loaded the fast view gets slow clock-to-output times.
-# The LEF, the netlist (6_final.v), the SPEF (6_final.spef) and the GDS lie beside the database.
+# One corner a session, since with both loaded the fast view gets slow clock-to-output times,
+# each timed on sign-off's extraction of the final layout (flow/handoff/timing_view.tcl). The
+# LEF, the netlist (6_final.v), the SPEF (6_final.spef) and the GDS lie beside the database.
 .PHONY: handoff
-handoff: $(RESULTS)/6_final.odb
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+handoff: $(BUILD)/signoff/$(VARIANT)_parasitics/parasitics/SS.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff/timing_view.tcl RUN_LOG_NAME_STEM=handoff_slow \
+		CORNERS=slow KUDUS_HANDOFF_SPEF=$(BUILD)/signoff/$(VARIANT)_parasitics/parasitics/SS.spef
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff/timing_view.tcl RUN_LOG_NAME_STEM=handoff_fast \
+		CORNERS=fast KUDUS_HANDOFF_SPEF=$(BUILD)/signoff/$(VARIANT)_parasitics/parasitics/FF.spef
 
 # OWN SIGN-OFF CHECKS
 # They judge the final database unless SIGNOFF_DB names another, for example
