@@ -139,7 +139,6 @@ ECO_VARIANT    ?= $(VARIANT)_eco
 ECO_RESULTS    := $(FLOW_WORK)/results/asap7/kudus_ddp/$(ECO_VARIANT)
 ECO_PARASITICS := $(BUILD)/signoff/$(VARIANT)_parasitics
 ECO_HOLD_MARGIN ?= 5
-ECO_REROUTE_NETS ?=
 
 $(ECO_PARASITICS)/parasitics/SS.spef: $(RESULTS)/6_final.odb
 	signoff run signoff/kudus_ddp.toml -D variant=$(VARIANT) --only parasitics -j $(NUM_CORES) \
@@ -153,7 +152,7 @@ eco: $(ECO_PARASITICS)/parasitics/SS.spef
 		$(RESULTS)/5_2_route.odb $(ECO_RESULTS)/
 	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) orfs-run RUN_SCRIPT=$(CURDIR)/flow/eco/routed_eco.tcl \
 		RUN_LOG_NAME_STEM=5_2_eco KUDUS_ECO_SPEF=$(ECO_PARASITICS)/parasitics/SS.spef \
-		KUDUS_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) KUDUS_ECO_REROUTE_NETS='$(ECO_REROUTE_NETS)'
+		KUDUS_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(MAKE) --no-print-directory VARIANT=$(ECO_VARIANT) orfs-do-5_3_fillcell orfs-do-5_route \
 		orfs-do-5_route.sdc orfs-do-finish orfs-do-gds
 

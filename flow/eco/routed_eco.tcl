@@ -1,7 +1,7 @@
-# ECO on the routed database for hold, the scan enable tree's slew and the clock trunk's layers,
+# ECO on the routed database for hold, load slew, far clock leaves and the clock trunk's layers,
 # timed on the sign-off extraction of the same layout. Cells already placed are locked, so only
-# new and resized cells move, and only their nets and the clock trunk nets that still have guides
-# below M5 lose their wires before detailed routing runs again.
+# new and resized cells move; the edited nets get new guides, the clock trunk's guides below M5
+# move up, and detailed routing then runs again from the guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -108,7 +108,7 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
-# The nets of new and resized cells are routed again from scratch
+# The nets of new and resized cells get new guides
 set touched {}
 dict for {name inst} $changed {
   foreach pin [$inst getITerms] {
@@ -120,7 +120,7 @@ dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "ECO: [dict size $touched] nets to route again"
+puts "ECO: [dict size $touched] nets edited"
 global_route -end_incremental -allow_congestion
 timing_summary "after placement"
 
@@ -128,44 +128,24 @@ timing_summary "after placement"
 source $::env(KUDUS_FLOW)/clock/trunk_guides.tcl
 
 # ROUTING
-# Detailed routing on the routed block can stop with DRT-1231 on a pin of a net that the ECO did
-# not touch (run c9_eco: a scan enable pin 21 minutes in, then two data pins in the second try).
-# The nets of every pin named so far lose their wires too, and the router runs again, at most
-# three times.
-# Nets, or pins, that an earlier attempt named in DRT-1231 can be given in KUDUS_ECO_REROUTE_NETS
-foreach name [expr {[info exists ::env(KUDUS_ECO_REROUTE_NETS)] ? $::env(KUDUS_ECO_REROUTE_NETS) : {}}] {
-  # A list element loses the backslashes of an escaped bracket, which the database keeps
-  set net NULL
-  foreach form [list $name [string map {[ \\[ ] \\]} $name]] {
-    if {$net eq "NULL"} { set net [$block findNet $form] }
-    if {$net eq "NULL" && [set pin [$block findITerm $form]] ne "NULL"} { set net [$pin getNet] }
-  }
-  if {$net eq "NULL"} { error "ECO: no net or connected pin $name" }
+# Every signal net is routed again from its guides, the global router's for the edited nets and
+# the first run's for the rest. A detailed route that starts from the old wiring stopped three
+# times with DRT-1231 on pins of nets that the ECO had not touched (run c9_eco, 21 to 60 minutes
+# in, each time on other scan flop pins in the beat FIFO): the router's worker takes such a pin
+# where an old wire ends on it and then finds none of its access points inside the worker's box.
+# Routing from guides alone took 1 h 38 min on run c9 and ended clean.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
 }
+puts "ECO: wires of $cleared nets removed, guides kept"
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
-set attempt 0
-while {[catch {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-    -verbose 1 -droute_end_iter 64
-} message]} {
-  # The error's text, with the pin, is only in the log
-  set log [open [file join $::env(LOG_DIR) 5_2_eco.log]]
-  set lines [read $log]
-  close $log
-  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $lines]
-  if {[incr attempt] > 3 || ![string match *DRT-1231* $message] || ![llength $found]} {
-    error "ECO: detailed routing failed: $message"
-  }
-  foreach {match pin_name} $found {
-    set pin [$block findITerm $pin_name]
-    if {$pin eq "NULL"} { set pin [$block findITerm [string map {\\ {}} $pin_name]] }
-    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "ECO: no pin $pin_name" }
-    set wire [[$pin getNet] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "ECO: routing again without the wires of the nets of [expr {[llength $found] / 2}] pins"
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -verbose 1 -droute_end_iter 64 -drc_report_iter_step 5
 if {![design_is_routed]} { error "ECO: design has unrouted nets" }
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
