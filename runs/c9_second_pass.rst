@@ -92,7 +92,8 @@ Sign-off on run c9
 ------------------
 
 ``signoff run signoff/kudus_ddp.toml -D variant=c9 -j 8 --record`` (all checks, both modes): 25
-pass, and frozen, antenna, rebuilt, levels and faults do not apply. It wrote runs/signoff.csv.
+pass, and frozen, antenna, rebuilt, levels and faults do not apply. It wrote runs/signoff.csv,
+which run c9_eco's sign-off has since written again.
 
 .. list-table::
    :header-rows: 1
@@ -126,28 +127,91 @@ routed before the trunk guide hook.
 ECO
 ---
 
-The ECO of run c9 (make eco) adds leaf buffers on the three leaves
-whose buffers stand more than 20 um from their flops, buffers test_mode, frees scan_en and
-test_mode for slew repair (8 buffers), inserts 554 hold buffers with a 5 ps margin in its own view
-(594 endpoints), and moves 765 guides of 176 trunk nets off M4. Its first detailed route stopped
-21 minutes in with DRT-1231 on scan_enable_leaf_net_209, a net it had not touched. The second
-attempt (``make eco VARIANT=c9 ECO_REROUTE_NETS=scan_enable_leaf_net_209``) removed that net's
-wires as well and passed that point, but in its 2nd iteration, about an hour in, DRT-1231 named
-two more untouched pins (u_place.u_beat_fifo.g_entry[1].value[96]/D and g_entry[11].value[192]/SI).
-The retry in the script removed only the last one's net and started over, and its router was
-again in its 1st iteration (4,536 markers) when the pass ended, so run c9_eco has no result and
-nothing of it is signed off or recorded here. The retry now removes the nets of every pin that
-the log names. On this routed block the ECO router's first pass alone takes about 30 minutes at 8
-threads and 36 GB.
+make eco takes run c9's routed database, times it on sign-off's extraction of c9's final layout
+(SS SPEF for both corners loaded) and mends it in the variant c9_eco (flow/eco/routed_eco.tcl,
+commit d4b6e74, from c9's 5_2_route.odb). In its order:
+
+- Leaf buffers: the three leaves whose buffers stand more than 20 um from the centre of their
+  flops (clknet_leaf_142 to 144_core_clk_regs, 30 flops each) get a second buffer of the same cell
+  among their flops.
+- Load slew (flow/eco/load_slew.tcl): repair_design judges a net by its own wire estimate, and in
+  an earlier attempt it repaired only 7 nets where sign-off found 77 pins over. The new step reads
+  the slews that the extraction gives, takes every load pin over 288 ps (90% of the 320 ps limit)
+  at either corner, 297 pins, and hands each net's far loads to new buffers among them (16 loads a
+  buffer at most), with repeaters on the line back to a driver more than 100 um away. It added 44
+  buffers on 29 nets: among them 2 repeaters on the test_mode port's 291 um wire to the divider
+  gate, 3 buffers on net7671 (BUFx5, 61 loads) and 4 on net7843 (BUFx24, 108 loads; 39 ps at its
+  output and 339 ps at its far loads at SS).
+- Hold: repair_timing -hold with a 5 ps margin found 594 endpoints and added 554 buffers. The
+  csr ports' minimum input delay is 35 ps lower for this repair only, so that the func view
+  covers the shift mode's earlier launch of those ports.
+- Placement: every other cell is locked, and the 601 new cells are legalised (largest move
+  17.9 um).
+- Trunk guides: 765 guides of 176 trunk nets move from M4 to M5 and M6.
+- Routing: every signal net is routed again from its guides. Three earlier attempts routed only
+  the edited nets on top of the old wiring, and each stopped with DRT-1231 ("pin does not have
+  access point") on a scan flop pin in the beat FIFO whose net the ECO had not touched: 21 minutes
+  in, then twice in the 2nd iteration, about 45 minutes in, each time on other pins. The router's
+  worker picks up such a pin where an old wire ends on it and then finds none of the pin's access
+  points inside its own box; the retry that removed the named nets only moved the stop to other
+  pins. Routing from the guides alone took 1 h 36 min at 8 threads, peaked at 39 GB and ended with
+  no violation (26,121 markers after the first pass, 0 after the eighth; 608,044 um of wire).
+
+Sign-off on run c9_eco
+----------------------
+
+``signoff run signoff/kudus_ddp.toml -D variant=c9_eco -j 8 --record`` (all checks, both modes):
+25 pass, and frozen, antenna, rebuilt, levels and faults do not apply. slack reported only the
+stale pending row for hold, now removed; clocks and electrical stay open. It wrote
+runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - setup +9.4 ps at SS (func); hold +2.7 ps at FF, +5.5 ps at TT, +12.2 ps at SS, the same in
+       shift; every item passes
+   * - clocks
+     - fails clock slew at TT: 65.2 ps against 60 at u_combine.length_q[13]/CLK, 13 pins, all on
+       clknet_leaf_85_core_clk_regs (one BUFx16f for 30 flops spread over 25 x 27 um, its buffer
+       5 um from their centre, so the ECO's 20 um rule left it); port skew passes
+   * - electrical
+     - 1 pin over at SS: 328.7 ps at eco_slew_buffer_1726204/A. The load slew step placed that
+       buffer beside the one far load of a 67 um wire, below its 100 um repeater span, so the wire
+       still ends in a slow edge; a buffer partway along it is the mend
+   * - ir
+     - VDD 1.93%, VSS 2.97%, both at register file 0
+   * - power
+     - 87.0 mW
+   * - drc, lvs, routing, macros, grid, placement, structure, crossings, gatesim, equiv, rtl,
+       bench, coverage, mutants, sdc, constrained, exceptions, corners, parasitics, size, goals
+     - pass
+
+Own checks on run c9_eco's final database: the four-state test, the scan shift through all 8
+chains (2,060 to 2,061 flops, 2,125 shifts), the cell mix (53.5% utilization, SLVT 9.28%) and the
+clock tree pass. The tree reads core_clk 247.4 to 301.8 ps at SS (skew 54.4 ps) and 173.8 to
+208.8 ps at FF (skew 35.0 ps), reg_clk 263.6 to 293.7 ps at SS (skew 30.2 ps), and 28.0 ps at
+worst between a core_clk and a reg_clk register. The manufacturability report still fails: of
+62,747 trunk shapes below M5, 484 lie outside the 1.14 um pin windows (1,139 in run c9). 450 are
+on M4, 454 are shorter than 0.5 um, and they sit on 95 nets, most of them the nets from a clock
+gate to its buffers, such as clknet_0_u_event.u_queue.g_entry[15].entry_clk (21 shapes). No shape
+lies on a reserved track and the padding is intact.
 
 Still open
 ----------
 
-- The outcome of run c9_eco: hold, clock slew, electrical and trunk layers are all expected to
-  move there, and none is shown yet.
-- The 62-load net with 380 ps of slew at SS in run c9 is not under case analysis in the flow's
-  view as far as was read; the ECO's slew repair found only 7 violations, so that net may stay
-  over.
+- Clock slew at TT on clknet_leaf_85_core_clk_regs (13 pins). A leaf of that spread needs a
+  second buffer, driven from the same net as the first so that the insertion delay holds; the
+  ECO's leaf rule looks only at the buffer's distance.
+- One pin over the slew limit, from the load slew step's placement of a buffer at the far end of
+  a 67 um wire.
+- 484 clock trunk shapes below M5 just outside the pin windows. Their cause in the router was not
+  traced.
 - VSS passes the drop limit by 0.03% of the supply.
 - The repair after global routing still stalls on one scan input and stops at its buffer bound,
   having added several hundred buffers after the stall.
+- make signoff would rebuild run c9 with the current flow (pre-route trunk hook, test_mode port
+  buffer, narrowed exception), which differs from the flow of commit d50c0bf that made it; that
+  rebuild has not run.

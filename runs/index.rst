@@ -139,3 +139,13 @@ clocks after it, unless the row says otherwise.
      - 0 router violations; sign-off drc passes
      - 23,678 um2 with macros, 53.4% utilization
      - c9_second_pass.rst
+   * - c9_eco
+     - c9's routed database, d4b6e74 ECO
+     - ECO, GDS and whole sign-off in one run
+     - +9.4 ps (sign-off, both modes, every corner)
+     - 0
+     - +2.7 ps FF (sign-off, both modes)
+     - 0
+     - 0 router violations; sign-off drc passes
+     - 23,740 um2 with macros, 53.5% utilization
+     - c9_second_pass.rst
