@@ -5,13 +5,14 @@
 # resistive: run c9 had place7846 (BUFx24, 108 loads) at 39 ps on its output and 339 ps at its far
 # loads at SS, and the test_mode port's 290 um wire at 471 ps. Every load pin over 90% of its
 # limit, at either corner loaded, is handed to a new buffer among its neighbours (at most 16 loads
-# a buffer), and a driver farther than 100 um from those buffers gets repeaters on the straight
-# line between. Clock nets are left to the tree.
+# a buffer), and a driver farther than 60 um from those buffers gets repeaters on the straight
+# line between (with 100 um, run c9_eco kept a 67 um wire whose buffer stood at its far end, 328.7
+# ps there at SS). Clock nets are left to the tree.
 
 set slew_cell $::env(KUDUS_PORT_BUFFER)
 set slew_margin 0.9
 set slew_group 16
-set repeater_span_um 100.0
+set repeater_span_um 60.0
 
 set slew_block [ord::get_db_block]
 set slew_unit [$slew_block getDbUnitsPerMicron]

@@ -78,6 +78,66 @@ foreach net [$block getNets] {
   incr leaf_index
 }
 
+# A leaf whose extracted wire slows the edge at its far flops beyond the clock slew limit gets a
+# second buffer of the same cell, driven from the same net as the first, for the half of its flops
+# farther from the first; both halves keep the same path from the root. Run c9_eco:
+# clknet_leaf_85_core_clk_regs, one BUFx16f for 30 flops with 16 fF of wire (6 fF on its
+# neighbours), 19.5 ps at the buffer and 65.2 ps at the far flops at TT against 60; 67.8 ps at the
+# slow corner, where no other leaf passes 60.
+set leaf_slew_limit 60.0 ;# ps, sign-off's clock slew limit, read here at the slow corner
+set split_index 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { set driver $pin; continue }
+    set master [[$pin getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock]} { lappend sinks $pin }
+  }
+  if {$driver eq "NULL" || [llength $sinks] < 4} continue
+  set driver_inst [$driver getInst]
+  if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+  set worst 0.0
+  foreach pin $sinks {
+    set worst [expr {max($worst, [get_property [get_pins [$pin getName]] slew_max])}]
+  }
+  if {$worst <= $leaf_slew_limit} continue
+  set input NULL
+  foreach pin [$driver_inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { set input [$pin getNet] }
+  }
+  if {$input eq "NULL"} { error "ECO: leaf buffer [$driver_inst getName] has no input net" }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set by_distance {}
+  foreach pin $sinks {
+    lassign [$pin getAvgXY] found x y
+    lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+  }
+  set far [lrange [lsort -integer -index 0 $by_distance] [expr {[llength $sinks] / 2}] end]
+  set buffer [odb::dbInst_create $block [$driver_inst getMaster] eco_leaf_split_$split_index]
+  set half [odb::dbNet_create $block eco_leaf_split_net_$split_index]
+  $half setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    lassign $entry distance x y pin
+    $pin disconnect
+    $pin connect $half
+    incr sum_x $x
+    incr sum_y $y
+  }
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} { $pin connect $input }
+    if {[$pin isOutputSignal]} { $pin connect $half }
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "ECO: %s reads %.1f ps at its far flops; %d of its %d flops move to a second buffer" \
+    [$net getName] $worst [llength $far] [llength $sinks]]
+  incr split_index
+}
+
 unset_case_analysis [get_ports {scan_en test_mode}]
 # Before any edit of a signal net, while each still has its extracted wire
 source $::env(KUDUS_FLOW)/eco/load_slew.tcl
