@@ -1,14 +1,8 @@
-# Load slew repair on the routed database, timed on sign-off's extraction (sourced by
-# routed_eco.tcl after repair_design).
-#
-# repair_design judges a net by its own wire estimate and leaves nets whose extracted wire is
-# resistive: run c9 had place7846 (BUFx24, 108 loads) at 39 ps on its output and 339 ps at its far
-# loads at SS, and the test_mode port's 290 um wire at 471 ps. Every load pin over 90% of its
-# limit, at either corner loaded, is handed to a new buffer among its neighbours (at most 16 loads
-# a buffer), and a driver farther than 60 um from those buffers gets repeaters on the straight
-# line between (with 100 um, run c9_eco kept a 67 um wire whose buffer stood at its far end, 328.7
-# ps there at SS). Clock nets are left to the tree.
-
+# LOAD SLEW
+# repair_design judges a net by its own wire estimate, so it missed nets whose extracted wire is
+# resistive (run c9: place7846, a BUFx24 with 108 loads, at 39 ps on its output and 339 ps at its
+# far loads at SS). Load pins over 90% of the limit go to new buffers among them, and long wires
+# get repeaters every 60 um; 100 um left one 67 um wire at 328.7 ps in run c9_eco.
 set slew_cell $::env(KUDUS_PORT_BUFFER)
 set slew_margin 0.9
 set slew_group 16

@@ -1,7 +1,6 @@
-# ECO on the routed database for hold, load slew, far clock leaves and the clock trunk's layers,
-# timed on the sign-off extraction of the same layout. Cells already placed are locked, so only
-# new and resized cells move; the edited nets get new guides, the clock trunk's guides below M5
-# move up, and detailed routing then runs again from the guides.
+# ROUTED ECO
+# Timed on sign-off's extraction of the same layout. Cells already placed stay locked, so only new
+# cells move.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]

@@ -1,8 +1,4 @@
 # HAND-OFF TIMING VIEW
-# Writes the Liberty view of the final block for the one corner in CORNERS, timed on sign-off's
-# extraction of that corner (KUDUS_HANDOFF_SPEF) under the func constraints, and the abstract LEF.
-# The input ports' driving cell is left out of the constraints: write_timing_model would count it
-# into every input arc, and the integrator's own driver stands there instead.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 if {[llength $::env(CORNERS)] != 1} { error "timing_view: one corner a session, not '$::env(CORNERS)'" }
@@ -10,6 +6,8 @@ set corner $::env(CORNERS)
 set spef $::env(KUDUS_HANDOFF_SPEF)
 if {![file isfile $spef]} { error "timing_view: no file $spef" }
 
+# The inputs' driving cell is left out, since write_timing_model would count it into every input
+# arc and the integrator's own driver stands there
 set source_sdc [file join $::env(KUDUS_FLOW) constraints func.sdc]
 set kept {}
 set dropped 0
