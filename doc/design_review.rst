@@ -93,9 +93,9 @@ Plan
      - serious
      - No M6 or M7 straps. M5 joins M8 through via stacks that land on unreserved tracks, and the
        manufacturability report checks supply shapes as well as signals.
-     - ``tests/signoff/manufacturability.tcl``: on the final databases of runs c9 and c9_eco no
-       supply or routed shape lies on the 996 M6 and 709 M7 reserved tracks; the sign-off drc,
-       routing and ir checks pass on both layouts.
+     - ``tests/signoff/manufacturability.tcl``: on the final databases of runs c9, c9_eco and
+       c9_eco2 no supply or routed shape lies on the 996 M6 and 709 M7 reserved tracks; the
+       sign-off drc, routing and ir checks pass on all three layouts.
    * - R8
      - A DSL of 2^24 - 1 puts the digest at offsets 2^24 to 2^24 + 3, which a 24-bit offset wraps
        to 0. The init was folded in again and the digest bytes were written over the first data

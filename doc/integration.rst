@@ -121,6 +121,6 @@ build/flow/results/asap7/kudus_ddp/base_eco. ``make handoff VARIANT=base_eco`` w
 LEF and a Liberty view for the slow and the fast corner there (flow/handoff/timing_view.tcl), one
 corner a session, each timed on sign-off's extraction of that corner under the func constraints.
 The views are written without the inputs' driving cell, which the model would otherwise count into
-every input arc; the integrator's own driver takes its place. On run c9 the two views give
-evt_valid 541 ps (slow) and 335 ps (fast) from core_clk at the smallest load. The SDC by mode is in
+every input arc; the integrator's own driver takes its place. On run c9_eco2 the two views give
+evt_valid 539 ps (slow) and 334 ps (fast) from core_clk at the smallest load. The SDC by mode is in
 flow/constraints (func.sdc and shift.sdc). The pin order comes from flow/floorplan.tcl.

@@ -4,7 +4,7 @@ Second pass: grid, scan ports, trunk layers and ECO
 Run c9 starts again from the floorplan of run c6 (commit 466572f), with the grid, scan port and
 repair changes of commit d50c0bf, and goes through placement, the tree, global and detailed routing
 and GDS. Run c9_eco then mends it on the routed database (make eco) and is finished and signed off
-in its own folder.
+in its own folder, and run c9_eco2 repeats the ECO on c9_eco with two more rules.
 
 Supply drop
 -----------
@@ -93,7 +93,7 @@ Sign-off on run c9
 
 ``signoff run signoff/kudus_ddp.toml -D variant=c9 -j 8 --record`` (all checks, both modes): 25
 pass, and frozen, antenna, rebuilt, levels and faults do not apply. It wrote runs/signoff.csv,
-which run c9_eco's sign-off has since written again.
+which the later sign-offs have since written again.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +163,7 @@ Sign-off on run c9_eco
 ``signoff run signoff/kudus_ddp.toml -D variant=c9_eco -j 8 --record`` (all checks, both modes):
 25 pass, and frozen, antenna, rebuilt, levels and faults do not apply. slack reported only the
 stale pending row for hold, now removed; clocks and electrical stay open. It wrote
-runs/signoff.csv.
+runs/signoff.csv, which run c9_eco2's sign-off has since written again.
 
 .. list-table::
    :header-rows: 1
@@ -199,19 +199,84 @@ on M4, 454 are shorter than 0.5 um, and they sit on 95 nets, most of them the ne
 gate to its buffers, such as clknet_0_u_event.u_queue.g_entry[15].entry_clk (21 shapes). No shape
 lies on a reserved track and the padding is intact.
 
+Second ECO round
+----------------
+
+Run c9_eco2 is make eco on run c9_eco (``make eco VARIANT=c9_eco ECO_VARIANT=c9_eco2``, script of
+commit 2d38893), timed on the extraction from c9_eco's whole sign-off. Two rules were added for
+the two misses above:
+
+- A clock leaf whose far flops read over 60 ps at the slow corner gets a second buffer of the
+  same cell, driven from the same net as the first, for the half of its flops farther from it.
+  Only clknet_leaf_85_core_clk_regs qualified (67.8 ps at SS); 15 of its 30 flops moved. A TT
+  timing of c9_eco's final database with OpenROAD had given the same 65.2 ps as sign-off, and no
+  clock pin of another leaf over 50 ps.
+- Repeaters every 60 um in place of 100 um. The 67 um wire behind eco_slew_buffer_1726204 got a
+  repeater at its midpoint (6 load slew buffers in all, for 34 pins over 288 ps).
+
+The hold repair added 150 buffers (5 ps margin), the trunk guide step found nothing left to move,
+and detailed routing from the guides took 1 h 43 min and ended clean (25,995 markers after the
+first pass).
+
+``signoff run signoff/kudus_ddp.toml -D variant=c9_eco2 -j 8 --record``: every check passes or
+does not apply, apart from the two stale pending rows for clocks and electrical, which are now
+removed. It wrote runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run c9
+     - run c9_eco
+     - run c9_eco2
+   * - setup slack, SS
+     - +12.3 ps
+     - +9.4 ps
+     - +8.2 ps
+   * - hold slack, FF / TT / SS
+     - -7.6 / -2.3 / -1.9 ps
+     - +2.7 / +5.5 / +12.2 ps
+     - +3.1 / +9.2 / +16.9 ps
+   * - clock slew at TT (limit 60 ps)
+     - 84.8 ps, 48 pins over
+     - 65.2 ps, 13 pins over
+     - 45.8 ps
+   * - pins over the slew limit, SS
+     - 77
+     - 1
+     - 0 (worst 301.3 ps)
+   * - core_clk insertion at SS, skew
+     - 231.5 to 304.2 ps, 72.6 ps
+     - 247.4 to 301.8 ps, 54.4 ps
+     - 247.4 to 301.9 ps, 54.5 ps
+   * - trunk shapes below M5 outside pin windows
+     - 1,139
+     - 484
+     - 465
+   * - standard cells
+     - 93,261
+     - 93,862
+     - 94,019
+   * - power at TT
+     - 86.97 mW
+     - 87.00 mW
+     - 87.01 mW
+
+The own checks on run c9_eco2's final database: the scan shift through all 8 chains, the clock
+tree at both corners (core_clk 247.4 to 301.9 ps at SS, skew 54.5 ps, and 27.3 ps of skew at FF;
+reg_clk skew 31.5 ps at SS) and the cell mix (53.5%, SLVT 9.27%) pass. The four-state test is RTL
+only and passed on run c9_eco's commit. The manufacturability report fails on 465 trunk shapes:
+434 on M4, 438 shorter than 0.5 um, on 97 nets, and 410 of them on the 82 nets that lead from a
+clock gate to its first buffers.
+
 Still open
 ----------
 
-- Clock slew at TT on clknet_leaf_85_core_clk_regs (13 pins). A leaf of that spread needs a
-  second buffer, driven from the same net as the first so that the insertion delay holds; the
-  ECO's leaf rule looks only at the buffer's distance.
-- One pin over the slew limit, from the load slew step's placement of a buffer at the far end of
-  a 67 um wire.
-- 484 clock trunk shapes below M5 just outside the pin windows. Their cause in the router was not
-  traced.
+- 465 clock trunk shapes below M5 just outside the pin windows, most on the short nets from a
+  clock gate to its first buffers. Their cause in the router was not traced.
 - VSS passes the drop limit by 0.03% of the supply.
 - The repair after global routing still stalls on one scan input and stops at its buffer bound,
   having added several hundred buffers after the stall.
-- make signoff would rebuild run c9 with the current flow (pre-route trunk hook, test_mode port
-  buffer, narrowed exception), which differs from the flow of commit d50c0bf that made it; that
-  rebuild has not run.
+- make signoff runs one ECO round on a layout that the current flow builds from the floorplan.
+  That differs from the flow of commit d50c0bf that made run c9, and it would need the second
+  round's rules from the start; that rebuild has not run.

@@ -149,3 +149,13 @@ clocks after it, unless the row says otherwise.
      - 0 router violations; sign-off drc passes
      - 23,740 um2 with macros, 53.5% utilization
      - c9_second_pass.rst
+   * - c9_eco2
+     - c9_eco's routed database, 2d38893 ECO
+     - second ECO round, GDS and whole sign-off in one run
+     - +8.2 ps (sign-off, both modes, every corner)
+     - 0
+     - +3.1 ps FF (sign-off, both modes)
+     - 0
+     - 0 router violations; sign-off drc passes
+     - 23,756 um2 with macros, 53.5% utilization
+     - c9_second_pass.rst
