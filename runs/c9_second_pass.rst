@@ -219,8 +219,10 @@ and detailed routing from the guides took 1 h 43 min and ended clean (25,995 mar
 first pass).
 
 ``signoff run signoff/kudus_ddp.toml -D variant=c9_eco2 -j 8 --record``: every check passes or
-does not apply, apart from the two stale pending rows for clocks and electrical, which are now
-removed. It wrote runs/signoff.csv.
+does not apply, apart from the two stale pending rows for clocks and electrical. With those rows
+removed, the same command ran again and ended ``SIGNOFF PASS kudus_ddp: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record``, with the same figures in runs/signoff.csv.
+Its summary lines are in c9_eco2_signoff.txt beside this file.
 
 .. list-table::
    :header-rows: 1

@@ -151,7 +151,7 @@ clocks after it, unless the row says otherwise.
      - c9_second_pass.rst
    * - c9_eco2
      - c9_eco's routed database, 2d38893 ECO
-     - second ECO round, GDS and whole sign-off in one run
+     - second ECO round, GDS and whole sign-off in one run (SIGNOFF PASS)
      - +8.2 ps (sign-off, both modes, every corner)
      - 0
      - +3.1 ps FF (sign-off, both modes)

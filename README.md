@@ -16,17 +16,20 @@ north edge in the east.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen as of commit 3fba07a, the last change under
+The sign-off command passes on run c9_eco2 (**SIGNOFF PASS**), but the project's own
+manufacturability report still fails, so the hand-off is not complete. The RTL is frozen as of commit 3fba07a, the last change under
 rtl/, with the outline of 181.44 x 254.88 um. Run c9 rebuilt the layout from the floorplan (flow of
 commit d50c0bf) and went to GDS. Two ECO rounds on the routed database followed (make eco): run
 c9_eco (script of commit d4b6e74) added hold buffers, load slew repair, leaf buffers and trunk
 guides, and run c9_eco2 (script of commit 2d38893, on c9_eco) split one slow clock leaf and put a
 repeater on one long wire. Each routed every net again from the guides with no router violation
-and went to GDS. The whole sign-off ran on run c9_eco2 in one command: 28 checks pass, among them
-slack (setup +8.2 ps, hold +3.1 ps, both modes, every corner), clocks (clock slew 45.8 ps at TT
-against 60), electrical, drc, lvs, routing, ir (VDD 1.93%, VSS 2.97%), power, gatesim, equiv and
-rtl. Open is the own manufacturability report, with 465 short clock trunk shapes below M5 outside
-the pin windows, and the locked cell count is listed as well. runs/c9_second_pass.rst gives the
+and went to GDS. The whole sign-off ran on run c9_eco2 in one command (`signoff run
+signoff/kudus_ddp.toml -D variant=c9_eco2 --record`): 28 checks pass, among them slack (setup
++8.2 ps, hold +3.1 ps, both modes, every corner), clocks (clock slew 45.8 ps at TT against 60),
+electrical, drc, lvs, routing, ir (VDD 1.93%, VSS 2.97%), power, gatesim, equiv and rtl, and
+frozen, antenna, rebuilt, levels, faults and record do not apply. Open is the own
+manufacturability report, with 465 short clock trunk shapes below M5 outside the pin windows, and
+the locked cell count is listed as well. runs/c9_second_pass.rst gives the
 detail and signoff/pending lists what is open. Flow figures come from the runs named in the
 table, whose commits are in runs/index.rst; the bench, coverage and mutant figures come from the
 commit that carries this README.
@@ -69,7 +72,7 @@ constraints place outside the block adds 44.9 ps at SS. The design is about 48% 
 | flow/ | rules script, SDC by mode, ORFS configuration, floorplan, grid, scan, clock tree and hook scripts |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, design review |
-| runs/ | run table, run records and the layout picture |
+| runs/ | run table, run records, sign-off summary lines and the layout picture |
 
 ## Tools
 
