@@ -22,9 +22,15 @@ if {![regexp {clocks \{reg_clk\}\] -min -add_delay -reference_pin \[get_pins \{(
 set register_ports [get_ports -filter "direction == input" {csr_* reg_rst_n}]
 set_input_delay -35 -clock reg_clk -min -add_delay -reference_pin [get_pins $register_reference] $register_ports
 
+# Each corner gets its own extraction, as in sign-off. One SPEF for both corners left fast-corner
+# hold several ps off sign-off's.
 set spef $::env(KUDUS_ECO_SPEF)
-if {![file isfile $spef]} { error "ECO: no file $spef" }
-read_spef $spef
+set fast_spef [file join [file dirname $spef] FF.spef]
+foreach file [list $spef $fast_spef] {
+  if {![file isfile $file]} { error "ECO: no file $file" }
+}
+read_spef -corner slow $spef
+read_spef -corner fast $fast_spef
 
 proc timing_summary {label} {
   puts "ECO: $label"
@@ -97,6 +103,7 @@ eco_legalize $before
 set ::hold_pin_margin $::env(KUDUS_ECO_HOLD_MARGIN)
 set ::hold_pin_prefix eco_hold_pin
 source $::env(KUDUS_FLOW)/repair/hold_pins.tcl
+source $::env(KUDUS_FLOW)/eco/hold_branch.tcl
 eco_legalize $before
 check_placement
 set changed [eco_changed $before]
