@@ -22,8 +22,7 @@ if {![regexp {clocks \{reg_clk\}\] -min -add_delay -reference_pin \[get_pins \{(
 set register_ports [get_ports -filter "direction == input" {csr_* reg_rst_n}]
 set_input_delay -35 -clock reg_clk -min -add_delay -reference_pin [get_pins $register_reference] $register_ports
 
-# Each corner gets its own extraction, as in sign-off. One SPEF for both corners left fast-corner
-# hold several ps off sign-off's.
+# Each corner reads sign-off's extraction for that corner
 set spef $::env(KUDUS_ECO_SPEF)
 set fast_spef [file join [file dirname $spef] FF.spef]
 foreach file [list $spef $fast_spef] {
