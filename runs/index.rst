@@ -199,3 +199,13 @@ clocks after it, unless the row says otherwise.
      - not run
      - 19,912 um2 synthesized
      - c10_clean_run.rst
+   * - t2
+     - gcd, and run c10's tree database
+     - strap clearance on c10's tree (no routing); scratch trunk pass and full route on gcd only
+     - -62.43 ps (tree, placement parasitics, before repair)
+     - -372.41 ps
+     - -55.51 ps
+     - n/a
+     - gcd: 0 router violations, 6 trunk shapes beyond 0.082 um
+     - n/a
+     - t2_strap_clearance.rst
