@@ -162,7 +162,13 @@ check-cell-mix:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/signoff/cell_mix.tcl RUN_LOG_NAME_STEM=check_cell_mix \
 		KUDUS_CHECK_DB=$(SIGNOFF_DB)
 
-check-own: check-scan check-manufacturability check-clock-tree check-cell-mix
+# Every check runs, so that one failure does not hide the others
+check-own:
+	status=0; \
+	for check in check-scan check-manufacturability check-clock-tree check-cell-mix; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 # WHOLE FLOW
 # Stage by stage to GDS (flow/stages.py). A stage whose inputs' content has not changed since
