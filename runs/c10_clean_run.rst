@@ -1,11 +1,15 @@
 Clean run c10
 =============
 
-Run c10 is the release flow from a fresh checkout, with an empty build folder, at 8 threads:
-`make platform` and then flow/stages.py stage by stage (make signoff runs the same stages). It
-started from commit 54b899b (resend fence, new bump pattern, the routing hook's repairs) and was
-taken again from global routing at commit 67d0c44, whose only flow change is in that stage's hook
-and the ECO; the earlier stages were reused, since their inputs were unchanged.
+Run c10 is ``make signoff VARIANT=c10 NUM_CORES=8`` in a fresh clone with an empty build folder.
+The clone started at commit 338511f and was brought to commit 92d217d before the ECO stage. The
+commits in between change the ECO scripts (each corner reads its own SPEF, and hold misses that a
+pin buffer cannot take get buffers further up the fastest path) and make ``check-own`` run every
+check, so the stages up to the finish ran on the inputs of 338511f. A fresh clone of 92d217d would
+run them again, since the Makefile is among every stage's inputs, but with the same scripts.
+
+An earlier try of the same flow, on another machine, stopped in detailed routing when its session
+ended. Up to global routing it gave the same figures as this run.
 
 Stages
 ------
@@ -20,50 +24,108 @@ Stages
      - 2.4 min
      - 71,044 cells, 19,912 um2 (71,498 cells before the fence, whose own share is 34 cells)
    * - floorplan
-     - 0.9 min
+     - 1.0 min
      - 181.44 x 254.88 um, grid with M9 on a 10 um pitch, 120 feed points per rail
    * - placement
-     - 9.0 min
+     - 10.3 min
      - setup -108.5 ps at SS and hold -11.1 ps at FF, ideal clocks; the worst path through the
        fence's registers has +141.0 ps (held_barrier to the burst hand-off)
    * - clock tree
-     - 9.8 min
-     - no far leaf; balance target 365.2 ps at SS and 247.0 ps at FF; repair ended at setup
-       -47.2 ps (7 endpoints, u_task.write_data_q) with 2,004 hold buffers
-   * - global routing, commit 54b899b
-     - 50.2 min
-     - no overflow; 4 slow leaves split, 128 slew buffers; setup -58.1 ps (13 endpoints, all
-       u_task.write_data_q), hold +3.0 ps, 4,942 repair and 636 pin hold buffers
-   * - global routing, commit 67d0c44
-     - 54.2 min
-     - no overflow; 3 slow leaves split, 128 slew buffers, 33 skew buffers on 19 capture leaves
-       (up to 4 stages on the write data gate's leaves, which missed by 58 to 94 ps before
-       repair); setup -0.49 ps and hold -7.15 ps with global-route parasitics, both corners in
-       one session; 4,943 repair and 658 pin hold buffers
+     - 11.4 min
+     - balance target 365.2 ps at SS and 247.0 ps at FF, 4,994 balance buffers; 2,004 hold buffers
+   * - global routing
+     - 63.5 min
+     - no overflow; 3 slow leaves split, 128 slew buffers, 33 skew buffers on 19 capture leaves;
+       4,943 repair hold buffers (the 5% bound) and 658 at the pin; setup -0.49 ps and hold
+       -7.15 ps with global-route parasitics, both corners in one session
+   * - detailed routing
+     - 137.9 min
+     - 0 violations after 8 iterations, peak 36.5 GB
+   * - finish
+     - 7.8 min
+     - fill, GDS
+   * - extraction
+     - 4.2 min
+     - sign-off's SPEF per corner
+   * - ECO edit
+     - 3.1 min
+     - 183 cells added or resized, 365 nets to route again
+   * - ECO route
+     - over 60 min, not finished
+     - 2,137 violations after the first iteration (about 35 min); stopped in a later iteration
+       when the session ended
+   * - ECO finish
+     - not run
+     -
 
-The placed worst paths lie in the task unit (job_task to write_data_q, about 890 ps of logic); the
-same family read -61.9 ps on run c9 at placement. After the tree the capture leaf of
-u_task.write_data_q[27] (behind the write data clock gate) arrived at 318.4 ps at SS with
-global-route parasitics and its launch register (u_task.job_task[8]) at 369.7 ps, 51 ps against
-setup, although the balance passes had matched them with placement parasitics. The routing hook
-now delays such a capture leaf at its input by BUFx2 stages, within the slack of the paths its own
-registers launch (flow/repair/setup_skew.tcl). Tried on the global-routed database of commit
-54b899b it added 10 buffers on 4 leaves and took setup from -58.1 ps to -1.8 ps before repair,
-with hold at -37.1 ps for the repair that follows.
+Detailed routing
+----------------
 
-After the second global route three endpoints were left below the 10 ps hold margin because their
-setup slack would not take a hold buffer at the pin. The worst is u_task.write_data_q[27]/D, at
--7.1 ps of hold with 4.1 ps of setup slack: its capture leaf was delayed by four stages (68 ps),
-which also delays the capture of its short input paths. The ECO repairs hold on the extracted
-layout with buffers that keep setup at zero margin.
+.. list-table::
+   :header-rows: 1
 
-Detailed routing first stopped at once with DRT-0218 (guide not connected) on four clock nets,
-among them clkbal_1316_net. The trunk guide move, now also applied to nets that feed clock gates,
-had taken the only M2 guide of a pin gcell up to M6 where that guide spanned the next gcell, which
-cut the pin's M1 guide off from the M4 to M6 via guides above it. The detailed routing hook now
-gives every pin gcell of a moved net the M2 to M4 via guides too (1,470 of them on 229 nets), and
-detailed routing started again at 13:02 from the reused global route (commit 0835f2b). Its first
-three iterations left 28,146, 3,117 and 2,002 violations (run c9: 26,265, 3,170 and 1,953), the
-first taking 28 minutes against c9's 24. The fourth iteration was running when the session ended,
-so detailed routing starts again next time from the stamped global route. The finish, extraction, ECO,
-sign-off, own checks and hand-off have not run.
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - violations after it
+     - 28,146
+     - 3,117
+     - 2,002
+     - 54
+     - 10
+     - 5
+     - 5
+     - 0
+   * - time (min)
+     - 30.8
+     - 45.5
+     - 31.2
+     - 16.9
+     - 1.4
+     - 0.6
+     - 0.4
+     - 8.2
+
+Run c9 needed 99 minutes for the whole route. Iterations 1 and 2 took most of the extra time here.
+The cause was not traced.
+
+ECO
+---
+
+The ECO times the routed database on sign-off's extraction, both corners in one session. It read
+setup +8.91 ps and hold -28.53 ps before any change. The hold figure includes the csr inputs'
+minimum delay lowered by 35 ps, which the ECO applies so that the func view covers the shift
+mode's earlier launch. It added one far-leaf buffer, two load buffers and 180 hold buffers
+(208 endpoints below the 5 ps margin), and after legalization read setup +8.91 ps and hold
++5.03 ps. Neither the pin buffers nor the new upstream buffers were needed this time.
+
+The first 50 or so hold buffers went to u_csr registers, whose misses come only from the lowered csr
+input delay, which the routing hook does not apply. The rest topped up scan inputs (SI) that were
+between 1 and 5 ps, since the routing hook's hold repair had stopped at its 5% buffer bound
+(RSZ-0060 after 4,943 buffers). Both could be mended before detailed routing, which would leave
+the ECO little or nothing to route.
+
+The ECO's route of its 365 nets swept the whole die like a full route: its first iteration took
+about 35 minutes at 36.8 GB and left 2,137 violations around the new cells.
+
+Sign-off
+--------
+
+The sign-off command, the four-state test, the own checks other than the manufacturability
+report and the hand-off did not run on c10, because the ECO's route had not finished when the
+session ended. The manufacturability report below ran on c10's routed database before the ECO.
+
+Clock trunk layers
+------------------
+
+On the final database of c10 before the ECO, the manufacturability report counts 28,578 trunk
+shapes below M5 away from any pin (M2 6,774, M3 10,800, M4 11,004; 26,360 of them under 0.5 um),
+on 5,012 of 5,616 trunk nets. Run c9_eco2 had 20,720 on 4,041 trunk nets. The tree of this flow has
+more trunk nets, because the leaf splits, skew buffers and balance buffers add levels between the
+root and the registers. Reserved tracks and padding are clean.

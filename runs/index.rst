@@ -190,13 +190,13 @@ clocks after it, unless the row says otherwise.
      - n/a
      - t1_trunk_first_routing.rst
    * - c10
-     - 54b899b from a fresh checkout; global routing again at 67d0c44
-     - global routing; detailed routing started, not finished
-     - -0.49 ps (global route, both corners in one session)
+     - 338511f from a fresh checkout, ECO scripts of 92d217d
+     - detailed routing and finish; ECO edit; ECO route not finished
+     - +8.91 ps (sign-off's extraction, both corners in one session, before the ECO)
      - not read
-     - -7.15 ps (global route)
+     - -28.53 ps before the ECO, +5.03 ps after its edit (csr minimum input delay 35 ps lower)
      - 0
-     - not run
+     - 0 router violations
      - 19,912 um2 synthesized
      - c10_clean_run.rst
    * - t2

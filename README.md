@@ -47,16 +47,27 @@ Closed since run c9_eco2:
   the pin order, the SDC per mode and corner, Liberty and SPEF per corner, the netlist, the GDS and
   the rules script (doc/integration.rst).
 
+- The ECO reads each corner's own extraction, and a hold miss whose endpoint cannot take a buffer
+  because of setup gets its buffers further up its fastest path (flow/eco/hold_branch.tcl).
+  `make check-own` runs every own check even when one fails.
+
 Open:
 
-- The clean run c10 (from a fresh checkout; its flow inputs are those of commit 0835f2b) has
-  reached global routing with setup -0.49 ps and hold -7.15 ps on global-route parasitics;
-  detailed routing was started but did not finish, and the ECO, the sign-off run, the own checks
-  and the hand-off have not run on it. runs/c10_clean_run.rst gives its figures so far.
-- Clock trunk layers: 20,720 trunk shapes below M5 outside the via stacks on run c9_eco2. A
-  trunk-first routing pass cleared them on a small design but would take seven passes of about a
-  full route's first iteration here, and 586 trunk pins sit under M5 straps
-  (runs/t1_trunk_first_routing.rst).
+- The clean run c10 (a fresh clone of commit 338511f, brought to commit 92d217d before the ECO,
+  whose changes touch only the ECO scripts and the own-check target) is routed with no violation
+  after 137.9 minutes of detailed routing, and its ECO edit is made (183 cells added or resized,
+  setup +8.91 ps and hold +5.03 ps on sign-off's extraction before the ECO's route). The
+  ECO's route was still running at the stop (2,137 violations after its first iteration, which
+  took about 35 minutes). The sign-off command, the own checks other than the manufacturability
+  report and the hand-off have not run on it, so no figure in the table comes from it. runs/c10_clean_run.rst gives its figures and stage times. The whole
+  `make signoff` now takes longer than a working session (about 4 hours to the routed database, of
+  which 2.3 hours in detailed routing, then the ECO's route).
+- Clock trunk layers: 28,578 trunk shapes below M5 outside the via stacks on run c10's routed
+  database before the ECO (20,720 on run c9_eco2, whose tree had fewer trunk nets). Trunk guides
+  are in the flow; a trunk-first routing pass (runs/t1_trunk_first_routing.rst) and a strap
+  clearance with a one-pass scratch trunk route (runs/t2_strap_clearance.rst) were tried outside
+  the flow and not routed on the block.
+- Release 1.0 has not been made, since it needs the clean run's sign-off.
 
 signoff/pending lists what is open with its figure.
 
@@ -129,8 +140,10 @@ stage is reused when the content of its inputs (sources, scripts, tool versions 
 is the same as at its last run, so a run that stops goes on from the stage it was in;
 build/flow/stage_times.txt keeps each stage's time. `make flow` stops at GDS, and `make eco` runs
 the ECO alone on a variant's routed database. The ECO (flow/eco/routed_eco.tcl) times the routed
-database on sign-off's extraction, adds leaf buffers, load buffers and repeaters, sizes for setup
-and buffers for hold with a 5 ps margin, and routes the nets it changed (flow/eco/eco_route.tcl);
+database on sign-off's extraction of each corner, adds leaf buffers, load buffers and repeaters,
+sizes for setup and buffers for hold with a 5 ps margin (at the driver, at the endpoint, or where
+setup leaves no room there, further up the fastest path), and routes the nets it changed
+(flow/eco/eco_route.tcl);
 if the router stops with DRT-1231 it clears the stopping cell's nets and tries again, and the
 third try routes every signal net from its guides. Everything runs at 8 threads (`NUM_CORES`) and
 takes hours; detailed routing peaks at 39 GB, so only one route runs at a time. It stays out of CI.
