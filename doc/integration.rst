@@ -144,6 +144,12 @@ not use of it is left to the chip.
      - 1.93% (13.5 mV)
      - 2.97% (20.8 mV)
      - 1.07%, 0.03%
+   * - c10, before its ECO
+     - the pattern above
+     - 120 per rail
+     - 1.57% (11.0 mV)
+     - 1.90% (13.3 mV)
+     - 1.43%, 1.10%
    * - release
      - the pattern above
      - 120 per rail

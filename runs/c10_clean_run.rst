@@ -51,9 +51,9 @@ Stages
      - 3.1 min
      - 183 cells added or resized, 365 nets to route again
    * - ECO route
-     - over 60 min, not finished
-     - 2,137 violations after the first iteration (about 35 min); stopped in a later iteration
-       when the session ended
+     - 41 min, stopped
+     - 2,137 violations after the first iteration (about 35 min); stopped early in the second, so
+       that the sign-off command could run on the routed database before the ECO
    * - ECO finish
      - not run
      -
@@ -112,14 +112,81 @@ between 1 and 5 ps, since the routing hook's hold repair had stopped at its 5% b
 the ECO little or nothing to route.
 
 The ECO's route of its 365 nets swept the whole die like a full route: its first iteration took
-about 35 minutes at 36.8 GB and left 2,137 violations around the new cells.
+about 35 minutes at 36.8 GB and left 2,137 violations.
 
-Sign-off
---------
+Sign-off before the ECO
+-----------------------
 
-The sign-off command, the four-state test, the own checks other than the manufacturability
-report and the hand-off did not run on c10, because the ECO's route had not finished when the
-session ended. The manufacturability report below ran on c10's routed database before the ECO.
+Once the ECO's route was stopped, the sign-off command and the own checks ran on c10's routed
+database before the ECO (``signoff run signoff/kudus_ddp.toml -D variant=c10 -j 8`` with its own
+output folder, and make check-scan, check-clock-tree, check-cell-mix and four-state with
+SIGNOFF_DB on that database). That database is not the release candidate, since it lacks the
+ECO's hold buffers, but it is the clean run's layout and it measures the new supply grid.
+
+.. code-block:: text
+
+   SIGNOFF FAIL kudus_ddp (not signed off): 26 passed; failed: slack, record; not applicable: lock,
+   frozen, antenna, rebuilt, levels, faults
+   slack hold/func/FF | -0.003648 ns, u_place.u_beat_fifo.g_entry[0].value[3]/QN to
+   u_crc.sum_first_q/SI; 10 of 34276 endpoints miss
+   slack hold/shift/FF | -0.010371 ns, csr_wdata[28] to u_csr.list_base_high[28]/D; 33 of 51018
+   endpoints miss
+   record cell_area_um2 | 14195, recorded as 13879 (within 278)
+
+Every other check passes, among them routing, drc, lvs, ir, electrical, clocks and equivalence.
+The lock check reads N/A in the clone's folder, which has no locked copy beside it. The record
+fails on the cell area of run c9_eco2's figures, 2.3% below this run's. runs/c10_signoff.txt holds
+the line of each check and runs/c10_worst_paths.txt the worst setup and hold paths. Power at the
+workload is 87.73 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c10 before the ECO
+     - run c9_eco2
+   * - worst setup, func SS
+     - +8.9 ps (u_task.job_task[8] to u_task.write_data_q[27])
+     - +8.2 ps
+   * - worst hold, func FF
+     - -3.6 ps (u_place.u_beat_fifo.g_entry[0].value[3] to u_crc.sum_first_q, a scan input)
+     - +3.1 ps
+   * - worst hold, shift TT and FF
+     - -3.9 ps and -10.4 ps (csr_wdata[28] to u_csr.list_base_high[28])
+     - met
+   * - static IR drop, VDD and VSS
+     - 1.57% (11.0 mV) and 1.90% (13.3 mV), 120 feed points per rail
+     - 1.93% and 2.97%, 90 and 56 feed points
+   * - core_clk insertion and skew at SS (tests/signoff/clock_tree.tcl)
+     - 273.1 to 364.0 ps, skew 91.0 ps (limits 350 ps and 80 ps), failed
+     - 247.4 to 301.9 ps, skew 54.5 ps
+   * - core_clk insertion and skew at FF
+     - 183.8 to 235.7 ps, skew 51.8 ps
+     - skew 27.3 ps
+   * - reg_clk insertion and skew at SS
+     - 302.0 to 323.9 ps, skew 21.9 ps
+     - 263.4 to 294.9 ps, skew 31.5 ps
+   * - SLVT share (tests/signoff/cell_mix.tcl)
+     - 11.42%
+     - 9.27%
+   * - scan shift, 8 chains (tests/signoff/scan_shift.sh)
+     - passed, 2,062 or 2,063 flops a chain
+     - passed
+   * - four-state reset test
+     - passed
+     - passed
+
+The hold misses are the ones that the ECO's edit had already mended on the same extraction
+(hold +5.03 ps after it), the csr inputs in shift mode and scan inputs a few ps short.
+
+The clock tree check fails at SS. The latest sink is u_task.write_data_q[121]/CLK, behind the
+write data clock gate, whose leaves the routing hook delayed by up to four BUFx2 stages for setup
+(flow/repair/setup_skew.tcl), and the earliest is an ingress skid register. The hook bounds each
+delay by the slack of the paths that the leaf's registers launch, but not by the tree's own
+insertion and skew limits, so useful skew moved the tree outside them. The sign-off clocks check,
+which judges the clock slew and the port registers' arrivals, passes. The skew hook must take the
+limits as bounds (latest arrival at most 350 ps at SS, spread at most 80 ps) and leave the rest
+of the write data paths to the repair.
 
 Clock trunk layers
 ------------------

@@ -191,12 +191,12 @@ clocks after it, unless the row says otherwise.
      - t1_trunk_first_routing.rst
    * - c10
      - 338511f from a fresh checkout, ECO scripts of 92d217d
-     - detailed routing and finish; ECO edit; ECO route not finished
-     - +8.91 ps (sign-off's extraction, both corners in one session, before the ECO)
+     - detailed routing and finish; ECO edit; ECO route stopped; sign-off before the ECO
+     - +8.9 ps (sign-off, func SS)
      - not read
-     - -28.53 ps before the ECO, +5.03 ps after its edit (csr minimum input delay 35 ps lower)
+     - -10.4 ps (sign-off, shift FF; func FF -3.6 ps); +5.03 ps after the ECO's edit
      - 0
-     - 0 router violations
+     - 0 router violations; sign-off drc passes
      - 19,912 um2 synthesized
      - c10_clean_run.rst
    * - t2

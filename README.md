@@ -8,11 +8,11 @@ table, maps the buffer offset through a 512-element SGL cache and writes the pay
 AXI4 write master. Digest errors and task completions leave on a 64-bit event stream. The block is
 hardened flat as `kudus_ddp` on ASAP7 at 943 ps (1.06 GHz), with nine SRAM macros.
 
-![kudus_ddp final layout, run c9_eco2](runs/c9_eco2_final.png)
+![kudus_ddp routed layout, run c10](runs/c10_routed.png)
 
-The picture is the final layout of run c9_eco2: the four task macros along the south edge in the
-west, the two accumulator register files east of them, and the SGL cache macros hanging from the
-north edge in the east.
+The picture is the routed layout of run c10 before its ECO: the four task macros along the south
+edge in the west, the two accumulator register files east of them, and the SGL cache macros
+hanging from the north edge in the east.
 
 ## Status
 
@@ -56,12 +56,17 @@ Open:
 - The clean run c10 (a fresh clone of commit 338511f, brought to commit 92d217d before the ECO,
   whose changes touch only the ECO scripts and the own-check target) is routed with no violation
   after 137.9 minutes of detailed routing, and its ECO edit is made (183 cells added or resized,
-  setup +8.91 ps and hold +5.03 ps on sign-off's extraction before the ECO's route). The
-  ECO's route was still running at the stop (2,137 violations after its first iteration, which
-  took about 35 minutes). The sign-off command, the own checks other than the manufacturability
-  report and the hand-off have not run on it, so no figure in the table comes from it. runs/c10_clean_run.rst gives its figures and stage times. The whole
-  `make signoff` now takes longer than a working session (about 4 hours to the routed database, of
-  which 2.3 hours in detailed routing, then the ECO's route).
+  setup +8.91 ps and hold +5.03 ps on sign-off's extraction). The ECO's route had not finished
+  after 41 minutes (2,137 violations after its first iteration) and was stopped so that the
+  sign-off command and the own checks could run on the routed database before the ECO. There the
+  sign-off command fails on hold only (-3.6 ps func FF on 10 endpoints, -10.4 ps shift FF on 33
+  csr inputs, which the ECO's edit mends) and on the record's cell area; every other check passes,
+  the static drop is 1.57% on VDD and 1.90% on VSS with the new bump pattern, scan shift, cell mix
+  and the four-state test pass, and the clock tree check fails at SS (core_clk insertion up to
+  364.0 ps and skew 91.0 ps, from the routing hook's useful skew on the write data leaves, which
+  is not bounded by the tree's limits). The hand-off has not run on c10. runs/c10_clean_run.rst
+  gives its figures and stage times. The whole `make signoff` takes longer than a working session
+  (about 4 hours to the routed database, 2.3 of them in detailed routing, then the ECO's route).
 - Clock trunk layers: 28,578 trunk shapes below M5 outside the via stacks on run c10's routed
   database before the ECO (20,720 on run c9_eco2, whose tree had fewer trunk nets). Trunk guides
   are in the flow; a trunk-first routing pass (runs/t1_trunk_first_routing.rst) and a strap
@@ -76,19 +81,19 @@ signoff/pending lists what is open with its figure.
 | Throughput (throughput_gbps) | at least 271 Gb/s | 271.47 Gb/s | bench, `+test=workload` |
 | Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles, without backpressure (a wait behind the resend fence counts as backpressure) | 13 | bench, largest over the twelve runs |
 | Core clock at SS, setup | 943 ps, WNS >= 0 | +8.2 ps, met in func and shift at every corner | run c9_eco2, sign-off slack |
-| Hold | >= 0, at FF too | +3.1 ps at FF, +9.2 ps at TT, +16.9 ps at SS, both modes | run c9_eco2, sign-off slack |
+| Hold | >= 0, at FF too | +3.1 ps at FF, +9.2 ps at TT, +16.9 ps at SS, both modes; run c10 before its ECO: -3.6 ps func FF, -10.4 ps shift FF (open) | runs c9_eco2, c10, sign-off slack |
 | Register clock | 1,886 ps, divided from core_clk | defined in the SDC | flow/constraints/func.sdc |
 | Scan shift | 100 MHz | shift mode SDC at 10 ns; shift through all 8 chains passes on the final database of run c9_eco2 | tests/signoff/scan_shift.sh |
 | Uncertainty | 28 ps setup, 8 ps hold | as the SDC sets | flow/constraints/func.sdc |
 | Port budgets (toe 613, dma 377, sgl and evt 470, csr 849 ps) | as stated | set from the mean clock arrival | `signoff run --early` in CI |
-| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | final SPEF, SS: core_clk 247.4 to 301.9 ps, skew 54.5 ps; reg_clk 263.4 to 294.9 ps, skew 31.5 ps; FF skew 27.3 ps | run c9_eco2, tests/signoff/clock_tree.tcl |
+| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | final SPEF, SS: core_clk 247.4 to 301.9 ps, skew 54.5 ps; reg_clk 263.4 to 294.9 ps, skew 31.5 ps; FF skew 27.3 ps. Run c10 at SS: core_clk 273.1 to 364.0 ps, skew 91.0 ps, failed (open) | runs c9_eco2, c10, tests/signoff/clock_tree.tcl |
 | Clock slew at the tree's pins | sign-off clocks limit, 60 ps at TT | 45.8 ps at worst (u_crc.beat_sum_q[1]/CLK); 65.2 ps on one leaf in run c9_eco | run c9_eco2, sign-off clocks |
 | Slew, capacitance, fanout | Liberty limits (320 ps) | no pin over, worst slew 301.3 ps at SS; 77 pins over in run c9 | run c9_eco2, sign-off electrical |
-| SLVT share | at most 32% | 9.27% on the final database | run c9_eco2, tests/signoff/cell_mix.tcl |
+| SLVT share | at most 32% | 9.27% on the final database of c9_eco2, 11.42% on c10's routed database | runs c9_eco2, c10, tests/signoff/cell_mix.tcl |
 | Outline | height 1.4 times width, 50% start | 181.44 x 254.88 um, 49.4% at floorplan, 53.5% final | runs p2, c9_eco2 |
 | Signal layers | M1 to M7 outside reserved tracks | global route on M2 to M7 with the reserved tracks taken out, no overflow; detailed route with no router violation; sign-off routing and drc pass | runs c9, c9_eco, c9_eco2 |
-| Static IR drop | at most 3% per rail | VDD 1.93%, VSS 2.97%, both at accumulator register file 0, with the old bump pattern (90 VDD and 56 VSS feed points) | run c9_eco2, sign-off ir |
-| Reserved tracks, clock layers, padding | zero violations | final database: no shape on a reserved track, padding intact on 25,171 cells; 20,720 clock trunk shapes below M5 outside the via stacks' reach of 0.082 um | run c9_eco2, tests/signoff/manufacturability.tcl, open |
+| Static IR drop | at most 3% per rail | VDD 1.57% (11.0 mV), VSS 1.90% (13.3 mV) with 120 feed points per rail; 1.93% and 2.97% in run c9_eco2 with the old bump pattern | run c10 before its ECO, sign-off ir |
+| Reserved tracks, clock layers, padding | zero violations | routed database: no shape on a reserved track, padding intact on 25,055 cells; 28,578 clock trunk shapes below M5 outside the via stacks' reach of 0.082 um (20,720 in run c9_eco2) | run c10 before its ECO, tests/signoff/manufacturability.tcl, open |
 | Size | about 48,000 instances | 71,489 synthesized cells, 93,261 after the tree, repair and global routing, 94,019 after the ECO rounds | runs p2, c9, c9_eco2 |
 | Coverage | 90% lines and branches | 99.0% lines, 97.95% branches | `signoff run --only coverage`, commit 54b899b |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `signoff run --only mutants`, commit 54b899b |
