@@ -60,9 +60,9 @@ Open:
   after 41 minutes (2,137 violations after its first iteration) and was stopped so that the
   sign-off command and the own checks could run on the routed database before the ECO. There the
   sign-off command fails on hold only (-3.6 ps func FF on 10 endpoints, -10.4 ps shift FF on 33
-  csr inputs, which the ECO's edit mends) and on the record's cell area; every other check passes,
-  the static drop is 1.57% on VDD and 1.90% on VSS with the new bump pattern, scan shift, cell mix
-  and the four-state test pass, and the clock tree check fails at SS (core_clk insertion up to
+  csr inputs, which the ECO's edit repaired in its own timing on the same extraction) and on the
+  record's cell area. Every other check passes, and the static drop is 1.57% on VDD and 1.90% on
+  VSS with the new bump pattern. Scan shift, cell mix and the four-state test pass, and the clock tree check fails at SS (core_clk insertion up to
   364.0 ps and skew 91.0 ps, from the routing hook's useful skew on the write data leaves, which
   is not bounded by the tree's limits). The hand-off has not run on c10. runs/c10_clean_run.rst
   gives its figures and stage times. The whole `make signoff` takes longer than a working session
