@@ -56,17 +56,18 @@ Open:
 - The clean run c10 (a fresh clone of commit 338511f, brought to commit 92d217d before the ECO,
   whose changes touch only the ECO scripts and the own-check target) is routed with no violation
   after 137.9 minutes of detailed routing, and its ECO edit is made (183 cells added or resized,
-  setup +8.91 ps and hold +5.03 ps on sign-off's extraction). The ECO's route had not finished
-  after 41 minutes (2,137 violations after its first iteration) and was stopped so that the
-  sign-off command and the own checks could run on the routed database before the ECO. There the
-  sign-off command fails on hold only (-3.6 ps func FF on 10 endpoints, -10.4 ps shift FF on 33
-  csr inputs, which the ECO's edit repaired in its own timing on the same extraction) and on the
-  record's cell area. Every other check passes, and the static drop is 1.57% on VDD and 1.90% on
-  VSS with the new bump pattern. Scan shift, cell mix and the four-state test pass. The clock tree
-  check fails at SS (core_clk insertion up to 364.0 ps and skew 91.0 ps), from the routing hook's
-  useful skew on the write data leaves, which is not bounded by the tree's limits. The hand-off has not run on c10. runs/c10_clean_run.rst
-  gives its figures and stage times. The whole `make signoff` takes longer than a working session
-  (about 4 hours to the routed database, 2.3 of them in detailed routing, then the ECO's route).
+  setup +8.91 ps and hold +5.03 ps on sign-off's extraction). The ECO's route had not finished after
+  41 minutes (2,137 violations after its first iteration) and was stopped so that the sign-off
+  command and the own checks could run on the routed database before the ECO. There the sign-off
+  command fails on hold only (-3.6 ps func FF on 10 endpoints, -10.4 ps shift FF on 33 csr inputs,
+  which the ECO's edit repaired in its own timing on the same extraction) and on the record's cell
+  area. Every other check passes, and the static drop is 1.57% on VDD and 1.90% on VSS with the new
+  bump pattern. Scan shift, cell mix and the four-state test pass. The clock tree check fails at SS
+  (core_clk insertion up to 364.0 ps and skew 91.0 ps), from the routing hook's useful skew on the
+  write data leaves, which is not bounded by the tree's limits. The hand-off has not run on c10.
+  runs/c10_clean_run.rst gives its figures and stage times. The whole `make signoff` takes longer
+  than a working session (about 4 hours to the routed database, 2.3 of them in detailed routing,
+  then the ECO's route).
 - Clock trunk layers: 28,578 trunk shapes below M5 outside the via stacks on run c10's routed
   database before the ECO (20,720 on run c9_eco2, whose tree had fewer trunk nets). Trunk guides
   are in the flow; a trunk-first routing pass (runs/t1_trunk_first_routing.rst) and a strap
