@@ -196,3 +196,24 @@ shapes below M5 away from any pin (M2 6,774, M3 10,800, M4 11,004; 26,360 of the
 on 5,012 of 5,616 trunk nets. Run c9_eco2 had 20,720 on 4,041 trunk nets. The tree of this flow has
 more trunk nets, because the leaf splits, skew buffers and balance buffers add levels between the
 root and the registers. Reserved tracks and padding are clean.
+
+Hand-off views before the ECO
+-----------------------------
+
+``make handoff VARIANT=c10`` with sign-off's SPEF of the run above wrote every view in 7 minutes,
+and tests/signoff/abstract_tracks.py passes on its abstract (every reserved M6 and M7 track
+free). The pin order lists 1,195 ports (north 433, east 389, south 21, west 352).
+``make handoff-compare`` then compared the Liberty views with the block's STA on the same SPEF:
+
+.. code-block:: text
+
+   port               check                  view       sta  view-sta      bare view-bare
+   toe_tdata[0]       setup                -188.2    -150.1     -38.1    -196.3       8.1
+   dma_awvalid        clk-to-out late       646.6     752.7    -106.0     716.8     -70.2
+   sgl_fill_valid     setup                  57.1     101.5     -44.4      42.7      14.4
+
+Against the STA without derates and uncertainty (bare), the slow view differs by up to 17.6 ps
+in setup and 18.3 ps in hold on the inputs, where run c9_eco2's views matched to 0.0 ps. The cause
+was not traced; the latest difference in this tree is the useful skew on capture leaves, which a
+view that takes setup and hold at the clock port cannot show per register. These views come from
+the database before the ECO and are not a release.
