@@ -214,6 +214,5 @@ free). The pin order lists 1,195 ports (north 433, east 389, south 21, west 352)
 
 Against the STA without derates and uncertainty (bare), the slow view differs by up to 17.6 ps
 in setup and 18.3 ps in hold on the inputs, where run c9_eco2's views matched to 0.0 ps. The cause
-was not traced; the latest difference in this tree is the useful skew on capture leaves, which a
-view that takes setup and hold at the clock port cannot show per register. These views come from
-the database before the ECO and are not a release.
+was not traced. One candidate, not checked, is the useful skew on capture leaves, which is new in
+this tree. These views come from the database before the ECO and are not a release.
