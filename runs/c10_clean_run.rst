@@ -8,8 +8,8 @@ pin buffer cannot take get buffers further up the fastest path) and make ``check
 check, so the stages up to the finish ran on the inputs of 338511f. A fresh clone of 92d217d would
 run them again, since the Makefile is among every stage's inputs, but with the same scripts.
 
-An earlier try of the same flow, on another machine, stopped in detailed routing when its session
-ended. Up to global routing it gave the same figures as this run.
+An earlier try of the same flow, on another machine, was stopped in detailed routing. Up to global
+routing it gave the same figures as this run.
 
 Stages
 ------
