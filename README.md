@@ -66,8 +66,8 @@ Open:
   (core_clk insertion up to 364.0 ps and skew 91.0 ps), from the routing hook's useful skew on the
   write data leaves, which is not bounded by the tree's limits. The hand-off views were written from
   that database (abstract check passes); they are not a release. runs/c10_clean_run.rst gives its
-  figures and stage times. The whole `make signoff` takes over six hours (about 4 hours to the
-  routed database, 2.3 of them in detailed routing, then the ECO's route).
+  figures and stage times. The whole `make signoff` takes more than five and a half hours (about 4
+  hours to the routed database, 2.3 of them in detailed routing, then the ECO's route).
 - Clock trunk layers: 28,578 trunk shapes below M5 outside the via stacks on run c10's routed
   database before the ECO (20,720 on run c9_eco2, whose tree had fewer trunk nets). Trunk guides
   are in the flow; a trunk-first routing pass (runs/t1_trunk_first_routing.rst) and a strap
