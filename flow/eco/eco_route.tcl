@@ -62,9 +62,38 @@ foreach net [$block getNets] {
 }
 puts "eco_route: $unrouted nets to route"
 
+# A plain detailed_route on a routed database sweeps every routing window three times before it
+# looks at violations (run c10's ECO: 34 min for its first pass over 365 changed nets). The step
+# interface runs one pass that routes only the nets without wires, then repair passes that visit
+# only the windows with violations, with the costs of the router's own schedule from its fourth
+# pass on. Costs: a shape 8, a marker 32.
+proc eco_repair_passes {} {
+  set passes {}
+  foreach {drc marker fixed mode passes_of_row} {
+    8 32 16 0 7   16 32 24 0 7   32 32 32 0 7   32 64 80 0 7   64 128 400 0 7
+  } {
+    for {set offset 0} {$offset > -$passes_of_row} {incr offset -1} {
+      lappend passes [list 7 $offset 8 $drc $marker $fixed 0.95 $mode 0]
+    }
+  }
+  return $passes
+}
+
 if {$unrouted > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-    -verbose 1 -droute_end_iter 64 -drc_report_iter_step 5
+    -verbose 1 -single_step_dr
+  drt::step_dr 7 0 3 8 0 8 0.95 3 1
+  set pass 1
+  foreach arguments [eco_repair_passes] {
+    if {[drt::detailed_route_num_drvs] == 0} break
+    puts "eco_route: pass $pass, [drt::detailed_route_num_drvs] violations"
+    drt::step_dr {*}$arguments
+    incr pass
+  }
+  drt::step_end
+  set violations [drt::detailed_route_num_drvs]
+  puts "eco_route: $violations violations after $pass passes"
+  if {$violations > 0} { error "eco_route: $violations routing violations left" }
 }
 if {![design_is_routed]} { error "eco_route: design has unrouted nets" }
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

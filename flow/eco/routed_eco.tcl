@@ -10,17 +10,8 @@ unset_path_exceptions -hold -to [get_clocks reg_clk]
 unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 source $::env(KUDUS_FLOW)/hooks/pre_route.tcl
 
-# The shift mode launches the register ports at core_clk's mean arrival, which at FF is 29 ps
-# before the register domain's clock (run c8: csr_araddr into u_csr.read_word, -12.6 ps in shift,
-# met in func). For this repair their minimum input delay is 35 ps lower than the func SDC's, so
-# that the func view covers both modes.
-set constraints [read [open $::env(RESULTS_DIR)/5_1_grt.sdc]]
-if {![regexp {clocks \{reg_clk\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{csr_} \
-      $constraints match register_reference]} {
-  error "ECO: no reg_clk reference pin for the csr ports in 5_1_grt.sdc"
-}
-set register_ports [get_ports -filter "direction == input" {csr_* reg_rst_n}]
-set_input_delay -35 -clock reg_clk -min -add_delay -reference_pin [get_pins $register_reference] $register_ports
+set ::register_ports_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+source $::env(KUDUS_FLOW)/repair/register_ports.tcl
 
 # Each corner reads sign-off's extraction for that corner
 set spef $::env(KUDUS_ECO_SPEF)

@@ -39,9 +39,15 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 # TIMING
+# The register ports are repaired for hold in both modes (run c10: 33 csr inputs -10.4 ps in shift
+# at FF after routing, when only the ECO lowered their delay).
+set ::register_ports_sdc $::env(RESULTS_DIR)/4_cts.sdc
+source $::env(KUDUS_FLOW)/repair/register_ports.tcl
+
 # Bounded by the number of buffers that it may add: reaching the bound (RSZ-0060, an error) ends
-# the repair, not the step. Run c9 reached 3% with 2,903 hold buffers, one endpoint short.
-if {[catch {repair_timing_helper -max_buffer_percent 5} message]} {
+# the repair, not the step. Run c9 reached 3% with 2,903 hold buffers, one endpoint short, and
+# run c10 5% with 4,943 and left more endpoints short than the 500 that the pin repair read.
+if {[catch {repair_timing_helper -max_buffer_percent 8} message]} {
   puts "repair after global routing: $message"
 }
 global_route -start_incremental
@@ -52,6 +58,7 @@ estimate_parasitics -global_routing
 # LAST HOLD MISSES
 # repair_timing leaves a few endpoints short of the margin (run c9: u_combine.length_q[10]/SI at
 # -7.8 ps with 745 ps of setup slack). Each gets delay buffers at its own pin.
+set ::hold_pin_paths 5000
 set ::hold_pin_margin $::env(HOLD_SLACK_MARGIN)
 set ::hold_pin_prefix hold_pin
 source $::env(KUDUS_FLOW)/repair/hold_pins.tcl

@@ -10,7 +10,8 @@ set hold_index 0
 set hold_skipped 0
 # Path ends do not survive a further timing query or a netlist edit, so they are read first
 set hold_ends {}
-foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+set hold_paths [expr {[info exists ::hold_pin_paths] ? $::hold_pin_paths : 500}]
+foreach end [find_timing_paths -path_delay min -group_path_count $hold_paths -endpoint_path_count 1 \
                -slack_max $::hold_pin_margin] {
   lappend hold_ends [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
 }
