@@ -14,14 +14,14 @@
 # as it stands and insertion against the limit plus 25 ps.
 set skew_block [ord::get_db_block]
 set skew_cell $::env(KUDUS_BALANCE_CELL)
-set skew_stage 17.0 ;# ps, one BUFx2 stage at SS, rounded up
-set skew_removed_stage 15.0 ;# ps, one balance stage at SS, rounded down
+set ::skew_stage 17.0 ;# ps, one BUFx2 stage at SS, rounded up
+set ::skew_removed_stage 15.0 ;# ps, one balance stage at SS, rounded down
 set skew_most 4
 set skew_margin 10.0 ;# ps kept on the paths on the other side of the moved leaf
-set skew_limits [dict create core_clk 350.0 reg_clk 420.0] ;# ps, insertion
-set skew_spread 80.0 ;# ps
-set skew_estimate_late 25.0 ;# ps, least lateness of the estimate at the top of the tree
-set skew_guard 5.0 ;# ps
+set ::skew_limits [dict create core_clk 350.0 reg_clk 420.0] ;# ps, insertion
+set ::skew_spread 80.0 ;# ps
+set ::skew_estimate_late 25.0 ;# ps, least lateness of the estimate at the top of the tree
+set ::skew_guard 5.0 ;# ps
 
 # TREE AT THE SLOW CORNER
 # Latency counts from the first cell behind the core_clk port, as the clock tree check does. The
@@ -166,8 +166,8 @@ dict for {name miss} $leaves {
   set leaf [$skew_block findInst $name]
   set room [skew_room $leaf launch]
   set tree_room [skew_later_stages $leaf]
-  set stages [expr {min($skew_most, $tree_room, int(ceil(-$miss / $skew_stage)), \
-                        int(floor(($room - $skew_margin) / $skew_stage)))}]
+  set stages [expr {min($skew_most, $tree_room, int(ceil(-$miss / $::skew_stage)), \
+                        int(floor(($room - $skew_margin) / $::skew_stage)))}]
   if {$stages < 1} {
     puts [format "setup_skew: %s misses %.1f ps, left (launch room %.1f ps, %d stages inside the tree)" \
             $name $miss $room $tree_room]
@@ -206,8 +206,8 @@ dict for {name miss} $launches {
   set leaf [$skew_block findInst $name]
   set room [skew_room $leaf capture]
   set tree_room [skew_earlier_stages $leaf]
-  set stages [expr {min($skew_most, $tree_room, int(ceil(-$miss / $skew_removed_stage)), \
-                        int(floor(($room - $skew_margin) / $skew_stage)))}]
+  set stages [expr {min($skew_most, $tree_room, int(ceil(-$miss / $::skew_removed_stage)), \
+                        int(floor(($room - $skew_margin) / $::skew_stage)))}]
   set shed 0
   while {$shed < $stages} {
     set head [$leaf findITerm A]
