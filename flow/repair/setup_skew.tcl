@@ -216,13 +216,12 @@ dict for {name miss} $launches {
       if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
     }
     if {$driver eq "NULL" || ![string match clkbal_* [$driver getName]]} break
-    set inner [$head getNet]
-    if {[llength [$inner getITerms]] != 2} break
-    set feed [[$driver findITerm A] getNet]
-    $head disconnect
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $inner
-    $head connect $feed
+    if {[llength [[$head getNet] getITerms]] != 2} break
+    # The resizer's own removal keeps the parasitics estimate in step; a straight database edit
+    # left it inconsistent (EST-0104 in the next repair, run c11's second try)
+    set driver_name [$driver getName]
+    remove_buffers [get_cells $driver_name]
+    if {[$skew_block findInst $driver_name] ne "NULL"} break
     incr shed
     incr skew_removed
   }
