@@ -19,8 +19,15 @@ set fast_spef [file join [file dirname $spef] FF.spef]
 foreach file [list $spef $fast_spef] {
   if {![file isfile $file]} { error "ECO: no file $file" }
 }
-read_spef -corner slow $spef
-read_spef -corner fast $fast_spef
+# A threshold swap leaves the timer's worst slack stale (run c10: -1486 ps after 66 swaps, with
+# every path report unchanged), so the swaps read the extraction again after each round
+proc eco_read_parasitics {} {
+  read_spef -corner slow $::eco_spef
+  read_spef -corner fast $::eco_fast_spef
+}
+set ::eco_spef $spef
+set ::eco_fast_spef $fast_spef
+eco_read_parasitics
 
 proc timing_summary {label} {
   puts "ECO: $label"
@@ -29,94 +36,29 @@ proc timing_summary {label} {
 }
 timing_summary before
 
-# REPAIR
-# scan_en and test_mode are free for one round of slew repair, which the flow's constraints hide
-# from repair (run c9: 471 ps at the divider gate's SE pin, on the unbuffered test_mode port)
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
+# THRESHOLD SWAPS FIRST
+source $::env(KUDUS_FLOW)/eco/vt_swap.tcl
+timing_summary "after the threshold swaps"
 
-# The legalizer must know the rows before insert_buffer places a cell; nothing moves here
-detailed_placement
-
-# CLOCK LEAVES
-set ::leaf_prefix eco_leaf
-source $::env(KUDUS_FLOW)/clock/leaf_buffers.tcl
-set ::leaf_slew_limit 60.0 ;# ps, sign-off's clock slew limit, read here at the slow corner
-source $::env(KUDUS_FLOW)/clock/leaf_split.tcl
-
+# CELLS ONLY FOR A MISS
+# A new cell means routing again, and the router's first pass sweeps the whole die however few
+# nets changed (run c10: 41 min for 365 nets, with 2,137 violations after it). Cells are added
+# only when a check still fails after the swaps: setup or hold below zero at either corner, or a
+# slew or capacitance limit, read with scan_en and test_mode free as the slew repair does. The
+# timer's fanout count crashes on this design (signal 11 in CheckFanouts), so fanout is left to
+# sign-off's electrical check.
+set eco_misses {}
+if {[worst_slack -max] < 0} { lappend eco_misses setup }
+if {[worst_slack -min] < 0} { lappend eco_misses hold }
 unset_case_analysis [get_ports {scan_en test_mode}]
-# Before any edit of a signal net, while each still has its extracted wire
-source $::env(KUDUS_FLOW)/eco/load_slew.tcl
-source $::env(KUDUS_FLOW)/scan/port_buffers.tcl
-repair_design_helper
+foreach {label count} [list slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]] {
+  if {$count > 0} { lappend eco_misses "$label ($count pins)" }
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-# SETUP AND HOLD
-# Setup misses that only the extraction shows are mended by sizing and threshold swaps, which keep
-# the cells where they are; hold by buffers, with the margin the caller gives.
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $::env(KUDUS_ECO_HOLD_MARGIN) -setup_margin 0 \
-  -max_buffer_percent 2 -verbose
-
-# PLACEMENT
-# Cells already placed are locked, so only new and resized cells move. Hold misses that the
-# repair left get buffers at their own pins once the new cells are legal.
-proc eco_changed {before} {
-  set changed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      dict set changed $name $inst
-    }
-  }
-  return $changed
+if {[llength $eco_misses]} {
+  puts "ECO: misses after the swaps: [join $eco_misses {, }]; cells follow"
+  source $::env(KUDUS_FLOW)/eco/cell_eco.tcl
+} else {
+  puts "ECO: no miss after the swaps; no cell added, nothing to route"
 }
-
-proc eco_legalize {before} {
-  set changed [eco_changed $before]
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-}
-
-eco_legalize $before
-set ::hold_pin_margin $::env(KUDUS_ECO_HOLD_MARGIN)
-set ::hold_pin_prefix eco_hold_pin
-source $::env(KUDUS_FLOW)/repair/hold_pins.tcl
-source $::env(KUDUS_FLOW)/eco/hold_branch.tcl
-eco_legalize $before
-check_placement
-set changed [eco_changed $before]
-puts "ECO: [dict size $changed] cells added or resized"
-
-# NETS TO ROUTE AGAIN
-# The nets of new and resized cells get new guides
-set touched {}
-dict for {name inst} $changed {
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental -allow_congestion
-timing_summary "after placement"
-
-# The clock trunk's guides below M5 move up, as before detailed routing, and those nets are routed
-# again too
-source $::env(KUDUS_FLOW)/hooks/pre_detail_route.tcl
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb

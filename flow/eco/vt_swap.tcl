@@ -1,0 +1,87 @@
+# THRESHOLD SWAPS
+# The LVT and SLVT versions of a cell share its footprint and pin shapes, so a swap keeps every
+# wire and needs no routing. Setup misses take SLVT on every LVT cell of their worst path. Hold
+# misses take LVT on the SLVT data cell of their fastest path that has the most setup slack, one
+# cell a path in each round, while that slack stays above swap_setup_room. Clock cells and
+# registers keep their threshold.
+set swap_setup_room 30.0 ;# ps
+set swap_hold_margin $::env(KUDUS_ECO_HOLD_MARGIN)
+
+# The swap goes through the database, so that the timer links the twin at every corner; a lib cell
+# named to replace_cell comes from one corner's library only
+proc swap_twin {inst threshold} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master -> base current] || $current eq $threshold} { return NULL }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_$threshold]
+}
+
+proc swap_candidate {pin_name} {
+  set sta_pin [get_pins -quiet $pin_name]
+  if {$sta_pin eq ""} { return "" }
+  set inst [[sta::sta_to_db_pin $sta_pin] getInst]
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} { return "" }
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} { return "" }
+  }
+  return $inst
+}
+
+proc swap_paths {delay slack_max count} {
+  set paths {}
+  foreach end [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 \
+                 -slack_max $slack_max] {
+    set names {}
+    foreach point [get_property $end points] { lappend names [get_full_name [get_property $point pin]] }
+    lappend paths [list [get_property $end slack] $names]
+  }
+  return $paths
+}
+
+set swapped_setup 0
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  foreach path [swap_paths max 0 200] {
+    lassign $path slack names
+    foreach name $names {
+      set inst [swap_candidate $name]
+      if {$inst eq ""} continue
+      set twin [swap_twin $inst SL]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      incr changed
+    }
+  }
+  incr swapped_setup $changed
+  if {$changed == 0} break
+  eco_read_parasitics
+}
+
+set swapped_hold 0
+for {set round 1} {$round <= 6} {incr round} {
+  set changed 0
+  foreach path [swap_paths min $swap_hold_margin 2000] {
+    lassign $path slack names
+    set best ""
+    set best_room $swap_setup_room
+    foreach name $names {
+      set inst [swap_candidate $name]
+      if {$inst eq "" || [swap_twin $inst L] eq "NULL"} continue
+      set room 1e9
+      foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+        set room [expr {min($room, [get_property [get_pins [$pin getName]] slack_max])}]
+      }
+      if {$room > $best_room} {
+        set best $inst
+        set best_room $room
+      }
+    }
+    if {$best eq ""} continue
+    $best swapMaster [swap_twin $best L]
+    incr changed
+  }
+  incr swapped_hold $changed
+  if {$changed == 0} break
+  eco_read_parasitics
+}
+puts "vt_swap: $swapped_setup cells to SLVT for setup, $swapped_hold cells to LVT for hold"
