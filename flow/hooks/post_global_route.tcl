@@ -45,9 +45,10 @@ set ::register_ports_sdc $::env(RESULTS_DIR)/4_cts.sdc
 source $::env(KUDUS_FLOW)/repair/register_ports.tcl
 
 # Bounded by the number of buffers that it may add: reaching the bound (RSZ-0060, an error) ends
-# the repair, not the step. Run c9 reached 3% with 2,903 hold buffers, one endpoint short, and
-# run c10 5% with 4,943 and left more endpoints short than the 500 that the pin repair read.
-if {[catch {repair_timing_helper -max_buffer_percent 8} message]} {
+# the repair, not the step, and the pin repair below takes the rest. Past about 3,700 buffers the
+# repair stops gaining (run c11 at 8%: total hold slack -569 ps at 3,685 buffers and -565 ps at
+# 4,260), so the bound is 4%, about 4,000.
+if {[catch {repair_timing_helper -max_buffer_percent 4} message]} {
   puts "repair after global routing: $message"
 }
 global_route -start_incremental
