@@ -199,6 +199,17 @@ clocks after it, unless the row says otherwise.
      - 0 router violations; sign-off drc passes
      - 19,912 um2 synthesized
      - c10_clean_run.rst
+   * - c10_eco
+     - run c10's ECO database (ECO scripts of 92d217d), routed by hand with flow/eco/eco_route.tcl
+       of 9da2ac7
+     - ECO route by steps (0 violations after 5 passes, 102 min), finish, sign-off
+     - +4.6 ps (sign-off, func SS)
+     - not read
+     - +0.96 ps (sign-off, func FF)
+     - n/a
+     - 0 router violations; sign-off drc passes
+     - 14,214 um2 placed (sign-off record)
+     - c10_eco_route.rst
    * - t2
      - gcd, and run c10's tree database
      - strap clearance on c10's tree (no routing); scratch trunk pass and full route on gcd only
