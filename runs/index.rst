@@ -199,6 +199,16 @@ clocks after it, unless the row says otherwise.
      - 0 router violations; sign-off drc passes
      - 19,912 um2 synthesized
      - c10_clean_run.rst
+   * - t2
+     - gcd, and run c10's tree database
+     - strap clearance on c10's tree (no routing); scratch trunk pass and full route on gcd only
+     - -62.43 ps (tree, placement parasitics, before repair)
+     - -372.41 ps
+     - -55.51 ps
+     - n/a
+     - gcd: 0 router violations, 6 trunk shapes beyond 0.082 um
+     - n/a
+     - t2_strap_clearance.rst
    * - c10_eco
      - run c10's ECO database (ECO scripts of 92d217d), routed by hand with flow/eco/eco_route.tcl
        of 9da2ac7
@@ -210,13 +220,3 @@ clocks after it, unless the row says otherwise.
      - 0 router violations; sign-off drc passes
      - 14,214 um2 placed (sign-off record)
      - c10_eco_route.rst
-   * - t2
-     - gcd, and run c10's tree database
-     - strap clearance on c10's tree (no routing); scratch trunk pass and full route on gcd only
-     - -62.43 ps (tree, placement parasitics, before repair)
-     - -372.41 ps
-     - -55.51 ps
-     - n/a
-     - gcd: 0 router violations, 6 trunk shapes beyond 0.082 um
-     - n/a
-     - t2_strap_clearance.rst
