@@ -92,13 +92,29 @@ proc view_arcs {port load} {
 
 # BLOCK STA
 # Parasitics go in before the constraints, so that the port budgets find the routed clock tree as
-# sign-off does.
+# sign-off does. The inputs' driving cell is left out, as in the view, where the integrator's own
+# driver stands; with it the clock port alone put the registers' clock about 18 ps later than the
+# view does (run c10, every input and output 17 to 32 ps apart).
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db [file join $::env(RESULTS_DIR) 6_final.odb]
 read_spef $::env(KUDUS_HANDOFF_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(KUDUS_COMPARE_SDC)
+set handle [open $::env(KUDUS_COMPARE_SDC)]
+set kept {}
+set dropped 0
+foreach line [split [read $handle] \n] {
+  if {[string match set_driving_cell* $line]} { incr dropped; continue }
+  lappend kept $line
+}
+close $handle
+if {$dropped == 0} { error "compare_liberty: no set_driving_cell line in $::env(KUDUS_COMPARE_SDC)" }
+set compare_sdc [file join $out_dir compare_[file tail $::env(KUDUS_COMPARE_SDC)]]
+set handle [open $compare_sdc w]
+puts $handle [join $kept \n]
+close $handle
+read_sdc $compare_sdc
+file delete $compare_sdc
 set_propagated_clock [all_clocks]
 foreach name [lsort [array names ::clock_arrival::chosen]] {
   puts "compare_liberty: budget reference [join [split $name ,] { at }]"
@@ -184,7 +200,7 @@ proc difference {model sta} { expr {$model eq "" || $sta eq "" ? "-" : [format %
 
 set lines [list "# flow/handoff/compare_liberty.tcl, $view_corner corner, ps" \
   "# View [file tail $view], STA on [file tail $::env(KUDUS_HANDOFF_SPEF)] under [file tail $::env(KUDUS_COMPARE_SDC)]" \
-  "# The bare STA has no derates and no clock uncertainty" \
+  "# Both STA columns leave out the inputs' driving cell; the bare STA has no derates and no clock uncertainty either" \
   [format "%-18s %-17s %9s %9s %9s %9s %9s" port check view sta view-sta bare view-bare]]
 foreach row $rows sta $signoff bare_sta $bare {
   lassign $row port check model
