@@ -692,6 +692,9 @@ synchronous paths, and they carry only registered level handshakes, so there is 
   buffer instead.
 - After the tree is built, every leaf that is early is delayed at its input by BUFx2 stages,
   as many as best split its shortfall at SS and at FF (flow/clock).
+- Repair after global routing may move whole leaves against a setup miss: a capture leaf later by
+  BUFx2 stages, a launching leaf earlier by taking out its balance stages. Neither may take the
+  tree past the insertion and skew limits above (flow/repair/setup_skew.tcl).
 - Port budgets count from the mean clock arrival at the registers. The ``csr_`` ports are timed
   against reg_clk and reg_clk_phase against core_clk.
 
