@@ -220,3 +220,13 @@ clocks after it, unless the row says otherwise.
      - 0 router violations; sign-off drc passes
      - 14,214 um2 placed (sign-off record)
      - c10_eco_route.rst
+   * - c11
+     - fresh clone; synthesis to the tree on fef12fe's inputs, global routing and later on 10d112d
+     - detailed routing (0 violations after 7 iterations, 172.7 min); finish and later not run
+     - -6.03 ps (global-route estimate, both corners)
+     - not read
+     - +1.04 ps (global-route estimate)
+     - 0
+     - 0 router violations
+     - 19,912 um2 synthesized
+     - c11_clean_run.rst

@@ -16,12 +16,16 @@ hanging from the north edge in the east.
 
 ## Status
 
-The block is not signed off. The sign-off command passed on run c9_eco2 (**SIGNOFF PASS**, 28
-checks), whose RTL had no resend fence and whose supply grid had the old bump pattern, and the
-project's own manufacturability report fails on it. The figures in the table below come from run
-c9_eco2 (flow of commit d50c0bf, ECO scripts of commits d4b6e74 and 2d38893) unless the row says
-otherwise; the bench, coverage and mutant figures come from the RTL of commit 54b899b, with the
-fence. runs/index.rst lists every run and its commit.
+The block is not signed off. The database closest to it is c10_eco, run c10's routed database
+after its ECO, routed this time by the ECO's step script: every check of the sign-off command
+passes on it except the record, whose cell area (14,214 um2) lies 2.4% above run c9_eco2's in
+runs/signoff.csv (runs/c10_eco_route.rst). It is no release candidate, because run c10's useful
+skew takes its tree past the insertion and skew limits and its ECO route was started by hand. The
+clean run c11, with the useful skew bounded by those limits, has reached a routed database with no
+router violation (runs/c11_clean_run.rst). The figures in the table below come from run c9_eco2 (flow of commit
+d50c0bf, ECO scripts of commits d4b6e74 and 2d38893) unless the row says otherwise; the bench,
+coverage and mutant figures come from the RTL of commit 54b899b, with the fence. runs/index.rst
+lists every run and its commit.
 
 Closed since run c9_eco2:
 
@@ -34,45 +38,53 @@ Closed since run c9_eco2:
 - STATUS timing against a command's result is specified and checked, which catches mutant 110.
   Mutant 13 cannot be told apart in a two-state simulation (runs/v1_surviving_mutants.rst).
 - VSS gets the same bump density as VDD: 120 feed points per rail (90 and 56 before), with M9 on a
-  10 um pitch. Its drop figures come with the next routed run.
+  10 um pitch. Run c10 drops 1.57% on VDD and 1.90% on VSS.
 - The manufacturability report counts a net that feeds clock gates as a trunk net and allows a
   trunk shape below M5 only within the via stack's own reach of 0.082 um; on run c9_eco2 it finds
   20,720 shapes (runs/c9_eco2_trunk_layers.rst).
-- The flow mends before detailed routing what the ECO used to: far clock leaves, slow leaves,
-  load slew at 80% of the limit, capture leaves late against setup, and hold at the pin. The ECO
-  mends setup by sizing and hold by buffers, and routes only what it changed, in up to three tries
-  (runs/c9_eco3_incremental_route.rst). `make signoff` runs stage by stage and reuses a stage whose
-  inputs are unchanged, and writes the hand-off views.
+- The flow mends before detailed routing what the ECO used to: far clock leaves, slow leaves, load
+  slew at 80% of the limit, hold at the pin, and the register ports' hold in the shift mode. The
+  routing hook's useful skew stays inside the tree's limits: a capture leaf is delayed, and a
+  launching leaf loses balance stages, only as far as 350 ps of insertion and 80 ps of skew allow,
+  judged on the global-route estimate with its lateness measured on run c10 (flow/repair/setup_skew.tcl).
+- The ECO reads each corner's own extraction and first swaps thresholds, which needs no routing;
+  it adds cells and routes only for a miss that remains. Its route runs one incremental pass and
+  then repair passes through the router's step interface: on run c10's ECO, 0 violations after
+  102 minutes (runs/c10_eco_route.rst), where the plain command had not finished its first of three
+  full passes after 41 minutes.
+- `make signoff` runs stage by stage and reuses a stage whose inputs are unchanged, and writes the
+  hand-off views. `make check-own` runs every own check even when one fails.
 - Hand-off views: an abstract LEF that leaves every reserved M6 and M7 track free (with a checker),
   the pin order, the SDC per mode and corner, Liberty and SPEF per corner, the netlist, the GDS and
   the rules script (doc/integration.rst).
-
-- The ECO reads each corner's own extraction, and a hold miss whose endpoint cannot take a buffer
-  because of setup gets its buffers further up its fastest path (flow/eco/hold_branch.tcl).
-  `make check-own` runs every own check even when one fails.
+- The Liberty views' difference of up to 18 ps from the block's bare STA on run c10 came from the
+  comparison, which read the hand-off SDC with the inputs' driving cell that the views leave out.
+  Without it, run c10's views match bare STA to 0.0 ps on every compared input at both corners,
+  and their latest clock-to-output times within 9.3 ps at SS and 4.4 ps at FF, except dma_awvalid
+  (46.7 and 28.4 ps shorter in the view) (flow/handoff/compare_liberty.tcl).
+- CI (`.ci/run`, empty HOME, `NUM_CORES=4`) passed on commit 7db1bdc in 24.5 minutes.
 
 Open:
 
-- The clean run c10 (a fresh clone of commit 338511f, brought to commit 92d217d before the ECO,
-  whose changes touch only the ECO scripts and the own-check target) is routed with no violation
-  after 137.9 minutes of detailed routing, and its ECO edit is made (183 cells added or resized,
-  setup +8.91 ps and hold +5.03 ps on sign-off's extraction). The ECO's route had not finished after
-  41 minutes (2,137 violations after its first iteration) and was stopped so that the sign-off
-  command and the own checks could run on the routed database before the ECO. There the sign-off
-  command fails on hold only (-3.6 ps func FF on 10 endpoints, -10.4 ps shift FF on 33 csr inputs,
-  which the ECO's edit repaired in its own timing on the same extraction) and on the record's cell
-  area. Every other check passes, and the static drop is 1.57% on VDD and 1.90% on VSS with the new
-  bump pattern. Scan shift, cell mix and the four-state test pass. The clock tree check fails at SS
-  (core_clk insertion up to 364.0 ps and skew 91.0 ps), from the routing hook's useful skew on the
-  write data leaves, which is not bounded by the tree's limits. The hand-off views were written from
-  that database (abstract check passes); they are not a release. runs/c10_clean_run.rst gives its
-  figures and stage times. The whole `make signoff` takes more than five and a half hours (about 4
-  hours to the routed database, 2.3 of them in detailed routing, then the ECO's route).
+- The clean run. Run c11 (a fresh clone; synthesis to the tree on the inputs of fef12fe, global
+  routing and later on those of 10d112d) took 26 minutes to the tree and 102.8 minutes in global
+  routing (setup -6.03 ps and hold +1.04 ps on the estimate, no overflow). Detailed routing ended
+  with no violation after 172.7 minutes (peak 36.9 GB). Its finish, ECO, own checks, sign-off and
+  hand-off views have not run. The stage runner keeps its stamps, so the same command in the same
+  clone goes on from there. To the routed database it took about five hours, against the 4.5 hours
+  aimed at for the whole command; the rest takes about an hour without ECO cells and an hour and a
+  half more with them. Most hold buffers sit on scan inputs (3,201 of the 3,876 endpoints of the
+  pin repair), because the chains follow placement strips rather than clock leaves.
+- Clock tree limits: the bounded useful skew has not yet been measured on an extracted layout. On
+  run c10 (unbounded) the clock tree check failed at SS with 364.0 ps of insertion and 91.0 ps of
+  skew.
 - Clock trunk layers: 28,578 trunk shapes below M5 outside the via stacks on run c10's routed
   database before the ECO (20,720 on run c9_eco2, whose tree had fewer trunk nets). Trunk guides
   are in the flow; a trunk-first routing pass (runs/t1_trunk_first_routing.rst) and a strap
   clearance with a one-pass scratch trunk route (runs/t2_strap_clearance.rst) were tried outside
   the flow and not routed on the block.
+- runs/signoff.csv still holds run c9_eco2's figures, so the record check fails on any newer
+  database until the clean run is recorded with `--record`.
 - Release 1.0 has not been made, since it needs the clean run's sign-off.
 
 signoff/pending lists what is open with its figure.
@@ -81,8 +93,8 @@ signoff/pending lists what is open with its figure.
 |---|---|---|---|
 | Throughput (throughput_gbps) | at least 271 Gb/s | 271.47 Gb/s | bench, `+test=workload` |
 | Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles, without backpressure (a wait behind the resend fence counts as backpressure) | 13 | bench, largest over the twelve runs |
-| Core clock at SS, setup | 943 ps, WNS >= 0 | +8.2 ps, met in func and shift at every corner | run c9_eco2, sign-off slack |
-| Hold | >= 0, at FF too | +3.1 ps at FF, +9.2 ps at TT, +16.9 ps at SS, both modes; run c10 before its ECO: -3.6 ps func FF, -10.4 ps shift FF (open) | runs c9_eco2, c10, sign-off slack |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | +8.2 ps, met in func and shift at every corner; +4.6 ps on c10_eco | runs c9_eco2, c10_eco, sign-off slack |
+| Hold | >= 0, at FF too | +3.1 ps at FF, +9.2 ps at TT, +16.9 ps at SS, both modes; run c10 before its ECO: -3.6 ps func FF, -10.4 ps shift FF; c10_eco: +0.96 ps func FF, positive at every corner in both modes | runs c9_eco2, c10, c10_eco, sign-off slack |
 | Register clock | 1,886 ps, divided from core_clk | defined in the SDC | flow/constraints/func.sdc |
 | Scan shift | 100 MHz | shift mode SDC at 10 ns; shift through all 8 chains passes on the final database of run c9_eco2 | tests/signoff/scan_shift.sh |
 | Uncertainty | 28 ps setup, 8 ps hold | as the SDC sets | flow/constraints/func.sdc |
@@ -146,13 +158,17 @@ stage is reused when the content of its inputs (sources, scripts, tool versions 
 is the same as at its last run, so a run that stops goes on from the stage it was in;
 build/flow/stage_times.txt keeps each stage's time. `make flow` stops at GDS, and `make eco` runs
 the ECO alone on a variant's routed database. The ECO (flow/eco/routed_eco.tcl) times the routed
-database on sign-off's extraction of each corner, adds leaf buffers, load buffers and repeaters,
-sizes for setup and buffers for hold with a 5 ps margin (at the driver, at the endpoint, or where
-setup leaves no room there, further up the fastest path), and routes the nets it changed
-(flow/eco/eco_route.tcl);
-if the router stops with DRT-1231 it clears the stopping cell's nets and tries again, and the
-third try routes every signal net from its guides. Everything runs at 8 threads (`NUM_CORES`) and
-takes hours; detailed routing peaks at 39 GB, so only one route runs at a time. It stays out of CI.
+database on sign-off's extraction of each corner and first swaps thresholds, which keeps every wire
+(flow/eco/vt_swap.tcl: SLVT on the cells of failing setup paths, LVT on one data cell of each path
+short of the 5 ps hold margin, where setup slack allows). Only when setup or hold is still below
+zero, or a slew or capacitance limit is broken, does it add cells (flow/eco/cell_eco.tcl: leaf
+buffers, load buffers and repeaters, sizing for setup and buffers for hold with the 5 ps margin, at
+the driver, at the endpoint or further up the fastest path) and route the nets it changed
+(flow/eco/eco_route.tcl, one incremental pass and then repair passes through the router's step
+interface). If the router stops with DRT-1231 the stage runner clears the stopping cell's nets and
+tries again, and the third try routes every signal net from its guides. Everything runs at 8
+threads (`NUM_CORES`) and takes hours; detailed routing peaks at 39 GB, so only one route runs at
+a time. It stays out of CI.
 
 `make handoff VARIANT=name` writes the hand-off set into the variant's `handoff` folder: the GDS,
 the netlist, the abstract LEF (checked by tests/signoff/abstract_tracks.py), the pin order, the SDC
