@@ -2,7 +2,7 @@ ECO route of run c10 by steps
 =============================
 
 Run c10's ECO edit added or resized 183 cells and cleared the wires of 365 nets. The plain
-``detailed_route`` on that database was stopped after 41 minutes in session 6: on a database that
+``detailed_route`` on that database was stopped after 41 minutes: on a database that
 already has wires the router turns its first three full passes into incremental ones, and each of
 them still visits every routing window of the die (about 2,900 windows of 7 by 7 gcells).
 
