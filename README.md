@@ -70,8 +70,8 @@ Open:
   routing and later on those of 10d112d) took 26 minutes to the tree and 102.8 minutes in global
   routing (setup -6.03 ps and hold +1.04 ps on the estimate, no overflow). Detailed routing ended
   with no violation after 172.7 minutes (peak 36.9 GB), the finish took 8.1 minutes and the
-  extraction 4.5. Its ECO, own checks, sign-off and hand-off views have not run. The stage runner keeps its stamps, so the same command in the same
-  clone goes on from there. To the routed database it took about five hours, against the 4.5 hours
+  extraction 4.5. Its ECO, own checks, sign-off and hand-off views have not run. The stage runner
+  keeps its stamps, so the same command in the same clone goes on from there. To the routed database it took about five hours, against the 4.5 hours
   aimed at for the whole command; the rest takes about an hour without ECO cells and an hour and a
   half more with them. Most hold buffers sit on scan inputs (3,201 of the 3,876 endpoints of the
   pin repair), because the chains follow placement strips rather than clock leaves.
