@@ -7,10 +7,10 @@ already has wires the router turns its first three full passes into incremental 
 them still visits every routing window of the die (about 2,900 windows of 7 by 7 gcells).
 
 flow/eco/eco_route.tcl now drives the router through its step interface (``detailed_route
--single_step_dr``, then ``drt::step_dr`` per pass and ``drt::step_end``). One incremental pass routes
-the nets without wires, and repair passes follow with the costs of the router's own schedule from
-its fourth pass on, until no violation is left. The script was run by hand on c10's ECO database
-(6 threads, with a global-routing stage and two probes of about 4 threads beside it).
+-single_step_dr``, then ``drt::step_dr`` per pass and ``drt::step_end``). One incremental pass
+routes the nets without wires, and repair passes follow with the costs of the router's own schedule
+from its fourth pass on, until no violation is left. The script was run by hand on c10's ECO
+database (6 threads, with a global-routing stage and two probes of about 4 threads beside it).
 
 .. list-table::
    :header-rows: 1

@@ -114,9 +114,9 @@ Before and after, run c10 to run c11, global routing
      - 63.5 min
      - 102.8 min
 
-Detailed routing took 172.7 minutes against run c10's 137.9, with 100,529 cells against about
-98,000 and most of the time in its first three passes, which visit every window; the cause of the
-longer passes was not traced. The finish stage followed in 8.1 minutes (fill, GDS), and sign-off's
+Detailed routing took 172.7 minutes against run c10's 137.9, on 100,529 cells, with most of the
+time in its first three passes, which visit every window; the cause of the longer
+passes was not traced. The finish stage followed in 8.1 minutes (fill, GDS), and sign-off's
 extraction in 4.5 minutes; the run was stopped as the ECO edit began. Not run: the ECO, the own
-checks, the sign-off command and the hand-off views on run c11. The stage runner keeps the stamps, so ``make signoff VARIANT=c11`` in
-the same clone goes on from the first stage whose inputs changed.
+checks, the sign-off command and the hand-off views on run c11. The stage runner keeps the stamps,
+so ``make signoff VARIANT=c11`` in the same clone goes on from the first stage whose inputs changed.

@@ -16,13 +16,13 @@ hanging from the north edge in the east.
 
 ## Status
 
-The block is not signed off. The database closest to it is c10_eco, run c10's routed database
-after its ECO, routed this time by the ECO's step script: every check of the sign-off command
-passes on it except the record, whose cell area (14,214 um2) lies 2.4% above run c9_eco2's in
-runs/signoff.csv (runs/c10_eco_route.rst). It is no release candidate, because run c10's useful
-skew takes its tree past the insertion and skew limits and its ECO route was started by hand. The
-clean run c11, with the useful skew bounded by those limits, has reached a routed database with no
-router violation (runs/c11_clean_run.rst). The figures in the table below come from run c9_eco2 (flow of commit
+The block is not signed off. The database closest to it is c10_eco, run c10's routed database after
+its ECO, routed this time by the ECO's step script: every check of the sign-off command passes on it
+except the record, whose cell area (14,214 um2) lies 2.4% above run c9_eco2's in runs/signoff.csv
+(runs/c10_eco_route.rst). It is no release candidate, because run c10's useful skew takes its tree
+past the insertion and skew limits and its ECO route was started by hand. The clean run c11, with
+the useful skew bounded by those limits, has reached a routed database with no router violation
+(runs/c11_clean_run.rst). The figures in the table below come from run c9_eco2 (flow of commit
 d50c0bf, ECO scripts of commits d4b6e74 and 2d38893) unless the row says otherwise; the bench,
 coverage and mutant figures come from the RTL of commit 54b899b, with the fence. runs/index.rst
 lists every run and its commit.
@@ -46,7 +46,8 @@ Closed since run c9_eco2:
   slew at 80% of the limit, hold at the pin, and the register ports' hold in the shift mode. The
   routing hook's useful skew stays inside the tree's limits: a capture leaf is delayed, and a
   launching leaf loses balance stages, only as far as 350 ps of insertion and 80 ps of skew allow,
-  judged on the global-route estimate with its lateness measured on run c10 (flow/repair/setup_skew.tcl).
+  judged on the global-route estimate with its lateness measured on run c10
+  (flow/repair/setup_skew.tcl).
 - The ECO reads each corner's own extraction and first swaps thresholds, which needs no routing;
   it adds cells and routes only for a miss that remains. Its route runs one incremental pass and
   then repair passes through the router's step interface: on run c10's ECO, 0 violations after
@@ -71,10 +72,11 @@ Open:
   routing (setup -6.03 ps and hold +1.04 ps on the estimate, no overflow). Detailed routing ended
   with no violation after 172.7 minutes (peak 36.9 GB), the finish took 8.1 minutes and the
   extraction 4.5. Its ECO, own checks, sign-off and hand-off views have not run. The stage runner
-  keeps its stamps, so the same command in the same clone goes on from there. To the routed database it took about five hours, against the 4.5 hours
-  aimed at for the whole command; the rest takes about an hour without ECO cells and an hour and a
-  half more with them. Most hold buffers sit on scan inputs (3,201 of the 3,876 endpoints of the
-  pin repair), because the chains follow placement strips rather than clock leaves.
+  keeps its stamps, so the same command in the same clone goes on from there. To the routed database
+  it took about five hours, against the 4.5 hours aimed at for the whole command; the rest takes
+  about an hour without ECO cells and an hour and a half more with them. Most hold buffers sit on
+  scan inputs (3,201 of the 3,876 endpoints of the pin repair), because the chains follow placement
+  strips rather than clock leaves.
 - Clock tree limits: the bounded useful skew has not yet been measured on an extracted layout. On
   run c10 (unbounded) the clock tree check failed at SS with 364.0 ps of insertion and 91.0 ps of
   skew.
@@ -147,8 +149,8 @@ It runs the unit benches, the four-state reset test, `signoff run signoff/kudus_
 lock,design,bench,coverage,mutants`, the flow through global placement with the placement and
 floorplan checks, and `signoff run --early` on the placed database. Other targets: `make platform`
 (rules script), `make synth`, `make floorplan`, `make place`, `make stage-report STAGE=3_place`,
-`make stage-picture STAGE=3_place` and `make model`. build/ holds every result and can be a link to a
-cache folder.
+`make stage-picture STAGE=3_place` and `make model`. build/ holds every result and can be a link to
+a cache folder.
 
 `make signoff VARIANT=name` builds everything from synthesis to GDS stage by stage
 (flow/stages.py), runs the ECO in the variant `name_eco`, and then runs the four-state test, the
