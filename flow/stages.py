@@ -33,7 +33,7 @@ FLOW_STAGES = [
     ("cts", ["do-cts"],
      ["4_cts.odb", "4_cts.sdc"],
      ["flow/hooks/pre_cts.tcl", "flow/hooks/post_cts.tcl", "flow/clock/*.tcl",
-      "flow/scan/port_buffers.tcl"]),
+      "flow/scan/port_buffers.tcl", "flow/scan/reorder_scan.tcl"]),
     ("grt", ["do-5_1_grt"],
      ["5_1_grt.odb", "5_1_grt.sdc"],
      ["flow/hooks/pre_route.tcl", "flow/hooks/post_global_route.tcl", "flow/repair/*.tcl"]),

@@ -19,6 +19,9 @@ source $::env(KUDUS_FLOW)/clock/balance_groups.tcl
 detailed_placement
 global_connect
 
+# SCAN ORDER BY CLOCK LEAF
+source $::env(KUDUS_FLOW)/scan/reorder_scan.tcl
+
 # The flow skips its own repair after the tree (SKIP_CTS_REPAIR_TIMING), because the SDC
 # must be read again once the tree is built, so that the port budgets count from the
 # propagated clock arrivals. OpenSTA cannot replace those delays, so the SDC is read once.
