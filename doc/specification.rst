@@ -785,6 +785,10 @@ In shift mode scan_en is left free, so that the shift paths (scan_en = 1) and th
 - There are 8 chains, from scan_in[i] to scan_out[i], balanced to within one flop and stitched in
   placement order. Each flop's QN feeds the next flop's SI, so a bit comes out of a chain inverted
   once for every flop of the chain.
+- Once the clock tree is built, each chain is reordered so that the flops of one clock leaf follow
+  one another. The chain keeps its flops, its first and last flop and its course through the
+  placement. Between flops of one leaf there is no skew, so only the hops from one leaf to the
+  next can miss hold in shift mode.
 - Within a chain, the flops on reg_clk come first. In shift mode every register takes core_clk, but
   the CSR registers still get it through the divider gate and so later than their core neighbours.
   A chain that crossed from core_clk to reg_clk would therefore begin with a hold miss, and one that
