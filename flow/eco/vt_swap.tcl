@@ -1,9 +1,13 @@
 # THRESHOLD SWAPS
 # The LVT and SLVT versions of a cell share its footprint and pin shapes, so a swap keeps every
-# wire and needs no routing. Setup misses take SLVT on every LVT cell of their worst path. Hold
-# misses take LVT on the SLVT data cell of their fastest path that has the most setup slack, one
-# cell a path in each round, while that slack stays above swap_setup_room. Clock cells and
-# registers keep their threshold.
+# wire and needs no routing. Setup misses take SLVT on every LVT cell of their worst path, the
+# capturing register included. Hold misses take LVT on the SLVT data cell of their fastest path
+# that has the most setup slack, one cell a path in each round, while that slack stays above
+# swap_setup_room. Clock cells and launching registers keep their threshold.
+#
+# An SLVT SDFHx1 needs about 8 ps less setup time at SS (run c12: u_task.write_data_q[27] from
+# -10.28 to -2.37 ps at global routing, with every data cell of the path already SLVT). Its faster
+# clock-to-output shortens the hold of its own paths, which the hold swaps below see.
 set swap_setup_room 30.0 ;# ps
 set swap_hold_margin $::env(KUDUS_ECO_HOLD_MARGIN)
 
@@ -26,6 +30,14 @@ proc swap_candidate {pin_name} {
   return $inst
 }
 
+proc capture_register {pin_name} {
+  set sta_pin [get_pins -quiet $pin_name]
+  if {$sta_pin eq ""} { return "" }
+  set inst [[sta::sta_to_db_pin $sta_pin] getInst]
+  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} { return "" }
+  return $inst
+}
+
 proc swap_paths {delay slack_max count} {
   set paths {}
   foreach end [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 \
@@ -42,9 +54,14 @@ for {set round 1} {$round <= 3} {incr round} {
   set changed 0
   foreach path [swap_paths max 0 200] {
     lassign $path slack names
+    set insts {}
     foreach name $names {
       set inst [swap_candidate $name]
-      if {$inst eq ""} continue
+      if {$inst ne ""} { lappend insts $inst }
+    }
+    set register [capture_register [lindex $names end]]
+    if {$register ne ""} { lappend insts $register }
+    foreach inst $insts {
       set twin [swap_twin $inst SL]
       if {$twin eq "NULL"} continue
       $inst swapMaster $twin

@@ -1,0 +1,113 @@
+Run c12: scan chains in clock-leaf order
+========================================
+
+Run c11 carried 22,389 hold buffers after global routing, in 100,321 core cells. Most of them sat
+on scan inputs. The chains were stitched after global placement in placement strips, with no
+knowledge of the clock tree, so nearly every hop from one flop to the next crossed from one clock
+leaf to another (13,183 crossings in 16,000 flops). A crossing against the skew is a hold miss in
+shift mode, and the repair mended each with one or more delay buffers: 14,305 after the tree and
+8,084 more after global routing (3,201 of the 3,913 endpoints of the pin repair were SI pins).
+
+flow/scan/reorder_scan.tcl now runs in the tree hook, after the balance step and ahead of the
+repair. It traces each chain from its scan input, groups the flops of one leaf (the net on their
+clock pin) that lie on the same leg of the strip, keeps the groups in the order of their mean
+position along the chain, and stitches the chain again. Each chain keeps its flops, its first and
+its last flop, so the chain lengths, the register-clock flops at the head and the rule that no
+chain ends on a synchronizer stay as they were.
+
+Probe on run c11's tree database
+--------------------------------
+
+The script was first run on run c11's tree database, after the tree hook's repair, with placement
+parasitics (outside the flow). The probe counted the hold endpoints with negative slack at either
+corner before and after the reorder:
+
+.. code-block:: text
+
+   reorder_scan: leaf crossings 13183 -> 2489, chain length 48937 -> 68542 um, 13165 SI pins moved, 10696 buffers removed
+
+.. list-table::
+   :header-rows: 1
+
+   * - hold endpoints below 0 ps
+     - before
+     - after
+   * - SI pins
+     - 2,123 (total -27,118 ps)
+     - 825 (-9,319 ps)
+   * - other pins
+     - 1,346 (-22,990 ps)
+     - 1,261 (-22,115 ps)
+
+The removed buffers were the tree repair's hold buffers that fed only SI pins (10,692) and four
+wire buffers. The chains grow by 40% in wire, 19.6 mm in a block of about 617 mm.
+
+Run c12
+-------
+
+Run c12 is ``make signoff VARIANT=c12 NUM_CORES=8`` in a fresh clone of commit ecbb08d, which
+differs from run c11's flow only by the reorder. Synthesis to placement ran on the same inputs as
+in run c11, and the reorder found the same 13,183 crossings as on run c11's tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c11
+     - c12
+   * - leaf crossings on the chains
+     - 13,183
+     - 2,489
+   * - hold endpoints found by the tree hook's repair
+     - 13,242
+     - 4,004
+   * - hold buffers after the tree
+     - 14,305
+     - 7,687
+   * - instances after the tree
+     - 98,682
+     - 92,094
+   * - hold endpoints found by the routing hook's repair
+     - 6,036
+     - 1,437
+   * - buffers of that repair
+     - 3,954 (its 4% bound)
+     - 1,359
+   * - buffers of the pin hold repair
+     - 4,130 on 3,913 endpoints, 17 left
+     - 20 on 20 endpoints, none left
+   * - hold buffers after global routing
+     - 22,389
+     - 9,066
+   * - core cells after global routing
+     - 100,321
+     - 87,013
+   * - setup, global-route estimate
+     - -6.03 ps
+     - -10.28 ps
+   * - hold, global-route estimate
+     - +1.04 ps
+     - +10.01 ps (the repair's margin is 10 ps)
+   * - tree stage
+     - 11.9 min
+     - 11.3 min
+   * - global-routing stage
+     - 102.8 min
+     - 26.0 min
+
+Detailed routing did not become faster. Its first pass ran at the pace of run c11's (50% of the
+windows after 12.6 min against 13.4 min, 5,908 violations against 5,623) with the same memory
+(27.2 GB at that point), so the router's time does not follow the cell count here. The route
+was stopped after about 40 minutes to give the machine to run c11's ECO route; it had also been
+held for 14.7 minutes while that route's earlier try ran. The stamps of run c12 end with global
+routing.
+
+The worst setup path at global routing is the one that bound runs c9 to c11:
+u_task.job_task[8] to u_task.write_data_q[27], -10.28 ps on the estimate, -6.23 ps in run c11,
+which sign-off's extraction read as -7.84 ps. Every data cell on it is already SLVT in run c12,
+so the ECO's threshold swaps cannot mend it, and the ECO would add cells and route again. On the
+global-routing database, an SLVT capture flop (SDFHx1) takes the path to -2.37 ps (its setup time
+is about 8 ps shorter); the flop's own paths keep at least +7.09 ps of hold at FF.
+
+Not run on c12: detailed routing to the end, the ECO, the own checks, sign-off and the hand-off
+views.
