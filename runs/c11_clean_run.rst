@@ -120,3 +120,38 @@ passes was not traced. The finish stage followed in 8.1 minutes (fill, GDS), and
 extraction in 4.5 minutes; the run was stopped as the ECO edit began. Not run: the ECO, the own
 checks, the sign-off command and the hand-off views on run c11. The stage runner keeps the stamps,
 so ``make signoff VARIANT=c11`` in the same clone goes on from the first stage whose inputs changed.
+
+ECO
+---
+
+The run went on from its stamps in the next session. The ECO edit took 9.2 minutes:
+
+.. code-block:: text
+
+   ECO: before
+   worst slack max -7.84
+   worst slack min -6.84
+   vt_swap: 6 cells to SLVT for setup, 39 cells to LVT for hold
+   ECO: after the threshold swaps
+   worst slack max 0.09
+   worst slack min -6.84
+   ECO: misses after the swaps: hold; cells follow
+   [INFO RSZ-0046] Found 74 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 70 hold buffers.
+   ECO: 71 cells added or resized
+   ECO: 140 nets to route again
+   worst slack max 0.09
+   worst slack min 5.04
+
+The worst setup path on the extraction was u_task.job_task[8] to u_task.write_data_q[27] (-6.23 ps
+on the global-route estimate, -7.84 ps extracted). The hold miss that the swaps left was
+u_clock.reg_reset_q/D at -6.84 ps; the repair's log also names SI and D pins and a macro address
+pin among the endpoints short of the 5 ps margin. One far clock leaf
+(clknet_leaf_55_core_clk, two registers) got a leaf buffer.
+
+The ECO route's first try stopped after 23 minutes with DRT-1231 on
+u_place.u_beat_fifo.g_entry[4].value[125]/D. The stage runner cleared that cell's five nets, and
+the second try (145 nets) ended its incremental pass after 35.8 minutes with 2,045 violations and
+was then stopped by hand, in its first repair pass, to give the machine to run c12. A later restart
+was stopped the same way after 31 minutes. The stamps of run c11 end with the ECO edit. Not run:
+the ECO route to the end, the ECO's finish, the own checks, sign-off and the hand-off views.

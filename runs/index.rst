@@ -222,11 +222,22 @@ clocks after it, unless the row says otherwise.
      - c10_eco_route.rst
    * - c11
      - fresh clone; synthesis to the tree on fef12fe's inputs, global routing and later on 10d112d
-     - detailed routing (0 violations after 7 iterations, 172.7 min); finish and later not run
-     - -6.03 ps (global-route estimate, both corners)
+     - detailed routing (0 violations after 7 iterations, 172.7 min), finish, extraction, ECO edit;
+       ECO route stopped by hand
+     - -7.84 ps extracted before the ECO, +0.09 ps after its edit
      - not read
-     - +1.04 ps (global-route estimate)
+     - -6.84 ps extracted before the ECO, +5.04 ps after its edit
      - 0
-     - 0 router violations
+     - 0 router violations before the ECO
      - 19,912 um2 synthesized
      - c11_clean_run.rst
+   * - c12
+     - fresh clone of ecbb08d (scan chains in clock-leaf order), ECO scripts of ce82302
+     - global routing; detailed routing under way
+     - -10.28 ps (global-route estimate, both corners)
+     - not read
+     - +10.01 ps (global-route estimate)
+     - 0
+     - not run
+     - 19,912 um2 synthesized
+     - c12_scan_order.rst
