@@ -155,3 +155,22 @@ the second try (145 nets) ended its incremental pass after 35.8 minutes with 2,0
 was then stopped by hand, in its first repair pass, to give the machine to run c12. A later restart
 was stopped the same way after 31 minutes. The stamps of run c11 end with the ECO edit. Not run:
 the ECO route to the end, the ECO's finish, the own checks, sign-off and the hand-off views.
+
+Clock tree on the extraction
+----------------------------
+
+``make check-clock-tree VARIANT=c11 SIGNOFF_DB=.../c11/6_final.odb`` with ``KUDUS_SPEF`` set to
+sign-off's extraction of run c11's routed database (the slow and fast SPEF are the same file
+content, since the kit's extraction rules have one corner) passes at both corners. The useful skew
+bounded by the tree's limits stays inside them on the extracted layout:
+
+.. code-block:: text
+
+   clock_tree: core_clk slow: 16190 sinks, insertion 265.0 to 330.3 ps (limit 350), skew 65.2 ps (limit 80)
+   clock_tree: reg_clk slow: 320 sinks, insertion 290.5 to 324.4 ps (limit 420), skew 33.9 ps (limit 80)
+   clock_tree: core_clk and reg_clk slow: 23096 register pairs, skew at most 38.7 ps
+   clock_tree: core_clk fast: 16190 sinks, insertion 179.7 to 222.6 ps (limit 350), skew 42.9 ps (limit 80)
+   clock_tree: reg_clk fast: 320 sinks, insertion 199.2 to 215.7 ps (limit 420), skew 16.5 ps (limit 80)
+   clock_tree: core_clk and reg_clk fast: 23453 register pairs, skew at most 25.1 ps
+
+This is the database before the ECO, whose edit added one leaf buffer (clknet_leaf_55_core_clk).
