@@ -174,3 +174,8 @@ bounded by the tree's limits stays inside them on the extracted layout:
    clock_tree: core_clk and reg_clk fast: 23453 register pairs, skew at most 25.1 ps
 
 This is the database before the ECO, whose edit added one leaf buffer (clknet_leaf_55_core_clk).
+
+The manufacturability report on the same database fails as on run c10: no routed shape on a
+reserved track and the padding intact on 25,055 cells, but 28,611 clock trunk shapes below M5
+outside the via stacks' reach on 4,999 of 5,593 trunk nets (M2 6,590, M3 10,747, M4 11,274;
+26,419 of them shorter than 0.5 um). Run c10 had 28,578.
