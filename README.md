@@ -16,16 +16,28 @@ hanging from the north edge in the east.
 
 ## Status
 
-The block is not signed off. The database closest to it is c10_eco, run c10's routed database after
-its ECO, routed this time by the ECO's step script: every check of the sign-off command passes on it
-except the record, whose cell area (14,214 um2) lies 2.4% above run c9_eco2's in runs/signoff.csv
-(runs/c10_eco_route.rst). It is no release candidate, because run c10's useful skew takes its tree
-past the insertion and skew limits and its ECO route was started by hand. The clean run c11, with
-the useful skew bounded by those limits, has reached a routed database with no router violation
-(runs/c11_clean_run.rst). The figures in the table below come from run c9_eco2 (flow of commit
-d50c0bf, ECO scripts of commits d4b6e74 and 2d38893) unless the row says otherwise; the bench,
-coverage and mutant figures come from the RTL of commit 54b899b, with the fence. runs/index.rst
-lists every run and its commit.
+The block is not signed off, and release 1.0 has not been made. The figures in the table below come
+from run c9_eco2 (flow of commit d50c0bf, ECO scripts of commits d4b6e74 and 2d38893) unless the
+row names another run; the bench, coverage and mutant figures come from the RTL of commit 54b899b,
+with the fence. runs/index.rst lists every run and its commit.
+
+Runs since c9_eco2:
+
+- c10_eco, run c10's routed database after its ECO, passes every check of the sign-off command
+  except the record (cell area 14,214 um2, 2.4% above run c9_eco2's in runs/signoff.csv). It is no
+  release candidate: run c10's useful skew takes its tree past the insertion and skew limits, and
+  its ECO route was started by hand (runs/c10_eco_route.rst).
+- c11, a fresh clone with the useful skew bounded by the tree's limits (flow of commit 10d112d),
+  routed with no violation in 172.7 minutes. On sign-off's extraction of its routed database the
+  clock tree check passes at both corners (core_clk 265.0 to 330.3 ps with 65.2 ps of skew at SS).
+  Its ECO edit took setup from -7.84 to +0.09 ps with six SLVT swaps and hold from -6.84 to
+  +5.04 ps with 70 buffers, and its ECO route was stopped by hand to give the machine to run c12
+  (runs/c11_clean_run.rst). It carries 22,389 hold buffers, most of them on scan inputs.
+- c12, a fresh clone of commit ecbb08d, reorders each scan chain by clock leaf once the tree is
+  built. Global routing took 26.0 minutes (c11: 102.8) and left 9,066 hold buffers (22,389) in
+  87,013 core cells (100,321), with setup -10.28 ps and hold +10.01 ps on the global-route estimate
+  (runs/c12_scan_order.rst). Its clone was moved to commit ce82302 before detailed routing, which
+  changes only the ECO's threshold swaps and documents. Its detailed routing had not ended at this commit.
 
 Closed since run c9_eco2:
 
@@ -63,31 +75,34 @@ Closed since run c9_eco2:
   Without it, run c10's views match bare STA to 0.0 ps on every compared input at both corners,
   and their latest clock-to-output times within 9.3 ps at SS and 4.4 ps at FF, except dma_awvalid
   (46.7 and 28.4 ps shorter in the view) (flow/handoff/compare_liberty.tcl).
+- Scan chains follow the clock leaves (flow/scan/reorder_scan.tcl). Once the tree is built, each
+  chain keeps its flops and its ends, and the flops of one leaf follow one another, so only the
+  hops between leaves can miss hold in shift mode. Leaf crossings fell from 13,183 to 2,489 and the
+  hold buffers after global routing from 22,389 to 9,066 (runs c11 and c12).
+- The ECO's threshold swaps also take the capturing register of a setup miss to SLVT, which needs
+  no routing either. On run c12's worst path, whose data cells are all SLVT already, that gains
+  7.9 ps at global routing.
+- The bounded useful skew stays inside the tree's limits on an extracted layout: run c11 passes the
+  clock tree check at SS and FF.
 - CI (`.ci/run`, empty HOME, `NUM_CORES=4`) passed on commit 7db1bdc in 24.5 minutes.
 
 Open:
 
-- The clean run. Run c11 (a fresh clone; synthesis to the tree on the inputs of fef12fe, global
-  routing and later on those of 10d112d) took 26 minutes to the tree and 102.8 minutes in global
-  routing (setup -6.03 ps and hold +1.04 ps on the estimate, no overflow). Detailed routing ended
-  with no violation after 172.7 minutes (peak 36.9 GB), the finish took 8.1 minutes and the
-  extraction 4.5. Its ECO, own checks, sign-off and hand-off views have not run. The stage runner
-  keeps its stamps, so the same command in the same clone goes on from there. To the routed database
-  it took about five hours, against the 4.5 hours aimed at for the whole command; the rest takes
-  about an hour without ECO cells and an hour and a half more with them. Most hold buffers sit on
-  scan inputs (3,201 of the 3,876 endpoints of the pin repair), because the chains follow placement
-  strips rather than clock leaves.
-- Clock tree limits: the bounded useful skew has not yet been measured on an extracted layout. On
-  run c10 (unbounded) the clock tree check failed at SS with 364.0 ps of insertion and 91.0 ps of
-  skew.
-- Clock trunk layers: 28,578 trunk shapes below M5 outside the via stacks on run c10's routed
-  database before the ECO (20,720 on run c9_eco2, whose tree had fewer trunk nets). Trunk guides
-  are in the flow; a trunk-first routing pass (runs/t1_trunk_first_routing.rst) and a strap
-  clearance with a one-pass scratch trunk route (runs/t2_strap_clearance.rst) were tried outside
-  the flow and not routed on the block.
-- runs/signoff.csv still holds run c9_eco2's figures, so the record check fails on any newer
-  database until the clean run is recorded with `--record`.
-- Release 1.0 has not been made, since it needs the clean run's sign-off.
+- The clean run and release 1.0. Run c12 is the candidate: its ECO, own checks, sign-off and
+  hand-off views have not run yet, and the stage runner keeps its stamps, so the same command in
+  the same clone goes on from the last stage done. Sign-off's record check then needs the run's
+  figures in runs/signoff.csv (`--record`), which still holds run c9_eco2's.
+- Time of the whole command. Run c12 took 30 minutes to the tree and 26 minutes of global routing;
+  detailed routing takes about 170 minutes at 8 threads whatever the cell count (c11 and c12 ran
+  their first pass at the same pace), and an ECO that adds cells routes again for about 100
+  minutes, because the router's first pass visits every window of the die. By these stage times
+  the whole command takes 6 to 7 hours, against the 4.5 hours aimed at.
+- Clock trunk layers: 28,611 trunk shapes below M5 outside the via stacks on run c11's routed
+  database before the ECO (run c10: 28,578; run c9_eco2, whose tree had fewer trunk nets: 20,720).
+  Trunk guides are in the flow; a trunk-first routing pass (runs/t1_trunk_first_routing.rst) and a
+  strap clearance with a one-pass scratch trunk route (runs/t2_strap_clearance.rst) were tried
+  outside the flow and not routed on the block.
+- The integration notes still carry run c9_eco2's figures.
 
 signoff/pending lists what is open with its figure.
 
@@ -101,15 +116,15 @@ signoff/pending lists what is open with its figure.
 | Scan shift | 100 MHz | shift mode SDC at 10 ns; shift through all 8 chains passes on the final database of run c9_eco2 | tests/signoff/scan_shift.sh |
 | Uncertainty | 28 ps setup, 8 ps hold | as the SDC sets | flow/constraints/func.sdc |
 | Port budgets (toe 613, dma 377, sgl and evt 470, csr 849 ps) | as stated | set from the mean clock arrival | `signoff run --early` in CI |
-| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | final SPEF, SS: core_clk 247.4 to 301.9 ps, skew 54.5 ps; reg_clk 263.4 to 294.9 ps, skew 31.5 ps; FF skew 27.3 ps. Run c10 at SS: core_clk 273.1 to 364.0 ps, skew 91.0 ps, failed (open) | runs c9_eco2, c10, tests/signoff/clock_tree.tcl |
+| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | sign-off's extraction, SS: core_clk 265.0 to 330.3 ps, skew 65.2 ps; reg_clk 290.5 to 324.4 ps, skew 33.9 ps; FF: core_clk 179.7 to 222.6 ps, skew 42.9 ps. Run c9_eco2 at SS: core_clk 247.4 to 301.9 ps, skew 54.5 ps | run c11 before its ECO, run c9_eco2, tests/signoff/clock_tree.tcl |
 | Clock slew at the tree's pins | sign-off clocks limit, 60 ps at TT | 45.8 ps at worst (u_crc.beat_sum_q[1]/CLK); 65.2 ps on one leaf in run c9_eco | run c9_eco2, sign-off clocks |
 | Slew, capacitance, fanout | Liberty limits (320 ps) | no pin over, worst slew 301.3 ps at SS; 77 pins over in run c9 | run c9_eco2, sign-off electrical |
 | SLVT share | at most 32% | 9.27% on the final database of c9_eco2, 11.42% on c10's routed database | runs c9_eco2, c10, tests/signoff/cell_mix.tcl |
 | Outline | height 1.4 times width, 50% start | 181.44 x 254.88 um, 49.4% at floorplan, 53.5% final | runs p2, c9_eco2 |
 | Signal layers | M1 to M7 outside reserved tracks | global route on M2 to M7 with the reserved tracks taken out, no overflow; detailed route with no router violation; sign-off routing and drc pass | runs c9, c9_eco, c9_eco2 |
 | Static IR drop | at most 3% per rail | VDD 1.57% (11.0 mV), VSS 1.90% (13.3 mV) with 120 feed points per rail; 1.93% and 2.97% in run c9_eco2 with the old bump pattern | run c10 before its ECO, sign-off ir |
-| Reserved tracks, clock layers, padding | zero violations | routed database: no shape on a reserved track, padding intact on 25,055 cells; 28,578 clock trunk shapes below M5 outside the via stacks' reach of 0.082 um (20,720 in run c9_eco2) | run c10 before its ECO, tests/signoff/manufacturability.tcl, open |
-| Size | about 48,000 instances | 71,489 synthesized cells, 93,261 after the tree, repair and global routing, 94,019 after the ECO rounds | runs p2, c9, c9_eco2 |
+| Reserved tracks, clock layers, padding | zero violations | routed database: no shape on a reserved track, padding intact on 25,055 cells; 28,611 clock trunk shapes below M5 outside the via stacks' reach of 0.082 um (28,578 in run c10, 20,720 in run c9_eco2) | run c11 before its ECO, tests/signoff/manufacturability.tcl, open |
+| Size | about 48,000 instances | 71,489 synthesized cells; 87,013 core cells after the tree, repair and global routing in run c12 (100,321 in run c11, 93,261 in run c9) | runs p2, c9, c11, c12 |
 | Coverage | 90% lines and branches | 99.0% lines, 97.95% branches | `signoff run --only coverage`, commit 54b899b |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `signoff run --only mutants`, commit 54b899b |
 
