@@ -84,7 +84,8 @@ Closed since run c9_eco2:
   7.9 ps at global routing.
 - The bounded useful skew stays inside the tree's limits on an extracted layout: run c11 passes the
   clock tree check at SS and FF.
-- CI (`.ci/run`, empty HOME, `NUM_CORES=4`) passed on commit 7db1bdc in 24.5 minutes.
+- CI (`.ci/run`, empty HOME, `NUM_CORES=4`) passed on commit ce82302 in 29.5 minutes, beside a
+  detailed route.
 
 Open:
 
