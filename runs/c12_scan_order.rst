@@ -109,5 +109,8 @@ so the ECO's threshold swaps cannot mend it, and the ECO would add cells and rou
 global-routing database, an SLVT capture flop (SDFHx1) takes the path to -2.37 ps (its setup time
 is about 8 ps shorter); the flop's own paths keep at least +7.09 ps of hold at FF.
 
+The scan shift test (``make check-scan``) passes on run c12's global-routing database: 16,499
+flops on eight chains of 2,062 and 2,063 flops, 66 bits compared on each chain, no error.
+
 Not run on c12: detailed routing to the end, the ECO, the own checks, sign-off and the hand-off
 views.
