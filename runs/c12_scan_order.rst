@@ -95,12 +95,12 @@ in run c11, and the reorder found the same 13,183 crossings as on run c11's tree
      - 102.8 min
      - 26.0 min
 
-Detailed routing did not become faster. Its first pass ran at the pace of run c11's (50% of the
-windows after 12.6 min against 13.4 min, 5,908 violations against 5,623) with the same memory
-(27.2 GB at that point), so the router's time does not follow the cell count here. The route
-was stopped after about 40 minutes to give the machine to run c11's ECO route; it had also been
-held for 14.7 minutes while that route's earlier try ran. The stamps of run c12 end with global
-routing.
+Detailed routing did not become faster. Its first pass took 43.8 minutes and left 28,246
+violations (run c11: 42.1 minutes, 28,316), at the same memory (32.1 GB at its end), so the
+router's time does not follow the cell count here. Only one route runs at a time on this machine.
+The first start of c12's route was held for 14.7 minutes while run c11's ECO route ran, then ran
+for 24 minutes and was stopped to give the machine back to that route. The route started again
+from global routing at 06:11, once run c11 had been stopped for good.
 
 The worst setup path at global routing is the one that bound runs c9 to c11:
 u_task.job_task[8] to u_task.write_data_q[27], -10.28 ps on the estimate, -6.23 ps in run c11,
