@@ -100,7 +100,38 @@ violations (run c11: 42.1 minutes, 28,316), at the same memory (32.1 GB at its e
 router's time does not follow the cell count here. Only one route runs at a time on this machine.
 The first start of c12's route was held for 14.7 minutes while run c11's ECO route ran, then ran
 for 24 minutes and was stopped to give the machine back to that route. The route started again
-from global routing at 06:11, once run c11 had been stopped for good.
+from global routing at 06:11, once run c11 had been stopped for good, and ended with no
+violation after 150.9 minutes (run c11: 172.7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations after it
+     - 28,246
+     - 3,410
+     - 2,126
+     - 62
+     - 2
+     - 2
+     - 0
+   * - minutes
+     - 43.8
+     - 52.3
+     - 28.9
+     - 16.3
+     - 1.6
+     - 0.0
+     - 4.6
+
+The peak was 35.6 GB. A scan shift test ran beside the first pass.
 
 The worst setup path at global routing is the one that bound runs c9 to c11:
 u_task.job_task[8] to u_task.write_data_q[27], -10.28 ps on the estimate, -6.23 ps in run c11,
@@ -112,5 +143,5 @@ is about 8 ps shorter); the flop's own paths keep at least +7.09 ps of hold at F
 The scan shift test (``make check-scan``) passes on run c12's global-routing database: 16,499
 flops on eight chains of 2,062 and 2,063 flops, 66 bits compared on each chain, no error.
 
-Not run on c12: detailed routing to the end, the ECO, the own checks, sign-off and the hand-off
+Not run on c12 at the time of this record: the ECO, the own checks, sign-off and the hand-off
 views.

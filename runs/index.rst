@@ -233,11 +233,11 @@ clocks after it, unless the row says otherwise.
      - c11_clean_run.rst
    * - c12
      - fresh clone of ecbb08d (scan chains in clock-leaf order), ECO scripts of ce82302
-     - global routing; detailed routing under way
+     - detailed routing (0 violations after 7 iterations, 150.9 min)
      - -10.28 ps (global-route estimate, both corners)
      - not read
      - +10.01 ps (global-route estimate)
      - 0
-     - not run
+     - 0 router violations
      - 19,912 um2 synthesized
      - c12_scan_order.rst
