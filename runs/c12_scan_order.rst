@@ -97,7 +97,8 @@ in run c11, and the reorder found the same 13,183 crossings as on run c11's tree
 
 Detailed routing became only a little faster. Its first pass took 43.8 minutes and left 28,246
 violations (run c11: 42.1 minutes, 28,316), at the same memory (32.1 GB at its end), so the
-router's time follows the cell count only weakly here; the later passes gained 22 minutes. Only one route runs at a time on this machine.
+router's time follows the cell count only weakly here. The whole route took 21.8 minutes less,
+all of it in the later passes. Only one route runs at a time on this machine.
 The first start of c12's route was held for 14.7 minutes while run c11's ECO route ran, then ran
 for 24 minutes and was stopped to give the machine back to that route. The route started again
 from global routing at 06:11, once run c11 had been stopped for good, and ended with no
