@@ -144,5 +144,42 @@ is about 8 ps shorter); the flop's own paths keep at least +7.09 ps of hold at F
 The scan shift test (``make check-scan``) passes on run c12's global-routing database: 16,499
 flops on eight chains of 2,062 and 2,063 flops, 66 bits compared on each chain, no error.
 
-Not run on c12 at the time of this record: the ECO, the own checks, sign-off and the hand-off
-views.
+ECO
+---
+
+The finish took 6.5 minutes and sign-off's extraction 3.5. The ECO edit (5.1 minutes) did not
+close setup:
+
+.. code-block:: text
+
+   ECO: before
+   worst slack max -18.77
+   worst slack min -4.72
+   vt_swap: 3 cells to SLVT for setup, 11 cells to LVT for hold
+   ECO: after the threshold swaps
+   worst slack max -7.02
+   worst slack min -4.72
+   [INFO RSZ-0094] Found 1 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   ECO: 18 cells added or resized
+   ECO: 37 nets to route again
+   worst slack max -7.02
+   worst slack min 5.28
+
+The one failing endpoint is u_task.write_data_q[27] from u_task.job_task[8], the path of the
+global-route estimate, which the extraction reads 8.5 ps worse (-18.77 against -10.28 ps). After
+the swaps every cell of the path is SLVT, the capture register included. Two causes remain: the
+capture clock arrives 7.3 ps before the launch clock (304.6 against 311.9 ps at SS), and the wire
+from place7122 (BUFx6f, 26.7 fF) to _090305_ takes about 50 ps. The ECO's setup repair may only
+size cells in place (no buffering, cloning or pin swaps), and sizing found nothing. A probe that
+let the same repair buffer on the routed database stopped with signal 11 in the global router
+(GlobalRouter::getPinGridPositions, from Resizer::makeBufferedNetGroute), because no incremental
+global route had been started.
+
+The ECO route (37 nets) was started by the stage runner and stopped by hand, since its result
+would still miss setup. The stamps of run c12 end with the ECO edit, and a change to the ECO's
+scripts runs the edit again from the routed database.
+
+Not run on c12: the ECO route, the own checks, sign-off and the hand-off views.

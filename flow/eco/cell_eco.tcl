@@ -25,9 +25,12 @@ repair_design_helper
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # SETUP AND HOLD
-# Setup misses that only the extraction shows are mended by sizing and threshold swaps, which keep
-# the cells where they are; hold by buffers, with the margin the caller gives.
-repair_timing -setup -setup_margin 0 -skip_buffering -skip_gate_cloning -skip_pin_swap -verbose
+# Setup misses that only the extraction shows may take buffers and pin swaps as well as sizing.
+# Sizing alone left run c12's worst path at -7.02 ps, where a long wire needs a buffer; with
+# buffers and pin swaps a probe on the same database reached -0.006 ps (one buffer, one cell
+# sized up, four pin swaps), hence the small margin. Gate cloning stays off, as it was not tried
+# here. Hold is mended by buffers, with the margin the caller gives.
+repair_timing -setup -setup_margin 2 -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(KUDUS_ECO_HOLD_MARGIN) -setup_margin 0 \
   -max_buffer_percent 2 -verbose
 
