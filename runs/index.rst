@@ -233,11 +233,12 @@ clocks after it, unless the row says otherwise.
      - c11_clean_run.rst
    * - c12
      - fresh clone of ecbb08d (scan chains in clock-leaf order), ECO scripts of ce82302
-     - detailed routing (0 violations after 7 iterations, 150.9 min)
-     - -10.28 ps (global-route estimate, both corners)
+     - detailed routing (0 violations after 7 iterations, 150.9 min), finish, extraction, ECO
+       edit; ECO route stopped by hand
+     - -18.77 ps extracted before the ECO, -7.02 ps after its edit
      - not read
-     - +10.01 ps (global-route estimate)
+     - -4.72 ps extracted before the ECO, +5.28 ps after its edit
      - 0
-     - 0 router violations
+     - 0 router violations before the ECO
      - 19,912 um2 synthesized
      - c12_scan_order.rst

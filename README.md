@@ -35,9 +35,14 @@ Runs since c9_eco2:
   (runs/c11_clean_run.rst). It carries 22,389 hold buffers, most of them on scan inputs.
 - c12, a fresh clone of commit ecbb08d, reorders each scan chain by clock leaf once the tree is
   built. Global routing took 26.0 minutes (c11: 102.8) and left 9,066 hold buffers (22,389) in
-  87,013 core cells (100,321), with setup -10.28 ps and hold +10.01 ps on the global-route estimate
-  (runs/c12_scan_order.rst). Its clone was moved to commit ce82302 before detailed routing, which
-  changes only the ECO's threshold swaps and documents. Its detailed routing had not ended at this commit.
+  87,013 core cells (100,321); detailed routing ended with no violation after 150.9 minutes
+  (172.7). The clone was moved to commit ce82302, which changes only the ECO's threshold swaps and
+  documents, before detailed routing. On sign-off's extraction setup read -18.77 ps and hold
+  -4.72 ps; the ECO's swaps and nine hold buffers took them to -7.02 and +5.28 ps, but its setup
+  repair, which could only size cells, left u_task.write_data_q[27] at -7.02 ps, so its route was
+  stopped (runs/c12_scan_order.rst). The ECO's setup repair may now buffer and swap pins
+  (commit 970c494): a probe on the same database reached -0.006 ps. Its stamps end with the ECO
+  edit, which runs again on the new script.
 
 Closed since run c9_eco2:
 
@@ -89,13 +94,15 @@ Closed since run c9_eco2:
 
 Open:
 
-- The clean run and release 1.0. Run c12 is the candidate: its ECO, own checks, sign-off and
-  hand-off views have not run yet, and the stage runner keeps its stamps, so the same command in
-  the same clone goes on from the last stage done. Sign-off's record check then needs the run's
-  figures in runs/signoff.csv (`--record`), which still holds run c9_eco2's.
-- Time of the whole command. Run c12 took 30 minutes to the tree and 26 minutes of global routing;
-  detailed routing takes about 170 minutes at 8 threads whatever the cell count (c11 and c12 ran
-  their first pass at the same pace), and an ECO that adds cells routes again for about 100
+- The clean run and release 1.0. Run c12 is the candidate: its ECO is not closed (setup -7.02 ps
+  at SS on u_task.write_data_q[27] after the edit), and its ECO route, own checks, sign-off and
+  hand-off views have not run. The stage runner keeps its stamps, so the same command in the same
+  clone goes on from the ECO edit. Sign-off's record check then needs the run's figures in
+  runs/signoff.csv (`--record`), which still holds run c9_eco2's.
+- Time of the whole command. Run c12 took 30 minutes to the tree, 26 minutes of global routing
+  and 151 minutes of detailed routing at 8 threads (c11 and c12 ran the router's first pass at
+  the same pace, so its time follows the cell count only weakly), and an ECO that adds cells
+  routes again for about 100
   minutes, because the router's first pass visits every window of the die. By these stage times
   the whole command takes 6 to 7 hours, against the 4.5 hours aimed at.
 - Clock trunk layers: 28,611 trunk shapes below M5 outside the via stacks on run c11's routed
