@@ -179,7 +179,26 @@ let the same repair buffer on the routed database stopped with signal 11 in the 
 global route had been started.
 
 The ECO route (37 nets) was started by the stage runner and stopped by hand, since its result
-would still miss setup. The stamps of run c12 end with the ECO edit, and a change to the ECO's
-scripts runs the edit again from the routed database.
+would still miss setup.
+
+The ECO's setup repair may now buffer and swap pins (flow/eco/cell_eco.tcl, with a 2 ps margin).
+The stage runner ran the edit again from the routed database (6.0 minutes):
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 2 endpoints with setup violations.
+   [INFO RSZ-0045] Inserted 1 buffers, 1 to split loads.
+   [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
+   [INFO RSZ-0043] Swapped pins on 4 instances.
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 9 hold buffers.
+   ECO: 17 cells added or resized
+   ECO: 31 nets to route again
+   worst slack max 0.66
+   worst slack min 5.28
+
+These figures read the extraction on unchanged nets and the timer's wire-load fallback on the
+changed ones (EST-0027), so the route and sign-off's extraction decide. The ECO route was started
+and then stopped; the stamps of run c12 end with this edit.
 
 Not run on c12: the ECO route, the own checks, sign-off and the hand-off views.

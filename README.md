@@ -41,8 +41,8 @@ Runs since c9_eco2:
   -4.72 ps; the ECO's swaps and nine hold buffers took them to -7.02 and +5.28 ps, but its setup
   repair, which could only size cells, left u_task.write_data_q[27] at -7.02 ps, so its route was
   stopped (runs/c12_scan_order.rst). The ECO's setup repair may now buffer and swap pins
-  (commit 970c494): a probe on the same database reached -0.006 ps. Its stamps end with the ECO
-  edit, which runs again on the new script.
+  (commit 970c494). The edit ran again with it and ended at +0.66 ps setup and +5.28 ps hold
+  (17 cells, 31 nets to route), on the extraction for unchanged nets; the stamps end there.
 
 Closed since run c9_eco2:
 
@@ -94,9 +94,9 @@ Closed since run c9_eco2:
 
 Open:
 
-- The clean run and release 1.0. Run c12 is the candidate: its ECO is not closed (setup -7.02 ps
-  at SS on u_task.write_data_q[27] after the edit), and its ECO route, own checks, sign-off and
-  hand-off views have not run. The stage runner keeps its stamps, so the same command in the same
+- The clean run and release 1.0. Run c12 is the candidate: its ECO route, own checks, sign-off and
+  hand-off views have not run, and whether the ECO closes setup (u_task.write_data_q[27], -18.77 ps
+  extracted before the ECO) is known only after the route. The stage runner keeps its stamps, so the same command in the same
   clone goes on from the ECO edit. Sign-off's record check then needs the run's figures in
   runs/signoff.csv (`--record`), which still holds run c9_eco2's.
 - Time of the whole command. Run c12 took 30 minutes to the tree, 26 minutes of global routing
