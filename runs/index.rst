@@ -232,10 +232,10 @@ clocks after it, unless the row says otherwise.
      - 19,912 um2 synthesized
      - c11_clean_run.rst
    * - c12
-     - fresh clone of ecbb08d (scan chains in clock-leaf order), ECO scripts of ce82302
+     - fresh clone of ecbb08d (scan chains in clock-leaf order), ECO scripts of d7da8ad
      - detailed routing (0 violations after 7 iterations, 150.9 min), finish, extraction, ECO
-       edit; ECO route stopped by hand
-     - -18.77 ps extracted before the ECO, -7.02 ps after its edit
+       edit; ECO route not run
+     - -18.77 ps extracted before the ECO, +0.66 ps after its second edit
      - not read
      - -4.72 ps extracted before the ECO, +5.28 ps after its edit
      - 0

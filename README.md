@@ -36,8 +36,8 @@ Runs since c9_eco2:
 - c12, a fresh clone of commit ecbb08d, reorders each scan chain by clock leaf once the tree is
   built. Global routing took 26.0 minutes (c11: 102.8) and left 9,066 hold buffers (22,389) in
   87,013 core cells (100,321); detailed routing ended with no violation after 150.9 minutes
-  (172.7). The clone was moved to commit ce82302, which changes only the ECO's threshold swaps and
-  documents, before detailed routing. On sign-off's extraction setup read -18.77 ps and hold
+  (172.7). The clone was moved forward before detailed routing (to ce82302) and before its second ECO
+  edit (to d7da8ad); both steps change only ECO scripts and documents. On sign-off's extraction setup read -18.77 ps and hold
   -4.72 ps; the ECO's swaps and nine hold buffers took them to -7.02 and +5.28 ps, but its setup
   repair, which could only size cells, left u_task.write_data_q[27] at -7.02 ps, so its route was
   stopped (runs/c12_scan_order.rst). The ECO's setup repair may now buffer and swap pins
