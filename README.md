@@ -35,14 +35,14 @@ Runs since c9_eco2:
   (runs/c11_clean_run.rst). It carries 22,389 hold buffers, most of them on scan inputs.
 - c12, a fresh clone of commit ecbb08d, reorders each scan chain by clock leaf once the tree is
   built. Global routing took 26.0 minutes (c11: 102.8) and left 9,066 hold buffers (22,389) in
-  87,013 core cells (100,321); detailed routing ended with no violation after 150.9 minutes
-  (172.7). The clone was moved forward before detailed routing (to ce82302) and before its second ECO
-  edit (to d7da8ad); both steps change only ECO scripts and documents. On sign-off's extraction setup read -18.77 ps and hold
-  -4.72 ps; the ECO's swaps and nine hold buffers took them to -7.02 and +5.28 ps, but its setup
-  repair, which could only size cells, left u_task.write_data_q[27] at -7.02 ps, so its route was
-  stopped (runs/c12_scan_order.rst). The ECO's setup repair may now buffer and swap pins
-  (commit 970c494). The edit ran again with it and ended at +0.66 ps setup and +5.28 ps hold
-  (17 cells, 31 nets to route), on the extraction for unchanged nets; the stamps end there.
+  87,013 core cells (100,321); detailed routing ended with no violation after 150.9 minutes (172.7).
+  The clone was moved forward before detailed routing (to ce82302) and before its second ECO edit
+  (to d7da8ad); both steps change only ECO scripts and documents. On sign-off's extraction setup
+  read -18.77 ps and hold -4.72 ps; the ECO's swaps and nine hold buffers took them to -7.02 and
+  +5.28 ps, but its setup repair, which could only size cells, left u_task.write_data_q[27] at -7.02
+  ps, so its route was stopped (runs/c12_scan_order.rst). The ECO's setup repair may now buffer and
+  swap pins (commit 970c494). The edit ran again with it and ended at +0.66 ps setup and +5.28 ps
+  hold (17 cells, 31 nets to route), on the extraction for unchanged nets; the stamps end there.
 
 Closed since run c9_eco2:
 
@@ -96,9 +96,9 @@ Open:
 
 - The clean run and release 1.0. Run c12 is the candidate: its ECO route, own checks, sign-off and
   hand-off views have not run, and whether the ECO closes setup (u_task.write_data_q[27], -18.77 ps
-  extracted before the ECO) is known only after the route. The stage runner keeps its stamps, so the same command in the same
-  clone goes on from the ECO edit. Sign-off's record check then needs the run's figures in
-  runs/signoff.csv (`--record`), which still holds run c9_eco2's.
+  extracted before the ECO) is known only after the route. The stage runner keeps its stamps, so the
+  same command in the same clone goes on from the ECO route. Sign-off's record check then needs the
+  run's figures in runs/signoff.csv (`--record`), which still holds run c9_eco2's.
 - Time of the whole command. Run c12 took 30 minutes to the tree, 26 minutes of global routing
   and 151 minutes of detailed routing at 8 threads (c11 and c12 ran the router's first pass at
   the same pace, so its time follows the cell count only weakly), and an ECO that adds cells
