@@ -124,7 +124,7 @@ so ``make signoff VARIANT=c11`` in the same clone goes on from the first stage w
 ECO
 ---
 
-The run went on from its stamps in the next session. The ECO edit took 9.2 minutes:
+The run later went on from its stamps. The ECO edit took 9.2 minutes:
 
 .. code-block:: text
 
