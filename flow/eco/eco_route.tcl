@@ -1,10 +1,18 @@
 # ECO ROUTING
 # Routes the nets whose wires the ECO removed, and those named in eco_clear_nets.txt, to which the
 # stage runner adds the cell of a pin that stopped an earlier try with DRT-1231, and in the last
-# try every signal net. Run c9_eco3 stopped 25 minutes in on a scan enable pin that no new cell
-# stood near and whose preferred access point had not changed (68 pins changed, all on new cells),
-# so clearing around the new cells cannot rule the stop out. Routing every net again from its
-# guides ended clean on runs c9_eco and c9_eco2.
+# try every signal net.
+#
+# DRT-1231 on a routed database: the router stores a wire cut at the edges of the windows that
+# routed it, and on a routed net it finds a net's pins from the wire ends inside its window. Where
+# a cut lies on a pin of the same net and the pin's access points lie across the window edge, a
+# window that holds the cut but no access point stops with DRT-1231. The full routing's first
+# pass cuts every wire on the window lines of offset 0, and the ECO's first pass visits every
+# window at that offset again. On run c12's ECO the three pins that stopped two tries (two D pins
+# whose wire was cut 4 nm inside the pin's left edge, one SE pin) were all such cuts; 278 routed
+# nets had one on some global-routing cell line, 39 of them on the first pass's lines. So before
+# routing, the wires of every net with a cut on a same-net pin on any global-routing cell line
+# (the repair passes use every offset) are removed too and routed again from their guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_eco_placed.odb 5_1_grt.sdc
 source $::env(KUDUS_FLOW)/hooks/pre_route.tcl
@@ -53,6 +61,51 @@ foreach entry [split [string trim [read [set handle [open $clear_file]]]] \n] {
 }
 close $handle
 puts "eco_route: [clear_nets $names] wires cleared from $clear_file"
+
+# Nets whose wire has a cut on a global-routing cell line lying on a pin of the same net
+proc window_cut_nets {block} {
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  if {[llength $xs] < 2 || [llength $ys] < 2} { error "eco_route: no global-routing grid" }
+  set x0 [lindex $xs 0]
+  set y0 [lindex $ys 0]
+  set step_x [expr {[lindex $xs 1] - $x0}]
+  set step_y [expr {[lindex $ys 1] - $y0}]
+  set decoder [odb::dbWireDecoder]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set boxes {}
+    foreach pin [$net getITerms] {
+      set box [$pin getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    $decoder begin $wire
+    set found 0
+    while {!$found} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+      lassign [$decoder getPoint] x y
+      if {($x - $x0) % $step_x != 0 && ($y - $y0) % $step_y != 0} continue
+      foreach box $boxes {
+        lassign $box left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+          set found 1
+          break
+        }
+      }
+    }
+    if {$found} { lappend names [$net getName] }
+  }
+  return $names
+}
+
+set cut_names [window_cut_nets $block]
+puts "eco_route: [llength $cut_names] nets with a window cut on a pin, [clear_nets $cut_names] wires cleared"
 
 set unrouted 0
 foreach net [$block getNets] {
