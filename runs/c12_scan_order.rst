@@ -201,4 +201,69 @@ These figures read the extraction on unchanged nets and the timer's wire-load fa
 changed ones (EST-0027), so the route and sign-off's extraction decide. The ECO route was started
 and then stopped; the stamps of run c12 end with this edit.
 
-Not run on c12: the ECO route, the own checks, sign-off and the hand-off views.
+ECO route and DRT-1231
+----------------------
+
+The same command in the same clone (commit cbec840) went on from the ECO route. Its first try
+routed 39 nets and stopped 20 minutes in; the second, with the nets of the stopping cells
+cleared, stopped 27 minutes in on another pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_place.u_beat_fifo.g_entry\[6\].value\[137\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_place.u_beat_fifo.g_entry\[4\].value\[125\]$_DFF_P_/D does not have access point
+   stages: 10:11:46 c12_eco eco_route: attempt 1 stopped with DRT-1231 ...
+   [ERROR DRT-1231] Pin u_place.u_beat_fifo.g_entry\[15\].value\[252\]$_DFF_P_/SE does not have access point
+   stages: 10:42:15 c12_eco eco_route: attempt 2 stopped with DRT-1231 ...
+
+The third try clears every signal net (88,594 wires) and would have routed the block again; it
+was stopped in its first pass (5,868 violations at 30%), since a full route also changes every
+wire that the ECO's timing had read from the extraction.
+
+None of the three nets had been touched by the ECO. Each pin's net is routed, and the net's wire,
+read from the ECO's database, has a point exactly on a line of the first pass's windows (7
+global-routing cells of 570 database units, offset 0) that lies on the pin:
+
+.. list-table:: The three stopping pins
+   :header-rows: 1
+
+   * - pin
+     - pin's extent in x
+     - wire cut on the pin
+     - window line
+     - preferred access point
+   * - g_entry[6].value[137]/D
+     - 131,666 to 131,818
+     - M2 at x = 131,670
+     - 131,670
+     - x = 131,697
+   * - g_entry[4].value[125]/D
+     - 131,666 to 131,818
+     - M2 at x = 131,670
+     - 131,670
+     - x = 131,697
+   * - g_entry[15].value[252]/SE
+     - 82,777 to 83,816
+     - M2 at x = 83,790
+     - 83,790
+     - x = 83,781
+
+The router keeps a wire cut at the edges of the windows that routed it. On a net that already has
+wires it finds the net's pins from the wire ends inside the window, and it needs an access point of
+each such pin inside the window. A cut on the window's edge belongs to both windows; where the
+pin's access points lie on the other side, the window stops with DRT-1231. The full route cut the
+wires on the offset-0 lines in its first pass, and the ECO's first pass visits every window at
+offset 0 again, so it meets every such cut. On c12's ECO database 278 routed nets have a wire
+point on a global-routing cell line that lies on a pin of the same net, 39 of them on the offset-0
+lines, and all three stopping pins are among them.
+
+flow/eco/eco_route.tcl (commit a3e8c0c) now clears those nets before routing, and they are routed
+again from their guides with the ECO's nets. The fix is an input of the ECO edit stage too, so the
+stage runner ran the edit again (5.6 minutes, the same result: +0.66 ps setup, +5.28 ps hold) and
+routed 317 nets:
+
+.. code-block:: text
+
+   eco_route: 278 nets with a window cut on a pin, 278 wires cleared
+   eco_route: 317 nets to route
+
