@@ -104,15 +104,23 @@ proc window_cut_nets {block} {
   return $names
 }
 
-set cut_names [window_cut_nets $block]
-puts "eco_route: [llength $cut_names] nets with a window cut on a pin, [clear_nets $cut_names] wires cleared"
-
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
+proc unrouted_nets {block} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
   }
+  return $unrouted
 }
+
+# Only a route that runs at all meets the cuts
+if {[unrouted_nets $block] > 0} {
+  set cut_names [window_cut_nets $block]
+  puts "eco_route: [llength $cut_names] nets with a window cut on a pin, [clear_nets $cut_names] wires cleared"
+}
+
+set unrouted [unrouted_nets $block]
 puts "eco_route: $unrouted nets to route"
 
 # A plain detailed_route on a routed database sweeps every routing window three times before it
