@@ -6,12 +6,11 @@ These notes are for the chip team that places two copies of ``kudus_ddp``, one f
 receive direction. The ports, registers and formats are in the Kudus-DDP interface, and the
 behaviour is in the Kudus-DDP specification.
 
-Run c9_eco2 passes the sign-off command, but the block is not signed off yet. The open item is
-the clock trunk layers: trunk nets must keep to M5 to M7 apart from the via stacks to their pins,
-and the block's own manufacturability report finds 20,720 trunk shapes below M5 outside those
-stacks in run c9_eco2. The hand-off set will come from the release run, which also brings the new
-supply grid (see Supply) and the resend fence (see System rules). Every figure below names the run
-that gave it.
+The hand-off set and the figures below come from run c12_eco2, which passes the sign-off command
+(see the README for how it was built and what stays open). The open item that concerns the chip
+is the clock trunk layers: trunk nets must keep to M5 to M7 apart from the via stacks to their
+pins, and the block's own manufacturability report finds 28,632 trunk shapes below M5 outside
+those stacks in run c12_eco2. Every figure below names the run that gave it.
 
 Instance
 --------
@@ -45,7 +44,7 @@ kudus_ddp_pin_order.txt (flow/handoff/pin_order.tcl) lists every signal pin of t
 by edge, in the order north, east, south, west, and along each edge from the die origin, with its
 layer and centre. The supply pins lie on no edge and are left out.
 
-.. list-table:: Pins by edge, run c9_eco2
+.. list-table:: Pins by edge, run c12_eco2
    :header-rows: 1
    :widths: 9 7 7 13 64
 
@@ -77,8 +76,9 @@ layer and centre. The supply pins lie on no edge and are left out.
      - 0.24 x 0.024
      - ``toe_`` (y = 51.2 to 203.7)
 
-The sides follow the pin plan of the specification. Positions along an edge can move with a new
-layout, so the chip takes them from the release run's file.
+The sides follow the pin plan of the specification. The positions are those of runs c9_eco2 and
+c10 as well, since the floorplan places the pins; a new floorplan can move them, so the chip takes
+them from the hand-off file.
 
 Reserved tracks
 ---------------
@@ -102,7 +102,7 @@ would hide the tracks.
 
 tests/signoff/abstract_tracks.py fails where an obstruction or pin shape of a LEF meets a reserved
 track, and ``make handoff`` runs it on every abstract it writes. It passes on the abstract of run
-c9_eco2.
+c12_eco2.
 
 Supply
 ------
@@ -112,7 +112,7 @@ VSS alternating 5 um apart. The grid script (flow/pdn.tcl) centres the VSS strap
 x = 8.22 + 10 k um and the VDD straps at x = 13.22 + 10 k um from the die origin, so that the bump
 pattern below lands on them. Underneath are M8 pairs every 5.12 um, M5 straps and the M1 and M2
 rails, and no supply straps on M6 or M7. Run c9_eco2 was built on the previous grid (M9 on a 10.8 um
-pitch), and its LEF carries those straps.
+pitch); run c12_eco2 has the grid described here.
 
 We assume that the chip feeds the straps from flip-chip bumps over the block in columns 50 um
 apart, alternating VDD and VSS every 25 um along each column, so that each rail stands on a 50 um
@@ -173,44 +173,45 @@ Clocks and resets
   530 MHz register clock. The divider loads from it while core_rst_n is low, so it must follow
   that clock through every core reset.
 
-.. list-table:: Clock tree, run c9_eco2
+.. list-table:: Clock tree, run c12_eco2
    :header-rows: 1
    :widths: 50 20 30
 
    * - figure
      - limit
-     - run c9_eco2
+     - run c12_eco2
    * - core_clk insertion delay at SS
      - 350 ps
-     - 247.4 to 301.9 ps
+     - 271.0 to 336.9 ps
    * - core_clk skew at SS, at FF
      - 80 ps
-     - 54.5 ps, 27.3 ps
+     - 65.9 ps, 38.1 ps
    * - reg_clk insertion delay at SS
      - 420 ps
-     - 263.4 to 294.9 ps
+     - 291.6 to 341.7 ps
    * - reg_clk skew at SS
      - 80 ps
-     - 31.5 ps
-   * - BUFx4 outside the core_clk port, at SS
+     - 50.1 ps
+   * - core_clk edge to the first cell behind the port, with the BUFx4 outside, at SS
      -
-     - 44.9 ps
+     - 27.4 ps
    * - core_clk mean arrival at the registers, SS, TT, FF
      -
-     - 285.0, 221.8, 189.5 ps
+     - 304.0, 236.7, 202.1 ps
    * - reg_clk mean arrival at the registers, SS, TT, FF
      -
-     - 281.5, 219.2, 186.8 ps
+     - 310.2, 240.2, 203.7 ps
    * - port registers, farthest from the mean at SS
      - 47.15 ps core_clk, 94.3 ps reg_clk
-     - 28.9 ps, 17.3 ps
+     - 24.6 ps, 32.7 ps
    * - clock slew at TT
      - 60 ps
-     - 45.8 ps
+     - 47.1 ps
 
-Insertion delay and skew come from tests/signoff/clock_tree.tcl on the final database and count
-from the first cell behind the core_clk port, and the BUFx4 row adds the driver that the
-constraints put outside the port. The other rows come from the sign-off clocks check.
+Insertion delay and skew come from tests/signoff/clock_tree.tcl on the final database and
+the flow's extraction of it (6_final.spef), and count from the first cell behind the core_clk port; the row below them
+gives the time from the edge at the BUFx4 that the constraints put outside the port to that cell.
+The other rows come from the sign-off clocks check.
 
 Both resets are synchronous and active low, and each is staged through one register of its own
 domain.
@@ -287,7 +288,7 @@ chip keeps every input stable until the clock edge at the reference register, at
 The inside figure is what is left of the period after the outside budget and the 28 ps setup
 uncertainty. In shift mode every port has 5,000 ps on core_clk.
 
-.. list-table:: Worst slack at the ports, sign-off STA on run c9_eco2, func mode (ps)
+.. list-table:: Worst slack at the ports, sign-off STA on run c12_eco2 (ps)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -297,45 +298,45 @@ uncertainty. In shift mode every port has 5,000 ps on core_clk.
      - hold at FF, inputs
      - hold at FF, outputs
    * - ``toe_``
-     - +75.8 (toe_tdata[17])
-     - +105.4 (toe_tready)
-     - +7.2 (toe_tdata[13])
-     - +63.7 (toe_tready)
+     - +63.5 (toe_tdata[21])
+     - +58.6 (toe_tready)
+     - +9.9 (toe_tdata[15])
+     - +62.3 (toe_tready)
    * - ``dma_``
-     - +83.0 (dma_awready)
-     - +95.1 (dma_awvalid)
-     - +11.1 (dma_bid[3])
-     - +32.6 (dma_wdata[149])
+     - +61.3 (dma_wready)
+     - +152.3 (dma_wvalid)
+     - +17.0 (dma_wready)
+     - +39.1 (dma_wstrb[21])
    * - ``sgl_``
-     - +48.8 (sgl_fill_valid)
-     - +125.3 (sgl_req_valid)
-     - +9.5 (sgl_fill_data[52])
-     - +42.3 (sgl_req_data[15])
+     - +42.9 (sgl_fill_valid)
+     - +115.1 (sgl_fill_ready)
+     - +15.1 (sgl_fill_data[124])
+     - +45.7 (sgl_req_data[56])
    * - ``evt_``
-     - +22.5 (evt_ready)
-     - +153.2 (evt_valid)
-     - +10.5 (evt_ready)
-     - +34.1 (evt_data[54])
+     - +31.4 (evt_ready)
+     - +141.1 (evt_valid)
+     - +25.0 (evt_ready)
+     - +44.0 (evt_data[59])
    * - ``csr_``
-     - +388.7 (csr_awaddr[9])
-     - +698.7 (csr_wready)
-     - +37.2 (csr_wdata[17])
-     - +42.2 (csr_bresp[0])
+     - +513.2 (csr_awaddr[9])
+     - +567.7 (csr_bvalid)
+     - +46.8 (csr_wdata[8])
+     - +36.7 (csr_rdata[27])
    * - core_rst_n
-     - +209.4
+     - +252.4
      -
-     - +24.1
+     - +15.3
      -
    * - reg_rst_n
-     - +717.3
+     - +640.7
      -
-     - +49.2
+     - +69.3
      -
    * - ``scan_``, scan_en (shift mode)
-     - +4,033.5 (scan_en)
-     - +4,701.6 (scan_out[3])
-     - +25.1 (scan_in[2])
-     - +61.9 (scan_out[6])
+     - +4,129.3 (scan_en)
+     - +4,720.7 (scan_out[1])
+     - +8.3 (scan_in[1])
+     - +56.6 (scan_out[5])
 
 Sign-off keeps the worst path of each endpoint, so an input path into a register whose worst path
 starts inside the block is not counted in the table.
@@ -388,15 +389,14 @@ System rules
 - A write whose response has been taken lands before any later write to the same bytes, as AXI4
   requires also of a response given by an intermediate point.
 
-Run c9_eco2 is built from RTL without the fence. With its netlist the system must keep a resent PDU
-from reaching the block while write responses of the failed PDU are outstanding.
+Run c12_eco2 is built from RTL with the fence.
 
 Hand-off views
 --------------
 
 ``make handoff VARIANT=<variant>`` writes the set into
 build/flow/results/asap7/kudus_ddp/<variant>/handoff/, beside the final database of that variant
-(the ECO result, for example ``VARIANT=c9_eco2``). It needs 6_final.odb and sign-off's extraction,
+(the ECO result, for example ``VARIANT=c12_eco2``). It needs 6_final.odb and sign-off's extraction,
 which it makes with ``signoff run --only parasitics`` when missing, and it ends with the
 reserved-track check on the new LEF.
 
@@ -433,7 +433,7 @@ reserved-track check on the new LEF.
      - the rules script
      - copy of flow/rules/apply_rules.py
 
-The kit's extraction rules have one corner, so in run c9_eco2 the slow and fast SPEF hold the same
+The kit's extraction rules have one corner, so in run c12_eco2 the slow and fast SPEF hold the same
 extraction. The reference register is picked on the final layout for each corner, hence one SDC per
 mode and corner.
 
@@ -450,34 +450,35 @@ The views are written by OpenSTA (write_timing_model) on the final database and 
 in the func mode and one corner a session, because with both corners loaded the fast view gets
 slow clock-to-output times. ``make handoff-compare VARIANT=<variant>`` times the block itself on the
 same SPEF under the hand-off SDC and writes kudus_ddp_liberty_compare_slow.txt and _fast.txt
-beside the views (flow/handoff/compare_liberty.tcl). Measured on run c9_eco2, the views differ from
+beside the views (flow/handoff/compare_liberty.tcl). Measured on run c12_eco2, the views differ from
 the block's STA as follows.
 
 - They leave out the 5% derates and the clock uncertainty (28 ps setup, 8 ps hold), take an ideal
   slew at core_clk and have no driver on the inputs. Their setup and hold figures are therefore 27
-  to 47 ps smaller than the block's STA at SS and 23 to 40 ps smaller at FF, and their latest
-  clock-to-output times 45 to 83 ps shorter at SS and 22 to 45 ps shorter at FF. Setup and hold
+  to 57 ps smaller than the block's STA at SS and 20 to 47 ps smaller at FF, and their latest
+  clock-to-output times 22 to 68 ps shorter at SS and 14 to 42 ps shorter at FF. Setup and hold
   are taken at the core_clk port, so a negative setup means that the input may settle after the
   edge reaches the port.
-- Timed under the constraints the views were written with, and with derates and uncertainty
-  removed, the slow view matches STA to 0.0 ps on every input and within 1.5 ps on the clocked
-  outputs. The exceptions are toe_tready and dma_awvalid, whose clock-to-output time in the view
-  is 8.5 ps and 23.6 ps shorter than in STA, so the chip's setup checks on those two outputs need
-  that much more margin.
+- Timed without the driving cell, the derates and the uncertainty (the bare STA), both views match
+  STA to 0.0 ps on every compared input, and their latest clock-to-output times lie within 10.4 ps
+  at SS and 4.8 ps at FF, except dma_awvalid, whose clock-to-output time in the view is 34.8 ps
+  (SS) and 21.1 ps (FF) shorter than in STA, so the chip's setup checks on that output need that
+  much more margin.
 - Each output has one clock-to-output table, the latest, so the earliest output change comes up
-  to 273 ps (SS) and 175 ps (FF) sooner than the view says (dma_awvalid). The chip's hold checks
+  to 206 ps (SS) and 124 ps (FF) sooner than the view says (dma_awvalid). The chip's hold checks
   on block outputs must use the block's minimum output budget instead (minimum output delay 0
   against the reference register).
 - The ``csr_`` ports and reg_rst_n have no timing arcs in either view. Their registers run on
   reg_clk, a generated clock on an internal pin (u_clock.u_divider_gate.u_icg/GCLK), which
   write_timing_model does not tie to a port. The chip times the CSR interface with the hand-off SDC
   and the flat netlist and SPEF, or with the budgets of the port table.
-- For the same reason scan_in[0] to scan_in[4] have no arcs, because in run c9_eco2 their chains
-  begin with reg_clk registers. scan_en and test_mode are held at 0 in the func mode, and the
-  constant outputs (dma_awsize, dma_awburst, dma_awcache, dma_awprot, 38 bits of sgl_req_data and
-  evt_data[21:20]) have no arcs either. Shift mode is timed with the shift SDC and the netlist.
+- For the same reason scan_in[0] to scan_in[4] have no arcs: in run c12_eco2 their chains begin
+  with CSR registers (u_csr), which run on reg_clk. scan_en and test_mode are held at 0 in the func
+  mode, and the constant outputs (dma_awsize, dma_awburst, dma_awcache, dma_awprot, 38 bits of
+  sgl_req_data and evt_data[21:20]) have no arcs either. Shift mode is timed with the shift SDC and
+  the netlist.
 
-.. list-table:: View against block STA, run c9_eco2 (ps)
+.. list-table:: View against block STA, run c12_eco2 (ps)
    :header-rows: 1
    :widths: 18 22 15 15 15 15
 
@@ -489,67 +490,67 @@ the block's STA as follows.
      - FF STA
    * - toe_tdata[0]
      - setup
-     - -122.6
-     - -78.8
-     - -104.5
-     - -65.3
+     - -148.0
+     - -101.3
+     - -122.5
+     - -82.4
    * - toe_tdata[0]
      - hold
-     - 163.0
-     - 199.1
-     - 130.3
-     - 153.4
+     - 186.8
+     - 214.1
+     - 149.3
+     - 169.8
    * - dma_wready
      - setup
-     - 127.1
-     - 161.1
-     - 34.9
-     - 70.1
+     - 138.2
+     - 187.5
+     - 39.0
+     - 80.3
    * - dma_wready
      - hold
-     - 163.8
-     - 206.8
-     - 132.0
-     - 157.8
+     - 179.7
+     - 207.4
+     - 142.6
+     - 163.4
    * - dma_awvalid
      - clock to output, latest
-     - 667.8
-     - 751.0
-     - 429.8
-     - 474.7
+     - 621.9
+     - 689.6
+     - 394.7
+     - 436.6
    * - dma_awvalid
      - clock to output, earliest
-     - 667.8
-     - 394.8
-     - 429.8
-     - 254.5
+     - 621.9
+     - 415.8
+     - 394.7
+     - 270.6
    * - sgl_fill_valid
      - setup
-     - 75.6
-     - 116.0
-     - 15.2
-     - 55.5
+     - 55.9
+     - 113.0
+     - 14.0
+     - 61.2
    * - sgl_fill_valid
      - hold
-     - 122.1
-     - 169.2
-     - 113.5
-     - 141.4
+     - 160.7
+     - 189.4
+     - 131.4
+     - 152.9
    * - evt_valid
      - clock to output, latest
-     - 546.2
-     - 599.9
-     - 341.4
-     - 368.6
+     - 570.1
+     - 607.9
+     - 365.3
+     - 388.2
    * - evt_valid
      - clock to output, earliest
-     - 546.2
-     - 416.8
-     - 341.4
-     - 258.3
+     - 570.1
+     - 409.0
+     - 365.3
+     - 262.3
    * - scan_out[0]
      - clock to output, latest
-     - 484.8
-     - 534.8
-     - 326.2
-     - 352.5
+     - 479.7
+     - 504.3
+     - 307.5
+     - 323.4

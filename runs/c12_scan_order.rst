@@ -267,3 +267,96 @@ routed 317 nets:
    eco_route: 278 nets with a window cut on a pin, 278 wires cleared
    eco_route: 317 nets to route
 
+
+No pin stopped the route. It ended with no violation after four passes in 88.7 minutes, 36.3 GB
+at the peak (5_2_eco_route_1.log):
+
+.. list-table:: ECO route of run c12
+   :header-rows: 1
+
+   * - pass
+     - windows
+     - violations after
+     - minutes
+   * - 0
+     - every window, offset 0, 317 nets without wires
+     - 3,334
+     - 36.9
+   * - 1
+     - windows with violations
+     - 511
+     - 39.6
+   * - 2
+     - windows with violations
+     - 21
+     - 9.1
+   * - 3
+     - windows with violations
+     - 0
+     - 0.3
+
+Pin access took 1.6 minutes and track assignment 0.4 before the passes.
+
+Own checks and sign-off of c12_eco
+----------------------------------
+
+The finish took 9.1 minutes. The own checks on c12_eco's final database:
+
+.. code-block:: text
+
+   FOUR STATE PASS
+   scan_shift_tb: passed, 2127 shifts                 (8 chains of 2,062 and 2,063 flops, no error)
+   clock layers: misses on 4955 nets, by layer: M1 0, M2 7428, M3 11141, M4 10063
+   FAIL: 28632 clock trunk shapes below M5 away from any pin
+   clock_tree: core_clk slow: 16190 sinks, insertion 271.0 to 331.6 ps (limit 350), skew 60.6 ps (limit 80)
+   clock_tree: reg_clk slow: 320 sinks, insertion 291.6 to 341.7 ps (limit 420), skew 50.1 ps (limit 80)
+   clock_tree: core_clk fast: 16190 sinks, insertion 183.4 to 221.5 ps (limit 350), skew 38.1 ps (limit 80)
+   clock_tree: reg_clk fast: 320 sinks, insertion 194.2 to 223.5 ps (limit 420), skew 29.3 ps (limit 80)
+   cell_mix: SLVT share 12.24% of standard cells, limit 32%
+
+Sign-off (``make signoff``, variant c12_eco) failed one item of the slack check: func mode at SS,
+u_task.write_data_q[27] from u_task.job_task[8], -3.5 ps. The ECO edit had estimated +0.66 ps
+with the changed nets on the timer's wire-load fallback; the next endpoints had +4.2, +4.7, +7.0
+and +9.1 ps. Hold was +3.9 ps at FF in both modes.
+
+.. code-block:: text
+
+   u_task.job_task[8]$_SDFFE_PP0P_/CLK (SDFHx4_ASAP7_75t_SL)          0.3133   launch clock
+   u_task.write_data_q[27]$_SDFFE_PP0N_/D (SDFHx1_ASAP7_75t_SL)       1.2056   data arrival time
+   clkbal_4304/Y ... clkbal_4306/Y, skew_017590/Y, skew_117591/Y      (BUFx2_ASAP7_75t_SL, one load each)
+   clkbuf_3_7__f_u_task.u_write_data_gate.gated_clk_split1/Y          (9 registers)
+   u_task.write_data_q[27]$_SDFFE_PP0N_/CLK                          1.2485   capture clock (0.3055 after the edge)
+                                        1.2020   data required time
+                                       -0.0035   slack (VIOLATED)
+
+Every data cell of the path and both registers are SLVT, so the ECO's threshold swaps had nothing
+left, and the capture clock arrives 7.8 ps before the launch clock through five buffers that each
+drive one load.
+
+Second ECO round: c12_eco2
+--------------------------
+
+The ECO's threshold swaps may now delay the capture clock of such a miss (flow/eco/vt_swap.tcl,
+commit a59e30d): the single-load buffers above the capturing register's leaf take LVT one at a
+time, and a swap is kept only if the worst setup slack rises and the leaf's registers keep 5 ps of
+hold with scan_en and test_mode free. A swap keeps every wire, so the round needs no routing.
+The stage runner ran it from c12_eco's routed database and sign-off's extraction of it
+(``python3 flow/stages.py --variant c12_eco --eco-variant c12_eco2 --eco-only``): extraction
+4.5 minutes, edit 5.3, route 0.3 (nothing to route), finish 8.6.
+
+.. code-block:: text
+
+   ECO: before
+   worst slack max -3.51
+   worst slack min 3.91
+   vt_swap: clkbal_4304 to LVT: worst setup -3.51 -> -0.31 ps, leaf hold 13.63 ps
+   vt_swap: clkbal_4305 to LVT: worst setup -0.31 -> 2.54 ps, leaf hold 13.63 ps
+   vt_swap: 0 cells to SLVT for setup, 0 cells to LVT for hold, 2 capture clock buffers to LVT
+   ECO: after the threshold swaps
+   worst slack max 2.54
+   worst slack min 3.91
+   ECO: no miss after the swaps; no cell added, nothing to route
+
+The ECO's timing before the round equals sign-off's (-3.51 and +3.91 ps), since both read the same
+extraction of an unchanged layout. The leaf's worst hold read 13.63 ps after both swaps; which pin
+sets it, and why the later clock did not lower it, was not traced.

@@ -232,13 +232,25 @@ clocks after it, unless the row says otherwise.
      - 19,912 um2 synthesized
      - c11_clean_run.rst
    * - c12
-     - fresh clone of ecbb08d (scan chains in clock-leaf order), ECO scripts of d7da8ad
-     - detailed routing (0 violations after 7 iterations, 150.9 min), finish, extraction, ECO
-       edit; ECO route not run
-     - -18.77 ps extracted before the ECO, +0.66 ps after its second edit
+     - fresh clone of ecbb08d (scan chains in clock-leaf order); ECO edit and route on a3e8c0c
+     - ``make signoff``: detailed routing (0 violations after 7 iterations, 150.9 min), finish,
+       extraction, ECO edit, ECO route (0 violations after 4 passes, 88.7 min), own checks,
+       sign-off (variant c12_eco): SIGNOFF FAIL on slack
+     - -18.77 ps extracted before the ECO; -3.5 ps at sign-off (func SS)
      - not read
-     - -4.72 ps extracted before the ECO, +5.28 ps after its edit
+     - -4.72 ps extracted before the ECO; +3.9 ps at sign-off (FF)
      - 0
-     - 0 router violations before the ECO
+     - 0 router violations; sign-off drc passes
      - 19,912 um2 synthesized
+     - c12_scan_order.rst
+   * - c12_eco2
+     - second ECO round on c12_eco (stage runner, ``--eco-only``, a59e30d): two capture clock
+       buffers to LVT, no routing
+     - own checks, sign-off with ``--record``, hand-off views
+     - +2.5 ps (sign-off, func SS)
+     - not read
+     - +3.9 ps (sign-off, FF, both modes)
+     - 0
+     - 0 router violations; sign-off drc passes
+     - 13,360 um2 placed (sign-off record)
      - c12_scan_order.rst
