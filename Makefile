@@ -173,11 +173,14 @@ check-own:
 # WHOLE FLOW
 # Stage by stage to GDS (flow/stages.py). A stage whose inputs' content has not changed since
 # its last run is reused, so a stopped run goes on from the stage that it was in.
+# ECO round k > 1 mends round k-1's result in ECO_VARIANT + k; FINAL_VARIANT is the last round's.
 ECO_VARIANT     ?= $(VARIANT)_eco
-ECO_RESULTS     := $(FLOW_WORK)/results/asap7/kudus_ddp/$(ECO_VARIANT)
+ECO_ROUNDS      ?= 2
+FINAL_VARIANT   := $(ECO_VARIANT)$(if $(filter 1,$(ECO_ROUNDS)),,$(ECO_ROUNDS))
+FINAL_RESULTS   := $(FLOW_WORK)/results/asap7/kudus_ddp/$(FINAL_VARIANT)
 ECO_HOLD_MARGIN ?= 5
 STAGES = python3 flow/stages.py --variant $(VARIANT) --eco-variant $(ECO_VARIANT) --threads $(NUM_CORES) \
-	--eco-margin $(ECO_HOLD_MARGIN)
+	--eco-margin $(ECO_HOLD_MARGIN) --eco-rounds $(ECO_ROUNDS)
 
 .PHONY: flow eco signoff
 flow: platform
@@ -187,7 +190,8 @@ flow: platform
 # The flow times both corners in one session and reads global-route parasitics, so sign-off,
 # one corner a session on the extracted layout, can still find a few misses. The routed database
 # of VARIANT is timed on sign-off's extraction, mended in ECO_VARIANT (flow/eco/routed_eco.tcl),
-# routed where it changed (flow/eco/eco_route.tcl) and finished there.
+# routed where it changed (flow/eco/eco_route.tcl) and finished there. A second round does the
+# same on the first round's result, and takes its final files when it changes nothing.
 eco: platform
 	$(STAGES) --through eco --eco-only
 
@@ -203,8 +207,8 @@ signoff: platform
 	$(STAGES) --through eco
 	status=0; \
 	$(MAKE) --no-print-directory four-state || status=1; \
-	$(MAKE) --no-print-directory check-own SIGNOFF_DB=$(ECO_RESULTS)/6_final.odb || status=1; \
-	signoff run signoff/kudus_ddp.toml -D variant=$(ECO_VARIANT) -j $(NUM_CORES) || status=1; \
-	$(MAKE) --no-print-directory handoff VARIANT=$(ECO_VARIANT) \
+	$(MAKE) --no-print-directory check-own SIGNOFF_DB=$(FINAL_RESULTS)/6_final.odb || status=1; \
+	signoff run signoff/kudus_ddp.toml -D variant=$(FINAL_VARIANT) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory handoff VARIANT=$(FINAL_VARIANT) \
 		HANDOFF_PARASITICS=$(BUILD)/signoff/kudus_ddp/parasitics || status=1; \
 	exit $$status

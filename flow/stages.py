@@ -189,9 +189,19 @@ class Runner:
         self.stage(self.eco_variant, "eco_route", ["flow/eco/eco_route.tcl"],
                    [eco_results / "5_2_route.odb"], route)
 
+        # An edit that changed nothing leaves eco_unchanged: the round's final files are the
+        # previous round's
+        finish_steps = self.orfs_steps(self.eco_variant, FLOW_STAGES[-1][1])
+
+        def finish():
+            if (eco_results / "eco_unchanged").is_file():
+                for path in results.glob("6_final.*"):
+                    shutil.copy2(path, eco_results)
+                log(f"{self.eco_variant} eco_finish: nothing changed, final files of {self.variant} taken")
+                return
+            finish_steps()
         self.stage(self.eco_variant, "eco_finish", [], [eco_results / output for output in
-                   ("6_final.odb", "6_final.gds", "6_final.v", "6_final.sdc")],
-                   self.orfs_steps(self.eco_variant, FLOW_STAGES[-1][1]))
+                   ("6_final.odb", "6_final.gds", "6_final.v", "6_final.sdc")], finish)
 
 
 def main():
@@ -202,6 +212,8 @@ def main():
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--through", default="eco", choices=[stage[0] for stage in FLOW_STAGES] + ["eco"])
     parser.add_argument("--eco-margin", default="5", help="hold margin of the ECO's repair, ps")
+    parser.add_argument("--eco-rounds", type=int, default=2,
+                        help="ECO rounds; round k > 1 mends round k-1's result in ECO_VARIANT + k")
     arguments = parser.parse_args()
 
     eco_variant = arguments.eco_variant or f"{arguments.variant}_eco"
@@ -210,7 +222,13 @@ def main():
     if not arguments.eco_only:
         runner.flow(arguments.through if arguments.through in flow_names else "finish")
     if arguments.through == "eco":
+        # A later round reads sign-off's extraction of the previous round's routed result, which
+        # the previous edit could only estimate for the nets it changed (run c12: +0.66 ps
+        # estimated, -3.5 ps routed, closed by capture clock swaps without routing)
         runner.eco()
+        for number in range(2, arguments.eco_rounds + 1):
+            runner.variant, runner.eco_variant = runner.eco_variant, f"{eco_variant}{number}"
+            runner.eco()
     log("all stages done")
 
 

@@ -60,5 +60,12 @@ if {[llength $eco_misses]} {
   source $::env(KUDUS_FLOW)/eco/cell_eco.tcl
 } else {
   puts "ECO: no miss after the swaps; no cell added, nothing to route"
+  if {$swapped_setup + $swapped_hold + $swapped_clock == 0} {
+    # Nothing changed: the stage runner takes the previous round's final files
+    puts "ECO: nothing changed"
+    set handle [open $::env(RESULTS_DIR)/eco_unchanged w]
+    puts $handle "no swap, no cell"
+    close $handle
+  }
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
