@@ -150,16 +150,16 @@ not use of it is left to the chip.
      - 1.57% (11.0 mV)
      - 1.90% (13.3 mV)
      - 1.43%, 1.10%
-   * - release
+   * - c12_eco2
      - the pattern above
      - 120 per rail
-     - figure of the release run
-     - figure of the release run
-     - figure of the release run
+     - 1.57% (11.0 mV)
+     - 1.90% (13.3 mV)
+     - 1.43%, 1.10%
 
-In run c9_eco2 both rails drop most at accumulator register file 0
-(u_combine.u_accumulators.u_bank0). The macro power behind the drop is an estimate (see Results and
-estimates).
+In run c12_eco2 VDD drops most at accumulator register file 0 (u_combine.u_accumulators.u_bank0)
+and VSS at register file 1 (u_bank1); in run c9_eco2 both rails dropped most at register file 0.
+The macro power behind the drop is an estimate (see Results and estimates).
 
 Clocks and resets
 -----------------
@@ -288,6 +288,10 @@ chip keeps every input stable until the clock edge at the reference register, at
 The inside figure is what is left of the period after the outside budget and the 28 ps setup
 uncertainty. In shift mode every port has 5,000 ps on core_clk.
 
+The table below is made by flow/reports/port_slack.py from sign-off's timing tables of the run
+(func mode, and shift mode for the scan ports). The ports' hold at FF is at least +8.3 ps
+(scan_in[1], shift mode) and +9.9 ps in the func mode (toe_tdata[15]).
+
 .. list-table:: Worst slack at the ports, sign-off STA on run c12_eco2 (ps)
    :header-rows: 1
    :widths: 16 21 21 21 21
@@ -344,34 +348,34 @@ starts inside the block is not counted in the table.
 Results and estimates
 ---------------------
 
-.. list-table:: Sign-off figures of run c9_eco2
+.. list-table:: Sign-off figures of run c12_eco2
    :header-rows: 1
    :widths: 60 40
 
    * - figure
-     - run c9_eco2
+     - run c12_eco2
    * - worst setup slack, both modes, every corner
-     - +8.2 ps (func, SS, into the address of the SGL tag macro)
+     - +2.5 ps (func, SS, u_task.write_data_q[27])
    * - worst hold slack, both modes, every corner
-     - +3.1 ps (FF)
+     - +3.9 ps (FF, both modes)
    * - power, workload run (``+test=workload``, func mode, TT)
-     - 87.01 mW
+     - 87.37 mW
    * - of which the nine macros
      - 55.56 mW
    * - of which the clock network
-     - 10.31 mW
+     - 10.95 mW
    * - of which leakage
-     - 1.52 mW
+     - 1.53 mW
    * - SLVT share of the cells (limit 32%)
-     - 9.27%
+     - 12.23%
    * - standard cells, utilization
-     - 94,019, 53.5%
+     - 87,237, 52.4%
 
 The SRAM macros have a typical timing view only. Sign-off derates their delays by 10%, against 5%
 for everything else, and every figure that rests on them is an estimate. That covers the timing of
-every path into and out of the macros, among them the worst setup path in the table, and the
-macro power, and with it the drop at the register files. The power also leaves out glitch power,
-because the activity comes from a simulation without cell delays.
+every path into and out of the macros and the macro power, and with it the drop at the register
+files. The power also leaves out glitch power, because the activity comes from a simulation
+without cell delays.
 
 System rules
 ------------

@@ -360,3 +360,32 @@ The stage runner ran it from c12_eco's routed database and sign-off's extraction
 The ECO's timing before the round equals sign-off's (-3.51 and +3.91 ps), since both read the same
 extraction of an unchanged layout. The leaf's worst hold read 13.63 ps after both swaps; which pin
 sets it, and why the later clock did not lower it, was not traced.
+
+Own checks, sign-off and hand-off of c12_eco2
+---------------------------------------------
+
+The own checks on c12_eco2's final database (``make check-own``): the scan shift test passes on all
+8 chains, the clock tree check passes at SS (core_clk 271.0 to 336.9 ps, skew 65.9 ps; reg_clk
+291.6 to 341.7 ps, skew 50.1 ps) and FF (core_clk 183.4 to 221.5 ps, skew 38.1 ps), the cell mix
+passes (SLVT 12.23%), and the manufacturability report fails as on c12_eco (28,632 trunk shapes).
+The four-state test is a test of the RTL and passed in c12's ``make signoff``.
+
+``signoff run signoff/kudus_ddp.toml -D variant=c12_eco2 --record`` (41 minutes, beside the own
+checks and the hand-off) passed every check but the record, which failed only because the pending
+list still held the record row (runs/c12_eco2_signoff.txt). Setup +2.5 ps (func SS), hold +3.9 ps
+(FF, both modes), drop 1.57% on VDD and 1.90% on VSS, power 87.37 mW on the workload run. The
+worst path of each mode is in runs/c12_eco2_worst_paths.txt. ``make handoff`` and
+``make handoff-compare`` wrote the hand-off set and the Liberty comparison; the abstract passes the
+reserved-track check.
+
+Commit ef00e5d carries the written runs/signoff.csv and drops the record row from the pending list.
+``signoff run signoff/kudus_ddp.toml -D variant=c12_eco2 --release`` on the clone at ef00e5d
+(37 minutes) gives SIGNOFF PASS: 28 checks passed, six not applicable (lock, frozen, antenna,
+rebuilt, levels, faults), the record within 2% on all 18 figures. The clone lies outside the
+project folder, so its lock check had nothing to compare; ``signoff lock`` in the project folder
+on ef00e5d passes.
+
+Stage times of c12_eco2 as built: c12's stages to detailed routing (30 minutes to the tree, 26.0
+global routing, 150.9 detailed routing), finish 6.5, extraction 3.5, ECO edit 5.6, ECO route 88.7,
+finish 9.1, then the second round (extraction 4.5, edit 5.3, route 0.3, finish 8.6); about 5 hours
+30 minutes of stages, and about an hour of own checks, sign-off and hand-off.

@@ -246,7 +246,7 @@ clocks after it, unless the row says otherwise.
    * - c12_eco2
      - second ECO round on c12_eco (stage runner, ``--eco-only``, a59e30d): two capture clock
        buffers to LVT, no routing
-     - own checks, sign-off with ``--record``, hand-off views
+     - own checks, sign-off with ``--record``, hand-off views; ``--release`` on ef00e5d: SIGNOFF PASS
      - +2.5 ps (sign-off, func SS)
      - not read
      - +3.9 ps (sign-off, FF, both modes)

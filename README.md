@@ -16,10 +16,12 @@ register files east of them, and the SGL cache macros hanging from the north edg
 
 ## Status
 
-Run c12_eco2 passes the sign-off command in both modes at every corner: its `--record` run
-(commit a59e30d's scripts) failed only the record check, because the pending list still held the
-record row, which commit ef00e5d removes together with the new runs/signoff.csv; the `--release`
-run on ef00e5d is in the release section below. The figures in the table below come from run
+Run c12_eco2 passes the sign-off command in both modes at every corner: `signoff run
+signoff/kudus_ddp.toml -D variant=c12_eco2 --release` on commit ef00e5d gives SIGNOFF PASS (28
+checks passed, six not applicable; runs/c12_eco2_signoff.txt). Its `--record` run, on the
+scripts of commit a59e30d, had failed only the record check, because the pending list still held
+the record row, which ef00e5d removes together with the new runs/signoff.csv. Release 1.0 is not
+made (see Release). The block's own manufacturability report still fails. The figures in the table below come from run
 c12_eco2 unless the row names another run; the bench, coverage and mutant figures come from the
 RTL of commit 54b899b, with the fence, and were run again by the sign-off of c12_eco2.
 runs/index.rst lists every run and its commit, and runs/c12_scan_order.rst tells run c12 in full.
@@ -106,6 +108,24 @@ that cell, the BUFx4 that the constraints place outside the block included, the 
 counts 27.4 ps at SS.
 The design is about 48% above the planned 48,000 instances; the size section of the specification
 says why.
+
+## Release
+
+Release 1.0 is not made. The candidate is run c12_eco2 at commit ef00e5d:
+
+- Signed off: `signoff run --release` passes on it (SIGNOFF PASS, func and shift, every corner),
+  and the own checks but the manufacturability report pass: the scan shift through all 8 chains,
+  the clock tree at SS and FF, the cell mix and the four-state test. The hand-off set (GDS, abstract LEF, netlist, SDC per
+  mode and corner, SPEF and Liberty per corner, pin order, rules script) and the Liberty
+  comparison were written from it by `make handoff` and `make handoff-compare`; the integration
+  notes give its figures.
+- Not met: release 1.0 needs one `make signoff` from a fresh checkout of the release commit.
+  Run c12 was a fresh clone of ecbb08d moved forward three times, its one command ended at
+  -3.5 ps, and the second ECO round, the own checks, sign-off and hand-off of c12_eco2 were
+  started one by one. `make signoff` now runs that second round itself (commit 338eaab) and has
+  not run from a fresh checkout since.
+- Open with its figure: 28,632 clock trunk shapes below M5 outside the via stacks
+  (signoff/pending, Status).
 
 ## Repository
 
