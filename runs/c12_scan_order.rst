@@ -388,4 +388,4 @@ on ef00e5d passes.
 Stage times of c12_eco2 as built: c12's stages to detailed routing (30 minutes to the tree, 26.0
 global routing, 150.9 detailed routing), finish 6.5, extraction 3.5, ECO edit 5.6, ECO route 88.7,
 finish 9.1, then the second round (extraction 4.5, edit 5.3, route 0.3, finish 8.6); about 5 hours
-30 minutes of stages, and about an hour of own checks, sign-off and hand-off.
+40 minutes of stages, and about an hour of own checks, sign-off and hand-off.
