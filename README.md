@@ -21,16 +21,18 @@ signoff/kudus_ddp.toml -D variant=c12_eco2 --release` on commit ef00e5d gives SI
 checks passed, six not applicable; runs/c12_eco2_signoff.txt). Its `--record` run, on the
 scripts of commit a59e30d, had failed only the record check, because the pending list still held
 the record row, which ef00e5d removes together with the new runs/signoff.csv. Release 1.0 is not
-made (see Release). The block's own manufacturability report still fails. The figures in the table below come from run
-c12_eco2 unless the row names another run; the bench, coverage and mutant figures come from the
-RTL of commit 54b899b, with the fence, and were run again by the sign-off of c12_eco2.
-runs/index.rst lists every run and its commit, and runs/c12_scan_order.rst tells run c12 in full.
+made (see Release). The block's own manufacturability report still fails. The figures in the
+table below come from run c12_eco2 unless the row names another run; the bench, coverage and
+mutant figures come from the RTL of commit 54b899b, with the fence, and were run again by the
+sign-off of c12_eco2. runs/index.rst lists every run and its commit, and runs/c12_scan_order.rst
+tells run c12 in full.
 
 How c12_eco2 was built:
 
-- Run c12 is a fresh clone of commit ecbb08d, moved forward before detailed routing (to ce82302)
-  and before its ECO (to a3e8c0c); every step changed only the ECO scripts and documents, and the
-  stage runner reused each stage whose inputs were unchanged. `make signoff VARIANT=c12` built it
+- Run c12 is a fresh clone of commit ecbb08d, moved forward four times: to ce82302 before
+  detailed routing, then to d7da8ad, cbec840 and a3e8c0c before its ECO ran again. Every step
+  changed only the ECO scripts and documents, and the stage runner reused each stage whose inputs
+  were unchanged. `make signoff VARIANT=c12` built it
   through detailed routing (no violation, 150.9 minutes), the ECO edit and the ECO route (no
   violation after four passes, 88.7 minutes) to variant c12_eco, whose sign-off failed one item:
   setup at SS in the func mode, -3.5 ps on u_task.write_data_q[27]. Every other check passed, hold
@@ -65,14 +67,17 @@ Open:
   setup; the second ECO round that closed it was started by its own command. The ECO's setup
   estimate for the nets it changes uses the timer's wire-load fallback, which read +0.66 ps where
   the routed nets gave -3.5 ps. `make signoff` now runs a second ECO round on the routed result of
-  the first (flow/stages.py, `ECO_ROUNDS`); the stage runner alone ran two rounds on c12_eco2 (variants
-  c12_eco2t and c12_eco2t2, beside the release run): each read the extraction, changed nothing
-  and took the previous round's final files, in 9.4 and 9.0 minutes. The whole command has not
-  run with it.
+  the first (flow/stages.py, `ECO_ROUNDS`); the stage runner alone ran two rounds on c12_eco2
+  (variants c12_eco2t and c12_eco2t2, beside the release run): each read the extraction, changed
+  nothing and took the previous round's final files, in 9.4 and 9.0 minutes. The whole command
+  has not run with it, and a second round that adds cells routes again.
 - Time of the whole command: 30 minutes to the tree, 26 minutes of global routing, 151 minutes
   of detailed routing and 89 minutes of ECO route at 8 threads for run c12, and about an hour of
-  checks; 6 to 7 hours against the 4.5 aimed at. The ECO route's first pass visits every window of
-  the die (36.9 minutes for 317 nets).
+  checks; 6 to 7 hours against the 4.5 aimed at, and a second ECO round adds about 10 minutes when
+  it only swaps thresholds. The ECO route's first pass visits every window of the die (36.9
+  minutes for 317 nets).
+- The capture clock swaps on c12_eco2 left the leaf's worst hold reading unchanged (13.63 ps after
+  each swap); which pin sets it was not traced. Sign-off's hold on c12_eco2 is +3.9 ps at FF.
 - Clock trunk layers: 28,632 trunk shapes below M5 outside the via stacks on run c12_eco2 (run c11:
   28,611; run c9_eco2, whose tree had fewer trunk nets: 20,720). Trunk guides are in the flow; a
   trunk-first routing pass (runs/t1_trunk_first_routing.rst) and a strap clearance with a one-pass
@@ -120,7 +125,7 @@ Release 1.0 is not made. The candidate is run c12_eco2 at commit ef00e5d:
   comparison were written from it by `make handoff` and `make handoff-compare`; the integration
   notes give its figures.
 - Not met: release 1.0 needs one `make signoff` from a fresh checkout of the release commit.
-  Run c12 was a fresh clone of ecbb08d moved forward three times, its one command ended at
+  Run c12 was a fresh clone of ecbb08d moved forward four times, its one command ended at
   -3.5 ps, and the second ECO round, the own checks, sign-off and hand-off of c12_eco2 were
   started one by one. `make signoff` now runs that second round itself (commit 338eaab) and has
   not run from a fresh checkout since.
