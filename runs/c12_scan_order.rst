@@ -358,8 +358,11 @@ The stage runner ran it from c12_eco's routed database and sign-off's extraction
    ECO: no miss after the swaps; no cell added, nothing to route
 
 The ECO's timing before the round equals sign-off's (-3.51 and +3.91 ps), since both read the same
-extraction of an unchanged layout. The leaf's worst hold read 13.63 ps after both swaps; which pin
-sets it, and why the later clock did not lower it, was not traced.
+extraction of an unchanged layout. The leaf's worst hold read 13.63 ps after both swaps. A probe on
+c12_eco2's final database with sign-off's extraction and scan_en and test_mode free shows why:
+it is u_task.write_data_q[25]/SI from u_task.write_data_q[29], a scan hop between two registers of
+the same leaf, whose clocks move together. The leaf's D pins keep 31.2 to 52.3 ps of hold, and its
+one scan input fed from another leaf (write_data_q[56]/SI from write_data_q[121]) 24.0 ps.
 
 Own checks, sign-off and hand-off of c12_eco2
 ---------------------------------------------

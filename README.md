@@ -57,7 +57,11 @@ Closed since run c12 began:
   routes, and routes them again from their guides (flow/eco/eco_route.tcl, commit a3e8c0c); c12's
   ECO route then ran without a stop. The stage runner's fallback, a third try that routes every
   net, stays in place and did not run.
-- A setup miss whose path has nothing left to swap: the capture clock swap above.
+- A setup miss whose path has nothing left to swap: the capture clock swap above. Its leaf's worst
+  hold read 13.63 ps after each swap because it is a scan hop inside the leaf
+  (u_task.write_data_q[29] to write_data_q[25]/SI), whose two clocks move together; the D pins
+  keep 31 to 52 ps and the one scan input fed from another leaf 24.0 ps (a probe on c12_eco2's
+  final database with sign-off's extraction, scan_en and test_mode free).
 - The integration notes carry run c12_eco2's figures, pins, clock tree, port slack, drop and
   Liberty comparison.
 
@@ -76,8 +80,6 @@ Open:
   checks; 6 to 7 hours against the 4.5 aimed at, and a second ECO round adds about 10 minutes when
   it only swaps thresholds. The ECO route's first pass visits every window of the die (36.9
   minutes for 317 nets).
-- The capture clock swaps on c12_eco2 left the leaf's worst hold reading unchanged (13.63 ps after
-  each swap); which pin sets it was not traced. Sign-off's hold on c12_eco2 is +3.9 ps at FF.
 - Clock trunk layers: 28,632 trunk shapes below M5 outside the via stacks on run c12_eco2 (run c11:
   28,611; run c9_eco2, whose tree had fewer trunk nets: 20,720). Trunk guides are in the flow; a
   trunk-first routing pass (runs/t1_trunk_first_routing.rst) and a strap clearance with a one-pass
