@@ -64,6 +64,8 @@ Closed since run c12 began:
   final database with sign-off's extraction, scan_en and test_mode free).
 - The integration notes carry run c12_eco2's figures, pins, clock tree, port slack, drop and
   Liberty comparison.
+- CI (`.ci/run`, empty HOME, `NUM_CORES=4`) passed on commit f998ae1 in 23 minutes; the later
+  commits change only README.md and runs/.
 
 Open:
 
