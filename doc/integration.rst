@@ -6,11 +6,13 @@ These notes are for the chip team that places two copies of ``kudus_ddp``, one f
 receive direction. The ports, registers and formats are in the Kudus-DDP interface, and the
 behaviour is in the Kudus-DDP specification.
 
-The hand-off set and the figures below come from run c12_eco2, which passes the sign-off command
-(see the README for how it was built and what stays open). The open item that concerns the chip
-is the clock trunk layers: trunk nets must keep to M5 to M7 apart from the via stacks to their
-pins, and the block's own manufacturability report finds 28,632 trunk shapes below M5 outside
-those stacks in run c12_eco2. Every figure below names the run that gave it.
+These notes describe release 1.0. The hand-off set and the figures below come from run c13_eco2,
+the final variant of run c13: one ``make signoff`` from a fresh checkout of commit b59c4a2, which
+ends with SIGNOFF PASS from the sign-off command in both modes at every corner (see the README's
+Release section). The open item that concerns the chip is the clock trunk layers: trunk nets must
+keep to M5 to M7 apart from the via stacks to their pins, and the block's own manufacturability
+report finds 28,710 trunk shapes below M5 outside those stacks in run c13_eco2. Every figure
+below names the run that gave it.
 
 Instance
 --------
@@ -44,7 +46,7 @@ kudus_ddp_pin_order.txt (flow/handoff/pin_order.tcl) lists every signal pin of t
 by edge, in the order north, east, south, west, and along each edge from the die origin, with its
 layer and centre. The supply pins lie on no edge and are left out.
 
-.. list-table:: Pins by edge, run c12_eco2
+.. list-table:: Pins by edge, run c13_eco2
    :header-rows: 1
    :widths: 9 7 7 13 64
 
@@ -76,8 +78,8 @@ layer and centre. The supply pins lie on no edge and are left out.
      - 0.24 x 0.024
      - ``toe_`` (y = 51.2 to 203.7)
 
-The sides follow the pin plan of the specification. The positions are those of runs c9_eco2 and
-c10 as well, since the floorplan places the pins; a new floorplan can move them, so the chip takes
+The sides follow the pin plan of the specification. The positions are those of runs c9_eco2, c10 and
+c12_eco2 as well, since the floorplan places the pins; a new floorplan can move them, so the chip takes
 them from the hand-off file.
 
 Reserved tracks
@@ -102,7 +104,7 @@ would hide the tracks.
 
 tests/signoff/abstract_tracks.py fails where an obstruction or pin shape of a LEF meets a reserved
 track, and ``make handoff`` runs it on every abstract it writes. It passes on the abstract of run
-c12_eco2.
+c13_eco2.
 
 Supply
 ------
@@ -112,7 +114,7 @@ VSS alternating 5 um apart. The grid script (flow/pdn.tcl) centres the VSS strap
 x = 8.22 + 10 k um and the VDD straps at x = 13.22 + 10 k um from the die origin, so that the bump
 pattern below lands on them. Underneath are M8 pairs every 5.12 um, M5 straps and the M1 and M2
 rails, and no supply straps on M6 or M7. Run c9_eco2 was built on the previous grid (M9 on a 10.8 um
-pitch); run c12_eco2 has the grid described here.
+pitch); runs c12_eco2 and c13_eco2 have the grid described here.
 
 We assume that the chip feeds the straps from flip-chip bumps over the block in columns 50 um
 apart, alternating VDD and VSS every 25 um along each column, so that each rail stands on a 50 um
@@ -156,8 +158,14 @@ not use of it is left to the chip.
      - 1.57% (11.0 mV)
      - 1.90% (13.3 mV)
      - 1.43%, 1.10%
+   * - c13_eco2
+     - the pattern above
+     - 120 per rail
+     - 1.57% (11.0 mV)
+     - 1.90% (13.3 mV)
+     - 1.43%, 1.10%
 
-In run c12_eco2 VDD drops most at accumulator register file 0 (u_combine.u_accumulators.u_bank0)
+In runs c12_eco2 and c13_eco2 VDD drops most at accumulator register file 0 (u_combine.u_accumulators.u_bank0)
 and VSS at register file 1 (u_bank1); in run c9_eco2 both rails dropped most at register file 0.
 The macro power behind the drop is an estimate (see Results and estimates).
 
@@ -173,25 +181,25 @@ Clocks and resets
   530 MHz register clock. The divider loads from it while core_rst_n is low, so it must follow
   that clock through every core reset.
 
-.. list-table:: Clock tree, run c12_eco2
+.. list-table:: Clock tree, run c13_eco2
    :header-rows: 1
    :widths: 50 20 30
 
    * - figure
      - limit
-     - run c12_eco2
+     - run c13_eco2
    * - core_clk insertion delay at SS
      - 350 ps
-     - 271.0 to 336.9 ps
+     - 271.0 to 339.9 ps
    * - core_clk skew at SS, at FF
      - 80 ps
-     - 65.9 ps, 38.1 ps
+     - 69.0 ps, 38.1 ps
    * - reg_clk insertion delay at SS
      - 420 ps
-     - 291.6 to 341.7 ps
+     - 291.6 to 341.6 ps
    * - reg_clk skew at SS
      - 80 ps
-     - 50.1 ps
+     - 50.0 ps
    * - core_clk edge to the first cell behind the port, with the BUFx4 outside, at SS
      -
      - 27.4 ps
@@ -200,13 +208,13 @@ Clocks and resets
      - 304.0, 236.7, 202.1 ps
    * - reg_clk mean arrival at the registers, SS, TT, FF
      -
-     - 310.2, 240.2, 203.7 ps
+     - 310.2, 240.2, 203.6 ps
    * - port registers, farthest from the mean at SS
      - 47.15 ps core_clk, 94.3 ps reg_clk
      - 24.6 ps, 32.7 ps
    * - clock slew at TT
      - 60 ps
-     - 47.1 ps
+     - 47.4 ps
 
 Insertion delay and skew come from tests/signoff/clock_tree.tcl on the final database and
 the flow's extraction of it (6_final.spef), and count from the first cell behind the core_clk port; the row below them
@@ -290,9 +298,9 @@ uncertainty. In shift mode every port has 5,000 ps on core_clk.
 
 The table below is made by flow/reports/port_slack.py from sign-off's timing tables of the run
 (func mode, and shift mode for the scan ports). The ports' hold at FF is at least +8.3 ps
-(scan_in[1], shift mode) and +9.9 ps in the func mode (toe_tdata[15]).
+(scan_in[1], shift mode) and +10.0 ps in the func mode (toe_tdata[15]).
 
-.. list-table:: Worst slack at the ports, sign-off STA on run c12_eco2 (ps)
+.. list-table:: Worst slack at the ports, sign-off STA on run c13_eco2 (ps)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -304,12 +312,12 @@ The table below is made by flow/reports/port_slack.py from sign-off's timing tab
    * - ``toe_``
      - +63.5 (toe_tdata[21])
      - +58.6 (toe_tready)
-     - +9.9 (toe_tdata[15])
+     - +10.0 (toe_tdata[15])
      - +62.3 (toe_tready)
    * - ``dma_``
      - +61.3 (dma_wready)
      - +152.3 (dma_wvalid)
-     - +17.0 (dma_wready)
+     - +17.1 (dma_wready)
      - +39.1 (dma_wstrb[21])
    * - ``sgl_``
      - +42.9 (sgl_fill_valid)
@@ -318,13 +326,13 @@ The table below is made by flow/reports/port_slack.py from sign-off's timing tab
      - +45.7 (sgl_req_data[56])
    * - ``evt_``
      - +31.4 (evt_ready)
-     - +141.1 (evt_valid)
+     - +141.2 (evt_valid)
      - +25.0 (evt_ready)
      - +44.0 (evt_data[59])
    * - ``csr_``
-     - +513.2 (csr_awaddr[9])
-     - +567.7 (csr_bvalid)
-     - +46.8 (csr_wdata[8])
+     - +513.1 (csr_awaddr[9])
+     - +568.6 (csr_bvalid)
+     - +46.9 (csr_wdata[8])
      - +36.7 (csr_rdata[27])
    * - core_rst_n
      - +252.4
@@ -332,13 +340,13 @@ The table below is made by flow/reports/port_slack.py from sign-off's timing tab
      - +15.3
      -
    * - reg_rst_n
-     - +640.7
+     - +640.1
      -
-     - +69.3
+     - +70.0
      -
    * - ``scan_``, scan_en (shift mode)
-     - +4,129.3 (scan_en)
-     - +4,720.7 (scan_out[1])
+     - +4,130.1 (scan_en)
+     - +4,720.2 (scan_out[1])
      - +8.3 (scan_in[1])
      - +56.6 (scan_out[5])
 
@@ -348,16 +356,16 @@ starts inside the block is not counted in the table.
 Results and estimates
 ---------------------
 
-.. list-table:: Sign-off figures of run c12_eco2
+.. list-table:: Sign-off figures of run c13_eco2
    :header-rows: 1
    :widths: 60 40
 
    * - figure
-     - run c12_eco2
+     - run c13_eco2
    * - worst setup slack, both modes, every corner
-     - +2.5 ps (func, SS, u_task.write_data_q[27])
+     - +2.3 ps (func, SS, u_task.write_data_q[27])
    * - worst hold slack, both modes, every corner
-     - +3.9 ps (FF, both modes)
+     - +4.0 ps (FF, both modes, u_task.u_bank2.u_sram.u_macro/wd_in[38])
    * - power, workload run (``+test=workload``, func mode, TT)
      - 87.37 mW
    * - of which the nine macros
@@ -369,7 +377,7 @@ Results and estimates
    * - SLVT share of the cells (limit 32%)
      - 12.23%
    * - standard cells, utilization
-     - 87,237, 52.4%
+     - 87,236, 52.4%
 
 The SRAM macros have a typical timing view only. Sign-off derates their delays by 10%, against 5%
 for everything else, and every figure that rests on them is an estimate. That covers the timing of
@@ -393,14 +401,14 @@ System rules
 - A write whose response has been taken lands before any later write to the same bytes, as AXI4
   requires also of a response given by an intermediate point.
 
-Run c12_eco2 is built from RTL with the fence.
+Runs c12_eco2 and c13_eco2 are built from RTL with the fence.
 
 Hand-off views
 --------------
 
 ``make handoff VARIANT=<variant>`` writes the set into
 build/flow/results/asap7/kudus_ddp/<variant>/handoff/, beside the final database of that variant
-(the ECO result, for example ``VARIANT=c12_eco2``). It needs 6_final.odb and sign-off's extraction,
+(the ECO result, for example ``VARIANT=c13_eco2``). It needs 6_final.odb and sign-off's extraction,
 which it makes with ``signoff run --only parasitics`` when missing, and it ends with the
 reserved-track check on the new LEF.
 
@@ -437,7 +445,7 @@ reserved-track check on the new LEF.
      - the rules script
      - copy of flow/rules/apply_rules.py
 
-The kit's extraction rules have one corner, so in run c12_eco2 the slow and fast SPEF hold the same
+The kit's extraction rules have one corner, so in run c13_eco2 the slow and fast SPEF hold the same
 extraction. The reference register is picked on the final layout for each corner, hence one SDC per
 mode and corner.
 
@@ -454,7 +462,7 @@ The views are written by OpenSTA (write_timing_model) on the final database and 
 in the func mode and one corner a session, because with both corners loaded the fast view gets
 slow clock-to-output times. ``make handoff-compare VARIANT=<variant>`` times the block itself on the
 same SPEF under the hand-off SDC and writes kudus_ddp_liberty_compare_slow.txt and _fast.txt
-beside the views (flow/handoff/compare_liberty.tcl). Measured on run c12_eco2, the views differ from
+beside the views (flow/handoff/compare_liberty.tcl). Measured on run c13_eco2, the views differ from
 the block's STA as follows.
 
 - They leave out the 5% derates and the clock uncertainty (28 ps setup, 8 ps hold), take an ideal
@@ -476,13 +484,13 @@ the block's STA as follows.
   reg_clk, a generated clock on an internal pin (u_clock.u_divider_gate.u_icg/GCLK), which
   write_timing_model does not tie to a port. The chip times the CSR interface with the hand-off SDC
   and the flat netlist and SPEF, or with the budgets of the port table.
-- For the same reason scan_in[0] to scan_in[4] have no arcs: in run c12_eco2 their chains begin
+- For the same reason scan_in[0] to scan_in[4] have no arcs: in run c13_eco2 their chains begin
   with CSR registers (u_csr), which run on reg_clk. scan_en and test_mode are held at 0 in the func
   mode, and the constant outputs (dma_awsize, dma_awburst, dma_awcache, dma_awprot, 38 bits of
   sgl_req_data and evt_data[21:20]) have no arcs either. Shift mode is timed with the shift SDC and
   the netlist.
 
-.. list-table:: View against block STA, run c12_eco2 (ps)
+.. list-table:: View against block STA, run c13_eco2 (ps)
    :header-rows: 1
    :widths: 18 22 15 15 15 15
 
@@ -495,44 +503,44 @@ the block's STA as follows.
    * - toe_tdata[0]
      - setup
      - -148.0
-     - -101.3
-     - -122.5
-     - -82.4
+     - -101.2
+     - -122.4
+     - -82.3
    * - toe_tdata[0]
      - hold
-     - 186.8
-     - 214.1
-     - 149.3
-     - 169.8
+     - 186.7
+     - 214.0
+     - 149.2
+     - 169.7
    * - dma_wready
      - setup
-     - 138.2
+     - 138.3
      - 187.5
-     - 39.0
+     - 39.1
      - 80.3
    * - dma_wready
      - hold
      - 179.7
-     - 207.4
+     - 207.3
      - 142.6
      - 163.4
    * - dma_awvalid
      - clock to output, latest
-     - 621.9
-     - 689.6
+     - 621.8
+     - 689.5
      - 394.7
-     - 436.6
+     - 436.5
    * - dma_awvalid
      - clock to output, earliest
-     - 621.9
-     - 415.8
+     - 621.8
+     - 415.7
      - 394.7
      - 270.6
    * - sgl_fill_valid
      - setup
      - 55.9
      - 113.0
-     - 14.0
+     - 14.1
      - 61.2
    * - sgl_fill_valid
      - hold
@@ -542,19 +550,19 @@ the block's STA as follows.
      - 152.9
    * - evt_valid
      - clock to output, latest
-     - 570.1
-     - 607.9
-     - 365.3
-     - 388.2
+     - 570.0
+     - 607.8
+     - 365.2
+     - 388.1
    * - evt_valid
      - clock to output, earliest
-     - 570.1
-     - 409.0
-     - 365.3
+     - 570.0
+     - 408.9
+     - 365.2
      - 262.3
    * - scan_out[0]
      - clock to output, latest
-     - 479.7
-     - 504.3
-     - 307.5
-     - 323.4
+     - 482.2
+     - 506.9
+     - 309.3
+     - 325.3

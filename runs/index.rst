@@ -254,3 +254,17 @@ clocks after it, unless the row says otherwise.
      - 0 router violations; sign-off drc passes
      - 13,360 um2 placed (sign-off record)
      - c12_scan_order.rst
+   * - c13
+     - fresh clone of b59c4a2, ``make signoff VARIANT=c13 NUM_CORES=12`` in one command (release
+       1.0); ECO rounds c13_eco (three capture clock buffers to LVT, 15 cells, 307 nets routed) and
+       c13_eco2 (nothing changed)
+     - detailed routing (0 violations after 7 iterations, 76.4 min), ECO route (0 violations after
+       4 passes, 38.3 min), own checks, sign-off of c13_eco2: SIGNOFF PASS; ``--release``: SIGNOFF
+       PASS
+     - -18.77 ps extracted before the ECO; +2.3 ps at sign-off (func SS)
+     - not read
+     - -4.72 ps extracted before the ECO; +4.0 ps at sign-off (FF, both modes)
+     - 0
+     - 0 router violations; sign-off drc passes
+     - 13,360 um2 placed (sign-off record)
+     - c13_release.rst

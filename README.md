@@ -8,85 +8,61 @@ table, maps the buffer offset through a 512-element SGL cache and writes the pay
 AXI4 write master. Digest errors and task completions leave on a 64-bit event stream. The block is
 hardened flat as `kudus_ddp` on ASAP7 at 943 ps (1.06 GHz), with nine SRAM macros.
 
-![kudus_ddp final layout, run c12_eco](runs/c12_eco_final.png)
+![kudus_ddp final layout, run c13_eco2](runs/c13_eco2_final.png)
 
-The picture is the final layout of run c12_eco (run c12_eco2 differs from it only in the threshold
-of two clock buffers): the four task macros along the south edge in the west, the two accumulator
-register files east of them, and the SGL cache macros hanging from the north edge in the east.
+The picture is the final layout of run c13_eco2: the four task macros along the south edge in the
+west, the two accumulator register files east of them, and the SGL cache macros hanging from the
+north edge in the east.
 
 ## Status
 
-Run c12_eco2 passes the sign-off command in both modes at every corner: `signoff run
-signoff/kudus_ddp.toml -D variant=c12_eco2 --release` on commit ef00e5d gives SIGNOFF PASS (28
-checks passed, six not applicable; runs/c12_eco2_signoff.txt). Its `--record` run, on the
-scripts of commit a59e30d, had failed only the record check, because the pending list still held
-the record row, which ef00e5d removes together with the new runs/signoff.csv. Release 1.0 is not
-made (see Release). The block's own manufacturability report still fails. The figures in the
-table below come from run c12_eco2 unless the row names another run; the bench, coverage and
-mutant figures come from the RTL of commit 54b899b, with the fence, and were run again by the
-sign-off of c12_eco2. runs/index.rst lists every run and its commit, and runs/c12_scan_order.rst
-tells run c12 in full.
+Release 1.0 is made (see Release). Run c13 is one `make signoff VARIANT=c13 NUM_CORES=12` in a
+fresh clone of commit b59c4a2 with an empty build folder. It built the block from synthesis to
+GDS, ran both ECO rounds, the four-state test, the own checks, the sign-off command and the
+hand-off views in one command, in 3 hours 29 minutes. The sign-off command gives SIGNOFF PASS on
+its final variant c13_eco2 in both modes at every corner (29 checks passed, the lock check among
+them; five not applicable), and so does `signoff run signoff/kudus_ddp.toml -D variant=c13_eco2
+--release` on the same build (runs/c13_eco2_signoff.txt). Every own check passes but the
+manufacturability report, which fails on the clock trunk layers and is listed in signoff/pending;
+so `make signoff` ends with an error. The figures in the table below come from run c13_eco2
+unless the row names another run; the bench, coverage and mutant figures come from the RTL of
+commit 54b899b, with the fence, and were run again by c13's sign-off. runs/c13_release.rst tells
+run c13 in full, and runs/index.rst lists every run and its commit. The commits after b59c4a2
+change only README.md, doc/, runs/ and a report script (flow/reports/worst_paths.py).
 
-How c12_eco2 was built:
+Closed by run c13:
 
-- Run c12 is a fresh clone of commit ecbb08d, moved forward four times: to ce82302 before
-  detailed routing, then to d7da8ad, cbec840 and a3e8c0c before its ECO ran again. Every step
-  changed only the ECO scripts and documents, and the stage runner reused each stage whose inputs
-  were unchanged. `make signoff VARIANT=c12` built it
-  through detailed routing (no violation, 150.9 minutes), the ECO edit and the ECO route (no
-  violation after four passes, 88.7 minutes) to variant c12_eco, whose sign-off failed one item:
-  setup at SS in the func mode, -3.5 ps on u_task.write_data_q[27]. Every other check passed, hold
-  at +3.9 ps.
-- On that path every data cell and both registers are SLVT, and the capture clock arrives 7.8 ps
-  before the launch clock. The ECO's threshold swaps now may delay such a capture clock: the
-  single-load clock buffers above the capturing leaf take LVT one at a time, each kept only if the
-  worst setup slack rises and the leaf's registers keep 5 ps of hold (flow/eco/vt_swap.tcl, commit
-  a59e30d). One more ECO round by the stage runner
-  (`python3 flow/stages.py --variant c12_eco --eco-variant c12_eco2 --eco-only`) swapped two
-  buffers (setup -3.51 to +2.54 ps on the ECO's reading of sign-off's extraction, hold unchanged
-  at +3.91 ps), added no cell and routed nothing (extraction 4.5, edit 5.3, finish 8.6 minutes).
-
-Closed since run c12 began:
-
-- DRT-1231 in the ECO route. Run c12's ECO route stopped twice, 20 and 27 minutes in, on pins of
-  nets that the ECO had not touched. The router keeps a wire cut at the edges of the windows that
-  routed it, and on a routed net it finds the pins from the wire ends inside its window; where a
-  cut lies on a pin of the same net and the pin's access points lie across the window edge, that
-  window stops. All three stopping pins were such cuts. The ECO route now clears every net with a
-  cut on a global-routing cell line lying on a pin of its own net (278 nets on c12's ECO) before it
-  routes, and routes them again from their guides (flow/eco/eco_route.tcl, commit a3e8c0c); c12's
-  ECO route then ran without a stop. The stage runner's fallback, a third try that routes every
-  net, stays in place and did not run.
-- A setup miss whose path has nothing left to swap: the capture clock swap above. Its leaf's worst
-  hold read 13.63 ps after each swap because it is a scan hop inside the leaf
-  (u_task.write_data_q[29] to write_data_q[25]/SI), whose two clocks move together; the D pins
-  keep 31 to 52 ps and the one scan input fed from another leaf 24.0 ps (a probe on c12_eco2's
-  final database with sign-off's extraction, scan_en and test_mode free).
-- The integration notes carry run c12_eco2's figures, pins, clock tree, port slack, drop and
-  Liberty comparison.
-- CI (`.ci/run`, empty HOME, `NUM_CORES=4`) passed on commit f998ae1 in 23 minutes; the later
-  commits change only README.md and runs/.
+- One `make signoff` from a fresh checkout to SIGNOFF PASS. The capture clock swaps of the ECO
+  (flow/eco/vt_swap.tcl) now run in the first round, which closed setup there (-18.77 ps on
+  sign-off's extraction before the ECO, +2.29 ps after it); the second round read the extraction of
+  the first round's routed result, found nothing to mend and took its files (3.4 minutes with the
+  extraction).
+- The ECO route ran without a DRT-1231 stop (278 nets with a window cut on a pin cleared, 307 nets
+  routed, no violation after four passes in 38.3 minutes).
+- Up to the ECO, run c13 at 12 threads reads as run c12 at 8: the global-route estimates, the
+  router's violations after each of its seven iterations, and the extraction before the ECO.
+- CI (`.ci/run`, empty HOME, `NUM_CORES=3`) passed on commit b59c4a2 in 23 minutes.
 
 Open:
 
-- One `make signoff` from a fresh checkout to SIGNOFF PASS. Run c12's one command ended at -3.5 ps
-  setup; the second ECO round that closed it was started by its own command. The ECO's setup
-  estimate for the nets it changes uses the timer's wire-load fallback, which read +0.66 ps where
-  the routed nets gave -3.5 ps. `make signoff` now runs a second ECO round on the routed result of
-  the first (flow/stages.py, `ECO_ROUNDS`); the stage runner alone ran two rounds on c12_eco2
-  (variants c12_eco2t and c12_eco2t2, beside the release run): each read the extraction, changed
-  nothing and took the previous round's final files, in 9.4 and 9.0 minutes. The whole command
-  has not run with it, and a second round that adds cells routes again.
-- Time of the whole command: 30 minutes to the tree, 26 minutes of global routing, 151 minutes
-  of detailed routing and 89 minutes of ECO route at 8 threads for run c12, and about an hour of
-  checks; 6 to 7 hours against the 4.5 aimed at, and a second ECO round adds about 10 minutes when
-  it only swaps thresholds. The ECO route's first pass visits every window of the die (36.9
-  minutes for 317 nets).
-- Clock trunk layers: 28,632 trunk shapes below M5 outside the via stacks on run c12_eco2 (run c11:
-  28,611; run c9_eco2, whose tree had fewer trunk nets: 20,720). Trunk guides are in the flow; a
-  trunk-first routing pass (runs/t1_trunk_first_routing.rst) and a strap clearance with a one-pass
-  scratch trunk route (runs/t2_strap_clearance.rst) were tried outside the flow and not routed on
-  the block. signoff/pending keeps the row.
+- Clock trunk layers: 28,710 trunk shapes below M5 outside the via stacks on run c13_eco2 (run
+  c12_eco2: 28,632; run c9_eco2, whose tree had fewer trunk nets: 20,720). Most are pin escapes
+  inside pin gcells, where the global router gives M1 to M4 guides for the via stack and the
+  detailed router treats guides only as a cost (26,296 are shorter than 0.5 um). Three fixes were
+  tried: trunk guides on M5 and M6 in the flow (in every run since c9, routed on the block), a
+  trunk-first routing pass (runs/t1_trunk_first_routing.rst, stopped on the block in its first of
+  seven passes at a 15 GB bound) and a strap clearance with a one-pass scratch trunk route
+  (runs/t2_strap_clearance.rst, not run on the block). signoff/pending keeps the row.
+- Time of the whole command at 8 threads. Run c13 took 3 hours 29 minutes at 12 threads (2 hours
+  56 minutes of stages, 76.4 minutes of them detailed routing and 38.3 the ECO route); the aim was
+  about 4.5 hours at 8 threads, and the whole command has not run at 8 threads. Run c12's stages
+  at 8 threads took about 5 hours 40 minutes, with a scan test beside its first routing pass.
+  The ECO route's first pass still visits every window of the die (16.3 minutes at 12 threads).
+- Mutant 13 (an inverted clock on the second skid entry) survives; runs/v1_surviving_mutants.rst
+  says why no two-state simulation can tell it apart.
+- The Liberty views have no arcs on the CSR ports, reg_rst_n and scan_in[0] to scan_in[4], whose
+  registers run on the internal generated clock reg_clk, and leave out the derates and the clock
+  uncertainty (integration notes, Liberty views).
 
 signoff/pending lists what is open with its figure.
 
@@ -94,23 +70,23 @@ signoff/pending lists what is open with its figure.
 |---|---|---|---|
 | Throughput (throughput_gbps) | at least 271 Gb/s | 271.47 Gb/s | bench, `+test=workload` |
 | Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles, without backpressure (a wait behind the resend fence counts as backpressure) | 13 | bench, largest over the twelve runs |
-| Core clock at SS, setup | 943 ps, WNS >= 0 | +2.5 ps (u_task.write_data_q[27]), met in func and shift at every corner; run c12_eco: -3.5 ps on the same endpoint | runs c12_eco2, c12_eco, sign-off slack |
-| Hold | >= 0, at FF too | +3.9 ps at FF, +8.5 ps at TT, +5.5 ps at SS, both modes | run c12_eco2, sign-off slack |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | +2.3 ps (u_task.write_data_q[27]), met in func and shift at every corner; run c12_eco: -3.5 ps on the same endpoint | runs c13_eco2, c12_eco, sign-off slack |
+| Hold | >= 0, at FF too | +4.0 ps at FF, +8.4 ps at TT, +5.3 ps at SS, both modes | run c13_eco2, sign-off slack |
 | Register clock | 1,886 ps, divided from core_clk | defined in the SDC | flow/constraints/func.sdc |
-| Scan shift | 100 MHz | shift mode SDC at 10 ns, +4,129 ps setup at SS; shift through all 8 chains passes on the final database | run c12_eco2, tests/signoff/scan_shift.sh |
+| Scan shift | 100 MHz | shift mode SDC at 10 ns, +4,130 ps setup at SS; shift through all 8 chains passes on the final database | run c13_eco2, tests/signoff/scan_shift.sh |
 | Uncertainty | 28 ps setup, 8 ps hold | as the SDC sets | flow/constraints/func.sdc |
-| Port budgets (toe 613, dma 377, sgl and evt 470, csr 849 ps) | as stated | set from the mean clock arrival; port registers at most 24.6 ps (core_clk) and 32.7 ps (reg_clk) from the mean at SS | `signoff run --early` in CI, run c12_eco2 sign-off clocks |
-| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | SS: core_clk 271.0 to 336.9 ps, skew 65.9 ps; reg_clk 291.6 to 341.7 ps, skew 50.1 ps; FF: core_clk 183.4 to 221.5 ps, skew 38.1 ps | run c12_eco2, tests/signoff/clock_tree.tcl on the flow's extraction |
-| Clock slew at the tree's pins | sign-off clocks limit, 60 ps at TT | 47.1 ps at worst (u_csr.task_data[2][10]/CLK) | run c12_eco2, sign-off clocks |
-| Slew, capacitance, fanout | Liberty limits (320 ps) | no pin over, worst slew 287.3 ps at SS | run c12_eco2, sign-off electrical |
-| SLVT share | at most 32% | 12.23% of the standard cells | run c12_eco2, tests/signoff/cell_mix.tcl |
-| Outline | height 1.4 times width, 50% start | 181.44 x 254.88 um, 49.4% at floorplan, 52.4% final | runs p2, c12_eco2 |
-| Signal layers | M1 to M7 outside reserved tracks | global route on M2 to M7 with the reserved tracks taken out, no overflow; detailed and ECO route with no router violation; sign-off routing and drc pass | runs c12, c12_eco2 |
-| Static IR drop | at most 3% per rail | VDD 1.57% (11.0 mV), VSS 1.90% (13.3 mV) with 120 feed points per rail | run c12_eco2, sign-off ir |
-| Reserved tracks, clock layers, padding | zero violations | no shape on a reserved track, padding intact on 25,055 cells; 28,632 clock trunk shapes below M5 outside the via stacks' reach of 0.082 um (28,611 in run c11, 20,720 in run c9_eco2) | run c12_eco2, tests/signoff/manufacturability.tcl, open |
-| Size | about 48,000 instances | 71,035 synthesized cells; 87,237 standard cells in the final layout; 87,013 core cells after global routing in run c12 (100,321 in run c11, 93,261 in run c9) | runs c12, c12_eco2 |
-| Coverage | 90% lines and branches | 99.0% lines, 97.95% branches | sign-off of run c12_eco2, RTL of commit 54b899b |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off of run c12_eco2, RTL of commit 54b899b |
+| Port budgets (toe 613, dma 377, sgl and evt 470, csr 849 ps) | as stated | set from the mean clock arrival; port registers at most 24.6 ps (core_clk) and 32.7 ps (reg_clk) from the mean at SS | `signoff run --early` in CI, run c13_eco2 sign-off clocks |
+| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | SS: core_clk 271.0 to 339.9 ps, skew 69.0 ps; reg_clk 291.6 to 341.6 ps, skew 50.0 ps; FF: core_clk 183.4 to 221.5 ps, skew 38.1 ps | run c13_eco2, tests/signoff/clock_tree.tcl on the flow's extraction |
+| Clock slew at the tree's pins | sign-off clocks limit, 60 ps at TT | 47.4 ps at worst (u_csr.task_data[2][10]/CLK) | run c13_eco2, sign-off clocks |
+| Slew, capacitance, fanout | Liberty limits (320 ps) | no pin over, worst slew 279.1 ps at FF, 277.4 ps at SS | run c13_eco2, sign-off electrical |
+| SLVT share | at most 32% | 12.23% of the standard cells | run c13_eco2, tests/signoff/cell_mix.tcl |
+| Outline | height 1.4 times width, 50% start | 181.44 x 254.88 um, 49.4% at floorplan, 52.4% final | runs p2, c13_eco2 |
+| Signal layers | M1 to M7 outside reserved tracks | global route on M2 to M7 with the reserved tracks taken out, no overflow; detailed and ECO route with no router violation; sign-off routing and drc pass | runs c13, c13_eco2 |
+| Static IR drop | at most 3% per rail | VDD 1.57% (11.0 mV), VSS 1.90% (13.3 mV) with 120 feed points per rail | run c13_eco2, sign-off ir |
+| Reserved tracks, clock layers, padding | zero violations | no shape on a reserved track, padding intact on 25,055 cells; 28,710 clock trunk shapes below M5 outside the via stacks' reach of 0.082 um (28,632 in run c12_eco2, 20,720 in run c9_eco2) | run c13_eco2, tests/signoff/manufacturability.tcl, open |
+| Size | about 48,000 instances | 71,035 synthesized cells; 87,236 standard cells in the final layout; 87,013 core cells after global routing in runs c12 and c13 (100,321 in run c11, 93,261 in run c9) | runs c13, c13_eco2 |
+| Coverage | 90% lines and branches | 99.0% lines, 97.95% branches | sign-off of run c13_eco2, RTL of commit 54b899b |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off of run c13_eco2, RTL of commit 54b899b |
 
 Insertion delay is counted from the first cell behind the core_clk port. From the clock edge to
 that cell, the BUFx4 that the constraints place outside the block included, the clock tree check
@@ -120,21 +96,23 @@ says why.
 
 ## Release
 
-Release 1.0 is not made. The candidate is run c12_eco2 at commit ef00e5d:
+Release 1.0 of kudus_ddp is commit b59c4a2 and run c13 (variant c13_eco2).
 
-- Signed off: `signoff run --release` passes on it (SIGNOFF PASS, func and shift, every corner),
-  and the own checks but the manufacturability report pass: the scan shift through all 8 chains,
-  the clock tree at SS and FF, the cell mix and the four-state test. The hand-off set (GDS, abstract LEF, netlist, SDC per
-  mode and corner, SPEF and Liberty per corner, pin order, rules script) and the Liberty
-  comparison were written from it by `make handoff` and `make handoff-compare`; the integration
-  notes give its figures.
-- Not met: release 1.0 needs one `make signoff` from a fresh checkout of the release commit.
-  Run c12 was a fresh clone of ecbb08d moved forward four times, its one command ended at
-  -3.5 ps, and the second ECO round, the own checks, sign-off and hand-off of c12_eco2 were
-  started one by one. `make signoff` now runs that second round itself (commit 338eaab) and has
-  not run from a fresh checkout since.
-- Open with its figure: 28,632 clock trunk shapes below M5 outside the via stacks
-  (signoff/pending, Status).
+- Run: `taskset -c 0-11 make signoff VARIANT=c13 NUM_CORES=12` in a fresh clone of b59c4a2 with an
+  empty build folder, one command, 3 hours 29 minutes (runs/c13_release.rst).
+- Signed off: the sign-off command in that command and `signoff run signoff/kudus_ddp.toml -D
+  variant=c13_eco2 --release` on the same build both give SIGNOFF PASS, func and shift at every
+  corner, 29 checks passed, the lock check and the record among them (runs/c13_eco2_signoff.txt).
+  The own checks pass but for the manufacturability report: the four-state test, the scan shift
+  through all 8 chains, the clock tree at SS and FF, and the cell mix.
+- Hand-off: the same command wrote the GDS, the abstract LEF (reserved-track check passed), the
+  netlist, the SDC per mode and corner, the SPEF and Liberty per corner, the pin order and the
+  rules script into build/flow/results/asap7/kudus_ddp/c13_eco2/handoff; `make handoff-compare
+  VARIANT=c13_eco2` wrote the Liberty comparison. The integration notes give its figures.
+- Figures: every figure in the table above that names run c13 or c13_eco2 was read from that
+  run's logs and reports.
+- Open with its figure and cause: 28,710 clock trunk shapes below M5 outside the via stacks
+  (signoff/pending, Status), after three fixes tried.
 
 ## Repository
 
@@ -194,12 +172,10 @@ the driver, at the endpoint or further up the fastest path) and route the nets i
 interface). Before it routes, it also clears the nets whose wire is cut on a window line on a pin
 of their own net, which stopped the router with DRT-1231. If the router still stops with DRT-1231
 the stage runner clears the stopping cell's nets and tries again, and the third try routes every
-signal net from its guides. Run c12_eco2 was made before `make signoff` ran a second round: its
-round ran alone, by `python3 flow/stages.py --variant c12_eco --eco-variant c12_eco2 --eco-only`
-at commit a59e30d, when the runner did one round, and the own checks, `signoff run` and
-`make handoff` followed by hand. Everything runs at 8
-threads (`NUM_CORES`) and takes hours; detailed routing peaks at 39 GB, so only one route runs at
-a time. It stays out of CI.
+signal net from its guides. Run c13 ran the whole command, both rounds included, at 12 threads
+(`NUM_CORES=12`, pinned to 12 cores) in 3 hours 29 minutes; the default is 8 threads, at which
+the command of today's flow has not run from start to end. Detailed routing peaks at 38 to 39 GB, so only one route runs at a
+time. It stays out of CI.
 
 `make handoff VARIANT=name` writes the hand-off set into the variant's `handoff` folder: the GDS,
 the netlist, the abstract LEF (checked by tests/signoff/abstract_tracks.py), the pin order, the SDC
