@@ -295,6 +295,11 @@ runs/c13_eco2_worst_paths.txt.
      - 621,237 um
      - 621,243 um
 
+After the release check, ``signoff run signoff/kudus_ddp.toml -D variant=c13_eco2 --record --only
+slack,routing`` (out build/signoff/record) renewed the setup, hold, period and wire length figures
+of runs/signoff.csv from c13_eco2. Its other figures stay those written from run c12_eco2, which
+c13_eco2's sign-off repeats to within 0.01% (power 87.3679 against 87.3687 mW; the rest equal).
+
 The hand-off views followed in the same command (``make handoff``); the abstract passed the
 reserved-track check. ``make handoff-compare VARIANT=c13_eco2`` ran afterwards by itself.
 
