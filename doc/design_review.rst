@@ -95,7 +95,8 @@ Plan
        manufacturability report checks supply shapes as well as signals.
      - ``tests/signoff/manufacturability.tcl``: on the final databases of runs c9, c9_eco and
        c9_eco2 no supply or routed shape lies on the 996 M6 and 709 M7 reserved tracks; the
-       sign-off drc, routing and ir checks pass on all three layouts.
+       sign-off drc, routing and ir checks pass on all three layouts. The same holds on the
+       final database of run c13_eco2 (release 1.0).
    * - R8
      - A DSL of 2^24 - 1 puts the digest at offsets 2^24 to 2^24 + 3, which a 24-bit offset wraps
        to 0. The init was folded in again and the digest bytes were written over the first data
@@ -170,7 +171,9 @@ Later changes
      - serious
      - scan_en is left free in shift mode, so that the shift and capture paths are both timed.
      - Sign-off timing in shift mode on the extracted layout of run c9_eco2: setup +4.03 ns at SS
-       (scan_en to an SE pin), hold +3.1 ps at FF, +9.2 ps at TT and +16.9 ps at SS
+       (scan_en to an SE pin), hold +3.1 ps at FF, +9.2 ps at TT and +16.9 ps at SS; on run
+       c13_eco2 (release 1.0): setup +4.13 ns at SS (scan_en to an SE pin), hold +4.0 ps at FF,
+       +8.4 ps at TT and +5.9 ps at SS
    * - L5
      - The combine digits covered 24 bits of e and lost bit 24 of n, which gave a wrong verdict for
        the first segments of the largest PDUs.

@@ -41,7 +41,8 @@ Closed by run c13:
   routed, no violation after four passes in 38.3 minutes).
 - Up to the ECO, run c13 at 12 threads reads as run c12 at 8: the global-route estimates, the
   router's violations after each of its seven iterations, and the extraction before the ECO.
-- CI (`.ci/run`, empty HOME, `NUM_CORES=3`) passed on commit b59c4a2 in 23 minutes.
+- CI (`.ci/run`, empty HOME) passed on commit b59c4a2 in 23 minutes (`NUM_CORES=3`) and on
+  05ac4e4 in 14 minutes (`NUM_CORES=4`); the later commits change only README.md and doc/.
 
 Open:
 
@@ -96,7 +97,7 @@ says why.
 
 ## Release
 
-Release 1.0 of kudus_ddp is commit b59c4a2 and run c13 (variant c13_eco2).
+Release 1.0 of kudus_ddp is commit b59c4a2 (tag v1.0) and run c13 (variant c13_eco2).
 
 - Run: `taskset -c 0-11 make signoff VARIANT=c13 NUM_CORES=12` in a fresh clone of b59c4a2 with an
   empty build folder, one command, 3 hours 29 minutes (runs/c13_release.rst).
