@@ -59,8 +59,8 @@ From build/flow/stage_times.txt and the stage runner's lines in the command's lo
      - 175.7
 
 The stages ended 2 hours 56 minutes after the start. The own checks, the sign-off run and the
-hand-off followed in the same command (see below). Detailed routing peaked at 38.0 GB and the ECO
-route at 37.8 GB.
+hand-off followed in the same command (see below). Detailed routing peaked at 37.1 GB and the ECO
+route at 37.8 GB (the router's own peak figures).
 
 The detailed route's iterations, the same violation counts as run c12's:
 

@@ -85,7 +85,7 @@ signoff/pending lists what is open with its figure.
 | Signal layers | M1 to M7 outside reserved tracks | global route on M2 to M7 with the reserved tracks taken out, no overflow; detailed and ECO route with no router violation; sign-off routing and drc pass | runs c13, c13_eco2 |
 | Static IR drop | at most 3% per rail | VDD 1.57% (11.0 mV), VSS 1.90% (13.3 mV) with 120 feed points per rail | run c13_eco2, sign-off ir |
 | Reserved tracks, clock layers, padding | zero violations | no shape on a reserved track, padding intact on 25,055 cells; 28,710 clock trunk shapes below M5 outside the via stacks' reach of 0.082 um (28,632 in run c12_eco2, 20,720 in run c9_eco2) | run c13_eco2, tests/signoff/manufacturability.tcl, open |
-| Size | about 48,000 instances | 71,035 synthesized cells; 87,236 standard cells in the final layout; 87,013 core cells after global routing in runs c12 and c13 (100,321 in run c11, 93,261 in run c9) | runs c13, c13_eco2 |
+| Size | about 48,000 instances | 71,035 synthesized cells; 87,236 standard cells in the final layout; 87,013 core cells after global routing in run c12 (100,321 in run c11, 93,261 in run c9) | runs c12, c13_eco2 |
 | Coverage | 90% lines and branches | 99.0% lines, 97.95% branches | sign-off of run c13_eco2, RTL of commit 54b899b |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off of run c13_eco2, RTL of commit 54b899b |
 
@@ -175,7 +175,7 @@ of their own net, which stopped the router with DRT-1231. If the router still st
 the stage runner clears the stopping cell's nets and tries again, and the third try routes every
 signal net from its guides. Run c13 ran the whole command, both rounds included, at 12 threads
 (`NUM_CORES=12`, pinned to 12 cores) in 3 hours 29 minutes; the default is 8 threads, at which
-the command of today's flow has not run from start to end. Detailed routing peaks at 38 to 39 GB, so only one route runs at a
+the command of today's flow has not run from start to end. Detailed routing peaks at 37 to 39 GB, so only one route runs at a
 time. It stays out of CI.
 
 `make handoff VARIANT=name` writes the hand-off set into the variant's `handoff` folder: the GDS,
