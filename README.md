@@ -28,7 +28,8 @@ so `make signoff` ends with an error. The figures in the table below come from r
 unless the row names another run; the bench, coverage and mutant figures come from the RTL of
 commit 54b899b, with the fence, and were run again by c13's sign-off. runs/c13_release.rst tells
 run c13 in full, and runs/index.rst lists every run and its commit. The commits after b59c4a2
-change only README.md, doc/, runs/ and a report script (flow/reports/worst_paths.py).
+change only README.md, doc/, runs/, the figures of the pending row and a report script
+(flow/reports/worst_paths.py).
 
 Closed by run c13:
 
@@ -42,7 +43,7 @@ Closed by run c13:
 - Up to the ECO, run c13 at 12 threads reads as run c12 at 8: the global-route estimates, the
   router's violations after each of its seven iterations, and the extraction before the ECO.
 - CI (`.ci/run`, empty HOME) passed on commit b59c4a2 in 23 minutes (`NUM_CORES=3`) and on
-  05ac4e4 in 14 minutes (`NUM_CORES=4`); the later commits change only README.md and doc/.
+  05ac4e4 in 14 minutes (`NUM_CORES=4`); the later commits change only README.md, doc/ and runs/.
 
 Open:
 
