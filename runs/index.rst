@@ -268,3 +268,15 @@ clocks after it, unless the row says otherwise.
      - 0 router violations; sign-off drc passes
      - 13,360 um2 placed (sign-off record)
      - c13_release.rst
+   * - a2, a2b, a2c
+     - run c13's global-routed database (b59c4a2) with the trial hooks of flow/trials/trunk_walls
+     - detailed routing with walls around every trunk pin window: a2 (walls only) stopped after 2
+       iterations, a2b (walls, global route again) stopped in iteration 7, a2c (walls in the
+       cell's row, global route again) 5 iterations
+     - not read
+     - not read
+     - not read
+     - 0 (a2b, a2c global route)
+     - a2c: 898 router violations after 6 iterations; 31,394 trunk shapes below M5 (c13_eco2: 28,710)
+     - n/a
+     - a2_pin_window_walls.rst

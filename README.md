@@ -28,8 +28,8 @@ so `make signoff` ends with an error. The figures in the table below come from r
 unless the row names another run; the bench, coverage and mutant figures come from the RTL of
 commit 54b899b, with the fence, and were run again by c13's sign-off. runs/c13_release.rst tells
 run c13 in full, and runs/index.rst lists every run and its commit. The commits after b59c4a2
-change only README.md, doc/, runs/, the figures of the pending row and a report script
-(flow/reports/worst_paths.py).
+change only README.md, doc/, runs/, the figures of the pending row, a report script
+(flow/reports/worst_paths.py) and the trial scripts in flow/trials, which no make target runs.
 
 Closed by run c13:
 
@@ -48,13 +48,21 @@ Closed by run c13:
 Open:
 
 - Clock trunk layers: 28,710 trunk shapes below M5 outside the via stacks on run c13_eco2 (run
-  c12_eco2: 28,632; run c9_eco2, whose tree had fewer trunk nets: 20,720). Most are pin escapes
-  inside pin gcells, where the global router gives M1 to M4 guides for the via stack and the
-  detailed router treats guides only as a cost (26,296 are shorter than 0.5 um). Three fixes were
-  tried: trunk guides on M5 and M6 in the flow (in every run since c9, routed on the block), a
-  trunk-first routing pass (runs/t1_trunk_first_routing.rst, stopped on the block in its first of
-  seven passes at a 15 GB bound) and a strap clearance with a one-pass scratch trunk route
-  (runs/t2_strap_clearance.rst, not run on the block). signoff/pending keeps the row.
+  c12_eco2: 28,632; run c9_eco2, whose tree had fewer trunk nets: 20,720). Most are short M2 to M4
+  pieces inside pin gcells, where the global router gives M1 to M4 guides for the via stack and the
+  detailed router treats guides only as a cost (26,296 are shorter than 0.5 um); on run c13's routed
+  database 16,133 of 27,399 touch no pin window of their own net. Four fixes were tried: trunk
+  guides on M5 and M6 in the flow (in every run since c9, routed on the block), a trunk-first
+  routing pass (runs/t1_trunk_first_routing.rst, stopped on the block in its first of seven passes
+  at a 15 GB bound), a strap clearance with a one-pass scratch trunk route
+  (runs/t2_strap_clearance.rst, not run on the block), and routing obstructions just outside every
+  trunk pin window (runs/a2_pin_window_walls.rst, scripts in flow/trials/trunk_walls, not part of
+  the flow). On run c13's global-routed database the walls (form a2c, kept to the trunk cell's row,
+  with a new global route) left 898 router violations after six iterations and 31,394 trunk shapes:
+  they held the pin escapes, but 21,982 of the shapes touch no window of their own net (the router
+  came back down to M3 and M4 on the way between pins). Of the four, two were routed on the block
+  (guides; walls, with violations left), so the exception of three missed attempts judged on a
+  routed database is not met. signoff/pending keeps the row.
 - Time of the whole command at 8 threads. Run c13 took 3 hours 29 minutes at 12 threads (2 hours
   56 minutes of stages, 76.4 minutes of them detailed routing and 38.3 the ECO route); the aim was
   about 4.5 hours at 8 threads, and the whole command has not run at 8 threads. Run c12's stages
@@ -114,7 +122,7 @@ Release 1.0 of kudus_ddp is commit b59c4a2 (tag v1.0) and run c13 (variant c13_e
 - Figures: every figure in the table above that names run c13 or c13_eco2 was read from that
   run's logs and reports.
 - Open with its figure and cause: 28,710 clock trunk shapes below M5 outside the via stacks
-  (signoff/pending, Status), after three fixes tried.
+  (signoff/pending, Status), after the fixes listed there.
 
 ## Repository
 
@@ -125,7 +133,7 @@ Release 1.0 of kudus_ddp is commit b59c4a2 (tag v1.0) and run c13 (variant c13_e
 | tb/ | top-level testbench and reference model |
 | model/ | Murphi models of the message protocol and the combine pipeline (`make model`) |
 | tests/ | unit benches, the four-state reset test, the flow checks |
-| flow/ | rules script, SDC by mode, ORFS configuration, stage runner, floorplan, grid, scan, clock tree, repair, ECO, hand-off and hook scripts |
+| flow/ | rules script, SDC by mode, ORFS configuration, stage runner, floorplan, grid, scan, clock tree, repair, ECO, hand-off and hook scripts; flow/trials holds the scripts of trials that are not part of the flow |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, run records, sign-off summary lines and the layout picture |
