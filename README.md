@@ -42,8 +42,9 @@ Closed by run c13:
   routed, no violation after four passes in 38.3 minutes).
 - Up to the ECO, run c13 at 12 threads reads as run c12 at 8: the global-route estimates, the
   router's violations after each of its seven iterations, and the extraction before the ECO.
-- CI (`.ci/run`, empty HOME) passed on commit b59c4a2 in 23 minutes (`NUM_CORES=3`) and on
-  05ac4e4 in 14 minutes (`NUM_CORES=4`); the later commits change only README.md, doc/ and runs/.
+- CI (`.ci/run`, empty HOME) passed on commit b59c4a2 in 23 minutes (`NUM_CORES=3`), on
+  05ac4e4 in 14 minutes (`NUM_CORES=4`) and on 25dac93 in 17 minutes (`NUM_CORES=12`); the later
+  commits change only README.md.
 
 Open:
 
