@@ -280,3 +280,16 @@ clocks after it, unless the row says otherwise.
      - a2c: 898 router violations after 6 iterations; 31,394 trunk shapes below M5 (c13_eco2: 28,710)
      - n/a
      - a2_pin_window_walls.rst
+   * - t3
+     - run c13's global-routed database (b59c4a2) with the trial scripts of
+       flow/trials/trunk_scratch
+     - trunk nets routed alone on a scratch database with M2 to M4 blocked outside holes at their
+       pins, wires copied as FIXED, then the flow's detailed routing step (0 violations after 7
+       iterations, 1 h 56 min)
+     - not read
+     - not read
+     - not read
+     - 0 (run c13's global route)
+     - t3: 0 router violations; 19,658 trunk shapes below M5 (c13 routed: 27,399)
+     - n/a
+     - t3_trunk_scratch_route.rst

@@ -50,20 +50,20 @@ Open:
 
 - Clock trunk layers: 28,710 trunk shapes below M5 outside the via stacks on run c13_eco2 (run
   c12_eco2: 28,632; run c9_eco2, whose tree had fewer trunk nets: 20,720). Most are short M2 to M4
-  pieces inside pin gcells, where the global router gives M1 to M4 guides for the via stack and the
-  detailed router treats guides only as a cost (26,296 are shorter than 0.5 um); on run c13's routed
-  database 16,133 of 27,399 touch no pin window of their own net. Four fixes were tried: trunk
-  guides on M5 and M6 in the flow (in every run since c9, routed on the block), a trunk-first
-  routing pass (runs/t1_trunk_first_routing.rst, stopped on the block in its first of seven passes
-  at a 15 GB bound), a strap clearance with a one-pass scratch trunk route
-  (runs/t2_strap_clearance.rst, not run on the block), and routing obstructions just outside every
-  trunk pin window (runs/a2_pin_window_walls.rst, scripts in flow/trials/trunk_walls, not part of
-  the flow). On run c13's global-routed database the walls (form a2c, kept to the trunk cell's row,
-  with a new global route) left 898 router violations after six iterations and 31,394 trunk shapes:
-  they held the pin escapes, but 21,982 of the shapes touch no window of their own net (the router
-  came back down to M3 and M4 on the way between pins). Of the four, two were routed on the block
-  (guides; walls, with violations left), so the exception of three missed attempts judged on a
-  routed database is not met. signoff/pending keeps the row.
+  pieces (26,296 are shorter than 0.5 um). Five fixes were tried, three of them judged on a routed
+  database of the block, and all three missed: trunk guides on M5 and M6 in the flow (every run
+  since c9); routing obstructions just outside every trunk pin window (runs/a2_pin_window_walls.rst,
+  form a2c: 31,394 shapes, 898 router violations left); and the trunk routed alone on a scratch
+  database with M2 to M4 blocked outside holes at the trunk pins, its wires copied into the block
+  as FIXED before the flow's detailed routing (runs/t3_trunk_scratch_route.rst, run t3: 19,658
+  shapes with no router violation, 28% fewer than run c13's routed database; the best figure, from
+  trial scripts in flow/trials/trunk_scratch that are not part of the flow). Two more stopped
+  short of a routed database: a trunk-first routing pass (runs/t1_trunk_first_routing.rst) and a
+  strap clearance with a scratch trunk pass on the example design (runs/t2_strap_clearance.rst).
+  Cause, as run t3 reads it: the detailed router takes one layer range for all nets, and the trunk
+  pins stand so close (12,029 of 12,669 holes touch or near another net's) that the via stacks'
+  short M2 to M4 pieces reach into neighbouring pins' windows (13,961 of t3's shapes) or run up to
+  72 nm beyond their own (4,286). signoff/pending keeps the row with these figures.
 - Time of the whole command at 8 threads. Run c13 took 3 hours 29 minutes at 12 threads (2 hours
   56 minutes of stages, 76.4 minutes of them detailed routing and 38.3 the ECO route); the aim was
   about 4.5 hours at 8 threads, and the whole command has not run at 8 threads. Run c12's stages
@@ -94,7 +94,7 @@ signoff/pending lists what is open with its figure.
 | Outline | height 1.4 times width, 50% start | 181.44 x 254.88 um, 49.4% at floorplan, 52.4% final | runs p2, c13_eco2 |
 | Signal layers | M1 to M7 outside reserved tracks | global route on M2 to M7 with the reserved tracks taken out, no overflow; detailed and ECO route with no router violation; sign-off routing and drc pass | runs c13, c13_eco2 |
 | Static IR drop | at most 3% per rail | VDD 1.57% (11.0 mV), VSS 1.90% (13.3 mV) with 120 feed points per rail | run c13_eco2, sign-off ir |
-| Reserved tracks, clock layers, padding | zero violations | no shape on a reserved track, padding intact on 25,055 cells; 28,710 clock trunk shapes below M5 outside the via stacks' reach of 0.082 um (28,632 in run c12_eco2, 20,720 in run c9_eco2) | run c13_eco2, tests/signoff/manufacturability.tcl, open |
+| Reserved tracks, clock layers, padding | zero violations | no shape on a reserved track, padding intact on 25,055 cells; 28,710 clock trunk shapes below M5 outside the via stacks' reach of 0.082 um (28,632 in run c12_eco2, 20,720 in run c9_eco2; 19,658 in trial run t3, not in the flow) | run c13_eco2, tests/signoff/manufacturability.tcl, open |
 | Size | about 48,000 instances | 71,035 synthesized cells; 87,236 standard cells in the final layout; 87,013 core cells after global routing in run c12 (100,321 in run c11, 93,261 in run c9) | runs c12, c13_eco2 |
 | Coverage | 90% lines and branches | 99.0% lines, 97.95% branches | sign-off of run c13_eco2, RTL of commit 54b899b |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off of run c13_eco2, RTL of commit 54b899b |
@@ -123,7 +123,8 @@ Release 1.0 of kudus_ddp is commit b59c4a2 (tag v1.0) and run c13 (variant c13_e
 - Figures: every figure in the table above that names run c13 or c13_eco2 was read from that
   run's logs and reports.
 - Open with its figure and cause: 28,710 clock trunk shapes below M5 outside the via stacks
-  (signoff/pending, Status), after the fixes listed there.
+  (signoff/pending, Status), after the fixes listed there; the best trial (run t3, not in the flow)
+  left 19,658.
 
 ## Repository
 
