@@ -41,7 +41,8 @@ Checks of the scripts
   copy".
 - The obstructions of holes.py were compared with the holes by sampling 200,000 random points on
   the die and 15,000 points next to holes on each layer: every point lies in exactly one of a hole
-  or an obstruction (0 misses).
+  or an obstruction (0 misses). The dump of route_scratch.tcl gained the net's id after run t3;
+  the scripts as committed write t3's 43,504 obstructions again, line for line.
 
 A layer range alone does not serve
 ----------------------------------
