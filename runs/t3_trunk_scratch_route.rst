@@ -41,7 +41,9 @@ Checks of the scripts
   copy".
 - The obstructions of holes.py were compared with the holes by sampling 200,000 random points on
   the die and 15,000 points next to holes on each layer: every point lies in exactly one of a hole
-  or an obstruction (0 misses). The dump of route_scratch.tcl gained the net's id after run t3;
+  or an obstruction (0 misses). In the exclusive form no two holes of different nets lie closer
+  than the layer's spacing, and every pin box lies inside its own hole (checked for every pair, on
+  each layer). The dump of route_scratch.tcl gained the net's id after run t3;
   the scripts as committed write t3's 43,504 obstructions again, line for line.
 
 A layer range alone does not serve
@@ -79,6 +81,10 @@ Scratch routes
      - 43,504 (14,754 / 14,856 / 13,894)
      - 3,166 (13.8 min), 513 (17.0 min), 454 (4.3 min)
      - 35.4 min, 23.1 GB resident
+   * - t4: as t3, but holes of different nets cut apart (``--exclusive``)
+     - 93,115 (30,610 / 30,607 / 31,898)
+     - 27,430 (14.7 min), 23,977 (20.4 min), 22,963 (14.6 min)
+     - 50.0 min, 23.5 GB resident
 
 The markers of t3's last report (454, after the third iteration): 280 a trunk wire against an
 obstruction (263 of them on M4), 125 a trunk net against a supply wire, 19 two trunk nets, 29 naming
@@ -123,6 +129,35 @@ joined into one region, and a net ran its short M2 to M4 pieces through its neig
 the router did not keep the assumed clearance from the obstructions: the pieces inside their own
 hole run out to the hole's edge (on t3's routed database up to 72 nm beyond the window on M4,
 median 29 nm, and up to 31 nm on M2 and M3).
+
+Holes cut apart (t4)
+--------------------
+
+The second form cuts the holes of different nets apart, so that no wire can pass from one net's
+hole into another's: where two holes would overlap or come closer than the layer's spacing, each
+is cut back to its own side of the midline between the two pin boxes, half a spacing short of it.
+12,029 of the 12,669 M2 holes (11,995 on M3, 12,473 on M4) were cut. The scratch route then kept
+22,963 violations after three iterations (18,930 of the 27,430 after the first were on M4). The
+last report's 22,382 markers are 20,464 with an obstruction (M4 16,071, M3 2,226, M2 2,167), 1,271
+with a supply wire, 612 between trunk nets and 35 with a pin, and name 3,759 trunk nets: the cut
+holes leave the via stacks' M4 pieces too little room, by the router's count; which geometry binds
+was not traced.
+
+The manufacturability report's count on t4's scratch database:
+
+.. code-block:: text
+
+   clock layers: 134843 trunk shapes below M5, 126940 of them pin access within 0.082 um
+   clock layers: misses on 1450 nets, by layer: M1 0, M2 1182, M3 2278, M4 4443
+   FAIL: 7903 clock trunk shapes below M5 away from any pin
+
+The 1,841 nets that no marker names carry 177 of these misses; the copy rule of copy_wires.tcl
+would copy only them and leave 3,759 nets to the flow's router, so t4 was not routed on the block.
+A marker against an obstruction names no shape of the block, where the obstructions are gone;
+only markers between nets, with a supply wire or with a pin would stay as violations of FIXED
+wires. Under that rule 4,667 nets could be copied, carrying 5,199 misses, and
+933 would go to the flow's router (in run t3 the 191 nets left out came out with 2,699 misses).
+That rule and its full route were not run.
 
 Routes of the block with the copied trunk
 -----------------------------------------

@@ -57,7 +57,9 @@ Open:
   database with M2 to M4 blocked outside holes at the trunk pins, its wires copied into the block
   as FIXED before the flow's detailed routing (runs/t3_trunk_scratch_route.rst, run t3: 19,658
   shapes with no router violation, 28% fewer than run c13's routed database; the best figure, from
-  trial scripts in flow/trials/trunk_scratch that are not part of the flow). Two more stopped
+  trial scripts in flow/trials/trunk_scratch that are not part of the flow; a second form with the
+  holes of different nets cut apart, t4, left 3,759 nets with router markers on its scratch
+  database and was not routed on the block). Two more stopped
   short of a routed database: a trunk-first routing pass (runs/t1_trunk_first_routing.rst) and a
   strap clearance with a scratch trunk pass on the example design (runs/t2_strap_clearance.rst).
   Cause, as run t3 reads it: the detailed router takes one layer range for all nets, and the trunk
