@@ -157,7 +157,9 @@ A marker against an obstruction names no shape of the block, where the obstructi
 only markers between nets, with a supply wire or with a pin would stay as violations of FIXED
 wires. Under that rule 4,667 nets could be copied, carrying 5,199 misses, and
 933 would go to the flow's router (in run t3 the 191 nets left out came out with 2,699 misses).
-That rule and its full route were not run.
+copy_wires.tcl has that rule (``KUDUS_SCRATCH_KEEP_OBSTRUCTED=1``): a copy of t4's
+scratch wires into run c13's global-routed database with it copied 4,667 nets and left 933 out,
+each copied net's shapes equal. Its full route was not run.
 
 Routes of the block with the copied trunk
 -----------------------------------------

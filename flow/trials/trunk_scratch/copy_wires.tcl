@@ -2,9 +2,10 @@
 # Copies the wires of the trunk scratch route (route_scratch.tcl) into the loaded block as FIXED
 # wires, so that the detailed route of the block keeps them and routes every other net around
 # them. A net named in any marker of the scratch route's violation report is left out and keeps
-# its guides for the ordinary route. Each copied net's shapes are compared with the scratch
-# wire's; a difference stops the run. Inputs: KUDUS_SCRATCH_WORK (folder with scratch_routed.odb
-# and scratch_drc.rpt).
+# its guides for the ordinary route; with KUDUS_SCRATCH_KEEP_OBSTRUCTED=1 markers against an
+# obstruction leave no net out. Each copied net's shapes are compared with the scratch wire's; a
+# difference stops the run. Inputs: KUDUS_SCRATCH_WORK (folder with scratch_routed.odb and
+# scratch_drc.rpt).
 source [file join [file dirname [info script]] trunk_nets.tcl]
 
 proc copy_shapes {wire} {
@@ -149,11 +150,16 @@ set scratch_block [[$copy_db getChip] getBlock]
 
 set report [file join $copy_work scratch_drc.rpt]
 if {![file isfile $report]} { error "copy_wires: no report $report" }
+# With KUDUS_SCRATCH_KEEP_OBSTRUCTED=1 (second rule), a marker against an obstruction leaves no
+# net out: it names no shape of the block, where the obstructions are gone.
+set keep_obstructed [expr {[info exists ::env(KUDUS_SCRATCH_KEEP_OBSTRUCTED)] && $::env(KUDUS_SCRATCH_KEEP_OBSTRUCTED)}]
 set marked [dict create]
 set handle [open $report]
 while {[gets $handle line] >= 0} {
   if {![regexp {^\s*srcs:} $line]} continue
-  foreach token [regexp -all -inline {\S+} $line] {
+  set tokens [regexp -all -inline {\S+} $line]
+  if {$keep_obstructed && "obstruction:" in $tokens} continue
+  foreach token $tokens {
     if {[string match net:* $token]} { dict set marked [string range $token 4 end] 1 }
   }
 }
