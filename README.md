@@ -43,8 +43,9 @@ Closed by run c13:
 - Up to the ECO, run c13 at 12 threads reads as run c12 at 8: the global-route estimates, the
   router's violations after each of its seven iterations, and the extraction before the ECO.
 - CI (`.ci/run`, empty HOME) passed on commit b59c4a2 in 23 minutes (`NUM_CORES=3`), on
-  05ac4e4 in 14 minutes (`NUM_CORES=4`) and on 25dac93 in 17 minutes (`NUM_CORES=12`); the later
-  commits change only README.md.
+  05ac4e4 in 14 minutes (`NUM_CORES=4`), on 25dac93 in 17 minutes (`NUM_CORES=12`) and on
+  9cf3f31 in 25 minutes (`NUM_CORES=3`, beside a routing trial); the later commits change only
+  README.md, runs/, the pending row's text and the trial scripts in flow/trials/trunk_scratch.
 
 Open:
 
