@@ -293,3 +293,15 @@ clocks after it, unless the row says otherwise.
      - t3: 0 router violations; 19,658 trunk shapes below M5 (c13 routed: 27,399)
      - n/a
      - t3_trunk_scratch_route.rst
+   * - t5
+     - run c13's global-routed database (b59c4a2) with the trial scripts of
+       flow/trials/trunk_scratch
+     - t4's scratch wires copied as FIXED under the second copy rule (4,667 nets), then the flow's
+       detailed routing step at 14 threads (0 violations after 7 iterations, 1 h 48 min)
+     - not read
+     - not read
+     - not read
+     - 0 (run c13's global route)
+     - t5: 0 router violations; 14,455 trunk shapes below M5 (c13 routed: 27,399)
+     - n/a
+     - t3_trunk_scratch_route.rst

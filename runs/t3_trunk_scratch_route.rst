@@ -159,7 +159,7 @@ wires. Under that rule 4,667 nets could be copied, carrying 5,199 misses, and
 933 would go to the flow's router (in run t3 the 191 nets left out came out with 2,699 misses).
 copy_wires.tcl has that rule (``KUDUS_SCRATCH_KEEP_OBSTRUCTED=1``): a copy of t4's
 scratch wires into run c13's global-routed database with it copied 4,667 nets and left 933 out,
-each copied net's shapes equal. Its full route was not run.
+each copied net's shapes equal. Run t5 routed the block with that copy (below).
 
 Routes of the block with the copied trunk
 -----------------------------------------
@@ -236,6 +236,27 @@ manufacturability report (``make check-manufacturability``) on t3's routed datab
 The copied nets keep their scratch wires, so their misses are the scratch route's own, shape for
 shape. This form misses the report: the holes bounded the trunk to the pins' surroundings, not to
 each net's windows.
+
+Route t5 took t4's scratch wires with the second copy rule (``KUDUS_SCRATCH_KEEP_OBSTRUCTED=1``):
+4,667 trunk nets copied as FIXED, 933 left out. At 14 threads the router left 30,168 / 2,773 /
+1,434 / 43 / 1 / 1 / 0 violations after its seven iterations (27.2, 38.0, 24.7, 8.6, 6.5, 0.0 and
+1.3 min); the step took 1 hour 48 minutes, 39.4 GB resident at its peak, 620,406 um of wire. The
+manufacturability report on its routed database:
+
+.. code-block:: text
+
+   reserved tracks: shapes on them: signal 0, clock 0, special 0, pins 0, macros 0
+   clock layers: 129794 trunk shapes below M5, 115339 of them pin access within 0.082 um
+   clock layers: misses on 1942 nets, by layer: M1 0, M2 2363, M3 4523, M4 7569
+   clock layers: misses by class: root 2437, gate input 80, gate output 5744, mixed 0, other 6194
+   clock layers: misses by length: under 0.5 um 13957, 0.5 to 2 um 483, over 2 um 15
+   FAIL: 14455 clock trunk shapes below M5 away from any pin
+   padding: 25055 padded cells in 928 rows, 0 neighbours closer than one site (0.054 um)
+
+14,455 trunk shapes, the fewest of any routed database (run c13 routed: 27,399; t3: 19,658), with
+no router violation. The 4,667 copied nets carry 5,199 of them (2,933 into another trunk net's
+window, 2,117 inside their own hole beyond the window, 149 elsewhere); the 933 nets left to the
+flow's router carry 9,256 (on 890 nets, about ten each). The report still fails.
 
 What was not done
 -----------------

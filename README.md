@@ -57,10 +57,10 @@ Open:
   form a2c: 31,394 shapes, 898 router violations left); and the trunk routed alone on a scratch
   database with M2 to M4 blocked outside holes at the trunk pins, its wires copied into the block
   as FIXED before the flow's detailed routing (runs/t3_trunk_scratch_route.rst, run t3: 19,658
-  shapes with no router violation, 28% fewer than run c13's routed database; the best figure, from
-  trial scripts in flow/trials/trunk_scratch that are not part of the flow; a second form with the
-  holes of different nets cut apart, t4, left 3,759 nets with router markers on its scratch
-  database and was not routed on the block). Two more stopped
+  shapes with no router violation, 28% fewer than run c13's routed database; a second form with
+  the holes of different nets cut apart, copying also the nets whose scratch markers are only
+  against obstructions, run t5: 14,455 shapes with no router violation, the best figure; trial
+  scripts in flow/trials/trunk_scratch, not part of the flow). Two more stopped
   short of a routed database: a trunk-first routing pass (runs/t1_trunk_first_routing.rst) and a
   strap clearance with a scratch trunk pass on the example design (runs/t2_strap_clearance.rst).
   Cause, as run t3 reads it: the detailed router takes one layer range for all nets, and the trunk
@@ -97,7 +97,7 @@ signoff/pending lists what is open with its figure.
 | Outline | height 1.4 times width, 50% start | 181.44 x 254.88 um, 49.4% at floorplan, 52.4% final | runs p2, c13_eco2 |
 | Signal layers | M1 to M7 outside reserved tracks | global route on M2 to M7 with the reserved tracks taken out, no overflow; detailed and ECO route with no router violation; sign-off routing and drc pass | runs c13, c13_eco2 |
 | Static IR drop | at most 3% per rail | VDD 1.57% (11.0 mV), VSS 1.90% (13.3 mV) with 120 feed points per rail | run c13_eco2, sign-off ir |
-| Reserved tracks, clock layers, padding | zero violations | no shape on a reserved track, padding intact on 25,055 cells; 28,710 clock trunk shapes below M5 outside the via stacks' reach of 0.082 um (28,632 in run c12_eco2, 20,720 in run c9_eco2; 19,658 in trial run t3, not in the flow) | run c13_eco2, tests/signoff/manufacturability.tcl, open |
+| Reserved tracks, clock layers, padding | zero violations | no shape on a reserved track, padding intact on 25,055 cells; 28,710 clock trunk shapes below M5 outside the via stacks' reach of 0.082 um (28,632 in run c12_eco2, 20,720 in run c9_eco2; 14,455 in trial run t5, not in the flow) | run c13_eco2, tests/signoff/manufacturability.tcl, open |
 | Size | about 48,000 instances | 71,035 synthesized cells; 87,236 standard cells in the final layout; 87,013 core cells after global routing in run c12 (100,321 in run c11, 93,261 in run c9) | runs c12, c13_eco2 |
 | Coverage | 90% lines and branches | 99.0% lines, 97.95% branches | sign-off of run c13_eco2, RTL of commit 54b899b |
 | Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off of run c13_eco2, RTL of commit 54b899b |
@@ -127,7 +127,7 @@ Release 1.0 of kudus_ddp is commit b59c4a2 (tag v1.0) and run c13 (variant c13_e
   run's logs and reports.
 - Open with its figure and cause: 28,710 clock trunk shapes below M5 outside the via stacks
   (signoff/pending, Status), after the fixes listed there; the best trial (run t3, not in the flow)
-  left 19,658.
+  left 14,455 (run t5).
 
 ## Repository
 
