@@ -140,13 +140,18 @@ handoff-compare:
 # 'make check-manufacturability SIGNOFF_DB=$(RESULTS)/3_place.odb KUDUS_PLACED_ONLY=1'.
 SIGNOFF_DB ?= $(RESULTS)/6_final.odb
 
-.PHONY: check-scan check-manufacturability check-clock-tree check-cell-mix check-own
+.PHONY: check-scan check-manufacturability trunk-census check-clock-tree check-cell-mix check-own
 
 check-scan:
 	bash tests/signoff/scan_shift.sh $(SIGNOFF_DB)
 
 check-manufacturability:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/signoff/manufacturability.tcl RUN_LOG_NAME_STEM=check_manufacturability \
+		KUDUS_CHECK_DB=$(SIGNOFF_DB)
+
+# Sorts the clock trunk of any database from the tree on (a report, not a check)
+trunk-census:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/reports/trunk_census.tcl RUN_LOG_NAME_STEM=trunk_census \
 		KUDUS_CHECK_DB=$(SIGNOFF_DB)
 
 # One corner a session, so that a generated clock's latency does not mix them
