@@ -7,9 +7,11 @@ set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Test mode: the test mux passes core_clk to the register domain, so every register runs on core_clk
-# and the divided clock reaches none. scan_en stays free, so that shift and capture are both timed.
-set_case_analysis 1 [get_ports test_mode]
+# Test mode: the divider gate's test enable passes every core_clk pulse, so every register runs on
+# core_clk and the divided clock reaches none. scan_en stays free, so that shift and capture are both
+# timed. test_mode stays free too. Held at 1 by case analysis, it makes OpenSTA drop the divider gate's
+# only rising CLK to GCLK arc in favour of a conditional falling one, and no CSR register would be
+# timed. Free, it is timed into the gate's SE pin against its port budget.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
