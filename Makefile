@@ -91,7 +91,7 @@ stage-picture:
 
 # HAND-OFF VIEWS
 # Everything lies in HANDOFF_DIR beside the final database of VARIANT: the GDS, the netlist, the
-# abstract LEF, the pin order, the SDC by mode and corner, a Liberty view and sign-off's SPEF per
+# abstract LEF, the pin order, the SDC and the Liberty view by mode and corner, sign-off's SPEF per
 # corner, and the rules script. Timing views and constraints are written one corner a session,
 # since with both loaded the fast view gets slow clock-to-output times.
 HANDOFF_DIR        ?= $(RESULTS)/handoff
@@ -105,11 +105,11 @@ $(BUILD)/signoff/$(VARIANT)_extraction/parasitics/SS.spef: $(RESULTS)/6_final.od
 .PHONY: handoff handoff-compare
 handoff: platform $(HANDOFF_PARASITICS)/SS.spef
 	mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/timing_view.tcl RUN_LOG_NAME_STEM=handoff_slow \
-		CORNERS=slow KUDUS_HANDOFF_SPEF=$(HANDOFF_PARASITICS)/SS.spef
-	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/timing_view.tcl RUN_LOG_NAME_STEM=handoff_fast \
-		CORNERS=fast KUDUS_HANDOFF_SPEF=$(HANDOFF_PARASITICS)/FF.spef
 	for mode in func shift; do \
+		$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/timing_view.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_view_slow \
+			CORNERS=slow KUDUS_HANDOFF_MODE=$$mode KUDUS_HANDOFF_SPEF=$(HANDOFF_PARASITICS)/SS.spef || exit 1; \
+		$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/timing_view.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_view_fast \
+			CORNERS=fast KUDUS_HANDOFF_MODE=$$mode KUDUS_HANDOFF_SPEF=$(HANDOFF_PARASITICS)/FF.spef || exit 1; \
 		$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_slow \
 			CORNERS=slow KUDUS_HANDOFF_MODE=$$mode KUDUS_HANDOFF_SPEF=$(HANDOFF_PARASITICS)/SS.spef || exit 1; \
 		$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/mode_sdc.tcl RUN_LOG_NAME_STEM=handoff_$${mode}_fast \
@@ -122,17 +122,22 @@ handoff: platform $(HANDOFF_PARASITICS)/SS.spef
 	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/kudus_ddp.v
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/kudus_ddp.gds
 	cp flow/rules/apply_rules.py $(HANDOFF_DIR)/apply_rules.py
-	rm -f $(HANDOFF_DIR)/handoff_func.sdc
+	rm -f $(HANDOFF_DIR)/handoff_func.sdc $(HANDOFF_DIR)/handoff_shift.sdc
 	python3 tests/signoff/abstract_tracks.py $(HANDOFF_DIR)/kudus_ddp.lef --rules $(BUILD)/platform/reserved_tracks.json
 
-# The Liberty views against the block's own STA on the same SPEF, one corner a session
+# The Liberty views against the block's own STA on the same SPEF, one mode and corner a session.
+# Every comparison runs, so that one failure does not hide the others.
 handoff-compare:
-	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/compare_liberty.tcl RUN_LOG_NAME_STEM=handoff_compare_slow \
-		CORNERS=slow KUDUS_HANDOFF_SPEF=$(abspath $(HANDOFF_DIR))/kudus_ddp_slow.spef \
-		KUDUS_COMPARE_SDC=$(abspath $(HANDOFF_DIR))/kudus_ddp_func_slow.sdc
-	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/compare_liberty.tcl RUN_LOG_NAME_STEM=handoff_compare_fast \
-		CORNERS=fast KUDUS_HANDOFF_SPEF=$(abspath $(HANDOFF_DIR))/kudus_ddp_fast.spef \
-		KUDUS_COMPARE_SDC=$(abspath $(HANDOFF_DIR))/kudus_ddp_func_fast.sdc
+	status=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff/compare_liberty.tcl \
+				RUN_LOG_NAME_STEM=handoff_compare_$${mode}_$$corner CORNERS=$$corner KUDUS_HANDOFF_MODE=$$mode \
+				KUDUS_HANDOFF_SPEF=$(abspath $(HANDOFF_DIR))/kudus_ddp_$$corner.spef \
+				KUDUS_COMPARE_SDC=$(abspath $(HANDOFF_DIR))/kudus_ddp_$${mode}_$$corner.sdc || status=1; \
+		done; \
+	done; \
+	exit $$status
 
 # OWN SIGN-OFF CHECKS
 # They judge the final database unless SIGNOFF_DB names another, for example

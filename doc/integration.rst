@@ -431,6 +431,9 @@ reserved-track check on the new LEF.
    * - kudus_ddp_slow.lib, kudus_ddp_fast.lib
      - timing views, func mode, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
      - flow/handoff/timing_view.tcl
+   * - kudus_ddp_shift_slow.lib, kudus_ddp_shift_fast.lib
+     - timing views, shift mode, SS and FF
+     - flow/handoff/timing_view.tcl
    * - kudus_ddp_slow.spef, kudus_ddp_fast.spef
      - sign-off's extraction of the final layout
      - copy of sign-off's SPEF
@@ -459,11 +462,106 @@ Liberty views
 -------------
 
 The views are written by OpenSTA (write_timing_model) on the final database and sign-off's SPEF,
-in the func mode and one corner a session, because with both corners loaded the fast view gets
-slow clock-to-output times. ``make handoff-compare VARIANT=<variant>`` times the block itself on the
-same SPEF under the hand-off SDC and writes kudus_ddp_liberty_compare_slow.txt and _fast.txt
-beside the views (flow/handoff/compare_liberty.tcl). Measured on run c13_eco2, the views differ from
-the block's STA as follows.
+one mode and corner a session, because with both corners loaded the fast view gets slow
+clock-to-output times. The chip loads kudus_ddp_<corner>.lib in the func mode and
+kudus_ddp_shift_<corner>.lib in shift mode. Every arc refers to the core_clk pin, since a model
+can hold no internal clock.
+
+.. list-table:: Arcs by mode
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - ports
+     - func view
+     - shift view
+   * - ``toe_``, ``dma_``, ``sgl_``, ``evt_``, core_rst_n, reg_clk_phase
+     - setup and hold, clock to output
+     - setup and hold, clock to output
+   * - ``csr_``, reg_rst_n
+     - setup and hold, clock to output, with a multicycle path of 2 at the chip
+     - setup and hold, clock to output
+   * - scan_in
+     - setup and hold, not used
+     - setup and hold
+   * - scan_en
+     - none, held at 0
+     - setup and hold
+   * - scan_out
+     - clock to output, not used
+     - clock to output
+   * - test_mode
+     - none, held at 0
+     - none, held at 1
+
+Ports that no register reads or drives have no arc in either view: csr_awaddr[1:0] and
+csr_araddr[1:0] (the registers are word addressed) and the constant outputs (dma_awsize,
+dma_awburst, dma_awcache, dma_awprot, 38 bits of sgl_req_data and evt_data[21:20]).
+
+Register clock ports
+~~~~~~~~~~~~~~~~~~~~
+
+write_timing_model ties a check or a clock-to-output time only to a clock on a port of the block.
+reg_clk is defined on the divider gate's output (u_clock.u_divider_gate.u_icg/GCLK), so the tool
+found the margins of every CSR register and then dropped them. The views of run c13_eco2 therefore
+have no arcs on the ``csr_`` ports and reg_rst_n, and none on scan_in[0] to scan_in[4], whose chains
+begin with CSR registers. flow/handoff/timing_view.tcl now takes reg_clk out of the func SDC before
+it writes the view. core_clk then reaches the CSR registers through the same gate with the same
+latency, and their arcs refer to the core_clk pin.
+
+The CSR registers take and change data only on reg_clk edges, every second core_clk edge, and
+reg_clk_phase aligns these edges with the rising edges of the chip's register clock. The view's
+checks stand on every core_clk edge, so without an exception the chip would time the CSR interface
+in 943 ps instead of 1,886 ps. In the func mode the chip times the ``csr_`` ports and reg_rst_n
+against core_clk at the block's pin with a multicycle path of 2 for setup and 1 for hold. The
+multiplier counts core_clk cycles at the block's end of the path, the capture side for inputs and
+the launch side for outputs.
+
+.. code-block:: tcl
+
+   set inputs [get_pins -filter "direction == input" [list $ddp/csr_* $ddp/reg_rst_n]]
+   set outputs [get_pins -filter "direction == output" $ddp/csr_*]
+   set_multicycle_path 2 -setup -end -to $inputs
+   set_multicycle_path 1 -hold -end -to $inputs
+   set_multicycle_path 2 -setup -start -through $outputs
+   set_multicycle_path 1 -hold -start -through $outputs
+
+Here ``$ddp`` is the block instance. On a small test chip (a register clock divided by two from
+core_clk, one CSR master flop on each side of the func view at SS) these lines move the setup
+relation of csr_awvalid and csr_bvalid from 943 ps to 1,886 ps and keep both hold checks on the
+launching edge. The budgets of the port table (849 ps outside for ``csr_``, 943 ps for reg_rst_n)
+still apply.
+
+Shift view
+~~~~~~~~~~
+
+The shift view is written under the shift SDC (scan_en free, core_clk 10 ns), and the chip times
+it single cycle on core_clk. test_mode is left free in that SDC, because with test_mode held at 1
+by case analysis OpenSTA disables the divider gate's only rising CLK to GCLK arc, and the CSR
+registers would see only falling clock edges and be timed neither in the view nor by the block's
+STA. The view adds a false path from test_mode, which is a static pin and has no arc.
+
+In the func view scan_in keeps its setup and hold arcs, since scan_en at 0 leaves the scan flops'
+SI checks in place, and scan_out keeps its clock-to-output arcs. The scan ports carry nothing in the
+func mode, and the chip need not time them there.
+
+Comparison with the block's STA
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-compare VARIANT=<variant>`` times the block itself on the same SPEF under the
+hand-off SDC of each mode and writes kudus_ddp_liberty_compare_<corner>.txt (func) and
+kudus_ddp_liberty_compare_shift_<corner>.txt beside the views (flow/handoff/compare_liberty.tcl).
+The bare STA in these tables leaves out the driving cell, the derates, the clock uncertainty and
+the clock reconvergence credit, none of which the view holds. The credit matters for the CSR
+inputs only, because STA launches them from a reference register below the divider gate.
+
+A comparison fails when a setup or hold figure of the view lies more than 1.0 ps from the bare
+STA, or when a compared port has no arc in the view or no path in STA. Clock-to-output times must
+exist but are not judged, and the earliest output change is not in the view at all.
+``make handoff-compare`` runs all four comparisons and fails if any of them does. It compares 24
+ports in the func mode (``toe_``, ``dma_``, ``sgl_``, ``evt_``, seven ``csr_`` ports and reg_rst_n)
+and 11 in shift mode (scan_en, scan_in[0] to scan_in[7], scan_out[0] and scan_out[7]).
+
+Measured on run c13_eco2, the func views differ from the block's STA on the core ports as follows.
 
 - They leave out the 5% derates and the clock uncertainty (28 ps setup, 8 ps hold), take an ideal
   slew at core_clk and have no driver on the inputs. Their setup and hold figures are therefore 27
@@ -480,15 +578,6 @@ the block's STA as follows.
   to 206 ps (SS) and 124 ps (FF) sooner than the view says (dma_awvalid). The chip's hold checks
   on block outputs must use the block's minimum output budget instead (minimum output delay 0
   against the reference register).
-- The ``csr_`` ports and reg_rst_n have no timing arcs in either view. Their registers run on
-  reg_clk, a generated clock on an internal pin (u_clock.u_divider_gate.u_icg/GCLK), which
-  write_timing_model does not tie to a port. The chip times the CSR interface with the hand-off SDC
-  and the flat netlist and SPEF, or with the budgets of the port table.
-- For the same reason scan_in[0] to scan_in[4] have no arcs: in run c13_eco2 their chains begin
-  with CSR registers (u_csr), which run on reg_clk. scan_en and test_mode are held at 0 in the func
-  mode, and the constant outputs (dma_awsize, dma_awburst, dma_awcache, dma_awprot, 38 bits of
-  sgl_req_data and evt_data[21:20]) have no arcs either. Shift mode is timed with the shift SDC and
-  the netlist.
 
 .. list-table:: View against block STA, run c13_eco2 (ps)
    :header-rows: 1
@@ -566,3 +655,68 @@ the block's STA as follows.
      - 506.9
      - 309.3
      - 325.3
+
+The new arcs were first written on the clock-tree database of run c14 (4_cts.odb) with
+placement-estimated parasitics, since no final database of a run with them existed yet. The table
+gives their range over each port group, with clock-to-output times at the 4 fF load of the SDC. The
+shift view gives the same figures, to 0.1 ps, for every port that both views time. All four
+comparisons pass, every setup and hold figure within 0.0 ps of the bare STA (38 judged figures in
+the func mode and 20 in shift mode at each corner), and the ``csr_`` clock-to-output times lie
+within 4.6 ps at SS and 2.3 ps at FF. Given the views of that database as the old script writes
+them, the comparison fails on every ``csr_`` figure and on reg_rst_n (13 of 38, no arc), and on
+scan_in[0] to scan_in[4] in shift mode (10 of 20) when test_mode is held at 1.
+
+.. list-table:: New arcs, run c14 clock-tree database, estimated parasitics (ps)
+   :header-rows: 1
+   :widths: 24 12 24 20 20
+
+   * - ports
+     - view
+     - figure
+     - SS
+     - FF
+   * - ``csr_`` inputs (61)
+     - func
+     - setup
+     - -280.6 to 184.0
+     - -234.8 to 50.6
+   * - ``csr_`` inputs (61)
+     - func
+     - hold
+     - 240.9 to 341.2
+     - 219.2 to 272.5
+   * - ``csr_`` outputs (41)
+     - func
+     - clock to output
+     - 512.0 to 825.0
+     - 360.8 to 538.6
+   * - reg_rst_n
+     - func
+     - setup
+     - -185.9
+     - -173.1
+   * - reg_rst_n
+     - func
+     - hold
+     - 252.4
+     - 208.3
+   * - scan_in[0] to scan_in[4]
+     - shift
+     - setup
+     - -193.0 to -130.3
+     - -138.5 to -93.3
+   * - scan_in[0] to scan_in[4]
+     - shift
+     - hold
+     - 190.6 to 254.7
+     - 141.8 to 180.5
+   * - scan_en
+     - shift
+     - setup
+     - 404.2
+     - 279.8
+   * - scan_en
+     - shift
+     - hold
+     - 195.5
+     - 189.3

@@ -1,24 +1,38 @@
 # LIBERTY VIEW AGAINST THE BLOCK'S OWN STA
-foreach variable {RESULTS_DIR DESIGN_NAME SCRIPTS_DIR CORNERS KUDUS_HANDOFF_SPEF KUDUS_COMPARE_SDC} {
+foreach variable {RESULTS_DIR DESIGN_NAME SCRIPTS_DIR CORNERS KUDUS_HANDOFF_MODE KUDUS_HANDOFF_SPEF KUDUS_COMPARE_SDC} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} { error "compare_liberty: $variable is not set" }
 }
 if {[llength $::env(CORNERS)] != 1} { error "compare_liberty: one corner a session, not '$::env(CORNERS)'" }
 set view_corner $::env(CORNERS)
+set mode $::env(KUDUS_HANDOFF_MODE)
 set out_dir $::env(RESULTS_DIR)
 if {[info exists ::env(KUDUS_HANDOFF_DIR)] && $::env(KUDUS_HANDOFF_DIR) ne ""} { set out_dir $::env(KUDUS_HANDOFF_DIR) }
-set view [file join $out_dir $::env(DESIGN_NAME)_$view_corner.lib]
+set suffix [expr {$mode eq "func" ? "" : "_$mode"}]_$view_corner
+set view [file join $out_dir $::env(DESIGN_NAME)$suffix.lib]
 if {[info exists ::env(KUDUS_COMPARE_LIB)] && $::env(KUDUS_COMPARE_LIB) ne ""} { set view $::env(KUDUS_COMPARE_LIB) }
 foreach file [list $view $::env(KUDUS_HANDOFF_SPEF) $::env(KUDUS_COMPARE_SDC)] {
   if {![file isfile $file]} { error "compare_liberty: no file $file" }
 }
 
-set ports {
-  toe_tvalid toe_tdata[0] toe_tuser_pdu[0] toe_tready
-  dma_wready dma_bid[0] dma_awvalid dma_wdata[0]
-  sgl_fill_valid sgl_fill_data[0] sgl_req_ready sgl_req_valid sgl_req_data[10]
-  evt_ready evt_valid evt_data[0]
-  csr_awvalid csr_wdata[0] csr_bvalid csr_rdata[0]
-  scan_en scan_in[0] scan_out[0]
+# PORTS BY MODE
+switch -- $mode {
+  func {
+    set ports {
+      toe_tvalid toe_tdata[0] toe_tuser_pdu[0] toe_tready
+      dma_wready dma_bid[0] dma_awvalid dma_wdata[0]
+      sgl_fill_valid sgl_fill_data[0] sgl_req_ready sgl_req_valid sgl_req_data[10]
+      evt_ready evt_valid evt_data[0]
+      csr_awvalid csr_wdata[0] csr_araddr[11] csr_rready csr_bvalid csr_arready csr_rdata[0]
+      reg_rst_n
+    }
+  }
+  shift {
+    set ports {
+      scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+      scan_out[0] scan_out[7]
+    }
+  }
+  default { error "compare_liberty: no ports for mode '$mode'" }
 }
 
 # LIBERTY VIEW
@@ -115,6 +129,11 @@ puts $handle [join $kept \n]
 close $handle
 read_sdc $compare_sdc
 file delete $compare_sdc
+
+# As in the shift view, test_mode is a static pin
+if {$mode eq "shift"} {
+  set_false_path -from [get_ports test_mode]
+}
 set_propagated_clock [all_clocks]
 foreach name [lsort [array names ::clock_arrival::chosen]] {
   puts "compare_liberty: budget reference [join [split $name ,] { at }]"
@@ -189,27 +208,62 @@ foreach port $ports {
 }
 set signoff [sta_figures]
 
-# The same again without derates and clock uncertainty, which write_timing_model leaves out
+# The same again without derates, clock uncertainty and clock reconvergence credit, which
+# write_timing_model leaves out. The model times an input from no clock at all, while STA launches
+# it from the reference register and credits the clock path that both registers share. Only the
+# CSR inputs get a credit worth noting, since their reference register lies below the divider gate.
 unset_timing_derate
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
+set ::sta_crpr_enabled 0
 set bare [sta_figures]
 
 proc cell {value} { expr {$value eq "" ? "-" : [format %.1f $value]} }
 proc difference {model sta} { expr {$model eq "" || $sta eq "" ? "-" : [format %+.1f [expr {$model - $sta}]]} }
 
-set lines [list "# flow/handoff/compare_liberty.tcl, $view_corner corner, ps" \
-  "# View [file tail $view], STA on [file tail $::env(KUDUS_HANDOFF_SPEF)] under [file tail $::env(KUDUS_COMPARE_SDC)]" \
-  "# Both STA columns leave out the inputs' driving cell; the bare STA has no derates and no clock uncertainty either" \
-  [format "%-18s %-17s %9s %9s %9s %9s %9s" port check view sta view-sta bare view-bare]]
+# VERDICT
+# Setup and hold come from the same path search as the bare STA, so they must agree to rounding.
+# Clock-to-output times need only exist, because the view's output tables lie tens of ps off the
+# STA on some outputs (dma_awvalid), which the table shows without judging.
+set tolerance 1.0 ;# ps
+set failures {}
+set verdicts {}
 foreach row $rows sta $signoff bare_sta $bare {
   lassign $row port check model
-  lappend lines [format "%-18s %-17s %9s %9s %9s %9s %9s" $port $check [cell $model] [cell $sta] \
-    [difference $model $sta] [cell $bare_sta] [difference $model $bare_sta]]
+  set verdict ""
+  if {$check ne "clk-to-out early"} {
+    if {$model eq ""} {
+      set verdict "no arc"
+    } elseif {$sta eq "" || $bare_sta eq ""} {
+      set verdict "no STA path"
+    } elseif {$check in {setup hold} && abs($model - $bare_sta) > $tolerance} {
+      set verdict "off by [format %.1f [expr {$model - $bare_sta}]]"
+    } else {
+      set verdict ok
+    }
+    if {$verdict ne "ok"} { lappend failures "$port $check: $verdict" }
+  }
+  lappend verdicts $verdict
 }
-set table [file join $out_dir $::env(DESIGN_NAME)_liberty_compare_$view_corner.txt]
+
+set lines [list "# flow/handoff/compare_liberty.tcl, $mode mode, $view_corner corner, ps" \
+  "# View [file tail $view], STA on [file tail $::env(KUDUS_HANDOFF_SPEF)] under [file tail $::env(KUDUS_COMPARE_SDC)]" \
+  "# Both STA columns leave out the inputs' driving cell; the bare STA has no derates, clock uncertainty or reconvergence credit either" \
+  "# Setup and hold must lie within $tolerance ps of the bare STA; every figure but the earliest output must exist" \
+  [format "%-18s %-17s %9s %9s %9s %9s %9s  %s" port check view sta view-sta bare view-bare verdict]]
+foreach row $rows sta $signoff bare_sta $bare verdict $verdicts {
+  lassign $row port check model
+  lappend lines [format "%-18s %-17s %9s %9s %9s %9s %9s  %s" $port $check [cell $model] [cell $sta] \
+    [difference $model $sta] [cell $bare_sta] [difference $model $bare_sta] $verdict]
+}
+set table [file join $out_dir $::env(DESIGN_NAME)_liberty_compare$suffix.txt]
 set handle [open $table w]
 puts $handle [join $lines \n]
 close $handle
 puts [join $lines \n]
 puts "compare_liberty: $table written"
+set judged [llength [lsearch -all -not $verdicts {}]]
+if {[llength $failures]} {
+  error "compare_liberty: [llength $failures] of $judged figures fail in [file tail $view]: [join $failures {; }]"
+}
+puts "compare_liberty: [file tail $view] passes, $judged figures"
