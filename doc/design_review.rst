@@ -407,3 +407,138 @@ written.
        race) and M2 are rewritten when the RTL is in.
      - ``+test=errors``. All twelve bench runs pass on the scratch build, with the largest hit
        latency still 13 cycles.
+
+Clock tree for release 1.1
+--------------------------
+
+The plan to take the balance stages out of the clock tree (Kudus-DDP specification, Clock tree for
+release 1.1) was reviewed twice by working cases through it: first the plan of the job (J), then
+the tree plan as written in the specification together with its first trial trees (K). Trial
+figures are from runs/t11_clock_tree_trials.rst, on placement parasitics. The flow still builds
+the 1.0 tree, so every finding whose cover needs a routed run of the new tree is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - J1
+     - A tree is judged at clock tree synthesis against the final limits and routed, and routing
+       widens it (35.9 ps of skew at placement in run c7, 69.0 ps at sign-off in run c13).
+     - serious
+     - Working targets at the tree stage (40 ps skew, 325 and 395 ps insertion at SS), and the stage
+       stops when one is missed.
+     - Open. No trial tree meets them yet: t12 reads 74.2 ps (SS) and 63.8 ps (FF) of core_clk skew,
+       t11 87.2 and 58.3 ps, and the 1.0 tree of run c14 37.7 and 18.1 ps at the same point.
+   * - J2
+     - Wire delay does not scale with cell delay from SS to FF, so a leaf balanced by wire at SS is
+       early at FF.
+     - serious
+     - Balance by equal numbers of cells and equal wire at each branch, and size any cell change
+       at SS and FF together.
+     - Open. Skew at SS and FF on the flow's extraction of the new tree.
+   * - J3
+     - reg_clk's subtree ends 50 ps after core_clk's mean arrival at FF, and the shift-mode hold
+       at the csr_ ports has a fixed 35 ps allowance.
+     - serious
+     - reg_clk's mean within 20 ps of core_clk's at SS and FF, set by the divider's level.
+     - t12 puts reg_clk's mean 8.5 ps before core_clk's at SS and 0.2 ps after it at FF (t11: 15.8
+       and 10.2 ps before). Shift-mode hold at the csr_ ports in sign-off is open (see K13).
+   * - J4
+     - Useful skew by added BUFx2 stages and their LVT swaps brings the chains back.
+     - serious
+     - No stage is added for setup; the ECO may only swap a whole leaf's driver.
+     - Open. The trunk census after the ECO of the first full run.
+   * - J5
+     - With the stages gone about 600 trunk nets and 2,700 pins were expected to remain, and
+       overruns of a pin's own window do not depend on crowding.
+     - serious
+     - Leaf drivers before the trunk and a trunk of equal depth. The router-side step is planned
+       with the tree.
+     - The trunk census of t12: 83 trunk nets, 820 trunk pins, median distance to the nearest trunk
+       pin of another net 1.78 um (c14 after the tree: 5,582 nets, 12,631 pins, 0.072 um). The
+       manufacturability report on a routed run is open.
+   * - K1
+     - The tree builder's trunk spreads the leaf driver inputs over 64 ps at SS (t11: 210.9 to
+       275.1 ps), more than the leaf level can take up, and its depth differs by one buffer between
+       branches (path depth 3 to 4).
+     - serious
+     - A binary trunk of equal depth with each joining buffer at the midpoint of its pair
+       (flow/trials/clock_tree/trunk_tree.tcl).
+     - t12: 553 of 656 leaf driver inputs within 15 ps of the earliest at SS (t11: 2 of 656). The
+       rest, near the task bank macros, reach 49 ps, which is open.
+   * - K2
+     - The drive strengths do not order by delay at a leaf's load (BUFx12 is slower than BUFx10 at
+       10 fF), and a step-by-step search freezes cells at their first master.
+     - serious
+     - Each cell tries every drive of its ladder and keeps the one whose own stage delay best makes
+       up its error.
+     - t13 (t12 with the sizing) reads 78.6 ps (SS) and 83.9 ps (FF) against 74.2 and 63.8 ps
+       without it, because larger clock gates load their cluster net and delay their neighbours.
+       Open.
+   * - K3
+     - Halving by count leaves leaves of one or two registers, which no drive strength can slow.
+     - serious
+     - Parts under 8 registers join their nearest neighbour.
+     - t11 and t12: 656 leaf drivers. An earlier form of the script without the merge gave 958 on
+       the same placement (not kept).
+   * - K4
+     - Sizing ignores clock slew, and weak clock gates cannot be repaired later.
+     - serious
+     - ICGx1_L is out of the ladder; slew joins the tree stage's stop check.
+     - Open.
+   * - K5
+     - Nothing steers reg_clk's mean arrival.
+     - moderate
+     - The divider gate is sized up, and the core trunk level that it hangs from is chosen.
+     - t12 (see J3).
+   * - K6
+     - The working targets were undefined: which parasitics, which pins, which session.
+     - moderate
+     - The stop check is the clock tree check, one corner a session, on placement parasitics.
+     - Specification, Clock tree for release 1.1.
+   * - K7
+     - leaf_split.tcl and leaf_buffers.tcl count clock gates as registers, so a net that feeds
+       gates looked like a leaf and could get a buffer in series.
+     - moderate
+     - Both skip any net that feeds a clock gate.
+     - On the 1.0 tree, leaf_split put leaf_slow_split_017483 ahead of two clock gates (c14). Not
+       yet run with the change.
+   * - K8
+     - setup_skew.tcl still adds BUFx2 stages after global routing.
+     - moderate
+     - Left out of the flow with the new tree.
+     - Open.
+   * - K9
+     - The ECO's leaf swap stops at a clock gate, and a BUFx12 swap to LVT moves a leaf only about
+       5 ps at SS.
+     - moderate
+     - To be planned with the ECO on the new tree.
+     - Open.
+   * - K10
+     - Fewer trunk pins do not remove pin-access misses by themselves.
+     - moderate
+     - The trunk guides stay; the router-side step is judged on a routed run.
+     - Open.
+   * - K11
+     - Hold repair after global routing may reach its buffer bound on the new tree.
+     - moderate
+     - None before a run.
+     - Open.
+   * - K12
+     - The macro views have no internal clock latency, and each register file gets two buffers.
+     - minor
+     - One buffer for both clocks of a register file is a later change.
+     - Open.
+   * - K13
+     - In shift mode test_mode was held at 1 by case analysis, and OpenSTA then drops the divider
+       gate's only rising CLK to GCLK arc, so none of the 319 CSR registers was timed in shift mode,
+       in the flow or in sign-off, which reads the same constraints.
+     - serious
+     - test_mode is left free in the shift constraints and timed into the gate's SE pin.
+     - On c14's tree database at FF: 319 CSR clock pins timed instead of 0, 8 csr_ input hold misses
+       down to -2.9 ps before repair. Sign-off on a routed database with the change is open.

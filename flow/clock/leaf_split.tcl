@@ -14,6 +14,8 @@ foreach net [$split_block getNets] {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} { set driver $pin; continue }
     set master [[$pin getInst] getMaster]
+    # A net that feeds a clock gate is trunk, not a leaf
+    if {[string match ICG* [$master getName]]} { set driver NULL; break }
     if {[$master isSequential] || [$master isBlock]} { lappend sinks $pin }
   }
   if {$driver eq "NULL" || [llength $sinks] < 4} continue

@@ -1,0 +1,112 @@
+Clock tree trials for release 1.1
+=================================
+
+Release 1.0 balances its clock tree with BUFx2 stages at the inputs of early leaves. Every stage is
+a two-pin trunk net a few sites long, and the trunk rule (Kudus-DDP specification, Clocks) is still
+missed by 28,710 shapes on the release database. These trials build the tree planned for release
+1.1 (specification, Clock tree for release 1.1) up to the end of the tree stage and judge it there,
+before any flow change. The flow itself still builds the 1.0 tree.
+
+The scripts are in flow/trials/clock_tree (not part of the flow):
+
+- leaf_level.tcl: a leaf driver for every register and macro clock pin before any trunk is built.
+  Clock gates are cloned per placement cluster (at most 30 registers within 30 um, parts under 8
+  registers merged into their nearest neighbour) and swapped to ICGx4 SLVT, free and reg_clk
+  registers get a BUFx12 SLVT per cluster, and each macro clock pin a BUFx12 beside it. Every leaf
+  net is left out of the tree builder.
+- trunk_tree.tcl: a binary trunk of equal depth. The leaf driver inputs are halved along the wider
+  side KUDUS_TRUNK_DEPTH times, each part gets a cluster buffer at its centroid, and each pair is
+  joined by a buffer at the midpoint of the pair. The divider gate is swapped to ICGx5 SLVT, drives
+  a trunk of its own over its leaves, and hangs from the port's net.
+- tree_sizing.tcl: each leaf driver tries every drive strength of its ladder, one a round, and
+  keeps the one whose own stage delay best makes up its error at SS and FF (FF weighed 1.6 times).
+- pre_cts.tcl and post_cts.tcl: the trial hooks. They stop after the tree and write
+  4_tree_only.odb, ahead of the scan reorder and the repair.
+- run_trial.sh, probe.tcl and summarize.py: one trial on a copy of a placed database, then the
+  arrival at every leaf driver and its registers at each corner.
+
+Every trial took run c14's placed database (a rebuild of release commit b59c4a2 at 12 threads, the
+same flow as run c13) and the tree builder settings of the flow except a cluster size of 12 within
+25 um. Trial t11 lets the tree builder make the trunk over the leaf drivers, t12 uses the binary
+trunk of depth 5 (register clock depth 3), and t13 is t12 with the sizing. Run c14's own tree stage
+is the 1.0 reference. Skew and insertion are from the clock tree check (tests/signoff/clock_tree.tcl,
+one corner a session, placement parasitics), trunk figures from `make trunk-census`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c14 (1.0 tree)
+     - t11
+     - t12
+     - t13
+   * - trunk nets
+     - 5,582
+     - 104
+     - 83
+     - not read
+   * - trunk pins
+     - 12,631
+     - 862
+     - 820
+     - not read
+   * - median distance to the nearest trunk pin of another net
+     - 0.072 um
+     - 1.29 um
+     - 1.78 um
+     - not read
+   * - pin windows overlapping another trunk net's window
+     - 11,891
+     - 54
+     - 28
+     - not read
+   * - clock cells (gates, leaf buffers, tree buffers, macro buffers)
+     - 243, 1,458, 342, 11, and 4,994 balance stages
+     - 462, 183, 101, 11
+     - 462, 183, 81, 11
+     - as t12
+   * - core_clk skew, SS / FF
+     - 37.7 / 18.1 ps
+     - 87.2 / 58.3 ps
+     - 74.2 / 63.8 ps
+     - 78.6 / 83.9 ps
+   * - core_clk insertion at SS
+     - 344.7 ps
+     - 291.4 ps
+     - 330.9 ps
+     - 341.7 ps
+   * - reg_clk mean against core_clk mean, SS / FF
+     - not read
+     - -15.8 / -10.2 ps
+     - -8.5 / +0.2 ps
+     - not read
+   * - core and reg_clk pairs, worst skew SS / FF
+     - 21.8 / 10.8 ps
+     - 50.9 / 41.8 ps
+     - 54.1 / 44.6 ps
+     - not read
+
+What the trials show:
+
+- The leaf level alone takes the trunk from 5,582 nets and 12,631 pins to about a hundred nets and
+  850 pins, and trunk pins of different nets now stand well apart (median 1.3 to 1.8 um against
+  0.072 um). Only 28 pin windows of t12 touch another trunk net's window.
+- The tree builder's own trunk (t11) spreads the leaf driver inputs over 64 ps at SS (210.9 to
+  275.1 ps, path depth 3 to 4 buffers). Its lowest H-tree level is eight buffers whose nets span 99
+  to 143 um (half perimeter) with 7 to 15 cluster buffers each, and they alone spread the cluster
+  inputs over 208 to 234 ps. That spread is wire, which does not scale between the corners.
+- The binary trunk (t12) puts 553 of the 656 leaf driver inputs within 15 ps of the earliest at SS.
+  The rest sit near the task bank macros and reach 49 ps later; their cause has not been traced.
+  Each leaf driver's own stage then varies from 25 to 63 ps at SS with its load, so t12 still
+  misses the 40 ps working target. Its insertion is 331 ps against the 325 ps target, with two
+  buffers of the tree builder and a net repair buffer above the trunk.
+- The sizing (t13) makes it worse. Larger clock gates (ICGx6p67DC has 5.9 fF on CLK against 2.2 fF)
+  load their cluster net and delay their neighbours, so the tails widen at both corners.
+- reg_clk follows core_clk closely in t12 (-8.5 ps at SS, +0.2 ps at FF) with the divider gate on
+  the port's net.
+
+None of the three meets the working targets, so none was routed and the flow is unchanged. The
+next steps are the tail near the task bank macros, leaf stages made equal by the leaf level itself
+(equal register counts per leaf driver where a gate allows, and sizes chosen without loading the
+cluster net), and one buffer less above the trunk. Hold repair, global routing and the trunk census
+on a routed database of the new tree have not been run.
