@@ -102,6 +102,13 @@ What the trials show:
   buffers of the tree builder and a net repair buffer above the trunk.
 - The sizing (t13) makes it worse. Larger clock gates (ICGx6p67DC has 5.9 fF on CLK against 2.2 fF)
   load their cluster net and delay their neighbours, so the tails widen at both corners.
+- Trial t14 is t12 with clusters cut to a 25 um span (several cluster buffers under one branch
+  buffer where a part is wider, KUDUS_TRUNK_SPAN) and the tree builder's two root buffers left out
+  (KUDUS_TRUNK_SKIP_ROOT, the builder then finds no net to build and warns CTS-0083). Insertion at
+  SS falls to 309.2 ps, 14 ps of it from the root buffers (t15, the same without leaving them out),
+  but the leaf driver inputs spread over 290 to 361 ps at SS and skew reads 87.9 ps (SS) and
+  75.1 ps (FF), worse than t12. The wider branch nets that now carry several cluster buffers were
+  not examined.
 - reg_clk follows core_clk closely in t12 (-8.5 ps at SS, +0.2 ps at FF) with the divider gate on
   the port's net.
 

@@ -7,6 +7,11 @@ set ::trunk_cluster_master [[ord::get_db] findMaster $::env(KUDUS_TRUNK_CLUSTER)
 set ::trunk_branch_master [[ord::get_db] findMaster $::env(KUDUS_TRUNK_BRANCH)]
 if {$::trunk_cluster_master eq "NULL" || $::trunk_branch_master eq "NULL"} { error "trunk_tree: no cell $::env(KUDUS_TRUNK_CLUSTER) or $::env(KUDUS_TRUNK_BRANCH)" }
 set ::trunk_nets {}
+# Without KUDUS_TRUNK_SPAN a cluster takes its whole part, however wide
+set ::trunk_span 1000000000
+if {[info exists ::env(KUDUS_TRUNK_SPAN)]} {
+  set ::trunk_span [expr {int($::env(KUDUS_TRUNK_SPAN) * [$trunk_block getDbUnitsPerMicron])}]
+}
 
 proc trunk_position {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -33,19 +38,50 @@ proc trunk_buffer {master name pins x y} {
   return [$buffer findITerm A]
 }
 
-# Returns the input pin of the subtree's top buffer
+proc trunk_centroid {pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [trunk_position $pin] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+# Cut along the wider side until every part lies within span
+proc trunk_parts {pins span} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [trunk_position $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] < 2 || max($width, $height) <= $span} { return [list $pins] }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach pin $pins { lappend keyed [list [lindex [trunk_position $pin] $axis] $pin] }
+  set sorted {}
+  foreach pair [lsort -integer -index 0 $keyed] { lappend sorted [lindex $pair 1] }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [trunk_parts [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                 [trunk_parts [lrange $sorted $half end] $span]]
+}
+
+# Returns the input pins of the subtree's top buffers. At the bottom a part wider than the span
+# gets several cluster buffers under the same branch buffer, which keeps every path's depth.
 proc trunk_build {pins depth prefix} {
   if {$depth == 0} {
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-      lassign [trunk_position $pin] x y
-      incr sum_x $x
-      incr sum_y $y
+    set tops {}
+    set index 0
+    foreach part [trunk_parts $pins $::trunk_span] {
+      lappend tops [trunk_buffer $::trunk_cluster_master "${prefix}_c$index" $part {*}[trunk_centroid $part]]
+      incr index
     }
-    set count [llength $pins]
-    return [trunk_buffer $::trunk_cluster_master "${prefix}" $pins \
-      [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    return $tops
   }
   set xs {}
   set ys {}
@@ -63,10 +99,10 @@ proc trunk_build {pins depth prefix} {
   set half [expr {[llength $sorted] / 2}]
   set low [trunk_build [lrange $sorted 0 [expr {$half - 1}]] [expr {$depth - 1}] "${prefix}_0"]
   set high [trunk_build [lrange $sorted $half end] [expr {$depth - 1}] "${prefix}_1"]
-  lassign [[$low getInst] getLocation] low_x low_y
-  lassign [[$high getInst] getLocation] high_x high_y
-  return [trunk_buffer $::trunk_branch_master $prefix [list $low $high] \
-    [expr {($low_x + $high_x) / 2}] [expr {($low_y + $high_y) / 2}]]
+  lassign [trunk_centroid $low] low_x low_y
+  lassign [trunk_centroid $high] high_x high_y
+  return [list [trunk_buffer $::trunk_branch_master $prefix [concat $low $high] \
+    [expr {($low_x + $high_x) / 2}] [expr {($low_y + $high_y) / 2}]]]
 }
 
 # Leaf driver inputs on a net, macros' own buffers included
@@ -83,14 +119,14 @@ set divider [$trunk_block findInst u_clock.u_divider_gate.u_icg]
 set root_net [[$trunk_block findBTerm core_clk] getNet]
 set divider_clock [$divider findITerm CLK]
 set core_sinks [lsearch -all -inline -not -exact [trunk_sinks $root_net] $divider_clock]
-set core_top [trunk_build $core_sinks $::env(KUDUS_TRUNK_DEPTH) clkbuf_trunk]
+set core_top [lindex [trunk_build $core_sinks $::env(KUDUS_TRUNK_DEPTH) clkbuf_trunk] 0]
 $core_top connect $root_net
 
 # REGISTER CLOCK
 # The divider gate drives a whole subtree, so it takes a strong gate
 $divider swapMaster [[ord::get_db] findMaster $::env(KUDUS_DIVIDER_GATE)]
 set divider_net [[$divider findITerm GCLK] getNet]
-set register_top [trunk_build [trunk_sinks $divider_net] $::env(KUDUS_TRUNK_REGISTER_DEPTH) clkbuf_trunk_reg]
+set register_top [lindex [trunk_build [trunk_sinks $divider_net] $::env(KUDUS_TRUNK_REGISTER_DEPTH) clkbuf_trunk_reg] 0]
 $register_top connect $divider_net
 
 # The divider gate hangs from the core trunk at the level set by KUDUS_TRUNK_DIVIDER_LEVEL, on the
@@ -120,5 +156,7 @@ $divider_clock disconnect
 $divider_clock connect $attach
 puts "trunk_tree: [llength $core_sinks] core leaf drivers under a trunk of depth $::env(KUDUS_TRUNK_DEPTH), \
 [llength $::trunk_nets] trunk buffers in all, divider gate on [$attach getName]"
-set_cts_config -skip_nets [join [concat [lmap net $::kudus_leaf_nets { $net getName }] \
-  [lmap net $::trunk_nets { $net getName }] [list [$divider_net getName]]] " "]
+set skipped [concat [lmap net $::kudus_leaf_nets { $net getName }] [lmap net $::trunk_nets { $net getName }] \
+  [list [$divider_net getName]]]
+if {[info exists ::env(KUDUS_TRUNK_SKIP_ROOT)] && $::env(KUDUS_TRUNK_SKIP_ROOT)} { lappend skipped [$root_net getName] }
+set_cts_config -skip_nets [join $skipped " "]
