@@ -447,7 +447,7 @@ the 1.0 tree, so every finding whose cover needs a routed run of the new tree is
      - serious
      - reg_clk's mean within 20 ps of core_clk's at SS and FF, set by the divider's level.
      - t12 puts reg_clk's mean 8.5 ps before core_clk's at SS and 0.2 ps after it at FF (t11: 15.8
-       and 10.2 ps before). Shift-mode hold at the csr_ ports in sign-off is open (see K13).
+       and 10.2 ps before). Shift-mode hold at the csr_ ports on a routed new tree is open (see K13).
    * - J4
      - Useful skew by added BUFx2 stages and their LVT swaps brings the chains back.
      - serious
@@ -541,4 +541,6 @@ the 1.0 tree, so every finding whose cover needs a routed run of the new tree is
      - serious
      - test_mode is left free in the shift constraints and timed into the gate's SE pin.
      - On c14's tree database at FF: 319 CSR clock pins timed instead of 0, 8 csr_ input hold misses
-       down to -2.9 ps before repair. Sign-off on a routed database with the change is open.
+       down to -2.9 ps before repair. On c14_eco2 with sign-off's SPEF all 319 CSR data pins are
+       timed, worst hold +13.5 ps at FF, and sign-off's slack check passes with the change. A whole
+       sign-off run with it is open.

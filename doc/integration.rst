@@ -656,8 +656,14 @@ Measured on run c13_eco2, the func views differ from the block's STA on the core
      - 309.3
      - 325.3
 
+On run c14_eco2 (a repeat of release 1.0) with sign-off's SPEF, `make handoff` and `make
+handoff-compare` on main wrote and compared all four views: every comparison passes, each setup
+and hold figure within 0.0 ps of the bare STA (38 judged figures in the func mode and 20 in shift
+mode at each corner), and the latest ``csr_`` clock-to-output times within 2.4 ps at SS and 1.2 ps
+at FF. The views handed off with release 1.0 were written by the old scripts and lack these arcs.
+
 The new arcs were first written on the clock-tree database of run c14 (4_cts.odb) with
-placement-estimated parasitics, since no final database of a run with them existed yet. The table
+placement-estimated parasitics, before any final database of a run with them existed. The table
 gives their range over each port group, with clock-to-output times at the 4 fF load of the SDC. The
 shift view gives the same figures, to 0.1 ps, for every port that both views time. All four
 comparisons pass, every setup and hold figure within 0.0 ps of the bare STA (38 judged figures in

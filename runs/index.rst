@@ -317,3 +317,14 @@ clocks after it, unless the row says otherwise.
        74.2 ps at SS and 63.8 ps at FF against the 40 ps working target
      - n/a
      - t11_clock_tree_trials.rst
+   * - c14, c14_eco2
+     - b59c4a2, fresh clone on a new machine (release 1.0 repeated)
+     - the whole ``make signoff`` at 12 threads, 4 h 36 min (stages 222.9 min), sign-off of
+       c14_eco2: SIGNOFF PASS
+     - +2.29 ps (sign-off, SS)
+     - 0
+     - +4.03 ps (sign-off, FF)
+     - 0
+     - 0 router violations; sign-off drc passes; 28,710 trunk shapes below M5, as c13_eco2
+     - 13,360 um2 placed (sign-off record)
+     - c14_release_repeat.rst

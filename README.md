@@ -27,9 +27,18 @@ manufacturability report, which fails on the clock trunk layers and is listed in
 so `make signoff` ends with an error. The figures in the table below come from run c13_eco2
 unless the row names another run; the bench, coverage and mutant figures come from the RTL of
 commit 54b899b, with the fence, and were run again by c13's sign-off. runs/c13_release.rst tells
-run c13 in full, and runs/index.rst lists every run and its commit. The commits after b59c4a2
-change only README.md, doc/, runs/, the figures of the pending row, a report script
-(flow/reports/worst_paths.py) and the trial scripts in flow/trials, which no make target runs.
+run c13 in full, and runs/index.rst lists every run and its commit. Run c14 repeated the same
+command from a fresh clone of b59c4a2 on another machine and read the same figures
+(runs/c14_release_repeat.rst), so release 1.0 is reproducible from its commit.
+
+Release 1.1 is in work (see Release 1.1). The commits after b59c4a2 change the flow in three places,
+so `make signoff` on main no longer repeats run c13: the shift-mode constraints leave test_mode free
+(flow/constraints/shift.sdc), which makes the shift mode time the 319 CSR registers that it did not
+time before, in the flow and in sign-off; the hand-off views cover every port (flow/handoff); and
+the slow-leaf split and the far-leaf buffer skip nets that feed clock gates (flow/clock). The rest
+is documents, run records, report scripts (flow/reports) and trial scripts in flow/trials, which
+no make target runs. CI (`.ci/run`, empty HOME, `NUM_CORES=3`) passed on ff2c98c in 29 minutes;
+the later commits change only documents and run records.
 
 Closed by run c13:
 
@@ -74,9 +83,25 @@ Open:
   The ECO route's first pass still visits every window of the die (16.3 minutes at 12 threads).
 - Mutant 13 (an inverted clock on the second skid entry) survives; runs/v1_surviving_mutants.rst
   says why no two-state simulation can tell it apart.
-- The Liberty views have no arcs on the CSR ports, reg_rst_n and scan_in[0] to scan_in[4], whose
-  registers run on the internal generated clock reg_clk, and leave out the derates and the clock
-  uncertainty (integration notes, Liberty views).
+- Shift-mode timing of release 1.0. With test_mode held at 1 by case analysis, OpenSTA dropped
+  the divider gate's only rising CLK to GCLK arc, so neither the flow nor sign-off timed the 319
+  CSR registers in shift mode, and release 1.0's shift figures leave them out. The constraints are
+  fixed on main; on run c14's tree database they show 8 csr_ input hold misses at FF down to -2.9 ps
+  ahead of repair. On release 1.0's routed database (run c14_eco2, sign-off's SPEF) the fixed
+  constraints time all 319 CSR data pins in shift mode, the worst at +13.5 ps of hold at FF (own STA),
+  and sign-off's slack and corners checks pass (36 of 36 and 11 of 11, run in the clone of
+  b59c4a2 with only the shift constraints replaced); sign-off as a whole was not run with them.
+- Clock tree for release 1.1: planned (specification, Clock tree for release 1.1), reviewed
+  (design review, J1 to J5 and K1 to K13) and tried up to the tree stage only
+  (runs/t11_clock_tree_trials.rst). Building the leaf drivers before the trunk cuts the trunk from
+  5,582 nets and 12,631 pins to 83 and 820, but no trial tree meets the 40 ps working target yet
+  (best t12: 74.2 ps at SS, 63.8 ps at FF), so the flow keeps the 1.0 tree.
+- The Liberty views of release 1.0 have no arcs on the csr_ ports, reg_rst_n and scan_in[0] to
+  scan_in[4]. The hand-off scripts on main write them (a func view without reg_clk, against the
+  core_clk pin, and a shift view per corner); on run c14_eco2 with sign-off's SPEF all four views
+  match the block's own timing to 0.0 ps on every setup and hold figure (integration notes). The
+  views still leave out the derates
+  and the clock uncertainty (integration notes, Liberty views).
 
 signoff/pending lists what is open with its figure.
 
@@ -110,7 +135,8 @@ says why.
 
 ## Release
 
-Release 1.0 of kudus_ddp is commit b59c4a2 (tag v1.0) and run c13 (variant c13_eco2).
+Release 1.0 of kudus_ddp is commit b59c4a2 and run c13 (variant c13_eco2). Releases are named by
+commit; the tag v1.0 of the working repository does not travel with it.
 
 - Run: `taskset -c 0-11 make signoff VARIANT=c13 NUM_CORES=12` in a fresh clone of b59c4a2 with an
   empty build folder, one command, 3 hours 29 minutes (runs/c13_release.rst).
@@ -128,6 +154,23 @@ Release 1.0 of kudus_ddp is commit b59c4a2 (tag v1.0) and run c13 (variant c13_e
 - Open with its figure and cause: 28,710 clock trunk shapes below M5 outside the via stacks
   (signoff/pending, Status), after the fixes listed there; the best trial (run t3, not in the flow)
   left 14,455 (run t5).
+
+## Release 1.1
+
+Release 1.1 is to close the clock trunk rule with a clock tree that its own structure balances, in
+place of the BUFx2 balance stages of 1.0, and to hand off views that time every port. It is not
+made. Done so far, each on main:
+
+- The trunk of the release database sorted by class and length (runs/c14_release_repeat.rst,
+  `make trunk-census`): 5,271 of run c14_eco2's 5,601 trunk nets and 25,762 of its 28,710 shapes
+  lie on nets of balance or skew stages.
+- The tree plan, its reviews and the first trial trees (see Status, Open).
+- The hand-off views and the shift-mode constraints (see Status, Open).
+
+Still to do: a tree that meets its working targets at the tree stage and after global routing,
+the flow changed to it with the setup skew repair taken out, a router-side step for the remaining
+trunk pins, possibly the task bank select change for u_task.write_data_q, and one `make signoff`
+from a fresh checkout of the release commit.
 
 ## Repository
 
@@ -194,7 +237,9 @@ time. It stays out of CI.
 
 `make handoff VARIANT=name` writes the hand-off set into the variant's `handoff` folder: the GDS,
 the netlist, the abstract LEF (checked by tests/signoff/abstract_tracks.py), the pin order, the SDC
-per mode and corner, a Liberty view and the SPEF per corner, and the rules script.
-`make handoff-compare` compares the Liberty views with the block's own timing.
+per mode and corner, a Liberty view per mode and corner, the SPEF per corner, and the rules script.
+`make handoff-compare` compares the Liberty views with the block's own timing in both modes.
+`make trunk-census SIGNOFF_DB=...` sorts the clock trunk of any database from the tree on by cell
+class and net length, with the misses of the trunk rule on a routed one.
 `make bump-sources` prints the supply feed points for the sign-off configuration from a floorplan
 database.
