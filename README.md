@@ -38,7 +38,7 @@ time before, in the flow and in sign-off; the hand-off views cover every port (f
 the slow-leaf split and the far-leaf buffer skip nets that feed clock gates (flow/clock). The rest
 is documents, run records, report scripts (flow/reports) and trial scripts in flow/trials, which
 no make target runs. CI (`.ci/run`, empty HOME, `NUM_CORES=3`) passed on ff2c98c in 29 minutes;
-the later commits change only documents and run records.
+the later commits change only documents, run records and a trial script.
 
 Closed by run c13:
 
@@ -169,7 +169,8 @@ made. Done so far, each on main:
 
 Still to do: a tree that meets its working targets at the tree stage and after global routing,
 the flow changed to it with the setup skew repair taken out, a router-side step for the remaining
-trunk pins, possibly the task bank select change for u_task.write_data_q, and one `make signoff`
+trunk pins, possibly the task bank select change for u_task.write_data_q (planned and tried on
+copies of the RTL only, runs/r1_task_bank_select_plan.rst), and one `make signoff`
 from a fresh checkout of the release commit.
 
 ## Repository
