@@ -432,8 +432,9 @@ the 1.0 tree, so every finding whose cover needs a routed run of the new tree is
      - serious
      - Working targets at the tree stage (40 ps skew, 325 and 395 ps insertion at SS), and the stage
        stops when one is missed.
-     - Open. No trial tree meets them yet: t12 reads 74.2 ps (SS) and 63.8 ps (FF) of core_clk skew,
-       t11 87.2 and 58.3 ps, and the 1.0 tree of run c14 37.7 and 18.1 ps at the same point.
+     - Open. No trial tree meets them yet: the best, t17, reads 53.3 ps (SS) and 43.6 ps (FF) of
+       core_clk skew, t12 74.2 and 63.8 ps, and the 1.0 tree of run c14 37.7 and 18.1 ps at the
+       same point.
    * - J2
      - Wire delay does not scale with cell delay from SS to FF, so a leaf balanced by wire at SS is
        early at FF.
@@ -542,5 +543,5 @@ the 1.0 tree, so every finding whose cover needs a routed run of the new tree is
      - test_mode is left free in the shift constraints and timed into the gate's SE pin.
      - On c14's tree database at FF: 319 CSR clock pins timed instead of 0, 8 csr_ input hold misses
        down to -2.9 ps before repair. On c14_eco2 with sign-off's SPEF all 319 CSR data pins are
-       timed, worst hold +13.5 ps at FF, and sign-off's slack check passes with the change. A whole
-       sign-off run with it is open.
+       timed, worst hold +13.5 ps at FF, and sign-off's timing checks (slack, corners, constrained,
+       clocks, sdc) pass with the change. A whole sign-off run with it is open.

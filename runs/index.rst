@@ -305,16 +305,17 @@ clocks after it, unless the row says otherwise.
      - t5: 0 router violations; 14,455 trunk shapes below M5 (c13 routed: 27,399)
      - n/a
      - t3_trunk_scratch_route.rst
-   * - t11 to t13
+   * - t11 to t17
      - run c14's placed database (b59c4a2) with the trial scripts of flow/trials/clock_tree
      - tree stage only: leaf drivers before the trunk, then the tree builder's trunk (t11), a binary
-       trunk of depth 5 (t12) or the binary trunk with leaf sizing (t13); not routed
+       trunk of depth 5 (t12), with leaf sizing (t13), with wider-cut clusters (t14, t15), or with
+       finer leaves (t16, t17 at depth 6); not routed
      - not read
      - not read
      - not read
      - n/a
-     - t12: 83 trunk nets, 820 trunk pins (c14 after the tree: 5,582 and 12,631); core_clk skew
-       74.2 ps at SS and 63.8 ps at FF against the 40 ps working target
+     - t12: 83 trunk nets, 820 trunk pins (c14 after the tree: 5,582 and 12,631); best skew t17,
+       53.3 ps at SS and 43.6 ps at FF, against the 40 ps working target
      - n/a
      - t11_clock_tree_trials.rst
    * - c14, c14_eco2

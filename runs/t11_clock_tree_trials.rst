@@ -109,10 +109,19 @@ What the trials show:
   but the leaf driver inputs spread over 290 to 361 ps at SS and skew reads 87.9 ps (SS) and
   75.1 ps (FF), worse than t12. The wider branch nets that now carry several cluster buffers were
   not examined.
+- Trials t16 and t17 cut the leaf level finer (at most 16 registers a leaf driver, within 30 and
+  20 um) and leave the builder's root buffers out; t17 also takes the binary trunk to depth 6. The
+  finer leaves even out the leaf stages (24 to 44 ps at SS in t17, against 25 to 63 ps in t12).
+  t17 is the best tree so far: core_clk skew 53.3 ps (SS) and 43.6 ps (FF), insertion 296.6 ps at
+  SS, pairs of the two clocks 57.3 and 42.6 ps. It still misses the 40 ps target, its leaf driver
+  inputs spread over 312 to 348 ps at SS, and reg_clk's mean lies 26.0 ps (SS) and 14.0 ps (FF)
+  before core_clk's, outside the 20 ps target at SS. It has 144 trunk nets and 1,436 trunk pins
+  (1,150 leaf drivers), with 55 pin windows touching another trunk net's. t16 (depth 5, 30 um)
+  reads 65.0 and 61.0 ps.
 - reg_clk follows core_clk closely in t12 (-8.5 ps at SS, +0.2 ps at FF) with the divider gate on
   the port's net.
 
-None of the three meets the working targets, so none was routed and the flow is unchanged. The
+None of the trials meets the working targets, so none was routed and the flow is unchanged. The
 next steps are the tail near the task bank macros, leaf stages made equal by the leaf level itself
 (equal register counts per leaf driver where a gate allows, and sizes chosen without loading the
 cluster net), and one buffer less above the trunk. Hold repair, global routing and the trunk census

@@ -89,13 +89,15 @@ Open:
   fixed on main; on run c14's tree database they show 8 csr_ input hold misses at FF down to -2.9 ps
   ahead of repair. On release 1.0's routed database (run c14_eco2, sign-off's SPEF) the fixed
   constraints time all 319 CSR data pins in shift mode, the worst at +13.5 ps of hold at FF (own STA),
-  and sign-off's slack and corners checks pass (36 of 36 and 11 of 11, run in the clone of
-  b59c4a2 with only the shift constraints replaced); sign-off as a whole was not run with them.
+  and sign-off's timing checks pass with them (parasitics, slack, corners, constrained, clocks and
+  sdc; `--only` in the clone of b59c4a2 with only the shift constraints replaced; shift-mode hold
+  +4.03 ps at FF as before); sign-off as a whole was not run with them.
 - Clock tree for release 1.1: planned (specification, Clock tree for release 1.1), reviewed
   (design review, J1 to J5 and K1 to K13) and tried up to the tree stage only
   (runs/t11_clock_tree_trials.rst). Building the leaf drivers before the trunk cuts the trunk from
-  5,582 nets and 12,631 pins to 83 and 820, but no trial tree meets the 40 ps working target yet
-  (best t12: 74.2 ps at SS, 63.8 ps at FF), so the flow keeps the 1.0 tree.
+  5,582 nets and 12,631 pins to 83 and 820 (t12), or 144 and 1,436 with finer leaves (t17), but no
+  trial tree meets the 40 ps working target yet (best t17: 53.3 ps at SS, 43.6 ps at FF), so the
+  flow keeps the 1.0 tree.
 - The Liberty views of release 1.0 have no arcs on the csr_ ports, reg_rst_n and scan_in[0] to
   scan_in[4]. The hand-off scripts on main write them (a func view without reg_clk, against the
   core_clk pin, and a shift view per corner); on run c14_eco2 with sign-off's SPEF all four views
