@@ -444,11 +444,11 @@ the 1.0 tree, so every finding whose cover needs a routed run of the new tree is
      - Open. Skew at SS and FF on the flow's extraction of the new tree.
    * - J3
      - reg_clk's subtree ends 50 ps after core_clk's mean arrival at FF, and the shift-mode hold
-       at the csr_ ports has a fixed 35 ps allowance.
+       at the ``csr_`` ports has a fixed 35 ps allowance.
      - serious
      - reg_clk's mean within 20 ps of core_clk's at SS and FF, set by the divider's level.
      - t12 puts reg_clk's mean 8.5 ps before core_clk's at SS and 0.2 ps after it at FF (t11: 15.8
-       and 10.2 ps before). Shift-mode hold at the csr_ ports on a routed new tree is open (see K13).
+       and 10.2 ps before). Shift-mode hold at the ``csr_`` ports on a routed new tree is open (see K13).
    * - J4
      - Useful skew by added BUFx2 stages and their LVT swaps brings the chains back.
      - serious
@@ -541,7 +541,7 @@ the 1.0 tree, so every finding whose cover needs a routed run of the new tree is
        in the flow or in sign-off, which reads the same constraints.
      - serious
      - test_mode is left free in the shift constraints and timed into the gate's SE pin.
-     - On c14's tree database at FF: 319 CSR clock pins timed instead of 0, 8 csr_ input hold misses
+     - On c14's tree database at FF: 319 CSR clock pins timed instead of 0, 8 ``csr_`` input hold misses
        down to -2.9 ps before repair. On c14_eco2 with sign-off's SPEF all 319 CSR data pins are
        timed, worst hold +13.5 ps at FF, and sign-off's timing checks (slack, corners, constrained,
        clocks, sdc) pass with the change. A whole sign-off run with it is open.

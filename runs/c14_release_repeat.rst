@@ -54,7 +54,7 @@ Trunk of the release database
 -----------------------------
 
 `make trunk-census` (flow/reports/trunk_census.tcl) on c14_eco2's final database. A trunk net is
-classed by the cells that drive it and that it feeds. Balance stages are the clkbal_ BUFx2 cells
+classed by the cells that drive it and that it feeds. Balance stages are the BUFx2 cells named ``clkbal_``
 that delay early leaves, skew stages those of the setup skew repair, leaf drivers the cells that
 drive register clock pins.
 
