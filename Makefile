@@ -145,7 +145,7 @@ handoff-compare:
 # 'make check-manufacturability SIGNOFF_DB=$(RESULTS)/3_place.odb KUDUS_PLACED_ONLY=1'.
 SIGNOFF_DB ?= $(RESULTS)/6_final.odb
 
-.PHONY: check-scan check-manufacturability trunk-census check-clock-tree check-cell-mix check-own
+.PHONY: check-scan check-manufacturability trunk-census trunk-scratch check-clock-tree check-tree-targets check-cell-mix check-own
 
 check-scan:
 	bash tests/signoff/scan_shift.sh $(SIGNOFF_DB)
@@ -166,6 +166,31 @@ check-clock-tree:
 		KUDUS_CHECK_DB=$(SIGNOFF_DB) KUDUS_CORNER=slow || status=1; \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/signoff/clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_fast \
 		KUDUS_CHECK_DB=$(SIGNOFF_DB) KUDUS_CORNER=fast || status=1; \
+	exit $$status
+
+# TRUNK STAGE
+# The clock trunk routed alone on a scratch copy of the global-routed database, with M2 to M4 blocked
+# outside the trunk pins' windows (flow/trunk). The route stage copies its wires in as FIXED.
+TRUNK_WORK = $(RESULTS)/trunk
+TRUNK_ITERATIONS ?= 4
+trunk-scratch:
+	mkdir -p $(TRUNK_WORK)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk/scratch.tcl RUN_LOG_NAME_STEM=5_1_trunk_scratch \
+		KUDUS_SCRATCH_IN=$(RESULTS)/5_1_grt.odb KUDUS_SCRATCH_OUT=$(TRUNK_WORK)/scratch.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trunk/route_scratch.tcl RUN_LOG_NAME_STEM=5_1_trunk_route \
+		KUDUS_SCRATCH_OUT=$(TRUNK_WORK)/scratch.odb KUDUS_SCRATCH_WORK=$(TRUNK_WORK) \
+		KUDUS_SCRATCH_ITER=$(TRUNK_ITERATIONS) KUDUS_SCRATCH_EXCLUSIVE=1 KUDUS_SCRATCH_TIGHT=1
+
+# The tree stage's gate: the same check on the tree stage's database against the working targets
+# (specification, Clock tree for release 1.1). The flow stops here when it fails, so that a tree
+# that misses them is not routed.
+TREE_DB ?= $(RESULTS)/4_cts.odb
+check-tree-targets:
+	status=0; \
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/signoff/clock_tree.tcl RUN_LOG_NAME_STEM=check_tree_targets_$$corner \
+			KUDUS_CHECK_DB=$(TREE_DB) KUDUS_CORNER=$$corner KUDUS_TREE_TARGETS=1 || status=1; \
+	done; \
 	exit $$status
 
 check-cell-mix:

@@ -686,54 +686,51 @@ synchronous paths, and they carry only registered level handshakes, so there is 
   to M7 only. Below M5 a trunk net may have only the via stacks to its own pins, and no shape of
   such a stack reaches more than 0.082 um beyond the pin's box (the M4 landing with its
   minimum-area patch, derived in tests/signoff/manufacturability.tcl).
-- The layout clones every clock gate with more than 64 registers, one copy for each placement
-  cluster, so that no gate needs more than two buffer levels below it. The divider gate is not
-  cloned, because reg_clk is defined on its output. Its clock pin hangs from the tree's first
-  buffer instead.
-- After the tree is built, every leaf that is early is delayed at its input by BUFx2 stages,
-  as many as best split its shortfall at SS and at FF (flow/clock).
-- Repair after global routing may move whole leaves against a setup miss: a capture leaf later by
-  BUFx2 stages, a launching leaf earlier by taking out its balance stages. Neither may take the
-  tree past the insertion and skew limits above (flow/repair/setup_skew.tcl).
+- The tree is balanced by its own structure (Clock tree for release 1.1, below): every register
+  lies the same number of cells below the core_clk port, and no cell is added to delay a leaf.
+  Release 1.0 (commit b59c4a2) cloned gates above 64 registers, delayed early leaves by BUFx2
+  stages at their inputs and let repair after global routing add or remove such stages for
+  setup. Every stage was a trunk net, and the trunk rule above was missed by 28,710 shapes.
 - Port budgets count from the mean clock arrival at the registers. The ``csr_`` ports are timed
   against reg_clk and reg_clk_phase against core_clk.
 
 Clock tree for release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0 balances its tree with BUFx2 stages at the leaves, as the bullets above say, and every
-stage adds a trunk net. The tree planned for release 1.1 is balanced by its own structure: every
-register lies the same number of cells below the core_clk port, and no cell is added to delay a
-leaf. The flow keeps the 1.0 tree until the new one meets the working targets below (trial
-scripts in flow/trials/clock_tree).
+The tree stage builds the tree before the tree builder runs (flow/clock, called from the tree
+stage's hooks). The settings are in flow/config.mk.
 
-- Leaf level. Before any trunk is built, every register and macro clock pin gets a leaf driver at
-  the centroid of its loads. Each clock gate is cloned once for every placement cluster of at most
-  30 of its registers within 30 um, and parts under 8 registers join their nearest neighbour. The
-  copies share the enable and the test enable. The free registers get a BUFx12 for each such
-  cluster, and so do the reg_clk registers below the divider gate. Each macro clock pin gets a
-  BUFx12 beside the pin.
-- Trunk. The leaf driver inputs are cut in halves along the wider side of their region, the same
-  number of times everywhere, and each part gets a cluster buffer at its centroid. Each pair of
-  parts is joined by a buffer at the midpoint between them, so that both branches of every buffer
-  have equal wire and an equal number of cells. The leaf and trunk nets are left out of the tree
-  builder, which only drives the trunk from the port.
+- Leaf level. Every register and macro clock pin gets a leaf driver at the centroid of its loads.
+  Each clock gate is cloned once for every placement cluster of at most 16 of its registers within
+  20 um, and parts under 8 registers join their nearest neighbour. The copies are ICGx4 and share
+  the enable and the test enable. The free registers get a BUFx12 for each such cluster, and so do
+  the reg_clk registers below the divider gate. Each macro clock pin gets a BUFx12 beside the pin.
+- Trunk. The leaf driver inputs are cut in halves along the wider side of their region, six times
+  everywhere, and each part gets a BUFx16f cluster buffer at its centroid. Each pair of parts is
+  joined by a BUFx16f at the midpoint between them, so that both branches of every buffer have
+  equal wire and an equal number of cells. The trunk's top buffer is the first cell behind the
+  port. Every leaf and trunk net, and the port's net, is left out of the tree builder, which
+  therefore builds nothing. Its delay buffers between clock gates and registers are taken out.
 - Register clock. The divider gate is not cloned, because reg_clk is defined on its output. It is
-  sized up and drives a trunk of its own over its leaves. The level of the core trunk that it hangs
-  from sets reg_clk's mean arrival, which must stay within 20 ps of core_clk's at SS and at FF.
-- Equal stage delay. A leaf driver's delay depends on its load. Where the spread of leaf stages
-  is too large, a leaf driver is given the drive strength whose own stage delay best makes up its
-  error at SS and FF together. The FF error counts 1.6 times, since a cell's delay falls by about
-  that factor from SS to FF. Wire is never lengthened for delay, because wire delay does not scale
-  with the cells' delay between the corners.
-- Working targets. The tree stage stops unless the clock tree check (tests/signoff/clock_tree.tcl,
-  one corner a session, placement parasitics) reads at most 40 ps of skew on each clock and between
-  the clocks at SS and at FF, at most 325 ps of insertion on core_clk and 395 ps on reg_clk at SS,
-  and reg_clk's mean arrival within 20 ps of core_clk's. Routing widened the skew of the 1.0 tree
-  by about 35 ps, which the margin to the 80 ps limit covers.
+  an ICGx5 on the port's net and drives a trunk of its own, four levels deep, over its leaves. The
+  level it hangs from and the depth of its trunk set reg_clk's mean arrival, which must stay within
+  20 ps of core_clk's at SS and at FF.
+- Equal stage delay. A cell's delay depends on its load. The cluster buffers, and then the leaf
+  drivers, each take SLVT or LVT, whichever makes up its error against a common target best at SS
+  and FF together (FF counted 1.6 times, since a cell's delay falls by about that factor from SS
+  to FF). A threshold swap keeps the footprint and nearly the input capacitance, so it does not
+  load the net that feeds the cell. Drive-strength changes did (a trial with them widened the
+  skew). The one exception is the leaf buffer, which may also become a BUFx16f, so that a late
+  leaf, such as a macro's, can be made earlier. Wire is never lengthened for delay, because wire delay does not scale with the cells'
+  delay between the corners.
+- Working targets. The tree stage stops unless the clock tree check (tests/signoff/clock_tree.tcl
+  with KUDUS_TREE_TARGETS=1, one corner a session, placement parasitics) reads at most 40 ps of
+  skew on each clock and between the clocks at SS and at FF, at most 325 ps of insertion on
+  core_clk and 395 ps on reg_clk, and reg_clk's mean arrival within 20 ps of core_clk's. Routing
+  widened the skew of the 1.0 tree by about 35 ps, which the margin to the 80 ps limit covers.
 - Useful skew. No stage is added to the clock for setup. After routing, the ECO may swap the leaf
-  driver of a capturing register to LVT, which moves its whole leaf later, when its registers keep
-  their hold margin and the tree stays within its limits.
+  driver of a capturing register to LVT, which moves its whole leaf later. The swap stays only if
+  the worst setup slack rises and the leaf's registers keep their hold margin.
 
 Resets
 ------

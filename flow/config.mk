@@ -73,19 +73,37 @@ export SKIP_INCREMENTAL_REPAIR   = 1
 export SKIP_REPORT_METRICS       = 1
 
 # CLOCK TREE
-# SLVT buffers on the M5 trunk. Large clock gates are cloned by placement before the build,
-# and the tree's own delay buffers give way to the balance passes after it, which delay early
-# leaves only (flow/clock). Dummy loads would only slow the leaves that the passes adjust.
+# Built by structure before the tree builder runs (flow/clock, specification, Clock tree for
+# release 1.1). Leaf drivers: a clock gate copy or a BUFx12 for every group of at most
+# KUDUS_LEAF_SIZE registers within KUDUS_LEAF_SPAN um, and a buffer beside each macro clock pin.
+# Above them a binary trunk of KUDUS_TRUNK_DEPTH levels, and one of KUDUS_TRUNK_REGISTER_DEPTH
+# below the divider gate, which hangs KUDUS_TRUNK_DIVIDER_LEVEL levels below the port. The builder
+# itself builds nothing, since every clock net is left out; its settings stay as the flow's
+# defaults for the nets that the repair may add. Dummy loads would only slow leaves.
 export CTS_BUF_LIST         = BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_BUF_DISTANCE     = 80
-export CTS_CLUSTER_SIZE     = 30
-export CTS_CLUSTER_DIAMETER = 50
+export CTS_CLUSTER_SIZE     = 12
+export CTS_CLUSTER_DIAMETER = 25
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
 	-buf_list "$(CTS_BUF_LIST)" -dont_use_dummy_load
-export KUDUS_SPLIT_LIMIT       = 64
-export KUDUS_BALANCE_CELL      = BUFx2_ASAP7_75t_SL
-export KUDUS_MACRO_CLOCK_CELL  = BUFx12_ASAP7_75t_SL
+export KUDUS_LEAF_SIZE            = 16
+export KUDUS_LEAF_SPAN            = 20
+export KUDUS_LEAF_BUFFER          = BUFx12_ASAP7_75t_SL
+export KUDUS_LEAF_GATE            = ICGx4_ASAP7_75t_SL
+export KUDUS_MACRO_CLOCK_CELL     = BUFx12_ASAP7_75t_SL
+export KUDUS_TRUNK_DEPTH          = 6
+export KUDUS_TRUNK_REGISTER_DEPTH = 4
+export KUDUS_TRUNK_DIVIDER_LEVEL  = 0
+export KUDUS_DIVIDER_GATE         = ICGx5_ASAP7_75t_SL
+export KUDUS_TRUNK_CLUSTER        = BUFx16f_ASAP7_75t_SL
+export KUDUS_TRUNK_BRANCH         = BUFx16f_ASAP7_75t_SL
+# Threshold ladders for equal stage delay (flow/clock/tree_sizing.tcl), ':' between ladders
+export KUDUS_SIZING_LEVELS        = cluster leaf
+export KUDUS_SIZING_LADDERS       = BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L:BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_SL:ICGx4_ASAP7_75t_SL ICGx4_ASAP7_75t_L
+export KUDUS_SIZING_QUANTILES     = cluster 0.9 leaf 0.9
+# Delay cell of the hold repair at a pin (flow/repair/hold_pins.tcl, flow/eco/hold_branch.tcl)
+export KUDUS_HOLD_CELL         = BUFx2_ASAP7_75t_SL
 export KUDUS_PORT_BUFFER       = BUFx4_ASAP7_75t_L
 
 # HOOKS
@@ -99,7 +117,7 @@ export PRE_CTS_TCL           = $(KUDUS_FLOW)/hooks/pre_cts.tcl
 export POST_CTS_TCL          = $(KUDUS_FLOW)/hooks/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(KUDUS_FLOW)/hooks/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(KUDUS_FLOW)/hooks/post_global_route.tcl
-export PRE_DETAIL_ROUTE_TCL  = $(KUDUS_FLOW)/hooks/pre_detail_route.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(KUDUS_FLOW)/hooks/route_trunk.tcl
 export PRE_FINAL_REPORT_TCL  = $(KUDUS_FLOW)/hooks/pre_final_report.tcl
 
 # THREADS

@@ -30,16 +30,21 @@ FLOW_STAGES = [
      ["3_place.odb", "3_place.sdc"],
      ["flow/hooks/pre_place.tcl", "flow/hooks/post_global_place.tcl", "flow/hooks/post_place.tcl",
       "flow/scan/stitch_scan.tcl"]),
-    ("cts", ["do-cts"],
+    # The tree stage ends with the working targets' check, and the flow stops when it fails
+    ("cts", ["do-cts", "=check-tree-targets"],
      ["4_cts.odb", "4_cts.sdc"],
      ["flow/hooks/pre_cts.tcl", "flow/hooks/post_cts.tcl", "flow/clock/*.tcl",
-      "flow/scan/port_buffers.tcl", "flow/scan/reorder_scan.tcl"]),
+      "flow/scan/port_buffers.tcl", "flow/scan/reorder_scan.tcl", "tests/signoff/clock_tree.tcl"]),
     ("grt", ["do-5_1_grt"],
      ["5_1_grt.odb", "5_1_grt.sdc"],
      ["flow/hooks/pre_route.tcl", "flow/hooks/post_global_route.tcl", "flow/repair/*.tcl"]),
+    # The clock trunk routed alone on a scratch database; the route stage copies its wires in
+    ("trunk", ["=trunk-scratch"],
+     ["trunk/scratch_routed.odb", "trunk/scratch_drc.rpt"],
+     ["flow/trunk/*"]),
     ("route", ["do-5_2_route"],
      ["5_2_route.odb"],
-     ["flow/hooks/pre_detail_route.tcl"]),
+     ["flow/hooks/pre_detail_route.tcl", "flow/hooks/route_trunk.tcl"]),
     ("finish", ["do-5_3_fillcell", "do-5_route", "do-5_route.sdc", "do-finish", "do-gds"],
      ["6_final.odb", "6_final.gds", "6_final.v", "6_final.sdc"],
      ["flow/hooks/pre_final_report.tcl"]),
@@ -123,8 +128,10 @@ class Runner:
     def orfs_steps(self, variant, steps):
         def action():
             for step in steps:
-                if self.make(variant, f"orfs-{step}") != 0:
-                    sys.exit(f"stages: {variant} {step} failed")
+                # A step that starts with '=' is a target of the project's Makefile
+                target = step[1:] if step.startswith("=") else f"orfs-{step}"
+                if self.make(variant, target) != 0:
+                    sys.exit(f"stages: {variant} {target} failed")
         return action
 
     def flow(self, last):
@@ -159,6 +166,8 @@ class Runner:
             for pattern in ("1_*", "2_*", "3_*", "4_*", "5_1_grt.*", "5_2_route.odb"):
                 for path in results.glob(pattern):
                     shutil.copy2(path, eco_results)
+            # The trunk stage's wires, which the ECO's routing copies back onto trunk nets it clears
+            shutil.copytree(results / "trunk", eco_results / "trunk")
             (eco_results / "eco_clear_nets.txt").write_text("")
             if self.make(self.eco_variant, "orfs-run", f"RUN_SCRIPT={ROOT}/flow/eco/routed_eco.tcl",
                          "RUN_LOG_NAME_STEM=5_2_eco_edit",
@@ -186,7 +195,7 @@ class Runner:
                         clear.write("all\n")
                 log(f"{self.eco_variant} eco_route: attempt {attempt} stopped with DRT-1231 on {', '.join(pins)}")
             sys.exit(f"stages: ECO routing failed {ECO_ROUTE_TRIES} times")
-        self.stage(self.eco_variant, "eco_route", ["flow/eco/eco_route.tcl"],
+        self.stage(self.eco_variant, "eco_route", ["flow/eco/eco_route.tcl", "flow/trunk/*"],
                    [eco_results / "5_2_route.odb"], route)
 
         # An edit that changed nothing leaves eco_unchanged: the round's final files are the

@@ -171,6 +171,7 @@ module task_unit (
 
   background_state_t bg_state;
   logic [9:0]        job_task;
+  logic [3:0]        job_bank;     // one-hot copy of job_task[9:8]
   logic              bg_request;
   logic              bg_grant;
   logic [1:0]        lookup_bank;
@@ -465,6 +466,7 @@ module task_unit (
   logic         job_hit_q;
   logic         update_start;
   logic [127:0] job_entry;
+  logic [33:0]  job_count_entry;
   logic         job_hit;
   logic [33:0]  job_count;
   logic         job_zero;
@@ -484,13 +486,21 @@ module task_unit (
                                    & (job_entry[120:113] == job_check)
                                    & (job_entry[88:86] <= 3'd4)));
 
+  // The count field takes its bank from job_bank, so that the late select stays off the adder.
+  always_comb begin
+    job_count_entry = 34'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      job_count_entry |= bank_read_data[bank][33:0] & {34{job_bank[bank]}};
+    end
+  end
+
   always_comb begin
     if (job_command) begin
-      job_count = job_entry[33:0];
+      job_count = job_count_entry;
     end else if (~job_digest | job_good) begin
-      job_count = job_entry[33:0] - {10'd0, job_amount};
+      job_count = job_count_entry - {10'd0, job_amount};
     end else begin
-      job_count = job_entry[33:0] + {10'd0, job_amount};
+      job_count = job_count_entry + {10'd0, job_amount};
     end
   end
 
@@ -535,6 +545,7 @@ module task_unit (
     if (reset) begin
       bg_state    <= BgIdle;
       job_task    <= 10'd0;
+      job_bank    <= 4'b0001;
       job_command <= 1'b0;
       job_digest  <= 1'b0;
       job_good    <= 1'b0;
@@ -547,16 +558,19 @@ module task_unit (
         BgIdle: begin
           if (load_take) begin
             job_task    <= cmd_index;
+            job_bank    <= 4'b0001 << cmd_index[9:8];
             job_command <= 1'b1;
             job_digest  <= 1'b0;
             bg_state    <= BgWrite;
           end else if (cmd_start) begin
             job_task    <= cmd_index_q;
+            job_bank    <= 4'b0001 << cmd_index_q[9:8];
             job_command <= 1'b1;
             job_digest  <= 1'b0;
             bg_state    <= BgRead;
           end else if (update_start) begin
             job_task    <= queue_head[49:40];
+            job_bank    <= 4'b0001 << queue_head[49:48];
             job_command <= 1'b0;
             job_digest  <= queue_head[51];
             job_good    <= queue_head[50];
@@ -615,6 +629,14 @@ module task_unit (
                     & (((bg_state == BgModify) & (cmd_op_q == OpRead))
                      | ((bg_state == BgFinish) & ~job_hit_q)
                      | ((bg_state == BgWrite) & bg_grant));
+
+`ifndef SYNTHESIS
+`ifndef __ICARUS__
+  // job_bank must follow job_task wherever the count is read.
+  assert property (@(posedge clk) disable iff (reset)
+                   (bg_state == BgModify) |-> (job_bank == 4'b0001 << job_task[9:8]));
+`endif
+`endif
 
   // COMMAND READ DATA
   logic read_data_clk;

@@ -126,3 +126,89 @@ next steps are the tail near the task bank macros, leaf stages made equal by the
 (equal register counts per leaf driver where a gate allows, and sizes chosen without loading the
 cluster net), and one buffer less above the trunk. Hold repair, global routing and the trunk census
 on a routed database of the new tree have not been run.
+
+Trials t18 to t27: threshold ladders and the register clock's depth
+--------------------------------------------------------------------
+
+These trials keep t17's tree (leaves of at most 16 registers within 20 um, binary trunk of depth 6,
+the builder's root buffers left out) and add the equal stage delay of the specification: the
+cluster buffers, then the leaf drivers, try the cells of a ladder and keep the one whose own delay
+best makes up their error at SS and FF together (flow/clock/tree_sizing.tcl). The ladders are
+threshold ladders (the same drive in SLVT and LVT), which keep the input capacitance that t13's
+drive ladders changed. The trial hooks of t11 to t17 were then folded into the flow's tree stage;
+t25's settings are the flow's (flow/config.mk). Figures from the clock tree check at each corner
+on placement parasitics (KUDUS_TREE_TARGETS=1 from t25 on, which also prints the mean arrivals);
+means for t19 to t24 are computed from the probe's leaf files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change against t17
+     - core_clk skew SS / FF
+     - insertion SS
+     - reg_clk mean against core_clk, SS / FF
+     - pairs of the two clocks, SS / FF
+   * - t17
+     - none (repeated as t17r: same figures)
+     - 53.3 / 43.6 ps
+     - 296.6 ps
+     - -26.0 / -14.0 ps
+     - 57.3 / 42.6 ps
+   * - t19
+     - SLVT or LVT for cluster buffers and leaf drivers, a BUFx16f for late leaf buffers; targets
+       at the 0.9 quantile
+     - 37.8 / 37.2 ps
+     - 292.9 ps
+     - -28.4 / -15.1 ps
+     - 51.6 / 42.8 ps
+   * - t18
+     - t19 with weaker drives (BUFx12f, ICGx3, ICGx2 in LVT) in the ladders
+     - 36.7 / 37.7 ps (leaf files)
+     - not read
+     - not read
+     - not read
+   * - t21
+     - leaf drivers only
+     - 46.3 / 41.2 ps (leaf files)
+     - not read
+     - -28.5 / -15.1 ps
+     - not read
+   * - t22
+     - t19 with the divider gate one level down the core trunk
+     - 43.9 / 42.9 ps
+     - 289.8 ps
+     - +9.4 / +19.0 ps
+     - 41.7 / 43.7 ps
+   * - t25
+     - t19 with a register clock trunk of depth 4 (3 before)
+     - 37.8 / 37.2 ps
+     - 292.8 ps
+     - -12.0 / -3.3 ps
+     - 35.8 / 31.7 ps
+   * - t26
+     - t25 with clusters cut to a 45 um span
+     - 37.6 / 37.1 ps
+     - 292.7 ps
+     - -11.9 / -3.1 ps
+     - 35.6 / 31.6 ps
+   * - t27
+     - t25 with a faster clock gate (ICGx5 SLVT) in the ladder and the leaf target at the 0.85
+       quantile
+     - 39.7 / 38.6 ps
+     - 294.7 ps
+     - -11.1 / -3.0 ps
+     - 37.6 / 33.1 ps
+
+t20, t23 and t24 (other quantiles and ladders) read no better than their neighbours and are not
+listed. What the trials show:
+
+- Threshold ladders take the skew under the 40 ps target at both corners (t19: 37.8 and 37.2 ps),
+  where t13's drive ladders made it worse. Sizing the cluster buffers as well as the leaf drivers
+  matters: the leaf drivers alone (t21) leave 46.3 ps at SS.
+- The register clock's mean arrival is set by structure: one more level in its own trunk (t25)
+  takes it from 28 to 12 ps before core_clk's at SS, while hanging the divider gate one level down
+  the core trunk (t22) overshoots to 19 ps after it at FF.
+- t25 meets every working target at both corners, and the check with the targets fails on t17's
+  database ("core_clk skew 53.3 ps exceeds 40 ps", "reg_clk's mean arrival lies -26.0 ps from
+  core_clk's at slow"), so the stop check is seen to fail on a tree that misses them.

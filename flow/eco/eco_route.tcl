@@ -120,6 +120,14 @@ if {[unrouted_nets $block] > 0} {
   puts "eco_route: [llength $cut_names] nets with a window cut on a pin, [clear_nets $cut_names] wires cleared"
 }
 
+# TRUNK WIRES
+# A trunk net whose wire was removed above gets the trunk stage's wire back (flow/trunk), so that
+# the ordinary router does not take it below M5 again
+set ::env(KUDUS_SCRATCH_WORK) [file join $::env(RESULTS_DIR) trunk]
+set ::env(KUDUS_SCRATCH_KEEP_OBSTRUCTED) 1
+set ::env(KUDUS_SCRATCH_UNROUTED_ONLY) 1
+source $::env(KUDUS_FLOW)/trunk/copy_wires.tcl
+
 set unrouted [unrouted_nets $block]
 puts "eco_route: $unrouted nets to route"
 

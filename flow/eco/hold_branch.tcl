@@ -4,7 +4,7 @@
 # the input pin nearest the endpoint whose worst setup slack can take them, so that only the paths
 # through that pin slow down (run c10 at global route: u_task.write_data_q[27]/D, hold -7.1 ps with
 # 4.1 ps of setup slack).
-set branch_cell $::env(KUDUS_BALANCE_CELL)
+set branch_cell $::env(KUDUS_HOLD_CELL)
 set branch_stage_fast 9.0 ;# ps, one BUFx2 at FF, rounded down
 set branch_stage_slow 26.0 ;# ps, one BUFx2 at SS, rounded up
 set branch_index 0

@@ -4,12 +4,12 @@
 # capturing register included. Hold misses take LVT on the SLVT data cell of their fastest path
 # that has the most setup slack, one cell a path in each round, while that slack stays above
 # swap_setup_room. Launching registers keep their threshold. A setup miss whose path has nothing
-# left to swap may delay its capture clock: the buffers that feed only the capturing register's
-# leaf take LVT one at a time, each kept only if the design's worst setup slack rises and the
-# leaf's registers keep swap_hold_margin of hold with scan_en and test_mode free (shift paths
-# included). On run c12_eco the one miss left after routing (u_task.write_data_q[27], -3.5 ps)
-# had every data cell and both registers in SLVT, and its capture clock arrived 7.8 ps before
-# the launch clock through five single-load buffers.
+# left to swap may delay its capture clock: the leaf driver of the capturing register (a buffer or
+# a clock gate copy) and any buffers that feed only its leaf take LVT one at a time, each kept
+# only if the design's worst setup slack rises and the leaf's registers keep swap_hold_margin of
+# hold with scan_en and test_mode free (shift paths included). On run c12_eco the one miss left
+# after routing (u_task.write_data_q[27], -3.5 ps) had every data cell and both registers in SLVT,
+# and its capture clock arrived 7.8 ps before the launch clock through five single-load buffers.
 #
 # An SLVT SDFHx1 needs about 8 ps less setup time at SS (run c12: u_task.write_data_q[27] from
 # -10.28 to -2.37 ps at global routing, with every data cell of the path already SLVT). Its faster
@@ -108,8 +108,10 @@ for {set round 1} {$round <= 6} {incr round} {
   eco_read_parasitics
 }
 # CAPTURE CLOCK
-# The buffers between the capturing register's leaf net and the first net with more than one load:
-# the leaf driver itself and the single-load chain above it, so each delays the same registers
+# The cells between the capturing register's leaf net and the first net with more than one load:
+# the leaf driver itself (a buffer or a clock gate copy) and any single-load buffer chain above
+# it, so each delays the same registers. In the tree of release 1.1 that is the leaf driver alone,
+# so a swap moves its whole leaf later and adds no cell.
 proc capture_clock_buffers {register} {
   set clock_pin ""
   foreach pin [$register getITerms] {
@@ -127,11 +129,12 @@ proc capture_clock_buffers {register} {
       if {[$pin isOutputSignal]} { set driver [$pin getInst] }
     }
     if {$driver eq "" || ![[$driver getMaster] isCoreAutoPlaceable] || [[$driver getMaster] isSequential]} break
-    if {![regexp {^BUF} [[$driver getMaster] getName]]} break
+    if {![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} break
     lappend buffers $driver
+    # The clock input only: a clock gate's enable nets are data
     set input ""
     foreach pin [$driver getITerms] {
-      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { set input [$pin getNet] }
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getMTerm] getName] in {A CLK}} { set input [$pin getNet] }
     }
     if {$input eq "" || [llength [$input getITerms]] != 2} break
     set net $input

@@ -1,23 +1,47 @@
-source $::env(KUDUS_FLOW)/clock/attach_macro_clocks.tcl
-source $::env(KUDUS_FLOW)/clock/channel_buffers.tcl
-source $::env(KUDUS_RULES)/clock_routing.tcl
-source $::env(KUDUS_RULES)/padding.tcl
-# insert_buffer refuses parasitics older than the edits above (EST-0104)
-estimate_parasitics -placement
-set ::leaf_prefix leaf_far
-source $::env(KUDUS_FLOW)/clock/leaf_buffers.tcl
+set_propagated_clock [all_clocks]
+
+# DELAY BUFFERS
+# The tree builder puts delay buffers (delaybuf_*) between clock gates and their registers, even
+# with every clock net left out of its build. The trunk of trunk_tree.tcl balances the gates by
+# structure, so they are taken out and their loads go back on the gate's own net.
+set delay_removed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+  incr delay_removed
+}
+puts "post_cts: $delay_removed delay buffers of the tree builder removed"
 detailed_placement
 global_connect
 
-# BALANCE
-# reg_clk is still undefined here, so its registers are timed as core_clk through the divider gate
-set_propagated_clock [all_clocks]
-source $::env(KUDUS_FLOW)/clock/prepare_balance.tcl
-source $::env(KUDUS_FLOW)/clock/balance_groups.tcl
+# EQUAL STAGE DELAY
+# Cluster buffers, then leaf drivers, take the threshold voltage (SLVT or LVT) whose own delay
+# best makes up their error at SS and FF together
+source $::env(KUDUS_FLOW)/clock/tree_sizing.tcl
 detailed_placement
-source $::env(KUDUS_FLOW)/clock/balance_groups.tcl
-detailed_placement
+
+# TRUNK PINS CLEAR OF THE M5 STRAPS
+# After the sizing, which may widen a leaf buffer to a BUFx16f. The tree's cells then stay where
+# they are (FIRM).
+source $::env(KUDUS_FLOW)/clock/strap_clearance.tcl
 global_connect
+
+# A trial of the tree ends here, ahead of the scan reorder and the repair
+if {[info exists ::env(KUDUS_STOP_AFTER_TREE)] && $::env(KUDUS_STOP_AFTER_TREE)} {
+  write_db $::env(RESULTS_DIR)/4_tree_only.odb
+  exit 0
+}
 
 # SCAN ORDER BY CLOCK LEAF
 source $::env(KUDUS_FLOW)/scan/reorder_scan.tcl

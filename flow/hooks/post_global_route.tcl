@@ -31,13 +31,6 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
-# CAPTURE LEAVES LATE AGAINST THEIR LAUNCH
-source $::env(KUDUS_FLOW)/repair/setup_skew.tcl
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-
 # TIMING
 # The register ports are repaired for hold in both modes (run c10: 33 csr inputs -10.4 ps in shift
 # at FF after routing, when only the ECO lowered their delay).

@@ -3,15 +3,18 @@ source $::env(KUDUS_RULES)/padding.tcl
 # The tree runs on M5 to M7, whose resistance is far below the platform's clock estimate
 set_wire_rc -clock -layer M5
 
-# The tree builder finds no timing path through a generated clock on a gate's output, so it
-# balanced the register clock's gate with a 25-buffer delay chain (run c1). Without the generated
-# clock, core_clk runs through that gate like any other clock gate. The post-tree hook reads the
-# SDC again, which defines reg_clk anew.
+# Without the generated clock, core_clk runs through the divider gate like any other clock gate,
+# so that the sizing below sees one clock. The post-tree hook reads the SDC again, which defines
+# reg_clk anew.
 delete_generated_clock [get_clocks reg_clk]
 
-# CLOCK GATES AND MACROS
-source $::env(KUDUS_FLOW)/clock/split_gates.tcl
-source $::env(KUDUS_FLOW)/clock/detach_macro_clocks.tcl
+# LEAF LEVEL AND TRUNK
+# The tree is built here, by structure (specification, Clock tree for release 1.1): a leaf driver
+# for every group of registers and every macro clock pin, then a binary trunk of equal depth above
+# them. Every leaf and trunk net is left out of the tree builder, which therefore builds nothing
+# and warns CTS-0083.
+source $::env(KUDUS_FLOW)/clock/leaf_level.tcl
+source $::env(KUDUS_FLOW)/clock/trunk_tree.tcl
 global_connect
 
 # SCAN ENABLE
@@ -26,3 +29,10 @@ repair_design_helper
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_connect
+source $::env(KUDUS_FLOW)/clock/channel_buffers.tcl
+source $::env(KUDUS_RULES)/clock_routing.tcl
+source $::env(KUDUS_RULES)/padding.tcl
+estimate_parasitics -placement
+detailed_placement
+global_connect
+set_propagated_clock [all_clocks]

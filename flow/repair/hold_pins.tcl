@@ -2,7 +2,7 @@
 # Each endpoint still short of hold_pin_margin (ps, set by the caller) gets a chain of delay
 # buffers in front of its own pin, enough to reach the margin at the fast corner, where its setup
 # slack allows it. repair_timing buffers at the driver, which a shared driver can block.
-set hold_cell $::env(KUDUS_BALANCE_CELL)
+set hold_cell $::env(KUDUS_HOLD_CELL)
 set hold_stage_fast 9.0 ;# ps, one BUFx2 at FF, rounded down
 set hold_stage_slow 26.0 ;# ps, one BUFx2 at SS, rounded up
 set hold_prefix [expr {[info exists ::hold_pin_prefix] ? $::hold_pin_prefix : "hold_pin"}]

@@ -7,6 +7,16 @@ proc fail {message} {
 # LIMITS
 set insertion_limits [dict create core_clk 350 reg_clk 420] ;# ps
 set skew_limit 80 ;# ps, within a clock and between core_clk and reg_clk registers that exchange data
+set offset_limit "" ;# ps, reg_clk's mean arrival against core_clk's; judged at the tree stage only
+# WORKING TARGETS
+# The flow's tree stage is judged against tighter targets, which leave room for routing and hold
+# repair (specification, Clock tree for release 1.1). KUDUS_TREE_TARGETS=1 selects them.
+set targets [expr {[info exists ::env(KUDUS_TREE_TARGETS)] && $::env(KUDUS_TREE_TARGETS) eq "1"}]
+if {$targets} {
+  set insertion_limits [dict create core_clk 325 reg_clk 395]
+  set skew_limit 40
+  set offset_limit 20
+}
 
 # INPUTS
 foreach variable {KUDUS_CHECK_DB KUDUS_CORNER KUDUS_FLOW SCRIPTS_DIR PLATFORM_DIR} {
@@ -60,8 +70,9 @@ if {$tree_buffers == 0 || $widest > $max_leaf_fanout} {
 }
 
 # PARASITICS
-# The final stage's SPEF is read when it lies beside the database; otherwise wires are estimated
-# from placement as the flow does after the tree, with the clock on M5.
+# The final stage's SPEF is read when it lies beside the database. Otherwise wires are estimated
+# from the global route when the database holds one (a global-routed database), and from placement
+# as the flow does after the tree, with the clock on M5, when it does not.
 set spef [file rootname $database].spef
 if {[info exists ::env(KUDUS_SPEF)] && $::env(KUDUS_SPEF) ne ""} { set spef $::env(KUDUS_SPEF) }
 
@@ -77,6 +88,9 @@ set_wire_rc -clock -layer M5
 if {[file isfile $spef]} {
   read_spef $spef
   set parasitics "SPEF [file tail $spef]"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "global route estimate"
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"
@@ -159,6 +173,19 @@ foreach clock [dict keys $insertion_limits] {
   puts "clock_tree:   latest $late_pin, earliest $early_pin"
   if {$latest > $limit} { fail "$clock insertion delay [format %.1f $latest] ps exceeds $limit ps at $corner" }
   if {$skew > $skew_limit} { fail "$clock skew [format %.1f $skew] ps exceeds $skew_limit ps at $corner" }
+}
+
+# MEAN ARRIVAL OF THE TWO CLOCKS
+if {$offset_limit ne "" && [dict exists $latencies core_clk] && [dict exists $latencies reg_clk]} {
+  set means [dict create]
+  foreach clock {core_clk reg_clk} {
+    set values [dict values [dict get $latencies $clock]]
+    dict set means $clock [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  }
+  set offset [expr {[dict get $means reg_clk] - [dict get $means core_clk]}]
+  puts [format "clock_tree: mean arrival %s: core_clk %.1f ps, reg_clk %.1f ps, offset %+.1f ps (limit %d)" \
+    $corner [dict get $means core_clk] [dict get $means reg_clk] $offset $offset_limit]
+  if {abs($offset) > $offset_limit} { fail "reg_clk's mean arrival lies [format %+.1f $offset] ps from core_clk's at $corner" }
 }
 
 # SKEW BETWEEN THE CLOCKS

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Usage: run_trial.sh VARIANT PLACED_DIR [make variables...]
-# Builds the trial tree on a copy of PLACED_DIR/3_place.odb and stops after the tree
+# Builds the flow's tree (flow/hooks/pre_cts.tcl and post_cts.tcl, with the make variables given,
+# such as KUDUS_TRUNK_DEPTH=5) on a copy of PLACED_DIR/3_place.odb and stops after the tree
 # (build/flow/results/.../VARIANT/4_tree_only.odb), then probes it at both corners.
 set -e
 variant=$1
@@ -11,8 +12,7 @@ results=$root/build/flow/results/asap7/kudus_ddp/$variant
 mkdir -p "$results"
 cp "$placed/3_place.odb" "$placed/3_place.sdc" "$results/"
 cd "$root"
-make orfs-do-cts VARIANT="$variant" NUM_CORES=2 \
-  PRE_CTS_TCL="$root/flow/trials/clock_tree/pre_cts.tcl" POST_CTS_TCL="$root/flow/trials/clock_tree/post_cts.tcl" "$@" || true
+make orfs-do-cts VARIANT="$variant" NUM_CORES=2 KUDUS_STOP_AFTER_TREE=1 "$@" || true
 test -f "$results/4_tree_only.odb"
 for corner in slow fast; do
   make orfs-run VARIANT="$variant" RUN_SCRIPT="$root/flow/trials/clock_tree/probe.tcl" RUN_LOG_NAME_STEM=probe_$corner \

@@ -158,5 +158,7 @@ puts "trunk_tree: [llength $core_sinks] core leaf drivers under a trunk of depth
 [llength $::trunk_nets] trunk buffers in all, divider gate on [$attach getName]"
 set skipped [concat [lmap net $::kudus_leaf_nets { $net getName }] [lmap net $::trunk_nets { $net getName }] \
   [list [$divider_net getName]]]
-if {[info exists ::env(KUDUS_TRUNK_SKIP_ROOT)] && $::env(KUDUS_TRUNK_SKIP_ROOT)} { lappend skipped [$root_net getName] }
+# The port's net is left out too: the trunk's top buffer is the first cell behind the port, and the
+# builder's two root buffers above it added 14 ps of insertion (trials t14 and t15)
+lappend skipped [$root_net getName]
 set_cts_config -skip_nets [join $skipped " "]

@@ -1,18 +1,33 @@
-# Leaf drivers (and cluster buffers, when KUDUS_SIZING_LEVELS names them) differ in load, so their
-# registers differ by tens of picoseconds. Each such cell tries the drive strengths of its ladder
-# and keeps the one whose own stage delay best makes up its error against a common target. A cell's
-# own delay tracks from SS to FF as the rest of the tree does, so both corners are weighed together.
+# EQUAL STAGE DELAY
+# Leaf drivers and cluster buffers differ in load, so their registers differ by tens of
+# picoseconds. For each level named in KUDUS_SIZING_LEVELS (cluster, then leaf), every cell of that
+# level tries the cells of its ladder and keeps the one whose own stage delay best makes up its
+# error against a common target. A cell's own delay tracks from SS to FF as the rest of the tree
+# does, so both corners are weighed together, FF 1.6 times, since cell delay falls by about that
+# factor from SS to FF.
+#
+# The ladders (KUDUS_SIZING_LADDERS, separated by ':') are the same drive in SLVT and LVT. Such a
+# swap keeps the cell's footprint and, within a few percent, its input capacitance, so that it
+# does not load the net that feeds the cell and its neighbours. Ladders of drive strengths did
+# (trial t13: a larger clock gate has 5.9 fF on CLK against 2.2 fF, and skew grew). Every tree
+# cell starts in SLVT, so a cell can only be slowed, and the targets are late quantiles of the
+# first round's means (KUDUS_SIZING_QUANTILES).
 set sizing_block [ord::get_db_block]
 set sizing_threshold 3.0 ;# ps of weighted error left alone
-# Targets as quantiles of the first round's means. Cluster buffers start near their fastest
-# drive, so they are mostly slowed toward a late target.
-set sizing_quantiles [dict create cluster 0.75 leaf 0.5]
+foreach variable {KUDUS_SIZING_LEVELS KUDUS_SIZING_LADDERS KUDUS_SIZING_QUANTILES} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} { error "tree_sizing: $variable is not set" }
+}
+set sizing_quantiles $::env(KUDUS_SIZING_QUANTILES)
+foreach kind $::env(KUDUS_SIZING_LEVELS) {
+  if {$kind ni {cluster leaf} || ![dict exists $sizing_quantiles $kind]} { error "tree_sizing: no quantile for level '$kind'" }
+}
 set ::sizing_weight [dict create slow 1.0 fast 1.6]
-set ::sizing_ladders [list \
-  [list BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
-    BUFx12_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL] \
-  [list ICGx6p67DC_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx3_ASAP7_75t_SL \
-    ICGx2_ASAP7_75t_SL ICGx2_ASAP7_75t_L]]
+set ::sizing_ladders [lmap ladder [split $::env(KUDUS_SIZING_LADDERS) ":"] { string trim $ladder }]
+foreach ladder $::sizing_ladders {
+  foreach name $ladder {
+    if {[[ord::get_db] findMaster $name] eq "NULL"} { error "tree_sizing: no cell $name" }
+  }
+}
 
 proc sizing_ladder {master} {
   foreach ladder $::sizing_ladders {

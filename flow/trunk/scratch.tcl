@@ -1,4 +1,4 @@
-# TRUNK SCRATCH DATABASE (trial)
+# TRUNK SCRATCH DATABASE
 # From a global-routed database, keep only the clock trunk nets, the cells on them, the cells
 # within a micron of their pins, the macros and the supply wiring, so that a detailed route of the
 # trunk alone does not analyse pin access for every cell of the block. A net is a trunk net when

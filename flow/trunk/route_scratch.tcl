@@ -1,11 +1,12 @@
-# TRUNK SCRATCH ROUTE (trial)
+# TRUNK SCRATCH ROUTE
 # Detailed route of the scratch database (scratch.tcl) with M2 to M4 blocked outside holes at the
 # trunk pins (holes.py), so that every trunk net climbs to M5 inside its pin windows and runs on M5
 # to M7 between them. The iterations are bounded: violations against the obstructions cannot be
 # repaired here. Inputs: KUDUS_SCRATCH_OUT (the database that scratch.tcl wrote), KUDUS_SCRATCH_WORK
 # (folder for the dump, the obstructions, the reports and scratch_routed.odb), KUDUS_SCRATCH_ITER
-# (last iteration); KUDUS_SCRATCH_EXCLUSIVE=1 for the holes' exclusive form, and
-# KUDUS_SCRATCH_HOLES_ONLY=1 to stop once the obstructions are made.
+# (last iteration); KUDUS_SCRATCH_EXCLUSIVE=1 for the holes' exclusive form, KUDUS_SCRATCH_TIGHT=1
+# for holes the size of the pin windows (the flow sets both), and KUDUS_SCRATCH_HOLES_ONLY=1 to
+# stop once the obstructions are made.
 foreach variable {KUDUS_SCRATCH_OUT KUDUS_SCRATCH_WORK KUDUS_SCRATCH_ITER} {
   if {![info exists ::env($variable)]} { error "route_scratch: $variable is not set" }
 }
@@ -33,7 +34,9 @@ foreach net [trunk_nets $block] {
 close $handle
 set python [expr {[info exists ::env(PYTHON3)] ? $::env(PYTHON3) : "python3"}]
 set holes [file join $work holes_out.tcl]
-set form [expr {[info exists ::env(KUDUS_SCRATCH_EXCLUSIVE)] && $::env(KUDUS_SCRATCH_EXCLUSIVE) ? "--exclusive" : ""}]
+set form {}
+if {[info exists ::env(KUDUS_SCRATCH_EXCLUSIVE)] && $::env(KUDUS_SCRATCH_EXCLUSIVE)} { lappend form --exclusive }
+if {[info exists ::env(KUDUS_SCRATCH_TIGHT)] && $::env(KUDUS_SCRATCH_TIGHT)} { lappend form --tight }
 puts [exec $python [file join $here holes.py] {*}$form $dump $holes]
 set holes_made 0
 proc holes_obstruct {name x0 y0 x1 y1} {

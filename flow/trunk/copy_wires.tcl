@@ -1,4 +1,4 @@
-# TRUNK WIRE COPY (trial)
+# TRUNK WIRE COPY
 # Copies the wires of the trunk scratch route (route_scratch.tcl) into the loaded block as FIXED
 # wires, so that the detailed route of the block keeps them and routes every other net around
 # them. A net named in any marker of the scratch route's violation report is left out and keeps
@@ -167,14 +167,41 @@ close $handle
 
 set copied 0
 set left_marked 0
+set left_moved 0
 set left_open 0
 set listing [open [file join $copy_work copied_nets.txt] w]
+# With KUDUS_SCRATCH_UNROUTED_ONLY=1 (the ECO's routing) only trunk nets without a wire are copied:
+# those whose wires the ECO removed get the scratch route's wires back, as long as their pins
+# have not moved (the tree's cells are FIRM and a threshold swap keeps the pins)
+set unrouted_only [expr {[info exists ::env(KUDUS_SCRATCH_UNROUTED_ONLY)] && $::env(KUDUS_SCRATCH_UNROUTED_ONLY)}]
+set kept 0
 foreach net [trunk_nets $copy_block] {
   set name [$net getName]
+  if {$unrouted_only && [$net getWire] ne "NULL"} {
+    incr kept
+    continue
+  }
   set source [$scratch_block findNet $name]
   if {$source eq "NULL" || [$source getWire] eq "NULL"} {
     puts $listing "open [$net getId] $name"
     incr left_open
+    continue
+  }
+  # A net whose pins stand elsewhere than in the scratch database (a cell moved or changed since)
+  # keeps its guides
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set other [$scratch_block findInst [[$iterm getInst] getName]]
+    set other_pin [expr {$other eq "NULL" ? "NULL" : [$other findITerm [[$iterm getMTerm] getName]]}]
+    if {$other_pin eq "NULL"} { set moved 1; break }
+    set box [$iterm getBBox]
+    set other_box [$other_pin getBBox]
+    if {[$box xMin] != [$other_box xMin] || [$box yMin] != [$other_box yMin] || \
+        [$box xMax] != [$other_box xMax] || [$box yMax] != [$other_box yMax]} { set moved 1; break }
+  }
+  if {$moved} {
+    puts $listing "moved [$net getId] $name"
+    incr left_moved
     continue
   }
   if {[dict exists $marked $name]} {
@@ -193,4 +220,4 @@ foreach net [trunk_nets $copy_block] {
   incr copied
 }
 close $listing
-puts "copy_wires: $copied trunk nets copied as FIXED, $left_marked left out for router markers, $left_open without a scratch wire"
+puts "copy_wires: $copied trunk nets copied as FIXED, $left_marked left out for router markers, $left_moved with moved pins, $left_open without a scratch wire[expr {$unrouted_only ? ", $kept kept their wires" : ""}]"
