@@ -414,8 +414,10 @@ Clock tree for release 1.1
 The plan to take the balance stages out of the clock tree (Kudus-DDP specification, Clock tree for
 release 1.1) was reviewed twice by working cases through it: first the plan of the job (J), then
 the tree plan as written in the specification together with its first trial trees (K). Trial
-figures are from runs/t11_clock_tree_trials.rst, on placement parasitics. The flow still builds
-the 1.0 tree, so every finding whose cover needs a routed run of the new tree is open.
+figures are from runs/t11_clock_tree_trials.rst, on placement parasitics, and from runs d1 and d2
+(runs/d1_tree_flow.rst), the flow's own tree and global routing on run c14's placement. The flow
+builds the new tree since commit dbbf788. A finding whose cover needs a routed run of the new tree
+stays open until one has been read.
 
 .. list-table::
    :header-rows: 1
@@ -432,37 +434,47 @@ the 1.0 tree, so every finding whose cover needs a routed run of the new tree is
      - serious
      - Working targets at the tree stage (40 ps skew, 325 and 395 ps insertion at SS), and the stage
        stops when one is missed.
-     - Open. No trial tree meets them yet: the best, t17, reads 53.3 ps (SS) and 43.6 ps (FF) of
-       core_clk skew, t12 74.2 and 63.8 ps, and the 1.0 tree of run c14 37.7 and 18.1 ps at the
-       same point.
+     - The tree stage's check (``make check-tree-targets``, clock_tree.tcl with
+       KUDUS_TREE_TARGETS=1) stops the flow. It fails on trial t17 (skew 53.3 ps, reg_clk -26.0 ps)
+       and passes on run d2: skew 37.9 ps (SS) and 37.2 ps (FF), pairs 35.7 and 31.6 ps,
+       insertion 292.8 ps. At global routing (run d1, global-route parasitics) skew reads 38.7 and
+       37.6 ps. Skew after routing is open.
    * - J2
      - Wire delay does not scale with cell delay from SS to FF, so a leaf balanced by wire at SS is
        early at FF.
      - serious
      - Balance by equal numbers of cells and equal wire at each branch, and size any cell change
        at SS and FF together.
-     - Open. Skew at SS and FF on the flow's extraction of the new tree.
+     - Every core_clk register and macro clock pin is 8 cells below the port, and every reg_clk
+       register 7, the divider gate counted. The sizing changes threshold only, weighing FF 1.6
+       times. On run d2 the
+       skew is 37.9 ps at SS and 37.2 ps at FF. Skew on the flow's extraction is open.
    * - J3
      - reg_clk's subtree ends 50 ps after core_clk's mean arrival at FF, and the shift-mode hold
        at the ``csr_`` ports has a fixed 35 ps allowance.
      - serious
      - reg_clk's mean within 20 ps of core_clk's at SS and FF, set by the divider's level.
-     - t12 puts reg_clk's mean 8.5 ps before core_clk's at SS and 0.2 ps after it at FF (t11: 15.8
-       and 10.2 ps before). Shift-mode hold at the ``csr_`` ports on a routed new tree is open (see K13).
+     - Run d2: reg_clk's mean 12.0 ps before core_clk's at SS and 3.3 ps before at FF, with a
+       register clock trunk one level deeper than the core's halves would give (t25; t19 at depth 3
+       read -28.4 ps at SS). The stop check judges it. Shift-mode hold at the ``csr_`` ports on a
+       routed new tree is open (see K13).
    * - J4
      - Useful skew by added BUFx2 stages and their LVT swaps brings the chains back.
      - serious
      - No stage is added for setup; the ECO may only swap a whole leaf's driver.
-     - Open. The trunk census after the ECO of the first full run.
+     - setup_skew.tcl is out of the flow, and the ECO swaps only the threshold of the capturing
+       register's leaf driver (flow/eco/vt_swap.tcl). Run d2 meets setup at global routing without
+       it (+0.087 ps). The trunk census after the ECO of a full run is open.
    * - J5
      - With the stages gone about 600 trunk nets and 2,700 pins were expected to remain, and
        overruns of a pin's own window do not depend on crowding.
      - serious
      - Leaf drivers before the trunk and a trunk of equal depth. The router-side step is planned
        with the tree.
-     - The trunk census of t12: 83 trunk nets, 820 trunk pins, median distance to the nearest trunk
-       pin of another net 1.78 um (c14 after the tree: 5,582 nets, 12,631 pins, 0.072 um). The
-       manufacturability report on a routed run is open.
+     - Run d1 after global routing: 160 trunk nets, 1,468 trunk pins, nearest trunk pin of another
+       net 1.67 um (median), against 5,601, 12,670 and 0.072 um on c14_eco2. The router-side step
+       is the trunk stage (flow/trunk): on d1 its copied wires had 79 shapes outside their windows
+       on 129 of 160 nets. The manufacturability report on a routed run is open.
    * - K1
      - The tree builder's trunk spreads the leaf driver inputs over 64 ps at SS (t11: 210.9 to
        275.1 ps), more than the leaf level can take up, and its depth differs by one buffer between
@@ -471,7 +483,8 @@ the 1.0 tree, so every finding whose cover needs a routed run of the new tree is
      - A binary trunk of equal depth with each joining buffer at the midpoint of its pair
        (flow/trials/clock_tree/trunk_tree.tcl).
      - t12: 553 of 656 leaf driver inputs within 15 ps of the earliest at SS (t11: 2 of 656). The
-       rest, near the task bank macros, reach 49 ps, which is open.
+       late tail near the task bank macros is taken up by the cluster buffers' threshold (t19, t25),
+       not removed: the cluster inputs still spread over about 20 ps at SS.
    * - K2
      - The drive strengths do not order by delay at a leaf's load (BUFx12 is slower than BUFx10 at
        10 fF), and a step-by-step search freezes cells at their first master.
@@ -480,7 +493,7 @@ the 1.0 tree, so every finding whose cover needs a routed run of the new tree is
        up its error.
      - t13 (t12 with the sizing) reads 78.6 ps (SS) and 83.9 ps (FF) against 74.2 and 63.8 ps
        without it, because larger clock gates load their cluster net and delay their neighbours.
-       Open.
+       The flow's sizing uses threshold ladders instead (t19: 37.8 and 37.2 ps).
    * - K3
      - Halving by count leaves leaves of one or two registers, which no drive strength can slow.
      - serious
@@ -490,8 +503,8 @@ the 1.0 tree, so every finding whose cover needs a routed run of the new tree is
    * - K4
      - Sizing ignores clock slew, and weak clock gates cannot be repaired later.
      - serious
-     - ICGx1_L is out of the ladder; slew joins the tree stage's stop check.
-     - Open.
+     - The ladders keep each leaf driver's drive (ICGx4, BUFx12 or BUFx16f); no weak gate is used.
+     - Clock slew is not in the stop check. Sign-off's clock slew check on a routed run is open.
    * - K5
      - Nothing steers reg_clk's mean arrival.
      - moderate
@@ -513,23 +526,28 @@ the 1.0 tree, so every finding whose cover needs a routed run of the new tree is
      - setup_skew.tcl still adds BUFx2 stages after global routing.
      - moderate
      - Left out of the flow with the new tree.
-     - Open.
+     - Commit dbbf788 deletes it.
    * - K9
      - The ECO's leaf swap stops at a clock gate, and a BUFx12 swap to LVT moves a leaf only about
        5 ps at SS.
      - moderate
-     - To be planned with the ECO on the new tree.
-     - Open.
+     - The capture-clock swap takes a clock gate leaf driver as well as a buffer.
+     - Code change only; a routed run has not used it yet.
    * - K10
      - Fewer trunk pins do not remove pin-access misses by themselves.
      - moderate
-     - The trunk guides stay; the router-side step is judged on a routed run.
-     - Open.
+     - The trunk guides stay, the trunk stage routes the trunk alone first, and every cell with a
+       trunk pin is moved clear of the M5 strap pairs (flow/clock/strap_clearance.tcl: 34 cells on
+       d1's tree).
+     - On d1's scratch route, 39 of the 42 violations not against the obstructions were M5 or M6
+       spacing or shorts to the straps; with the clearance (d2) 10 of 14 still are, and 13 of 160
+       trunk nets are left to the ordinary router. A routed run is open.
    * - K11
      - Hold repair after global routing may reach its buffer bound on the new tree.
      - moderate
      - None before a run.
-     - Open.
+     - Run d2: 4,562 hold buffers at the tree stage and 291 after global routing, neither bound
+       reached (c14: 9,046 in all at global routing).
    * - K12
      - The macro views have no internal clock latency, and each register file gets two buffers.
      - minor

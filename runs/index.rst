@@ -329,3 +329,27 @@ clocks after it, unless the row says otherwise.
      - 0 router violations; sign-off drc passes; 28,710 trunk shapes below M5, as c13_eco2
      - 13,360 um2 placed (sign-off record)
      - c14_release_repeat.rst
+   * - t18 to t27
+     - run c14's placed database (b59c4a2), trial scripts with threshold sizing
+     - tree stage only: threshold ladders for cluster buffers and leaf drivers (t18 to t21), the
+       divider gate one level down (t22 to t24), a register clock trunk of depth 4 (t25 to t27);
+       not routed
+     - not read
+     - not read
+     - not read
+     - n/a
+     - t25 meets the working targets: skew 37.8 ps (SS) and 37.2 ps (FF), reg_clk -12.0 and
+       -3.3 ps from core_clk, pairs 35.8 and 31.7 ps
+     - n/a
+     - t11_clock_tree_trials.rst
+   * - d1, d2
+     - run c14's placed database (b59c4a2); flow of dbbf788 (d2) or without the strap clearance (d1)
+     - tree stage with its stop check, global routing and the trunk stage; not routed in detail
+     - +0.31 ps at global routing (d2; global-route parasitics)
+     - 0
+     - +10.00 ps (d2, global routing)
+     - 0
+     - 160 trunk nets, 1,468 trunk pins; d2's trunk stage: 147 nets copied with 100 shapes outside
+       their windows, 13 left to the router
+     - not read
+     - d1_tree_flow.rst

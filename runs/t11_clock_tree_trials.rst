@@ -7,7 +7,10 @@ missed by 28,710 shapes on the release database. These trials build the tree pla
 1.1 (specification, Clock tree for release 1.1) up to the end of the tree stage and judge it there,
 before any flow change. The flow itself still builds the 1.0 tree.
 
-The scripts are in flow/trials/clock_tree (not part of the flow):
+The scripts were in flow/trials/clock_tree (not part of the flow). Since commit dbbf788,
+leaf_level.tcl, trunk_tree.tcl and tree_sizing.tcl are the flow's (flow/clock), the trial hooks
+are gone, and run_trial.sh runs the flow's own tree stage with KUDUS_STOP_AFTER_TREE=1 and the make
+variables that it is given. Trials t11 to t17 ran the scripts as described here:
 
 - leaf_level.tcl: a leaf driver for every register and macro clock pin before any trunk is built.
   Clock gates are cloned per placement cluster (at most 30 registers within 30 um, parts under 8

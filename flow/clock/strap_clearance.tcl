@@ -2,8 +2,9 @@
 # A trunk net may have only via stacks to its pins below M5, each within 0.082 um of the pin's box
 # (specification, Clocks). Where an M5 strap pair of the power grid covers a pin's window, no M5
 # track in the window keeps the 0.072 um spacing that the kit asks next to metal wider than
-# 0.025 um, and the router must leave the window below M5 (trunk scratch route of trial d1: 41
-# violations, all of them M5 spacing or shorts against VDD and VSS, on 31 of 160 trunk nets).
+# 0.025 um, and the router must leave the window below M5 (trunk scratch route of run d1: 42
+# violations not against its obstructions, 39 of them M5 or M6 spacing or shorts to VDD and VSS,
+# which left 31 of 160 trunk nets to the ordinary router).
 # Hooks are sourced inside a procedure, so the values that the procedures read are global.
 # Every cell with a trunk pin is therefore moved along its row to the nearest site at which each
 # of its trunk pins has a free M5 track in its window, then legalized, and then held FIRM, so that

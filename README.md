@@ -31,14 +31,15 @@ run c13 in full, and runs/index.rst lists every run and its commit. Run c14 repe
 command from a fresh clone of b59c4a2 on another machine and read the same figures
 (runs/c14_release_repeat.rst), so release 1.0 is reproducible from its commit.
 
-Release 1.1 is in work (see Release 1.1). The commits after b59c4a2 change the flow in three places,
-so `make signoff` on main no longer repeats run c13: the shift-mode constraints leave test_mode free
-(flow/constraints/shift.sdc), which makes the shift mode time the 319 CSR registers that it did not
-time before, in the flow and in sign-off; the hand-off views cover every port (flow/handoff); and
-the slow-leaf split and the far-leaf buffer skip nets that feed clock gates (flow/clock). The rest
-is documents, run records, report scripts (flow/reports) and trial scripts in flow/trials, which
-no make target runs. CI (`.ci/run`, empty HOME, `NUM_CORES=3`) passed on ff2c98c in 29 minutes;
-the later commits change only documents, run records and a trial script.
+Release 1.1 is in work (see Release 1.1) and not made. Since commit dbbf788 the flow on main
+builds the release 1.1 clock tree in place of the 1.0 tree, routes the clock trunk alone before
+detailed routing, and the RTL takes the task bank select change, so `make signoff` on main no
+longer repeats run c13. Earlier commits after b59c4a2 fixed the shift-mode constraints, which now
+leave test_mode free (flow/constraints/shift.sdc) and so time the 319 CSR registers in shift mode,
+and gave the hand-off views an arc on every port (flow/handoff). The new flow's figures so far
+come from runs d1 and d2 (tree stage and global routing, runs/d1_tree_flow.rst); its first full
+run with sign-off is run d3 (runs/d3_tree_signoff.rst). CI (`.ci/run`, empty HOME,
+`NUM_CORES=3`) passed on ff2c98c in 29 minutes; its run on dbbf788 is in runs/d3_tree_signoff.rst.
 
 Closed by run c13:
 
@@ -69,7 +70,7 @@ Open:
   shapes with no router violation, 28% fewer than run c13's routed database; a second form with
   the holes of different nets cut apart, copying also the nets whose scratch markers are only
   against obstructions, run t5: 14,455 shapes with no router violation, the best figure; trial
-  scripts in flow/trials/trunk_scratch, not part of the flow). Two more stopped
+  scripts then in flow/trials/trunk_scratch, now the flow's trunk stage in flow/trunk). Two more stopped
   short of a routed database: a trunk-first routing pass (runs/t1_trunk_first_routing.rst) and a
   strap clearance with a scratch trunk pass on the example design (runs/t2_strap_clearance.rst).
   Cause, as run t3 reads it: the detailed router takes one layer range for all nets, and the trunk
@@ -92,12 +93,14 @@ Open:
   and sign-off's timing checks pass with them (parasitics, slack, corners, constrained, clocks and
   sdc; `--only` in the clone of b59c4a2 with only the shift constraints replaced; shift-mode hold
   +4.03 ps at FF as before); sign-off as a whole was not run with them.
-- Clock tree for release 1.1: planned (specification, Clock tree for release 1.1), reviewed
-  (design review, J1 to J5 and K1 to K13) and tried up to the tree stage only
-  (runs/t11_clock_tree_trials.rst). Building the leaf drivers before the trunk cuts the trunk from
-  5,582 nets and 12,631 pins to 83 and 820 (t12), or 144 and 1,436 with finer leaves (t17), but no
-  trial tree meets the 40 ps working target yet (best t17: 53.3 ps at SS, 43.6 ps at FF), so the
-  flow keeps the 1.0 tree.
+- Clock tree for release 1.1. The flow builds it since commit dbbf788 (specification, Clock tree
+  for release 1.1): leaf drivers of at most 16 registers, a binary trunk of equal depth, threshold
+  sizing for equal stage delay, trunk cells clear of the M5 strap pairs, and a stop check at the
+  tree stage against the working targets. On run c14's placement (run d2) it passes them: core_clk
+  skew 37.9 ps at SS and 37.2 ps at FF, insertion 292.8 ps, reg_clk's mean 12.0 ps (SS) and 3.3 ps
+  (FF) before core_clk's, 160 trunk nets and 1,468 trunk pins (release 1.0: 5,601 and 12,670), no
+  balance stage, and setup +0.31 ps and hold +10.0 ps after global routing without useful skew.
+  Its routed and signed-off figures are open until run d3 is read.
 - The Liberty views of release 1.0 have no arcs on the csr_ ports, reg_rst_n and scan_in[0] to
   scan_in[4]. The hand-off scripts on main write them (a func view without reg_clk, against the
   core_clk pin, and a shift view per corner); on run c14_eco2 with sign-off's SPEF all four views
@@ -166,14 +169,20 @@ made. Done so far, each on main:
 - The trunk of the release database sorted by class and length (runs/c14_release_repeat.rst,
   `make trunk-census`): 5,271 of run c14_eco2's 5,601 trunk nets and 25,762 of its 28,710 shapes
   lie on nets of balance or skew stages.
-- The tree plan, its reviews and the first trial trees (see Status, Open).
+- The tree plan, its reviews and the trial trees (runs/t11_clock_tree_trials.rst); the tree in the
+  flow with its stop check, and setup_skew.tcl taken out (runs/d1_tree_flow.rst).
+- The trunk stage (flow/trunk): the trunk routed alone with M2 to M4 blocked outside the pin
+  windows and copied in as FIXED before detailed routing. On run d2's global-routed database the
+  copied wires of 147 of 160 trunk nets have 100 shapes outside their windows; 13 nets are left to
+  the ordinary router.
+- The task bank select change (one-hot job_bank, 4 flops), made because run d2's global-route
+  timing left u_task.write_data_q[27] at +0.087 ps with no useful skew. The unit benches and
+  sign-off's bench, coverage and mutants checks pass on it with release 1.0's figures.
 - The hand-off views and the shift-mode constraints (see Status, Open).
 
-Still to do: a tree that meets its working targets at the tree stage and after global routing,
-the flow changed to it with the setup skew repair taken out, a router-side step for the remaining
-trunk pins, possibly the task bank select change for u_task.write_data_q (planned and tried on
-copies of the RTL only, runs/r1_task_bank_select_plan.rst), and one `make signoff`
-from a fresh checkout of the release commit.
+Still to do: read the full run of the new flow (run d3: routing, ECO, own checks, sign-off), and one
+`make signoff` from a fresh checkout of the release commit at the start of a session, with the
+`--release` run, the release table of 1.0 against 1.1 and the layout picture.
 
 ## Repository
 
@@ -184,7 +193,7 @@ from a fresh checkout of the release commit.
 | tb/ | top-level testbench and reference model |
 | model/ | Murphi models of the message protocol and the combine pipeline (`make model`) |
 | tests/ | unit benches, the four-state reset test, the flow checks |
-| flow/ | rules script, SDC by mode, ORFS configuration, stage runner, floorplan, grid, scan, clock tree, repair, ECO, hand-off and hook scripts; flow/trials holds the scripts of trials that are not part of the flow |
+| flow/ | rules script, SDC by mode, ORFS configuration, stage runner, floorplan, grid, scan, clock tree, trunk route, repair, ECO, hand-off and hook scripts; flow/trials holds the scripts of trials that are not part of the flow |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | run table, run records, sign-off summary lines and the layout picture |
@@ -216,7 +225,10 @@ result in `name_eco2` (`ECO_ROUNDS`, 2 by default), and then runs the four-state
 checks on the final database (scan shift, manufacturability, clock tree at each corner, cell
 mix), `signoff run signoff/kudus_ddp.toml -D variant=name_eco2` in both modes, and `make handoff`.
 The second round reads sign-off's extraction of the first round's routed result; when it changes
-nothing it takes the first round's final files. A
+nothing it takes the first round's final files. The tree stage ends with `make check-tree-targets`
+(the clock tree check against the working targets at each corner), and the flow stops when it
+fails; between global and detailed routing the trunk stage (`make trunk-scratch`) routes the clock
+trunk alone, and detailed routing and the ECO's routing copy its wires in as FIXED. A
 stage is reused when the content of its inputs (sources, scripts, tool versions and thread count)
 is the same as at its last run, so a run that stops goes on from the stage it was in;
 build/flow/stage_times.txt keeps each stage's time. `make flow` stops at GDS, and `make eco` runs
@@ -224,8 +236,8 @@ the ECO alone on a variant's routed database. The ECO (flow/eco/routed_eco.tcl) 
 database on sign-off's extraction of each corner and first swaps thresholds, which keeps every wire
 (flow/eco/vt_swap.tcl: SLVT on the cells and the capturing register of failing setup paths, LVT
 on one data cell of each path short of the 5 ps hold margin, where setup slack allows, and LVT on
-the single-load buffers above the capturing leaf of a setup miss that has nothing left to swap,
-where the leaf keeps its hold). Only when setup or hold is still below
+the capturing register's leaf driver, a buffer or a clock gate, of a setup miss that has nothing
+left to swap, where the leaf keeps its hold). Only when setup or hold is still below
 zero, or a slew or capacitance limit is broken, does it add cells (flow/eco/cell_eco.tcl: leaf
 buffers, load buffers and repeaters, sizing for setup and buffers for hold with the 5 ps margin, at
 the driver, at the endpoint or further up the fastest path) and route the nets it changed
