@@ -686,8 +686,9 @@ synchronous paths, and they carry only registered level handshakes, so there is 
   to M7 only. Below M5 a trunk net may have only the via stacks to its own pins, and no shape of
   such a stack reaches more than 0.082 um beyond the pin's box (the M4 landing with its
   minimum-area patch, derived in tests/signoff/manufacturability.tcl).
-- The tree is balanced by its own structure (Clock tree for release 1.1, below): every register
-  lies the same number of cells below the core_clk port, and no cell is added to delay a leaf.
+- The tree is balanced by its own structure (Clock tree for release 1.1, below): every core_clk
+  register and macro clock pin lies eight cells below the core_clk port and every reg_clk register
+  seven, the divider gate counted, and no cell is added to delay a leaf.
   Release 1.0 (commit b59c4a2) cloned gates above 64 registers, delayed early leaves by BUFx2
   stages at their inputs and let repair after global routing add or remove such stages for
   setup. Every stage was a trunk net, and the trunk rule above was missed by 28,710 shapes.
@@ -706,23 +707,29 @@ stage's hooks). The settings are in flow/config.mk.
   the enable and the test enable. The free registers get a BUFx12 for each such cluster, and so do
   the reg_clk registers below the divider gate. Each macro clock pin gets a BUFx12 beside the pin.
 - Trunk. The leaf driver inputs are cut in halves along the wider side of their region, six times
-  everywhere, and each part gets a BUFx16f cluster buffer at its centroid. Each pair of parts is
-  joined by a BUFx16f at the midpoint between them, so that both branches of every buffer have
-  equal wire and an equal number of cells. The trunk's top buffer is the first cell behind the
-  port. Every leaf and trunk net, and the port's net, is left out of the tree builder, which
-  therefore builds nothing. Its delay buffers between clock gates and registers are taken out.
-- Register clock. The divider gate is not cloned, because reg_clk is defined on its output. It is
-  an ICGx5 on the port's net and drives a trunk of its own, four levels deep, over its leaves. The
-  level it hangs from and the depth of its trunk set reg_clk's mean arrival, which must stay within
-  20 ps of core_clk's at SS and at FF.
+  everywhere, and each part gets a BUFx16f cluster buffer at its centroid, or several under the
+  same branch buffer where the part is wider than 40 um. Each pair of parts is joined by a BUFx16f
+  at the midpoint between them, so that both branches of every buffer have equal wire and an equal
+  number of cells. The trunk's top buffer is the first cell behind the port. Every leaf and trunk
+  net, and the port's net, is left out of the tree builder, which therefore builds nothing. Its
+  delay buffers between clock gates and registers are taken out.
+- Register clock. The divider gate is not cloned, because reg_clk is defined on its output. It
+  hangs from the port's net and drives a trunk of its own, four levels deep, over its leaves. That
+  trunk starts reg_clk early, and the divider gate takes the cell (ICGx5 SLVT down to ICGx2 LVT)
+  that brings reg_clk's mean arrival nearest core_clk's at SS and FF together. It must stay within
+  20 ps of core_clk's at both corners.
 - Equal stage delay. A cell's delay depends on its load. The cluster buffers, and then the leaf
-  drivers, each take SLVT or LVT, whichever makes up its error against a common target best at SS
-  and FF together (FF counted 1.6 times, since a cell's delay falls by about that factor from SS
-  to FF). A threshold swap keeps the footprint and nearly the input capacitance, so it does not
-  load the net that feeds the cell. Drive-strength changes did (a trial with them widened the
-  skew). The one exception is the leaf buffer, which may also become a BUFx16f, so that a late
-  leaf, such as a macro's, can be made earlier. Wire is never lengthened for delay, because wire delay does not scale with the cells'
-  delay between the corners.
+  drivers, each take the cell of a short ladder that makes up its error against a common target
+  best at SS and FF together (FF counted 1.6 times, since a cell's delay falls by about that
+  factor from SS to FF). Each ladder starts at the tree's own cell in SLVT and goes to its LVT twin
+  and to weaker LVT cells, whose input capacitance is the same or smaller, so that a change does
+  not load the net that feeds the cell. Stronger cells did (a trial with them widened the skew).
+  The one exception is the leaf buffer, which may also become a BUFx16f, so that a late leaf, such
+  as a macro's, can be made earlier. Wire is never lengthened for delay, because wire delay does
+  not scale with the cells' delay between the corners.
+- Trunk pins clear of the straps. Every cell with a trunk pin moves along its row until each of
+  its trunk pins has an M5 track in its window clear of the power grid's M5 straps, and is then
+  held in place.
 - Working targets. The tree stage stops unless the clock tree check (tests/signoff/clock_tree.tcl
   with KUDUS_TREE_TARGETS=1, one corner a session, placement parasitics) reads at most 40 ps of
   skew on each clock and between the clocks at SS and at FF, at most 325 ps of insertion on

@@ -98,10 +98,15 @@ export KUDUS_TRUNK_DIVIDER_LEVEL  = 0
 export KUDUS_DIVIDER_GATE         = ICGx5_ASAP7_75t_SL
 export KUDUS_TRUNK_CLUSTER        = BUFx16f_ASAP7_75t_SL
 export KUDUS_TRUNK_BRANCH         = BUFx16f_ASAP7_75t_SL
-# Threshold ladders for equal stage delay (flow/clock/tree_sizing.tcl), ':' between ladders
+# Clusters wider than KUDUS_TRUNK_SPAN um get several cluster buffers under the same branch buffer.
+# Ladders for equal stage delay (flow/clock/tree_sizing.tcl), ':' between ladders: each starts at
+# the tree's own cell and goes to slower cells of the same or smaller input capacitance, and the
+# divider gate's ladder sets reg_clk's mean arrival against core_clk's.
+export KUDUS_TRUNK_SPAN           = 40
 export KUDUS_SIZING_LEVELS        = cluster leaf
-export KUDUS_SIZING_LADDERS       = BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L:BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_SL:ICGx4_ASAP7_75t_SL ICGx4_ASAP7_75t_L
+export KUDUS_SIZING_LADDERS       = BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L:BUFx12_ASAP7_75t_SL BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx16f_ASAP7_75t_SL:ICGx4_ASAP7_75t_SL ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L
 export KUDUS_SIZING_QUANTILES     = cluster 0.9 leaf 0.9
+export KUDUS_DIVIDER_LADDER       = ICGx5_ASAP7_75t_SL ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L
 # Delay cell of the hold repair at a pin (flow/repair/hold_pins.tcl, flow/eco/hold_branch.tcl)
 export KUDUS_HOLD_CELL         = BUFx2_ASAP7_75t_SL
 export KUDUS_PORT_BUFFER       = BUFx4_ASAP7_75t_L

@@ -6,11 +6,12 @@
 # does, so both corners are weighed together, FF 1.6 times, since cell delay falls by about that
 # factor from SS to FF.
 #
-# The ladders (KUDUS_SIZING_LADDERS, separated by ':') are the same drive in SLVT and LVT. Such a
-# swap keeps the cell's footprint and, within a few percent, its input capacitance, so that it
-# does not load the net that feeds the cell and its neighbours. Ladders of drive strengths did
-# (trial t13: a larger clock gate has 5.9 fF on CLK against 2.2 fF, and skew grew). Every tree
-# cell starts in SLVT, so a cell can only be slowed, and the targets are late quantiles of the
+# The ladders (KUDUS_SIZING_LADDERS, separated by ':') start at the cell that the tree was built
+# with, in SLVT, and go to its LVT twin and to weaker cells in LVT: slower cells whose input
+# capacitance is the same or smaller, so that a change does not load the net that feeds the cell
+# and its neighbours. Stronger cells did (trial t13: a larger clock gate has 5.9 fF on CLK against
+# 2.2 fF, and skew grew); the one exception is a leaf buffer's BUFx16f, for late leaves such as a
+# macro's. A cell can therefore mostly only be slowed, and the targets are late quantiles of the
 # first round's means (KUDUS_SIZING_QUANTILES).
 set sizing_block [ord::get_db_block]
 set sizing_threshold 3.0 ;# ps of weighted error left alone
@@ -196,3 +197,90 @@ foreach kind $::env(KUDUS_SIZING_LEVELS) {
   }
 }
 
+
+# REGISTER CLOCK OFFSET
+# reg_clk's mean arrival must lie within 20 ps of core_clk's at SS and FF. The divider gate, the
+# one cell above every reg_clk register alone, tries the cells of KUDUS_DIVIDER_LADDER and keeps
+# the one that brings the mean of its registers nearest core_clk's, weighed as above. The trunk
+# below it starts early (a register clock trunk of four levels under the divider gate on the
+# port's net: 12 to 23 ps at SS on two placements), and the ladder only slows it, by about 7 ps
+# at SS and 4 ps at FF at its weakest cell (ICGx2 LVT against ICGx5 SLVT, trial e1).
+proc sizing_register_sinks {divider} {
+  set sinks {}
+  set nets [list [[$divider findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        lappend sinks [$iterm getName /]
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc sizing_mean_of {names} {
+  set sums [dict create]
+  foreach name $names {
+    dict for {corner arrival} [sizing_arrivals [get_pins $name]] {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $arrival}]
+    }
+  }
+  set means [dict create]
+  dict for {corner sum} $sums { dict set means $corner [expr {$sum / [llength $names]}] }
+  return $means
+}
+
+if {[info exists ::env(KUDUS_DIVIDER_LADDER)] && $::env(KUDUS_DIVIDER_LADDER) ne ""} {
+  set divider [$sizing_block findInst u_clock.u_divider_gate.u_icg]
+  if {$divider eq "NULL"} { error "tree_sizing: no divider gate" }
+  set register_sinks [sizing_register_sinks $divider]
+  set register_set [dict create]
+  foreach name $register_sinks { dict set register_set $name 1 }
+  set core_sinks {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set name [$iterm getName /]
+    if {![dict exists $register_set $name]} { lappend core_sinks $name }
+  }
+  if {![llength $register_sinks] || ![llength $core_sinks]} { error "tree_sizing: no registers on one side of the divider gate" }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  # The divider gate's own load on the port's net moves core_clk by a fraction of a picosecond, so
+  # core_clk's mean is read once
+  set core_means [sizing_mean_of $core_sinks]
+  set best ""
+  set best_cost 0.0
+  foreach name $::env(KUDUS_DIVIDER_LADDER) {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { error "tree_sizing: no cell $name" }
+    $divider swapMaster $master
+    # A swap drops the parasitics of the cell's nets, which would read as no wire at all
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set register_means [sizing_mean_of $register_sinks]
+    set cost 0.0
+    set text {}
+    dict for {corner weight} $::sizing_weight {
+      set offset [expr {[dict get $register_means $corner] - [dict get $core_means $corner]}]
+      set cost [expr {$cost + $weight * abs($offset)}]
+      lappend text [format "%s %+.1f ps" $corner $offset]
+    }
+    puts "tree_sizing: divider gate $name, reg_clk against core_clk [join $text {, }]"
+    if {$best eq "" || $cost < $best_cost} {
+      set best $name
+      set best_cost $cost
+    }
+  }
+  $divider swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+  puts "tree_sizing: divider gate $best kept, [llength $register_sinks] registers below it"
+}
