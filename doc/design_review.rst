@@ -413,7 +413,9 @@ Clock tree for release 1.1
 
 The plan to take the balance stages out of the clock tree (Kudus-DDP specification, Clock tree for
 release 1.1) was reviewed twice by working cases through it: first the plan of the job (J), then
-the tree plan as written in the specification together with its first trial trees (K). Trial
+the tree plan as written in the specification together with its first trial trees (K1 to K12).
+K13 and K14 were found by runs, K13 on release 1.0's shift constraints and K14 by the tree stage's
+own check on run d3. Trial
 figures are from runs/t11_clock_tree_trials.rst, on placement parasitics, and from runs d1 and d2
 (runs/d1_tree_flow.rst), the flow's own tree and global routing on run c14's placement. The flow
 builds the new tree since commit dbbf788. A finding whose cover needs a routed run of the new tree
@@ -563,3 +565,12 @@ stays open until one has been read.
        down to -2.9 ps before repair. On c14_eco2 with sign-off's SPEF all 319 CSR data pins are
        timed, worst hold +13.5 ps at FF, and sign-off's timing checks (slack, corners, constrained,
        clocks, sdc) pass with the change. A whole sign-off run with it is open.
+   * - K14
+     - A tree tuned on one placement misses on another: the RTL change moved the placement, and
+       run d3's tree stage read 46.1 ps (SS) and 42.4 ps (FF) of skew and reg_clk 23.3 ps early
+       where run d2 read 37.9, 37.2 and 12.0 ps.
+     - serious
+     - Clusters wider than 40 um are cut under their branch buffer, the ladders reach weaker LVT
+       cells, and the divider gate's cell is chosen on the built tree for reg_clk's mean.
+     - Trials e5 and f5 on both placements (runs/d3_tree_signoff.rst): skew 23.8 / 26.3 ps and
+       20.8 / 21.7 ps, reg_clk -0.9 / -7.1 ps and +2.9 / +1.3 ps, both within every target.
