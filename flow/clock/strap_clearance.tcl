@@ -7,7 +7,7 @@
 # which left 31 of 160 trunk nets to the ordinary router).
 # Hooks are sourced inside a procedure, so the values that the procedures read are global.
 # Every cell with a trunk pin is therefore moved along its row to the nearest site at which each
-# of its trunk pins has a free M5 track in its window, then legalized, and then held FIRM, so that
+# of its trunk pins has only free M5 tracks in its window, then legalized, and then held FIRM, so that
 # later legalization leaves it there. Trunk pins: the clock input of every clock gate, leaf buffer
 # and tree buffer, and the output of every tree buffer.
 set strap_block [ord::get_db_block]
@@ -16,7 +16,7 @@ set ::strap_reach [expr {round(0.082 * $strap_unit)}] ;# the pin window, as the 
 set ::strap_half_wire [expr {round(0.012 * $strap_unit)}] ;# half an M5 wire
 set ::strap_spacing [expr {round(0.072 * $strap_unit)}] ;# M5 spacing next to metal wider than 0.025 um
 set strap_site [expr {round(0.054 * $strap_unit)}]
-set strap_most 16 ;# sites either way
+set strap_most 40 ;# sites either way, more than half the strap pitch (4.03 um)
 set ::strap_row [[[lindex [$strap_block getRows] 0] getSite] getHeight]
 
 # M5 tracks (vertical lines)
@@ -37,28 +37,30 @@ foreach net [$strap_block getNets] {
 }
 if {![llength $::strap_boxes]} { error "strap_clearance: the power grid has no M5 shape" }
 
+# 1 when every M5 track in the pin's window keeps its spacing to the straps. One free track is not
+# enough: the router picks the pin's access point, and with it the track of the via stack, before
+# it sees the straps (run d3's trunk stage: 13 of its 15 violations not against the obstructions
+# were M5 spacing to a strap at a trunk pin that had a free track in its window).
 proc strap_pin_free {box dx} {
   set x0 [expr {[$box xMin] + $dx - $::strap_reach + $::strap_half_wire}]
   set x1 [expr {[$box xMax] + $dx + $::strap_reach - $::strap_half_wire}]
   set y0 [expr {[$box yMin] - $::strap_reach}]
   set y1 [expr {[$box yMax] + $::strap_reach}]
   set first [expr {int(ceil(double($x0 - $::strap_track_origin) / $::strap_track_step))}]
+  set tracks 0
   for {set x [expr {$::strap_track_origin + $first * $::strap_track_step}]} {$x <= $x1} {incr x $::strap_track_step} {
-    set free 1
+    incr tracks
     foreach strap $::strap_boxes {
       lassign $strap sx0 sy0 sx1 sy1
       if {$sy1 < $y0 || $sy0 > $y1} continue
       if {$x > $sx0 - $::strap_spacing - $::strap_half_wire && $x < $sx1 + $::strap_spacing + $::strap_half_wire} {
-        set free 0
-        break
+        return 0
       }
     }
-    if {$free} { return 1 }
   }
-  return 0
+  return [expr {$tracks > 0}]
 }
 
-# Cells that legalization cannot move (taps, end caps, macros, cells already held), by row
 proc strap_fixed_cells {} {
   set fixed [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
