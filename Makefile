@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: platform synth floorplan place ci-flow check-placed check-floorplan clean-flow \
-	ci unit-tests four-state model signoff-ci early
+	ci unit-tests four-state stage-inputs model signoff-ci early
 
 # PLATFORM
 platform:
@@ -66,6 +66,10 @@ unit-tests:
 four-state:
 	bash tests/four_state/run.sh
 
+# A constraint change must rerun the stages that read it
+stage-inputs:
+	python3 tests/flow/stage_inputs.py
+
 # Model checking takes about four minutes, so it stays out of CI.
 model:
 	$(MAKE) --no-print-directory -C model BUILD=$(BUILD)/model
@@ -77,7 +81,7 @@ signoff-ci:
 early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/kudus_ddp.toml --early $(RESULTS)/3_3_place_gp.odb -j $(NUM_CORES) --out $(BUILD)/signoff/early
 
-ci: unit-tests four-state signoff-ci ci-flow early
+ci: unit-tests four-state stage-inputs signoff-ci ci-flow early
 
 # REPORTS
 STAGE ?= 3_place

@@ -17,11 +17,14 @@ LOGS = BUILD / "flow" / "logs" / "asap7" / "kudus_ddp"
 
 COMMON = ["Makefile", "flow/config.mk", "flow/rules/apply_rules.py", "flow/stages.py"]
 
+# Every stage times against the constraints, and the tree stage's check reads both modes' files
+CONSTRAINTS = ROOT / "flow" / "constraints"
+
 # name, ORFS steps or a command, outputs, inputs
 FLOW_STAGES = [
     ("synth", ["do-yosys-canonicalize", "do-yosys", "do-1_synth"],
      ["1_2_yosys.v", "1_synth.odb", "1_synth.sdc"],
-     ["rtl/*.sv", "flow/constraints/flow.sdc"]),
+     ["rtl/*.sv"]),
     ("floorplan", ["do-floorplan"],
      ["2_floorplan.odb", "2_floorplan.sdc"],
      ["flow/floorplan.tcl", "flow/pdn.tcl", "flow/power/bumps.tcl", "flow/scan/insert_scan.tcl",
@@ -67,6 +70,41 @@ def digest_files(digest, patterns):
             digest.update(Path(path).read_bytes())
 
 
+# The constraint files and every file that they source, followed to the end. A source line that
+# cannot be resolved stops the flow rather than leave a file out of the digest.
+def constraint_files(folder=CONSTRAINTS):
+    pending = sorted(folder.glob("*.sdc"))
+    if not pending:
+        sys.exit(f"stages: no constraint file in {folder}")
+    found = []
+    while pending:
+        path = pending.pop(0).resolve()
+        if path in found:
+            continue
+        if not path.is_file():
+            sys.exit(f"stages: constraint file {path} not found")
+        found.append(path)
+        for line in path.read_text().splitlines():
+            words = line.split("#", 1)[0].split()
+            if not words or words[0] != "source":
+                continue
+            if len(words) != 2:
+                sys.exit(f"stages: cannot read the source line in {path}: {line.strip()}")
+            target = words[1].replace("$constraints", str(folder))
+            if "$" in target or "[" in target:
+                sys.exit(f"stages: cannot resolve the source line in {path}: {line.strip()}")
+            target = Path(target)
+            pending.append(target if target.is_absolute() else path.parent / target)
+    return found
+
+
+def digest_constraints(digest, folder=CONSTRAINTS):
+    for path in constraint_files(folder):
+        name = path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
+        digest.update(f"constraint {name}\n".encode())
+        digest.update(path.read_bytes())
+
+
 def tool_versions():
     versions = []
     for command in (["openroad", "-version"], ["yosys", "-V"]):
@@ -87,6 +125,7 @@ class Runner:
         self.digest.update(f"threads {cores}\n".encode())
         self.digest.update(tool_versions().encode())
         digest_files(self.digest, COMMON)
+        digest_constraints(self.digest, CONSTRAINTS)
         rules = BUILD / "platform" / "rules.stamp"
         if not rules.is_file():
             sys.exit("stages: no platform copy; run make platform first")

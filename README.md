@@ -229,8 +229,8 @@ nothing it takes the first round's final files. The tree stage ends with `make c
 (the clock tree check against the working targets at each corner), and the flow stops when it
 fails; between global and detailed routing the trunk stage (`make trunk-scratch`) routes the clock
 trunk alone, and detailed routing and the ECO's routing copy its wires in as FIXED. A
-stage is reused when the content of its inputs (sources, scripts, tool versions and thread count)
-is the same as at its last run, so a run that stops goes on from the stage it was in;
+stage is reused when the content of its inputs (sources, scripts, every constraint file and the
+files that they source, tool versions and thread count) is the same as at its last run, so a run that stops goes on from the stage it was in;
 build/flow/stage_times.txt keeps each stage's time. `make flow` stops at GDS, and `make eco` runs
 the ECO alone on a variant's routed database. The ECO (flow/eco/routed_eco.tcl) times the routed
 database on sign-off's extraction of each corner and first swaps thresholds, which keeps every wire
