@@ -105,3 +105,21 @@ Second attempt: commit ae5b9d0
 
 Started again in the same clone after ``git pull`` at 22:15. The stage runner reruns every stage,
 since flow/config.mk is an input of each.
+At 12 threads the stages took 2.1 minutes (synthesis), 0.8 (floorplan), 9.6 (placement), 7.9 (tree)
+and 5.0 (global routing), and the trunk stage 4.7.
+
+- Tree stage check: core_clk skew 23.8 ps at SS and 26.3 ps at FF, insertion 280.8 ps at SS,
+  reg_clk's mean 0.9 ps (SS) and 7.1 ps (FF) before core_clk's with the divider gate on ICGx3 LVT,
+  pairs between the clocks 34.4 and 26.6 ps. It passed, and the tree repair added 1,722 hold
+  buffers.
+- Global routing: no overflow, setup +0.06 ps (u_event.u_queue.count[4]), hold +10.01 ps at FF,
+  210 hold buffers.
+- Trunk stage: 175 trunk nets, 161 copied into the block and 14 left to the flow's router. Of the
+  scratch route's markers, 15 are not against an obstruction, and 13 of those are M5 spacing
+  markers against the straps at trunk pins that have only one free M5 track beside a strap pair.
+
+Detailed routing started at 22:45 and was stopped with the rest of the run when the session
+ended, so run d3 has no routed database, extraction, ECO or sign-off result. The strap clearance
+now asks for every M5 track of a trunk pin window to be free, which on run d1's tree database
+moved 283 blocked trunk cells clear in five rounds with a legal placement. No run has yet been
+made with it.
