@@ -391,7 +391,11 @@ System rules
 - The SGL fetcher answers miss requests in request order, one fill for each request.
 - The TOE changes a slot's generation for every new PDU on that slot, and reuses a slot only once
   its previous PDU takes no more segments.
-- Software stops the TOE for a task before it loads that task's entry again.
+- Software stops the TOE for a task before it loads that task's entry again. Stopped means that the
+  last beat of the task's last segment has left the ingress before the load is written, and the
+  TOE handshake of that beat does not ensure it, because the ingress keeps up to two taken beats
+  while the block holds the stream. The beat has left once toe_tready has been high in two
+  consecutive cycles after its handshake.
 - The PCIe DMA answers every write with a write response, as AXI4 requires. The block fences its
   own writes after a bad digest (the specification's Resend fence). The first burst of the first
   segment that arrives after the bad verdict waits until every earlier burst has its response, so

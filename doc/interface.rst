@@ -465,7 +465,9 @@ list start + 16 k.
      - ignored
 
 - A request is outstanding from its transfer to the transfer of its fill. At most two requests are
-  outstanding.
+  outstanding. A fill taken at the edge that transfers a request does not answer that request. It
+  answers an older outstanding request, or is dropped with an unmatched fill event when there is
+  none.
 - The fetcher returns exactly one fill per request, in request order. A fill belongs to the oldest
   outstanding request.
 - A miss of element k is followed by a request for k + 1 when page k + 1 starts below first-page
@@ -729,11 +731,12 @@ The registers are 32 bits wide at byte addresses. The two lowest address bits ar
    * - counter
      - counts
    * - 0
-     - segments accepted, every segment whose BHS has been taken, Data-In or not
+     - segments accepted, every segment whose BHS has been taken, Data-In or not, counted when its
+       BHS beat 1 leaves the ingress, which can be later than its handshake while toe_tready is low
    * - 1 to 9
      - events of code i, counted as they are delivered on the event stream
    * - 10
-     - SGL lookups that missed (prefetches not counted)
+     - SGL misses, one for each demand request (prefetch requests not counted)
    * - 11
      - bursts issued (AW transfers)
 
@@ -746,8 +749,9 @@ The registers are 32 bits wide at byte addresses. The two lowest address bits ar
 Commands
 ~~~~~~~~
 
-A write to TASK_COMMAND or SGL_COMMAND with a valid op starts the command and sets its busy bit. The
-command's effect is complete, and its read data in place, when the busy bit reads 0.
+A write to TASK_COMMAND or SGL_COMMAND starts the command that the register holds after the write,
+whatever csr_wstrb, when that op is valid, and sets its busy bit. The command's effect is complete,
+and its read data in place, when the busy bit reads 0.
 
 - A write to TASK_COMMAND while the task command is busy returns SLVERR (2) and is ignored, and so
   does a write to SGL_COMMAND while the SGL command is busy.
@@ -808,9 +812,11 @@ Where requests meet
        or after its AW, as AXI4 allows, although the AW usually leads. The AW of the first piece of a
        segment that is cut in two waits until the second piece has hit, and its W beat waits as well.
    * - Task load, and a lookup of the same entry
-     - A lookup that reads the bank before the load's first write sees the old entry. The load first
-       writes the new entry with valid clear, so lookups from then until its last write (after the
-       flush) are tag misses. Lookups after the last write see the new entry.
+     - A segment looks its entry up the cycle after its BHS beat 0 leaves the ingress, which can be
+       long after that beat was taken while toe_tready is low. A lookup that reads the bank before
+       the load's first write sees the old entry. The load first writes the new entry with valid
+       clear, so lookups from then until its last write (after the flush) are tag misses. Lookups
+       after the last write see the new entry.
    * - TASK_DATA write while the task command is busy
      - Taken with OKAY. A load uses TASK_DATA as it is when the core takes the command, which can be
        some cycles after the command write or after the walk of a core reset. A read command

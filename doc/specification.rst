@@ -467,9 +467,15 @@ runs as follows.
 - A final read-modify-write sets the valid bit, and the command finishes.
 
 A segment that reads the entry before the load's first write sees the old entry. Software must
-therefore stop the TOE from delivering segments of the old task before it loads the entry. When the
-new task uses other ITT bits 17 to 10, whatever of the old task still arrives is rejected as a tag
-miss.
+therefore stop the TOE from delivering segments of the old task before it loads the entry. Stopped
+means that the last beat of the old task's last segment has left the ingress before the load is
+written, so that segment has read the old entry and its verdict (8 cycles behind the beat) is queued
+long before the flush answers. The TOE handshake of the beat is not enough, because the ingress
+keeps up to two taken beats for as long as the block holds the stream, and the flush does not wait
+for beats with no bytes to place. A verdict behind a held digest beat could otherwise reach the new
+entry. The beat has left once toe_tready has been high in two consecutive cycles after its
+handshake. When the new task uses other ITT bits 17 to 10, whatever of the old task still arrives is
+rejected as a tag miss.
 
 Outstanding bursts
 ~~~~~~~~~~~~~~~~~~
