@@ -62,6 +62,7 @@ unit-tests:
 	bash tests/units/run.sh
 	bash tests/units/run_place.sh
 	bash tests/units/run_task.sh
+	bash tests/units/run_burst.sh
 
 four-state:
 	bash tests/four_state/run.sh
