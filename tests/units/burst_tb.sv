@@ -242,12 +242,16 @@ module burst_tb;
     if (!reset && dma_bvalid && dma_bready) begin
       b_count++;
       b_cycle = cycle;
+      if ($test$plusargs("trace"))
+        $display("cycle %0d: B ID %0d", cycle, dma_bid);
       id_outstanding[dma_bid] = 1'b0;
     end
     if (!reset && dma_awvalid && dma_awready) begin
       if (id_outstanding[dma_awid])
         fail($sformatf("AW with ID %0d, which still waits for its response", dma_awid));
       id_outstanding[dma_awid] = 1'b1;
+      if ($test$plusargs("trace"))
+        $display("cycle %0d: AW ID %0d", cycle, dma_awid);
       aw_count++;
       aw_cycle.push_back(cycle);
       aw_id.push_back(dma_awid);
@@ -258,17 +262,24 @@ module burst_tb;
     end
   end
 
-  // One response, held until taken. The task returns just after the handshake edge, once the
-  // monitors have seen it.
-  task automatic respond(logic [3:0] id);
-    dma_bvalid <= 1'b1;
-    dma_bid    <= id;
-    dma_bresp  <= 2'd0;
-    @(posedge clk);
-    while (!dma_bready)
-      @(posedge clk);
-    dma_bvalid <= 1'b0;
+  // The stimulus moves a tenth of a cycle after each edge, so that what it drives and reads never
+  // races the edge.
+  task automatic step(int cycles);
+    repeat (cycles) @(posedge clk);
     #0.1;
+  endtask
+
+  // One response, held until taken
+  task automatic respond(logic [3:0] id);
+    logic taken;
+    dma_bvalid = 1'b1;
+    dma_bid    = id;
+    dma_bresp  = 2'd0;
+    do begin
+      taken = dma_bready;
+      step(1);
+    end while (!taken);
+    dma_bvalid = 1'b0;
   endtask
 
   // CREDITS AND EVENTS
@@ -298,12 +309,12 @@ module burst_tb;
   endfunction
 
   // CHECK HELPERS
-  function automatic int credits_for(int slot, int first, int last);
+  function automatic int credits_for(int slot, int first, int last, int bytes = 256);
     int count;
     count = 0;
     foreach (credits[i])
       if (credits[i].task_index == task_of(slot) && credits[i].cycle > first && credits[i].cycle <= last) begin
-        if (credits[i].bytes != 13'd256)
+        if (credits[i].bytes != 13'(bytes))
           fail($sformatf("task %0d credited %0d bytes", task_of(slot), credits[i].bytes));
         count++;
       end
@@ -325,11 +336,18 @@ module burst_tb;
       fail($sformatf("%s: %0d events, expected %0d", name, seen, expected.size()));
   endtask
 
+  function automatic logic event_near(logic [63:0] data, int at, int window);
+    foreach (events[i])
+      if (events[i].data == data && events[i].cycle > at && events[i].cycle <= at + window)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic wait_for(ref int counter, input int target, input int limit, input string what);
     int start;
     start = cycle;
     while (counter < target && cycle - start < limit)
-      @(posedge clk);
+      step(1);
     if (counter < target)
       fail($sformatf("no %s within %0d cycles", what, limit));
   endtask
@@ -338,7 +356,7 @@ module burst_tb;
     int start;
     start = cycle;
     while (!dma_awvalid && cycle - start < limit)
-      @(posedge clk);
+      step(1);
     if (!dma_awvalid)
       fail($sformatf("no AW within %0d cycles", limit));
   endtask
@@ -352,7 +370,7 @@ module burst_tb;
       fail($sformatf("%s: probe AW took ID %0d, expected %0d", name, aw_id[$], expected_id));
     start = last_w_count;
     wait_for(last_w_count, start + 1, 200, "probe W");
-    repeat (5) @(posedge clk);
+    step(5);
     respond(aw_id[$]);
   endtask
 
@@ -364,56 +382,60 @@ module burst_tb;
     int last_w;
     int quiet;
 
-    repeat (5) @(posedge clk);
+    step(5);
     reset <= 1'b0;
     while (!ready)
-      @(posedge clk);
-    repeat (5) @(posedge clk);
+      step(1);
+    step(5);
 
     // Stray response for the ID of the waiting AW
     start = cycle;
     add_segment(0, 256);
     wait_awvalid(500);
-    repeat (40) @(posedge clk);
+    step(40);
     if (dma_awid != 4'd0)
       fail($sformatf("waiting AW has ID %0d, expected 0", dma_awid));
     respond(4'd0);
     stray = b_cycle;
-    repeat (100) @(posedge clk);
+    step(100);
+    if (!event_near(unmatched_b(4'd0), stray, 20))
+      fail("waiting AW: no unmatched B event for the stray response");
     if (credits_for(0, start, cycle) != 0)
       fail("waiting AW: the stray response was credited");
-    dma_awready <= 1'b1;
+    dma_awready = 1'b1;
     wait_for(aw_count, 1, 10, "AW after awready");
     wait_for(last_w_count, 1, 100, "last W beat");
     last_w = last_w_cycle;
     probe(1, 4'd1, "waiting AW");
     while (cycle < last_w + 1500)
-      @(posedge clk);
+      step(1);
     if (credits_for(0, start, cycle) != 0)
       fail("waiting AW: credit before the real response");
     respond(4'd0);
     real_b[0] = b_cycle;
-    repeat (20) @(posedge clk);
-    if (credits_for(0, real_b[0], cycle) != 1 || credits_for(1, start, cycle) != 1)
+    step(20);
+    if (credits_for(0, real_b[0], cycle) != 1 || credits_for(1, start, cycle, 64) != 1)
       fail("waiting AW: credits after the real responses");
     expect_events("waiting AW", '{unmatched_b(4'd0)}, start);
     $display("waiting AW: stray response at cycle %0d, real response at %0d, errors %0d", stray, real_b[0], errors);
 
     // Stray response for the ID of a second burst held behind the waiting AW
     start = cycle;
-    dma_awready <= 1'b0;
+    dma_awready = 1'b0;
     add_segment(2, 256);
     add_segment(3, 256);
     wait_awvalid(500);
-    repeat (40) @(posedge clk);
+    step(40);
     if (!dut.u_master.address_skid_valid)
       fail("held burst: no second burst behind the waiting AW");
     respond(4'd1);
     stray = b_cycle;
-    repeat (100) @(posedge clk);
+    step(100);
+    if (!event_near(unmatched_b(4'd1), stray, 20))
+      fail("held burst: no unmatched B event for the stray response");
     if (credits_for(2, start, cycle) != 0 || credits_for(3, start, cycle) != 0)
       fail("held burst: the stray response was credited");
-    dma_awready <= 1'b1;
+    dma_awready = 1'b1;
     wait_for(aw_count, 4, 10, "two AWs after awready");
     if (aw_id[2] != 4'd0 || aw_id[3] != 4'd1)
       fail($sformatf("held burst: AW IDs %0d and %0d, expected 0 and 1", aw_id[2], aw_id[3]));
@@ -421,16 +443,16 @@ module burst_tb;
     last_w = last_w_cycle;
     probe(4, 4'd2, "held burst");
     while (cycle < last_w + 1500)
-      @(posedge clk);
+      step(1);
     if (credits_for(2, start, cycle) != 0 || credits_for(3, start, cycle) != 0)
       fail("held burst: credit before the real responses");
     respond(4'd1);
     real_b[1] = b_cycle;
     respond(4'd0);
     real_b[0] = b_cycle;
-    repeat (20) @(posedge clk);
+    step(20);
     if (credits_for(3, real_b[1], cycle) != 1 || credits_for(2, real_b[0], cycle) != 1
-        || credits_for(4, start, cycle) != 1)
+        || credits_for(4, start, cycle, 64) != 1)
       fail("held burst: credits after the real responses");
     expect_events("held burst", '{unmatched_b(4'd1)}, start);
     $display("held burst: stray response at cycle %0d, real responses at %0d and %0d, errors %0d",
@@ -438,22 +460,24 @@ module burst_tb;
 
     // A response taken at the edge of its AW transfer is a stray, and one edge later it matches
     start = cycle;
-    dma_awready <= 1'b0;
+    dma_awready = 1'b0;
     add_segment(5, 256);
     wait_awvalid(500);
     wait_for(last_w_count, 5, 100, "last W beat");
-    dma_awready <= 1'b1;
+    dma_awready = 1'b1;
     respond(dma_awid);
     stray = b_cycle;
     if (aw_cycle[$] != stray)
       fail($sformatf("same edge: AW at cycle %0d, response at %0d", aw_cycle[$], stray));
-    dma_awready <= 1'b0;
-    repeat (20) @(posedge clk);
+    dma_awready = 1'b0;
+    step(20);
+    if (!event_near(unmatched_b(aw_id[$]), stray, 20))
+      fail("same edge: no unmatched B event for the stray response");
     if (credits_for(5, start, cycle) != 0)
       fail("same edge: the response was credited");
     respond(aw_id[$]);
     real_b[0] = b_cycle;
-    repeat (20) @(posedge clk);
+    step(20);
     if (credits_for(5, real_b[0], cycle) != 1)
       fail("same edge: credit after the real response");
     expect_events("same edge", '{unmatched_b(aw_id[$])}, start);
@@ -462,14 +486,13 @@ module burst_tb;
     add_segment(6, 256);
     wait_awvalid(500);
     wait_for(last_w_count, 6, 100, "last W beat");
-    dma_awready <= 1'b1;
-    @(posedge clk);
-    #0.1;
-    dma_awready <= 1'b0;
+    dma_awready = 1'b1;
+    step(1);
+    dma_awready = 1'b0;
     respond(aw_id[$]);
     if (b_cycle != aw_cycle[$] + 1)
       fail($sformatf("next edge: AW at cycle %0d, response at %0d", aw_cycle[$], b_cycle));
-    repeat (20) @(posedge clk);
+    step(20);
     if (credits_for(6, start, cycle) != 1)
       fail("next edge: the response was not credited");
     expect_events("next edge", '{}, start);
@@ -478,11 +501,11 @@ module burst_tb;
 
     // Nothing else arrives
     quiet = credits.size() + events.size();
-    repeat (200) @(posedge clk);
+    step(200);
     if (credits.size() + events.size() != quiet)
       fail("credit or event after the last case");
-    if (credits.size() != 6)
-      fail($sformatf("%0d credits in all, expected 6", credits.size()));
+    if (credits.size() != 7)
+      fail($sformatf("%0d credits in all, expected 7", credits.size()));
 
     if (errors == 0)
       $display("burst unit test PASSED");

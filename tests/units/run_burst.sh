@@ -44,7 +44,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module burst_tb -Mdir "$out/obj" -o burst_tb "${sources[@]}" > "$out/build.log" 2>&1 \
   || { tail -40 "$out/build.log" >&2; exit 1; }
 
-timeout 600 "$out/obj/burst_tb" +verilator+seed+"${SEED:-1}" +verilator+rand+reset+2 | tee "$out/run.log"
+timeout 600 "$out/obj/burst_tb" +verilator+seed+"${SEED:-1}" +verilator+rand+reset+2 "$@" | tee "$out/run.log"
 status=${PIPESTATUS[0]}
 grep -q "burst unit test PASSED" "$out/run.log" || exit 1
 exit "$status"
