@@ -11,6 +11,9 @@ module burst_table (
   output logic [3:0]   free_id,
   output logic         table_empty,
 
+  input  logic         transfer_valid,
+  input  logic [3:0]   transfer_id,
+
   input  logic         response_valid,
   input  logic [3:0]   response_id,
   input  logic [1:0]   response_code,
@@ -32,7 +35,8 @@ module burst_table (
   localparam logic [3:0] CODE_WRITE_ERROR = 4'd4;
   localparam logic [3:0] CODE_UNMATCHED_B = 4'd5;
 
-  logic [15:0] entry_valid;
+  logic [15:0] entry_valid;     // allocated
+  logic [15:0] entry_in_use;    // AW transferred, response not yet taken
   logic [9:0]  entry_task [16];
   logic [12:0] entry_bytes [16];
 
@@ -70,11 +74,14 @@ module burst_table (
   end
 
   // RESPONSES
+  // A response matches only an ID whose AW was transferred before the edge that took it. An ID
+  // allocated to a burst still waiting in the write master stays allocated when a response for it
+  // is dropped.
   logic       matched;
   logic       okay;
   logic [9:0] response_task;
 
-  assign matched       = entry_valid[response_id];
+  assign matched       = entry_in_use[response_id];
   assign okay          = response_code == 2'd0;
   assign response_task = entry_task[response_id];
 
@@ -91,6 +98,7 @@ module burst_table (
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid  <= 16'd0;
+      entry_in_use <= 16'd0;
       bcount_valid <= 1'b0;
       event_valid  <= 1'b0;
     end else begin
@@ -99,6 +107,10 @@ module burst_table (
           entry_valid[i] <= 1'b1;
         else if (response_taken && matched && response_id == 4'(i))
           entry_valid[i] <= 1'b0;
+        if (transfer_valid && transfer_id == 4'(i))
+          entry_in_use[i] <= 1'b1;
+        else if (response_taken && matched && response_id == 4'(i))
+          entry_in_use[i] <= 1'b0;
       end
       if (response_taken && matched && okay)
         bcount_valid <= 1'b1;

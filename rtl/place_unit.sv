@@ -357,6 +357,7 @@ module place_unit (
   logic [3:0] response_id;
   logic [1:0] response_code;
   logic       response_taken;
+  logic [3:0] transfer_id;
 
   write_master u_master (
     .clk            (clk),
@@ -395,7 +396,8 @@ module place_unit (
     .response_id    (response_id),
     .response_code  (response_code),
     .response_taken (response_taken),
-    .burst_pulse    (burst_pulse)
+    .burst_pulse    (burst_pulse),
+    .transfer_id    (transfer_id)
   );
 
   // BURST TABLE
@@ -413,6 +415,8 @@ module place_unit (
     .id_available   (id_available),
     .free_id        (free_id),
     .table_empty    (table_empty),
+    .transfer_valid (burst_pulse),
+    .transfer_id    (transfer_id),
     .response_valid (response_valid),
     .response_id    (response_id),
     .response_code  (response_code),

@@ -40,7 +40,8 @@ module write_master (
   output logic [3:0]   response_id,
   output logic [1:0]   response_code,
   input  logic         response_taken,
-  output logic         burst_pulse
+  output logic         burst_pulse,     // AW transferred at the edge before
+  output logic [3:0]   transfer_id      // its ID, with burst_pulse
 );
 
   assign dma_awsize  = 3'd5;
@@ -96,6 +97,11 @@ module write_master (
 
   always_ff @(posedge address_skid_clk) begin
     address_skid <= {burst_id, burst_address, burst_length};
+  end
+
+  // dma_awready only reaches burst_pulse, so the ID copy runs free.
+  always_ff @(posedge clk) begin
+    transfer_id <= dma_awid;
   end
 
   // W CHANNEL
