@@ -416,7 +416,8 @@ page list and cache.
 - Bursts are issued in byte order: segments in the order the TOE delivered them and, within a
   segment, in increasing position.
 - W beats follow AW order, and the beats of two bursts never interleave.
-- An ID is not used again until its response has been taken. Responses can come in any order.
+- An ID is in use from its AW transfer until its response has been taken, and it is not used
+  again before then. Responses can come in any order.
   dma_bready is low in the cycle after each response, so responses are taken at most one every two
   cycles.
 
@@ -855,7 +856,9 @@ Where requests meet
        complete.
    * - Write response with an ID not in use
      - Taken and dropped, never credited. Unmatched B event with bresp and bid and every other field
-       zero.
+       zero. An ID is in use from its AW transfer until its response has been taken, so a response
+       taken at the edge that transfers the AW, or before it, does not answer that burst. The burst
+       keeps its ID and is credited by its own response.
    * - Fill with no request outstanding
      - Taken and dropped, never installed. Unmatched fill event.
    * - CSR command during a core reset

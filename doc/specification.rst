@@ -480,11 +480,23 @@ rejected as a tag miss.
 Outstanding bursts
 ~~~~~~~~~~~~~~~~~~
 
-The place unit keeps a table of 16 entries by AXI ID, each with a valid bit, the task index and the
-burst's byte count. An AW takes the lowest free ID and waits when none is free. An OKAY response
-credits the bytes to the task and frees the ID. Any other response sends a write error event and
-frees the ID without credit. A response whose ID is not in use is dropped with an unmatched B event
-and never credited, so a neighbour that breaks the reset rule cannot corrupt a later task.
+The place unit keeps a table of 16 entries by AXI ID, each with a valid bit, an in-use bit, the task
+index and the burst's byte count. A burst takes the lowest free ID when it is handed to the AW
+register or its skid register, and waits when none is free. That sets the valid bit. The in-use bit
+is set at the edge after the AW transfer, from a registered copy of the transfer and of dma_awid, so
+the match adds no logic behind dma_awready. The B input register adds the same cycle, so a response
+taken at any edge after the AW transfer finds the bit set, and one taken at the transfer edge or
+before does not.
+
+A response is matched by the in-use bit of its ID. An OKAY response credits the bytes to the task
+and clears both bits. Any other response sends a write error event and clears both bits without
+credit. A response whose ID is not in use is dropped with an unmatched B event and never credited.
+When its ID is allocated to a burst that still waits in the write master, the entry is kept, and the
+burst is credited by its own response. Allocation, the flush query and the resend fence all go by
+the valid bit.
+
+The guard catches responses whose ID is not in use, and no more. A stale response that carries the
+ID of a later burst in use is taken as that burst's response.
 
 Resend fence
 ~~~~~~~~~~~~
