@@ -92,7 +92,7 @@ module burst_tb;
 
   // TASKS
   // Every task has 4 KiB pages at 4 KiB aligned host addresses and an expected length of 256.
-  localparam int TASKS = 8;
+  localparam int TASKS = 9;
 
   function automatic logic [9:0] task_of(int slot);
     return 10'(100 + 37 * slot);
@@ -197,12 +197,23 @@ module burst_tb;
   end
 
   // SGL FETCHER MODEL
+  int           fill_delay = 5;
   int           fill_due [$];
   logic [127:0] fill_value [$];
+  int           request_cycle = -1;
+  int           fill_cycle = -1;
+  int           request_cycles [$];
+  int           fill_cycles [$];
 
   always @(posedge clk) begin
+    if (!reset && sgl_fill_valid && sgl_fill_ready) begin
+      fill_cycle = cycle;
+      fill_cycles.push_back(cycle);
+    end
     if (!reset && sgl_req_valid && sgl_req_ready) begin
       int slot;
+      request_cycle = cycle;
+      request_cycles.push_back(cycle);
       slot = -1;
       for (int t = 0; t < TASKS; t++)
         if (task_of(t) == sgl_req_data[93:84])
@@ -210,7 +221,7 @@ module burst_tb;
       if (slot < 0) begin
         fail($sformatf("SGL request for an unknown task: %h", sgl_req_data));
       end else begin
-        fill_due.push_back(cycle + 5);
+        fill_due.push_back(cycle + fill_delay);
         fill_value.push_back({63'd0, 1'b1, element_of(slot, int'(sgl_req_data[83:64]))});
       end
     end
@@ -343,6 +354,13 @@ module burst_tb;
     return 1'b0;
   endfunction
 
+  function automatic int first_after(int times [$], int at);
+    foreach (times[i])
+      if (times[i] > at)
+        return times[i];
+    return -1;
+  endfunction
+
   task automatic wait_for(ref int counter, input int target, input int limit, input string what);
     int start;
     start = cycle;
@@ -381,6 +399,7 @@ module burst_tb;
     int real_b [2];
     int last_w;
     int quiet;
+    int edge_fill;
 
     step(5);
     reset <= 1'b0;
@@ -499,13 +518,59 @@ module burst_tb;
     $display("response at the AW edge: stray at cycle %0d, real at %0d; next edge at %0d, errors %0d",
              stray, real_b[0], b_cycle, errors);
 
+    // A fill taken at the edge that transfers a request does not answer it
+    start = cycle;
+    sgl_req_ready = 1'b0;
+    dma_awready   = 1'b1;
+    add_segment(7, 256);
+    while (!sgl_req_valid && cycle - start < 200)
+      step(1);
+    step(5);
+    sgl_fill_valid = 1'b1;
+    sgl_fill_data  = {64'd0, 64'h0000_0050_0000_0000};
+    sgl_req_ready  = 1'b1;
+    step(1);
+    if (request_cycle != cycle - 1 || fill_cycle != cycle - 1)
+      fail($sformatf("fill at the request edge: request at cycle %0d, fill at %0d", request_cycle, fill_cycle));
+    edge_fill = fill_cycle;
+    wait_for(aw_count, aw_id.size() + 1, 200, "AW after the fill");
+    if (dma_awaddr != element_of(7, 0))
+      fail($sformatf("fill at the request edge: AW address %h, expected %h", dma_awaddr, element_of(7, 0)));
+    wait_for(last_w_count, 7, 100, "last W beat");
+    step(5);
+    respond(aw_id[$]);
+    step(20);
+    if (!event_near({4'd6, 60'd0}, edge_fill, 20))
+      fail("fill at the request edge: no unmatched fill event");
+    if (credits_for(7, start, cycle) != 1)
+      fail("fill at the request edge: credit after the response");
+    expect_events("fill at the request edge", '{{4'd6, 60'd0}}, start);
+
+    // A fill taken at the edge after the transfer answers it
+    start = cycle;
+    fill_delay = 0;
+    add_segment(8, 256);
+    wait_for(aw_count, aw_id.size() + 1, 200, "AW after the fill");
+    stray = first_after(request_cycles, start);
+    if (stray < 0 || first_after(fill_cycles, start) != stray + 1)
+      fail($sformatf("fill at the next edge: request at cycle %0d, fill at %0d", stray, first_after(fill_cycles, start)));
+    wait_for(last_w_count, 8, 100, "last W beat");
+    step(5);
+    respond(aw_id[$]);
+    step(20);
+    if (credits_for(8, start, cycle) != 1)
+      fail("fill at the next edge: credit after the response");
+    expect_events("fill at the next edge", '{}, start);
+    $display("fill at the request edge: fill at cycle %0d; request at %0d, fill at the next edge, errors %0d",
+             edge_fill, stray, errors);
+
     // Nothing else arrives
     quiet = credits.size() + events.size();
     step(200);
     if (credits.size() + events.size() != quiet)
       fail("credit or event after the last case");
-    if (credits.size() != 7)
-      fail($sformatf("%0d credits in all, expected 7", credits.size()));
+    if (credits.size() != 9)
+      fail($sformatf("%0d credits in all, expected 9", credits.size()));
 
     if (errors == 0)
       $display("burst unit test PASSED");
