@@ -157,41 +157,104 @@ module task_unit (
   end
 
   // BANK PORTS
-  // Lookups always win their bank. The background job (count update or command) retries in the
-  // next cycle when a lookup takes its bank, which happens at most once every three cycles.
-  typedef enum logic [2:0] {
-    BgIdle,
-    BgRead,
-    BgWait1,
-    BgWait2,
-    BgModify,
-    BgFinish,
-    BgWrite
-  } background_state_t;
+  // Lookups always win their bank. The background port makes one access per cycle, for the oldest
+  // job whose write waits, else for the job that waits for its read. A job that loses its bank to a
+  // lookup retries in the next cycle, which the lookup rate of one in three always allows.
+  localparam int Jobs = 3;
 
-  background_state_t bg_state;
-  logic [9:0]        job_task;
-  logic [3:0]        job_bank;     // one-hot copy of job_task[9:8]
-  logic              bg_request;
-  logic              bg_grant;
-  logic [1:0]        lookup_bank;
-  logic [127:0]      write_data_q;
+  typedef enum logic [2:0] {
+    JobIdle,
+    JobRead,
+    JobFetch,
+    JobFinish,
+    JobWrite
+  } job_state_t;
+
+  job_state_t   job_state [Jobs];
+  logic [9:0]   job_task [Jobs];
+  logic [3:0]   job_bank [Jobs];      // one-hot copy of job_task[9:8]
+  logic         job_command [Jobs];
+  logic         job_digest [Jobs];
+  logic         job_good [Jobs];
+  logic [23:0]  job_amount [Jobs];
+  logic [7:0]   job_conn [Jobs];
+  logic [7:0]   job_check [Jobs];
+  logic [121:0] job_row [Jobs];
+  logic [33:0]  job_base [Jobs];      // count before the update, kept for a verdict that misses
+  logic         job_hit [Jobs];
+  logic [Jobs-1:0] job_older [Jobs];  // bit j set when this job was read before job j
+
+  logic [Jobs-1:0] job_idle;
+  logic [Jobs-1:0] job_active;
+  logic [Jobs-1:0] job_blocked;
+  logic [Jobs-1:0] read_request;
+  logic [Jobs-1:0] write_request;
+  logic [Jobs-1:0] read_grant;
+  logic [Jobs-1:0] write_grant;
+  logic [Jobs-1:0] bg_grant;
+  logic [Jobs-1:0] write_select;
+  logic [3:0]      lookup_banks;
+  logic [7:0]      bg_address;
+  logic [127:0]    bank_write_data;
 
   logic [3:0]        bank_enable;
   logic [3:0]        bank_write;
   logic [7:0]        bank_address [4];
   logic [127:0]      bank_read_data [4];
 
-  assign lookup_bank = lookup_itt[9:8];
-  assign bg_request  = (bg_state == BgRead) | (bg_state == BgWrite);
-  assign bg_grant    = bg_request & ~(lookup_valid & (lookup_bank == job_task[9:8]));
+  assign lookup_banks = {4{lookup_valid}} & (4'b0001 << lookup_itt[9:8]);
+
+  // Reads of one task are kept two cycles apart, so that a forwarded result is final in time.
+  logic [2:0] fetch_stage;
+  logic [9:0] last_read_task;
+
+  always_ff @(posedge clk) begin
+    for (int job = 0; job < Jobs; job++) begin
+      if (read_grant[job]) begin
+        last_read_task <= job_task[job];
+      end
+    end
+  end
+
+  for (genvar job = 0; job < Jobs; job++) begin : g_request
+    logic [Jobs-1:0] older_writes;
+
+    assign job_idle[job]      = job_state[job] == JobIdle;
+    assign job_active[job]    = (job_state[job] == JobFetch) | (job_state[job] == JobFinish)
+                              | (job_state[job] == JobWrite);
+    assign job_blocked[job]   = |(job_bank[job] & lookup_banks);
+    assign read_request[job]  = (job_state[job] == JobRead) & ~job_blocked[job]
+                              & ~(fetch_stage[0] & (job_task[job] == last_read_task));
+    assign write_request[job] = (job_state[job] == JobWrite) & ~job_blocked[job];
+
+    for (genvar other = 0; other < Jobs; other++) begin : g_older
+      assign older_writes[other] = write_request[other] & job_older[other][job];
+    end
+
+    assign write_grant[job] = write_request[job] & ~|older_writes;
+    assign read_grant[job]  = read_request[job] & ~|write_request;
+    assign bg_grant[job]    = write_grant[job] | read_grant[job];
+  end
+
+  always_comb begin
+    bg_address = 8'd0;
+    for (int job = 0; job < Jobs; job++) begin
+      bg_address |= job_task[job][7:0] & {8{bg_grant[job]}};
+    end
+  end
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic lookup_here;
     logic job_here;
 
-    assign lookup_here = lookup_valid & (lookup_bank == 2'(bank));
-    assign job_here    = bg_grant & (job_task[9:8] == 2'(bank));
+    assign lookup_here = lookup_banks[bank];
+
+    always_comb begin
+      job_here = 1'b0;
+      for (int job = 0; job < Jobs; job++) begin
+        job_here |= bg_grant[job] & job_bank[job][bank];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -199,7 +262,7 @@ module task_unit (
         bank_write[bank]  <= 1'b0;
       end else begin
         bank_enable[bank] <= walk_active | lookup_here | job_here;
-        bank_write[bank]  <= walk_active | (job_here & (bg_state == BgWrite));
+        bank_write[bank]  <= walk_active | (job_here & |write_grant);
       end
     end
 
@@ -209,8 +272,26 @@ module task_unit (
       end else if (lookup_here) begin
         bank_address[bank] <= lookup_itt[7:0];
       end else begin
-        bank_address[bank] <= job_task[7:0];
+        bank_address[bank] <= bg_address;
       end
+    end
+  end
+
+  // WRITE DATA
+  // The granted job's row is selected by a registered one-hot and held until its macro write. The
+  // select is clear after reset, so the walk writes zero into every row.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_select <= '0;
+    end else begin
+      write_select <= write_grant;
+    end
+  end
+
+  always_comb begin
+    bank_write_data = 128'd0;
+    for (int job = 0; job < Jobs; job++) begin
+      bank_write_data[121:0] |= job_row[job] & {122{write_select[job]}};
     end
   end
 
@@ -221,7 +302,7 @@ module task_unit (
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
-    .write_data (write_data_q),
+    .write_data (bank_write_data),
     .read_data  (bank_read_data[0])
   );
 
@@ -232,7 +313,7 @@ module task_unit (
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
-    .write_data (write_data_q),
+    .write_data (bank_write_data),
     .read_data  (bank_read_data[1])
   );
 
@@ -243,7 +324,7 @@ module task_unit (
     .enable     (bank_enable[2]),
     .write      (bank_write[2]),
     .address    (bank_address[2]),
-    .write_data (write_data_q),
+    .write_data (bank_write_data),
     .read_data  (bank_read_data[2])
   );
 
@@ -254,7 +335,7 @@ module task_unit (
     .enable     (bank_enable[3]),
     .write      (bank_write[3]),
     .address    (bank_address[3]),
-    .write_data (write_data_q),
+    .write_data (bank_write_data),
     .read_data  (bank_read_data[3])
   );
 
@@ -328,6 +409,7 @@ module task_unit (
   // and lets the lookups already in the pipeline reach the place unit. Only then is the flush asked
   // for. Updates queued before the flush answer are applied next, to the invalid entry, so that no
   // late credit of the old task reaches the new one. A final read-modify-write sets the valid bit.
+  // Commands run in job 0 once every job is idle, and no update starts while one waits or runs.
   typedef enum logic [2:0] {
     CmdIdle,
     CmdClear,
@@ -356,9 +438,9 @@ module task_unit (
   // The load data is taken into the write data register in the same cycle as the command, because
   // a register reset clears the staging registers behind cmd_data.
   assign cmd_take      = (cmd_state == CmdIdle) & ready_q & cmd_req & ~flush_done;
-  assign load_take     = cmd_take & (cmd_op == OpLoad) & (bg_state == BgIdle);
-  assign clear_written = (cmd_state == CmdClear) & (bg_state == BgWrite) & bg_grant;
-  assign cmd_start     = (bg_state == BgIdle) & (cmd_state == CmdAccess);
+  assign load_take     = cmd_take & (cmd_op == OpLoad) & (&job_idle);
+  assign clear_written = (cmd_state == CmdClear) & write_grant[0];
+  assign cmd_start     = (&job_idle) & (cmd_state == CmdAccess);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -453,188 +535,328 @@ module task_unit (
 
   assign flush_task = cmd_index_q;
 
-  // BACKGROUND JOB
-  // One job at a time, so updates of a task are applied in queue order and a command never
-  // overlaps an update of the same entry. The modify step takes two cycles: the count is added in
-  // the first, and tested for zero in the second from the write data register.
-  logic         job_command;
-  logic         job_digest;
-  logic         job_good;
-  logic [23:0]  job_amount;
-  logic [7:0]   job_conn;
-  logic [7:0]   job_check;
-  logic         job_hit_q;
-  logic         update_start;
-  logic [127:0] job_entry;
-  logic [33:0]  job_count_entry;
-  logic         job_hit;
-  logic [33:0]  job_count;
-  logic         job_zero;
-  logic [127:0] load_entry;
-  logic         write_data_load;
-  logic [127:0] write_data_next;
-  logic         write_data_clk;
+  // UPDATE JOBS
+  // Up to three updates are in flight, each in its own job with its own row. Reads are issued in
+  // queue order, and writes go oldest first, so the writes of one entry keep their order.
+  logic [Jobs-1:0] job_reading;
+  logic [Jobs-1:0] job_free;
+  logic [Jobs-1:0] pop_job;
+  logic [Jobs-1:0] job_zero;
+  logic [Jobs-1:0] job_completes;
+  logic [Jobs-1:0] event_take;
+  logic [33:0]     effective_count [Jobs];
+  logic [Jobs-1:0] effective_valid;
+  logic [Jobs-1:0] forward_source [Jobs];
+  logic            update_start;
+  logic [127:0]    load_entry;
 
-  assign update_start = (bg_state == BgIdle) & (cmd_state != CmdAccess) & ~load_take & ready_q
-                      & (queue_count != 5'd0) & ~event_valid;
+  for (genvar job = 0; job < Jobs; job++) begin : g_reading
+    assign job_reading[job] = job_state[job] == JobRead;
+    assign job_free[job]    = job_idle[job] | write_grant[job] | ((job_state[job] == JobFinish) & ~job_hit[job]);
+  end
+
+  assign update_start = ready_q & (queue_count != 5'd0) & ~event_valid & ~|(job_reading & ~read_grant) & |job_free
+                      & (cmd_state != CmdClear) & (cmd_state != CmdAccess) & (cmd_state != CmdRun)
+                      & ~(cmd_take & (cmd_op == OpLoad));
   assign queue_pop    = update_start;
 
-  // The final step of a load finds the entry it wrote itself, with the valid bit clear.
-  assign job_entry = bank_read_data[job_task[9:8]];
-  assign job_hit   = (job_entry[121] | (job_command & (cmd_op_q == OpLoad)))
-                   & (~job_digest | ((job_entry[112:105] == job_conn)
-                                   & (job_entry[120:113] == job_check)
-                                   & (job_entry[88:86] <= 3'd4)));
-
-  // The count field takes its bank from job_bank, so that the late select stays off the adder.
-  always_comb begin
-    job_count_entry = 34'd0;
-    for (int bank = 0; bank < 4; bank++) begin
-      job_count_entry |= bank_read_data[bank][33:0] & {34{job_bank[bank]}};
-    end
-  end
-
-  always_comb begin
-    if (job_command) begin
-      job_count = job_count_entry;
-    end else if (~job_digest | job_good) begin
-      job_count = job_count_entry - {10'd0, job_amount};
-    end else begin
-      job_count = job_count_entry + {10'd0, job_amount};
-    end
-  end
-
-  assign job_zero = write_data_q[33:0] == 34'd0;
+  // The lowest free job takes the queue head.
+  assign pop_job = {Jobs{update_start}} & job_free & ~(job_free - Jobs'(1));
 
   // A load counts twice the expected length, once for the bytes written and once for the digests.
   assign load_entry = {6'd0, 1'b0, cmd_data[120:34], 1'b0, cmd_data[65:34], 1'b0};
 
-  always_comb begin
-    if (bg_state == BgFinish) begin
-      write_data_next = {write_data_q[127:122], write_data_q[121] & (job_command | ~job_zero),
-                         write_data_q[120:0]};
-    end else if (bg_state == BgModify) begin
-      write_data_next = {6'd0, job_command ? (cmd_op_q == OpLoad) & load_valid : job_entry[121],
-                         job_entry[120:34], job_count};
-    end else begin
-      write_data_next = load_entry;
+  // FORWARDING
+  // A read granted before an older job of the same task has written takes that job's result. The
+  // newest such job is chosen at the read grant, and its result is final two cycles later, because
+  // reads of one task are at least two cycles apart. A job that missed passes on the count it
+  // started from.
+  for (genvar job = 0; job < Jobs; job++) begin : g_result
+    logic [Jobs-1:0] candidate;
+    logic [Jobs-1:0] newest;
+
+    assign job_zero[job]        = job_row[job][33:0] == 34'd0;
+    assign job_completes[job]   = ~job_command[job] & job_hit[job] & job_zero[job];
+    assign effective_count[job] = job_hit[job] ? job_row[job][33:0] : job_base[job];
+    assign effective_valid[job] = job_row[job][121] & ~job_completes[job];
+
+    for (genvar other = 0; other < Jobs; other++) begin : g_candidate
+      assign candidate[other] = (other != job) & job_active[other] & (job_task[other] == job_task[job]);
     end
+
+    for (genvar other = 0; other < Jobs; other++) begin : g_newest
+      assign newest[other] = candidate[other] & ~|(candidate & job_older[other]);
+    end
+
+    assign forward_source[job] = newest;
   end
 
-  // The register is also loaded for jobs that end without a write, which is harmless because
-  // only BgWrite passes it to a macro.
-  assign write_data_load = load_take | (bg_state == BgModify) | (bg_state == BgFinish);
+  // READ PIPELINE
+  // Stage 0 is the macro access, stage 1 the bank read register, stage 2 the modify step. The
+  // operand and the forwarded result are registered in stage 1, off the adder's path.
+  logic [Jobs-1:0] fetch_job [3];
+  logic [3:0]      fetch_bank [3];
+  logic [Jobs-1:0] fetch_source [2];
+  logic            modify_command;
+  logic            modify_load;
+  logic            modify_read;
+  logic            modify_digest;
+  logic [7:0]      modify_conn;
+  logic [7:0]      modify_check;
+  logic [33:0]     modify_operand;
+  logic            modify_carry;
+  logic            forward_use;
+  logic            forward_valid;
+  logic [33:0]     forward_count;
+  logic [3:0]      count_select;    // bank select of the count and valid bit, clear when forwarding
 
-  clock_gate u_write_data_gate (
-    .clk         (clk),
-    .enable      (write_data_load | reset),
-    .test_enable (scan_en),
-    .gated_clk   (write_data_clk)
-  );
-
-  // The walk writes this register's reset value, zero, into every row.
-  always_ff @(posedge write_data_clk) begin
+  always_ff @(posedge clk) begin
     if (reset) begin
-      write_data_q <= 128'd0;
+      fetch_stage <= 3'd0;
     end else begin
-      write_data_q <= write_data_next;
+      fetch_stage <= {fetch_stage[1:0], |read_grant};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      bg_state    <= BgIdle;
-      job_task    <= 10'd0;
-      job_bank    <= 4'b0001;
-      job_command <= 1'b0;
-      job_digest  <= 1'b0;
-      job_good    <= 1'b0;
-      job_amount  <= 24'd0;
-      job_conn    <= 8'd0;
-      job_check   <= 8'd0;
-      job_hit_q   <= 1'b0;
-    end else begin
-      case (bg_state)
-        BgIdle: begin
-          if (load_take) begin
-            job_task    <= cmd_index;
-            job_bank    <= 4'b0001 << cmd_index[9:8];
-            job_command <= 1'b1;
-            job_digest  <= 1'b0;
-            bg_state    <= BgWrite;
-          end else if (cmd_start) begin
-            job_task    <= cmd_index_q;
-            job_bank    <= 4'b0001 << cmd_index_q[9:8];
-            job_command <= 1'b1;
-            job_digest  <= 1'b0;
-            bg_state    <= BgRead;
-          end else if (update_start) begin
-            job_task    <= queue_head[49:40];
-            job_bank    <= 4'b0001 << queue_head[49:48];
-            job_command <= 1'b0;
-            job_digest  <= queue_head[51];
-            job_good    <= queue_head[50];
-            job_amount  <= queue_head[39:16];
-            job_conn    <= queue_head[15:8];
-            job_check   <= queue_head[7:0];
-            bg_state    <= BgRead;
-          end
-        end
+    fetch_job[0]    <= read_grant;
+    fetch_job[1]    <= fetch_job[0];
+    fetch_job[2]    <= fetch_job[1];
+    fetch_bank[1]   <= fetch_bank[0];
+    fetch_bank[2]   <= fetch_bank[1];
+    fetch_source[1] <= fetch_source[0];
+  end
 
-        BgRead: begin
-          if (bg_grant) begin
-            bg_state <= BgWait1;
-          end
-        end
-
-        BgWait1: begin
-          bg_state <= BgWait2;
-        end
-
-        BgWait2: begin
-          bg_state <= BgModify;
-        end
-
-        BgModify: begin
-          job_hit_q <= job_hit;
-          if (job_command & (cmd_op_q == OpRead)) begin
-            bg_state <= BgIdle;
-          end else begin
-            bg_state <= BgFinish;
-          end
-        end
-
-        BgFinish: begin
-          if (job_hit_q) begin
-            bg_state <= BgWrite;
-          end else begin
-            bg_state <= BgIdle;
-          end
-        end
-
-        BgWrite: begin
-          if (bg_grant) begin
-            bg_state <= BgIdle;
-          end
-        end
-
-        default: begin
-          bg_state <= BgIdle;
-        end
-      endcase
+  always_ff @(posedge clk) begin
+    fetch_bank[0]   <= 4'd0;
+    fetch_source[0] <= '0;
+    for (int job = 0; job < Jobs; job++) begin
+      if (read_grant[job]) begin
+        fetch_bank[0]   <= job_bank[job];
+        fetch_source[0] <= forward_source[job];
+      end
     end
   end
 
-  assign cmd_finish = job_command & (cmd_state == CmdRun)
-                    & (((bg_state == BgModify) & (cmd_op_q == OpRead))
-                     | ((bg_state == BgFinish) & ~job_hit_q)
-                     | ((bg_state == BgWrite) & bg_grant));
+  always_ff @(posedge clk) begin
+    logic        command;
+    logic        digest;
+    logic        good;
+    logic [23:0] amount;
+    command = 1'b0;
+    digest  = 1'b0;
+    good    = 1'b0;
+    amount  = 24'd0;
+    modify_conn   <= 8'd0;
+    modify_check  <= 8'd0;
+    forward_count <= 34'd0;
+    forward_valid <= 1'b0;
+    for (int job = 0; job < Jobs; job++) begin
+      if (fetch_job[1][job]) begin
+        command = job_command[job];
+        digest  = job_digest[job];
+        good    = job_good[job];
+        amount  = job_amount[job];
+        modify_conn  <= job_conn[job];
+        modify_check <= job_check[job];
+      end
+      if (fetch_source[1][job]) begin
+        forward_count <= effective_count[job];
+        forward_valid <= effective_valid[job];
+      end
+    end
+    modify_command <= command;
+    modify_load    <= command & (cmd_op_q == OpLoad);
+    modify_read    <= command & (cmd_op_q == OpRead);
+    modify_digest  <= digest;
+    modify_carry   <= ~command & (~digest | good);
+    if (command) begin
+      modify_operand <= 34'd0;
+    end else if (~digest | good) begin
+      modify_operand <= ~{10'd0, amount};
+    end else begin
+      modify_operand <= {10'd0, amount};
+    end
+    forward_use  <= |fetch_source[1];
+    count_select <= fetch_bank[1] & {4{~|fetch_source[1]}};
+  end
+
+  // MODIFY STEP
+  // The count is added here and tested for zero in the job's finish step, from its row.
+  logic [127:0] modify_entry;
+  logic [33:0]  modify_count_entry;
+  logic         modify_valid;
+  logic [33:0]  modify_count;
+  logic         modify_hit;
+
+  always_comb begin
+    modify_entry       = 128'd0;
+    modify_count_entry = forward_count & {34{forward_use}};
+    modify_valid       = forward_valid & forward_use;
+    for (int bank = 0; bank < 4; bank++) begin
+      modify_entry       |= bank_read_data[bank] & {128{fetch_bank[2][bank]}};
+      modify_count_entry |= bank_read_data[bank][33:0] & {34{count_select[bank]}};
+      modify_valid       |= bank_read_data[bank][121] & count_select[bank];
+    end
+  end
+
+  assign modify_count = modify_count_entry + modify_operand + {33'd0, modify_carry};
+
+  // The final step of a load finds the entry it wrote itself, with the valid bit clear.
+  assign modify_hit = (modify_valid | modify_load)
+                    & (~modify_digest | ((modify_entry[112:105] == modify_conn)
+                                       & (modify_entry[120:113] == modify_check)
+                                       & (modify_entry[88:86] <= 3'd4)));
+
+  // EVENT SLOT
+  // A job that lands on zero waits in its finish step until the event register is free, and the
+  // oldest such job goes first.
+  for (genvar job = 0; job < Jobs; job++) begin : g_event
+    logic [Jobs-1:0] older_events;
+
+    for (genvar other = 0; other < Jobs; other++) begin : g_older
+      assign older_events[other] = (job_state[other] == JobFinish) & job_completes[other]
+                                 & job_older[other][job];
+    end
+
+    assign event_take[job] = (job_state[job] == JobFinish) & job_completes[job] & ~event_valid
+                           & ~|older_events;
+  end
+
+  // JOB STATE
+  for (genvar job = 0; job < Jobs; job++) begin : g_job
+    logic modify_here;
+
+    assign modify_here = fetch_stage[2] & fetch_job[2][job];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        job_state[job]   <= JobIdle;
+        job_task[job]    <= 10'd0;
+        job_bank[job]    <= 4'b0001;
+        job_command[job] <= 1'b0;
+        job_digest[job]  <= 1'b0;
+        job_good[job]    <= 1'b0;
+        job_amount[job]  <= 24'd0;
+        job_conn[job]    <= 8'd0;
+        job_check[job]   <= 8'd0;
+        job_older[job]   <= '0;
+      end else begin
+        case (job_state[job])
+          JobIdle: begin
+            if ((job == 0) & load_take) begin
+              job_task[job]    <= cmd_index;
+              job_bank[job]    <= 4'b0001 << cmd_index[9:8];
+              job_command[job] <= 1'b1;
+              job_digest[job]  <= 1'b0;
+              job_state[job]   <= JobWrite;
+            end else if ((job == 0) & cmd_start) begin
+              job_task[job]    <= cmd_index_q;
+              job_bank[job]    <= 4'b0001 << cmd_index_q[9:8];
+              job_command[job] <= 1'b1;
+              job_digest[job]  <= 1'b0;
+              job_state[job]   <= JobRead;
+            end
+          end
+
+          JobRead: begin
+            if (read_grant[job]) begin
+              job_state[job] <= JobFetch;
+            end
+          end
+
+          JobFetch: begin
+            if (modify_here) begin
+              job_state[job] <= modify_read ? JobIdle : JobFinish;
+            end
+          end
+
+          JobFinish: begin
+            if (~job_hit[job]) begin
+              job_state[job] <= JobIdle;
+            end else if (~job_completes[job] | event_take[job]) begin
+              job_state[job] <= JobWrite;
+            end
+          end
+
+          JobWrite: begin
+            if (write_grant[job]) begin
+              job_state[job] <= JobIdle;
+            end
+          end
+
+          default: begin
+            job_state[job] <= JobIdle;
+          end
+        endcase
+
+        // A job takes the queue head in the cycle it becomes free.
+        if (pop_job[job]) begin
+          job_task[job]    <= queue_head[49:40];
+          job_bank[job]    <= 4'b0001 << queue_head[49:48];
+          job_command[job] <= 1'b0;
+          job_digest[job]  <= queue_head[51];
+          job_good[job]    <= queue_head[50];
+          job_amount[job]  <= queue_head[39:16];
+          job_conn[job]    <= queue_head[15:8];
+          job_check[job]   <= queue_head[7:0];
+          job_state[job]   <= JobRead;
+        end
+
+        // The job read now becomes the youngest.
+        for (int other = 0; other < Jobs; other++) begin
+          if (read_grant[job]) begin
+            job_older[job][other] <= 1'b0;
+          end else if (read_grant[other]) begin
+            job_older[job][other] <= 1'b1;
+          end
+        end
+      end
+    end
+
+    // ROW
+    // The register is also loaded for jobs that end without a write, which is harmless because
+    // only a granted write passes it to a macro.
+    logic row_clk;
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (((job == 0) & load_take) | modify_here | (job_state[job] == JobFinish) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      if (reset) begin
+        job_row[job]  <= 122'd0;
+        job_base[job] <= 34'd0;
+        job_hit[job]  <= 1'b0;
+      end else if (modify_here) begin
+        job_row[job]  <= {modify_command ? modify_load & load_valid : modify_valid, modify_entry[120:34],
+                          modify_count};
+        job_base[job] <= modify_count_entry;
+        job_hit[job]  <= modify_hit;
+      end else if (job_state[job] == JobFinish) begin
+        job_row[job][121] <= job_row[job][121] & (job_command[job] | ~job_zero[job]);
+      end else begin
+        job_row[job]  <= load_entry[121:0];
+      end
+    end
+  end
+
+  assign cmd_finish = (cmd_state == CmdRun)
+                    & ((fetch_stage[2] & fetch_job[2][0] & modify_read)
+                     | ((job_state[0] == JobFinish) & ~job_hit[0])
+                     | write_grant[0]);
 
 `ifndef SYNTHESIS
 `ifndef __ICARUS__
-  // job_bank must follow job_task wherever the count is read.
-  assert property (@(posedge clk) disable iff (reset)
-                   (bg_state == BgModify) |-> (job_bank == 4'b0001 << job_task[9:8]));
+  // The bank copies must follow the task wherever the count is read.
+  for (genvar job = 0; job < Jobs; job++) begin : g_check
+    assert property (@(posedge clk) disable iff (reset)
+                     (job_state[job] != JobIdle) |-> (job_bank[job] == 4'b0001 << job_task[job][9:8]));
+  end
+  assert property (@(posedge clk) disable iff (reset) $onehot0(bg_grant));
 `endif
 `endif
 
@@ -643,13 +865,13 @@ module task_unit (
 
   clock_gate u_read_data_gate (
     .clk         (clk),
-    .enable      ((bg_state == BgModify) & job_command & (cmd_op_q == OpRead)),
+    .enable      (fetch_stage[2] & modify_read),
     .test_enable (scan_en),
     .gated_clk   (read_data_clk)
   );
 
   always_ff @(posedge read_data_clk) begin
-    cmd_read_data <= job_entry;
+    cmd_read_data <= modify_entry;
   end
 
   // TASK COMPLETE EVENT
@@ -663,11 +885,15 @@ module task_unit (
       event_conn  <= 8'd0;
       event_task  <= 10'd0;
       event_check <= 8'd0;
-    end else if ((bg_state == BgFinish) & ~job_command & job_hit_q & job_zero) begin
+    end else if (|event_take) begin
       event_valid <= 1'b1;
-      event_conn  <= write_data_q[112:105];
-      event_task  <= job_task;
-      event_check <= write_data_q[120:113];
+      for (int job = 0; job < Jobs; job++) begin
+        if (event_take[job]) begin
+          event_conn  <= job_row[job][112:105];
+          event_task  <= job_task[job];
+          event_check <= job_row[job][120:113];
+        end
+      end
     end else if (event_ready) begin
       event_valid <= 1'b0;
     end

@@ -34,7 +34,7 @@ for source in "${sources[@]}"; do
   fi
 done
 
-verilator --binary --timing -j 4 --top-module task_tb -Mdir "$build/obj" -o task_tb \
+verilator --binary --timing --assert -j 3 --top-module task_tb -Mdir "$build/obj" -o task_tb \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
   "${sources[@]}" "$cells"/asap7sc7p5t_*.v > "$build/build.log" 2>&1 || {
   tail -20 "$build/build.log"
@@ -44,3 +44,23 @@ verilator --binary --timing -j 4 --top-module task_tb -Mdir "$build/obj" -o task
 
 "$build/obj/task_tb" | tee "$build/run.log"
 grep -q "^TASK UNIT PASS" "$build/run.log"
+
+# COUNT UPDATE RATE
+rate_sources=(
+  rtl/clock_gate.sv
+  rtl/sram_256x128.sv
+  rtl/task_bank.sv
+  rtl/task_unit.sv
+  models/fakeram_256x128.v
+  tests/units/task_rate_tb.sv
+)
+verilator --binary --timing --assert -j 3 --top-module task_rate_tb -Mdir "$build/rate_obj" -o task_rate_tb \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+  "${rate_sources[@]}" "$cells"/asap7sc7p5t_*.v > "$build/rate_build.log" 2>&1 || {
+  tail -20 "$build/rate_build.log"
+  echo "TASK RATE FAIL: build"
+  exit 1
+}
+
+"$build/rate_obj/task_rate_tb" | tee "$build/rate.log"
+grep -q "^TASK RATE PASS" "$build/rate.log"

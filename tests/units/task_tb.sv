@@ -276,8 +276,10 @@ module task_tb;
   int bank_collisions = 0;
 
   always @(posedge core_clk) begin
-    if (u_task.bg_request & ~u_task.bg_grant) begin
-      bank_collisions++;
+    for (int job = 0; job < 3; job++) begin
+      if (((u_task.job_state[job] == 3'd1) | (u_task.job_state[job] == 3'd4)) & u_task.job_blocked[job]) begin
+        bank_collisions++;
+      end
     end
   end
 
@@ -321,7 +323,7 @@ module task_tb;
     quiet = 0;
     while (quiet < 8) begin
       @(negedge core_clk);
-      if ((u_task.queue_count == 5'd0) & (u_task.bg_state == 3'd0)) begin
+      if ((u_task.queue_count == 5'd0) & (&u_task.job_idle)) begin
         quiet++;
       end else begin
         quiet = 0;
@@ -627,15 +629,15 @@ module task_tb;
     check_count(10'h3A1, 34'd128, 1'b1);
 
     // HOLD
-    // Eight verdicts in eight cycles outrun the update engine.
+    // Twelve verdicts in twelve cycles outrun the update engine, which applies one in two cycles.
     @(negedge core_clk);
     digest_valid = 1'b1;
     digest_good  = 1'b1;
     digest_itt   = 32'h0000_03FF;
     digest_dsl   = 24'd1;
-    repeat (8) @(negedge core_clk);
+    repeat (12) @(negedge core_clk);
     digest_valid = 1'b0;
-    repeat (2) @(negedge core_clk);
+    repeat (1) @(negedge core_clk);
     if (!hold) begin
       $display("ERROR: hold low with the update queue backed up");
       errors++;
