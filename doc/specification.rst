@@ -342,23 +342,35 @@ and only an update that lands on zero completes the task. A load with an expecte
 gives a count of zero and no event.
 
 Lookups have priority in a task bank, with a fixed latency of 4 cycles, and take at most one cycle
-in three. Count updates and CSR commands use the free cycles of the addressed bank, one job at a
-time.
+in three. Count updates and CSR commands share one background port, which makes one access per
+cycle to the bank that a lookup leaves free.
 
 - Write response credits and verdicts share one update queue of 16 entries, in arrival order. A
   credit and a verdict of the same cycle are queued credit first. A later write response therefore
-  never overtakes a verdict, and each update works on the result of the one before.
-- Updates are applied one at a time as a read-modify-write of about 6 to 7 cycles. None starts while
-  a task complete event waits for the event unit.
-- Credits are taken while fewer than 8 updates wait, and hold rises when 4 or more wait. Verdicts
-  have no ready. A verdict reaches the task unit 8 cycles after its segment's last beat left the
-  ingress, and the ingress passes at most 4 beats once hold has risen, so at most 4 verdicts arrive
-  after hold and the queue peaks at 12 entries. An assertion in the RTL fires on an overflow.
-- A queued command waits for the update in progress and then goes ahead of the queued updates.
+  never overtakes a verdict.
+- Each update is a read-modify-write: read, macro, read register, add, zero test and write, 6 cycles
+  at least. Up to three updates are in flight, each with its own row register. Reads are issued in
+  queue order, and writes go ahead of reads and oldest first. The port therefore applies one update
+  every two cycles, or one every three cycles when the lookups take every third cycle of the same
+  bank.
+- An update whose read comes before the write of an older update of the same task takes that
+  update's count and valid bit instead of the macro's, so each update works on the result of the one
+  before. Reads of one task are kept two cycles apart, so that the older result is final in time. An
+  older update that missed passes on the count it started from.
+- An update that lands on zero waits until the event register is free, then sends the task complete
+  event and writes the entry with its valid bit clear. Later updates of the task find it invalid.
+  No update starts while a task complete event waits for the event unit.
+- Credits are taken while fewer than 8 updates wait in the queue, and hold rises when 4 or more
+  wait. Verdicts have no ready. A verdict reaches the task unit 8 cycles after its segment's last
+  beat left the ingress, and the ingress passes at most 4 beats once hold has risen, so at most 4
+  verdicts arrive after hold and the queue peaks at 12 entries. Updates in flight have left the
+  queue, so they do not add to this bound. An assertion in the RTL fires on an overflow.
+- A command waits until no update is in flight and then goes ahead of the queued updates. While a
+  load waits to be taken, no update starts.
 
-A verdict waits behind at most 11 queued updates, which takes under 100 cycles while the event
-stream takes events. A resent PDU follows the digest error event by a round trip to the initiator,
-so the count never passes zero while a bad verdict is still queued.
+A verdict waits behind at most 11 queued updates and 3 in flight, which takes under 50 cycles while
+the event stream takes events. A resent PDU follows the digest error event by a round trip to the
+initiator, so the count never passes zero while a bad verdict is still queued.
 
 A write error response gives no credit, and neither does a segment that is not placed (bounds error,
 SGL error). Such a task never completes, and software aborts it after the error event.
@@ -1020,6 +1032,12 @@ Main sizes and margins
   payload against the port's 200 Gb/s.
 - **Combine rate.** A segment has at least three beats, so partials come at most one every three
   cycles, and the combine unit takes one every cycle.
+- **Count updates.** Segments of three beats bring at most one credit every three cycles, and a
+  PDU adds one verdict. When the tasks and their lookups share one bank, each 3-cycle segment then
+  takes one cycle of the bank for its lookup and two for its credit's read and write, so the bank is
+  full. The digest segment of a PDU brings a verdict and no credit, so it pays for its own update.
+  One-data-beat segments of 8 tasks in one bank run at 3.00 cycles per segment, with no cycle of
+  hold in the task unit's rate testbench.
 - **Latency.** The first W beat leaves at cycle 10 on a plain hit, and the worst measured on split
   segments is 13, against the limit of 13 (see Pipeline). Like a burst that waits for a free ID, a
   segment that waits behind a resend barrier is outside the limit, because it waits for write

@@ -283,6 +283,15 @@ module task_tb;
     end
   end
 
+  // A modify step that took an older job's result, counted to show that forwarding was run.
+  int forwards = 0;
+
+  always @(posedge core_clk) begin
+    if (u_task.fetch_stage[2] & u_task.forward_use) begin
+      forwards++;
+    end
+  end
+
   // EVENT CHECKER
   logic [63:0] event_log [$];
 
@@ -314,6 +323,42 @@ module task_tb;
     digest_conn  = conn;
     digest_dsl   = dsl;
     @(negedge core_clk);
+    digest_valid = 1'b0;
+  endtask
+
+  // Credits of consecutive cycles, each taken as soon as the queue has room.
+  task automatic credit_stream(input logic [9:0] task_list [$], input logic [12:0] byte_list [$]);
+    foreach (task_list[index]) begin
+      @(negedge core_clk);
+      bcount_valid = 1'b1;
+      bcount_task  = task_list[index];
+      bcount_bytes = byte_list[index];
+      while (!bcount_ready) begin
+        @(negedge core_clk);
+      end
+    end
+    @(negedge core_clk);
+    bcount_valid = 1'b0;
+  endtask
+
+  // A credit and a verdict in one cycle, with the queue known to have room.
+  task automatic credit_with_verdict(input logic [9:0] task_index, input logic [12:0] bytes, input logic [7:0] check,
+                                     input logic [7:0] conn, input logic good, input logic [23:0] dsl);
+    @(negedge core_clk);
+    if (!bcount_ready) begin
+      $display("ERROR: no room for a credit with its verdict");
+      errors++;
+    end
+    bcount_valid = 1'b1;
+    bcount_task  = task_index;
+    bcount_bytes = bytes;
+    digest_valid = 1'b1;
+    digest_good  = good;
+    digest_itt   = {14'h1234, check, task_index};
+    digest_conn  = conn;
+    digest_dsl   = dsl;
+    @(negedge core_clk);
+    bcount_valid = 1'b0;
     digest_valid = 1'b0;
   endtask
 
@@ -432,6 +477,10 @@ module task_tb;
   logic [127:0] read_back;
   logic [31:0]  value;
   int           flushes_before;
+  int           events_before;
+  logic [33:0]  model_count [10];
+  logic [9:0]   stream_tasks [$];
+  logic [12:0]  stream_bytes [$];
 
   initial begin
     for (int index = 0; index < 1024; index++) begin
@@ -628,6 +677,144 @@ module task_tb;
     lookup(10'h3A1, 8'h3C, 8'h33);
     check_count(10'h3A1, 34'd128, 1'b1);
 
+    // BACK-TO-BACK UPDATES
+    // Tasks 0x010 to 0x019 share bank 0 with the lookups of task 0x010, and their updates follow
+    // each other in consecutive cycles, so that reads of one entry overlap writes of the one
+    // before.
+    flush_delay = 5;
+    for (int index = 0; index < 10; index++) begin
+      load_task(10'h010 + 10'(index), make_entry(32'd1000, 20'h00100 + 20'(index), 3'd0, 16'd0, 8'h60 + 8'(index),
+                                                 8'hC0 + 8'(index), 1'b1));
+      model_count[index] = 34'd2000;
+    end
+
+    // Four tasks interleaved, one credit per cycle, against lookups every third cycle.
+    stream_tasks.delete();
+    stream_bytes.delete();
+    for (int index = 0; index < 48; index++) begin
+      stream_tasks.push_back(10'h010 + 10'(index % 4));
+      stream_bytes.push_back(13'(1 + index % 7));
+      model_count[index % 4] -= 34'(1 + index % 7);
+    end
+    fork
+      credit_stream(stream_tasks, stream_bytes);
+      for (int round = 0; round < 16; round++) begin
+        lookup(10'h010, 8'hC0, 8'h60);
+      end
+    join
+    settle();
+    for (int index = 0; index < 4; index++) begin
+      check_count(10'h010 + 10'(index), model_count[index], 1'b1);
+    end
+
+    // One task, one credit per cycle.
+    stream_tasks.delete();
+    stream_bytes.delete();
+    for (int index = 0; index < 24; index++) begin
+      stream_tasks.push_back(10'h014);
+      stream_bytes.push_back(13'(3 + index));
+      model_count[4] -= 34'(3 + index);
+    end
+    credit_stream(stream_tasks, stream_bytes);
+    settle();
+    check_count(10'h014, model_count[4], 1'b1);
+
+    // A credit and a verdict of one cycle go credit first. Task 0x015 stands at 50 after a credit
+    // of 1,950, so the credit of 50 completes it and the bad verdict behind it finds the entry
+    // invalid. The other order would leave 90.
+    events_before = event_log.size();
+    credit(10'h015, 13'd1950);
+    credit_with_verdict(10'h015, 13'd50, 8'hC5, 8'h65, 1'b0, 24'd40);
+    settle();
+    expected_table[10'h015][121] = 1'b0;
+    check_count(10'h015, 34'd0, 1'b0);
+    if (event_log.size() != events_before + 1) begin
+      $display("ERROR: %0d events after the credit with its verdict, expected 1", event_log.size() - events_before);
+      errors++;
+    end
+
+    // Only the update that lands on zero completes the task. Credits of 1,994, 6 and 5 follow each
+    // other, so the last finds the entry invalid while the one before is still being written.
+    events_before = event_log.size();
+    stream_tasks = '{10'h016, 10'h016, 10'h016};
+    stream_bytes = '{13'd1994, 13'd6, 13'd5};
+    credit_stream(stream_tasks, stream_bytes);
+    settle();
+    expected_table[10'h016][121] = 1'b0;
+    check_count(10'h016, 34'd0, 1'b0);
+    if ((event_log.size() != events_before + 1)
+        || (event_log[event_log.size() - 1] !== {4'd1, 8'h66, 12'd0, 10'h016, 8'hC6, 22'd0})) begin
+      $display("ERROR: task 0x016 did not complete exactly once");
+      errors++;
+    end
+
+    // The count is taken modulo 2^34. A good verdict of 2,010 takes it below zero, a credit of 3
+    // further, and a bad verdict of 13 lands on zero.
+    events_before = event_log.size();
+    fork
+      verdict(10'h017, 8'hC7, 8'h67, 1'b1, 24'd2010);
+      begin
+        @(negedge core_clk);
+        credit(10'h017, 13'd3);
+      end
+    join
+    verdict(10'h017, 8'hC7, 8'h67, 1'b0, 24'd13);
+    settle();
+    expected_table[10'h017][121] = 1'b0;
+    check_count(10'h017, 34'd0, 1'b0);
+    if (event_log.size() != events_before + 1) begin
+      $display("ERROR: task 0x017 did not complete on its way back from below zero");
+      errors++;
+    end
+
+    // A verdict that misses between two credits of its task, in consecutive cycles, passes the
+    // count on unchanged.
+    @(negedge core_clk);
+    bcount_valid = 1'b1;
+    bcount_task  = 10'h018;
+    bcount_bytes = 13'd5;
+    @(negedge core_clk);
+    bcount_valid = 1'b0;
+    digest_valid = 1'b1;
+    digest_good  = 1'b1;
+    digest_itt   = {14'h1234, 8'hC8, 10'h018};
+    digest_conn  = 8'h99;
+    digest_dsl   = 24'd40;
+    @(negedge core_clk);
+    digest_valid = 1'b0;
+    bcount_valid = 1'b1;
+    bcount_bytes = 13'd7;
+    @(negedge core_clk);
+    bcount_valid = 1'b0;
+    settle();
+    check_count(10'h018, 34'd1988, 1'b1);
+
+    // A load during traffic. Credits of task 0x019 queued before the flush answer must find the
+    // entry invalid, while the credits of its neighbours go on.
+    flush_delay = 60;
+    stream_tasks.delete();
+    stream_bytes.delete();
+    for (int index = 0; index < 30; index++) begin
+      stream_tasks.push_back(index % 3 == 0 ? 10'h019 : 10'h010 + 10'(index % 3));
+      stream_bytes.push_back(13'd11);
+      if (index % 3 != 0) begin
+        model_count[index % 3] -= 34'd11;
+      end
+    end
+    fork
+      load_task(10'h019, make_entry(32'd777, 20'h00999, 3'd0, 16'd0, 8'h69, 8'hD9, 1'b1));
+      begin
+        wait (flush_req);
+        credit_stream(stream_tasks, stream_bytes);
+      end
+    join
+    flush_delay = 5;
+    settle();
+    check_count(10'h019, 34'd1554, 1'b1);
+    for (int index = 1; index < 3; index++) begin
+      check_count(10'h010 + 10'(index), model_count[index], 1'b1);
+    end
+
     // HOLD
     // Twelve verdicts in twelve cycles outrun the update engine, which applies one in two cycles.
     @(negedge core_clk);
@@ -653,6 +840,10 @@ module task_tb;
       $display("ERROR: no update met a lookup on its bank");
       errors++;
     end
+    if (forwards == 0) begin
+      $display("ERROR: no update took the result of an older one");
+      errors++;
+    end
     if (lookups_checked < 45) begin
       $display("ERROR: only %0d lookups checked", lookups_checked);
       errors++;
@@ -660,7 +851,8 @@ module task_tb;
     if (errors != 0) begin
       $fatal(1, "TASK UNIT FAIL: %0d errors", errors);
     end
-    $display("TASK UNIT PASS: %0d lookups checked, %0d bank collisions", lookups_checked, bank_collisions);
+    $display("TASK UNIT PASS: %0d lookups checked, %0d bank collisions, %0d forwarded results", lookups_checked,
+             bank_collisions, forwards);
     $finish;
   end
 
