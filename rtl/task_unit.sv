@@ -766,8 +766,10 @@ module task_unit (
           end
 
           JobFetch: begin
-            if (modify_here) begin
-              job_state[job] <= modify_read ? JobIdle : JobFinish;
+            if (modify_here & modify_read) begin
+              job_state[job] <= JobIdle;
+            end else if (modify_here) begin
+              job_state[job] <= JobFinish;
             end
           end
 
