@@ -48,7 +48,8 @@ module task_unit (
   // rises the cycle after the queue reaches HoldLevel. A verdict arrives 8 cycles after the last beat
   // of its segment left the ingress, which passes at most 4 more beats once hold is high, so at most
   // 12 beats (4 segment ends) are still on their way. The queue then peaks at 8 + 4 = 12 entries,
-  // even while a stalled event stream keeps the update engine from taking any.
+  // even while a stalled event stream keeps the jobs from taking any. Updates in flight have left
+  // the queue and do not count.
   localparam int QueueDepth  = 16;
   localparam int CreditLevel = 8;
   localparam int HoldLevel   = 4;
