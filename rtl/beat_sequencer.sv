@@ -22,6 +22,7 @@ module beat_sequencer (
   output logic [4:0]   control_shift,
   output logic [31:0]  control_strobe,
   output logic         control_last,
+  output logic [1:0]   extra_beats,    // W beats the piece just started adds beyond its data beats
   output logic         segment_end     // the sequencer has finished a segment's descriptors
 );
 
@@ -273,6 +274,29 @@ module beat_sequencer (
       beats_left <= beats_left - 12'd1;
       chunk      <= chunk + 7'd1;
     end
+  end
+
+  // ADDED W BEATS
+  // A piece of length 32 a + b at lane l that starts at segment byte s needs a + ceil((l + b) / 32)
+  // W beats and moves the data position by a + ceil((s mod 32 + b) / 32) - ceil((s mod 32) / 32)
+  // beats. The difference (0 to 2) goes to the ingress when the piece's first beat is issued.
+  logic [5:0] lane_sum;
+  logic [5:0] data_sum;
+  logic [1:0] lane_beats;
+  logic [1:0] data_beats;
+  logic       start_inside;
+
+  assign lane_sum     = {1'b0, head_lane} + {1'b0, head_length[4:0]};
+  assign data_sum     = {1'b0, head_start[4:0]} + {1'b0, head_length[4:0]};
+  assign start_inside = head_start[4:0] != 5'd0;
+  assign lane_beats   = lane_sum > 6'd32 ? 2'd2 : (lane_sum != 6'd0 ? 2'd1 : 2'd0);
+  assign data_beats   = (data_sum > 6'd32 ? 2'd2 : (data_sum != 6'd0 ? 2'd1 : 2'd0)) - {1'b0, start_inside};
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      extra_beats <= 2'd0;
+    else
+      extra_beats <= (issue && phase_first) ? lane_beats - data_beats : 2'd0;
   end
 
   // CONTROL REGISTER

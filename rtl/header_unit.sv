@@ -3,6 +3,7 @@ module header_unit (
   input  logic         clk,
   input  logic         reset,
   input  logic         beat_valid,
+  input  logic         beat_head,
   input  logic [255:0] beat_data,
   input  logic [1:0]   beat_kind,
   input  logic [7:0]   beat_conn,
@@ -68,18 +69,19 @@ module header_unit (
   // STROBES
   always_ff @(posedge clk) begin
     if (reset) begin
-      lookup_valid <= 1'b0;
-      hdr_valid    <= 1'b0;
+      hdr_valid <= 1'b0;
     end else begin
-      lookup_valid <= header0;
-      hdr_valid    <= header1;
+      hdr_valid <= header1;
     end
   end
 
   // OUTPUTS
-  // The segment sideband is held by the ingress from beat 0 until the next segment's beat 0,
-  // which comes at least three cycles later, so it is passed on without another register.
-  assign lookup_itt        = itt_q;
+  // The task lookup is issued in the cycle in which beat 0 is on the beat bus, straight from the
+  // ingress output register and its own copy of the beat 0 strobe, one cycle ahead of the header
+  // registers. The segment sideband is held by the ingress from beat 0 until the next segment's
+  // beat 0, which comes at least three cycles later, so it is passed on without another register.
+  assign lookup_valid      = beat_head;
+  assign lookup_itt        = {lane[16], lane[17], lane[18], lane[19]};
   assign lookup_conn       = beat_conn;
   assign hdr_opcode        = opcode_q;
   assign hdr_dsl           = dsl_q;

@@ -13,7 +13,9 @@ module ingress (
   input  logic [15:0]  toe_tuser_length,
   output logic         toe_tready,
   input  logic         hold,
+  input  logic [1:0]   extra_beats,    // W beats a piece adds beyond its data beats
   output logic         beat_valid,
+  output logic         beat_head,      // beat_valid for BHS beat 0, from its own register
   output logic [255:0] beat_data,
   output logic [31:0]  beat_keep,
   output logic         beat_last,
@@ -130,6 +132,75 @@ module ingress (
     end
   end
 
+  // TOE SEGMENT POSITION
+  // Kind of the beat in the input register, followed from the registered beats so that no logic
+  // sits between the pins and the input register.
+  logic [1:0] input_kind;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_kind <= KindHeader0;
+    end else if (input_valid) begin
+      if (input_last) begin
+        input_kind <= KindHeader0;
+      end else if (input_kind == KindHeader0) begin
+        input_kind <= KindHeader1;
+      end else begin
+        input_kind <= KindData;
+      end
+    end
+  end
+
+  // LONG SEGMENT PAUSE
+  // A segment longer than 4 KiB can span more than two pages, and the place unit checks every
+  // element before it places the first piece, about one cycle per page. Data beat 0 is therefore
+  // held back for the length in 4 KiB units plus five cycles, counted from BHS beat 0 in the
+  // input register, which is two cycles before data beat 0 could be taken.
+  logic       long_start;
+  logic [4:0] pause_count;
+  logic [4:0] pause_next;
+
+  assign long_start = input_valid & (input_kind == KindHeader0)
+                    & ((input_length[15:13] != 3'd0) | (input_length[12] & (input_length[11:0] != 12'd0)));
+
+  always_comb begin
+    if (long_start) begin
+      pause_next = {1'b0, input_length[15:12]} + 5'd4;
+    end else if (pause_count != 5'd0) begin
+      pause_next = pause_count - 5'd1;
+    end else begin
+      pause_next = 5'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pause_count <= 5'd0;
+    end else begin
+      pause_count <= pause_next;
+    end
+  end
+
+  // W BEAT DEBT
+  // Each piece whose host lanes do not continue those of the piece before adds W beats that carry
+  // no new data beat. Every cycle in which no data beat is taken pays one of them back, the two BHS
+  // beats of a segment included. The stream is held while two or more are owed, so that a byte
+  // never waits behind more than three added W beats.
+  logic [3:0] debt;
+  logic [3:0] debt_next;
+  logic       debt_paid;
+
+  assign debt_paid = ~(input_valid & (input_kind == KindData)) & (debt != 4'd0);
+  assign debt_next = debt + {2'd0, extra_beats} - {3'd0, debt_paid};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      debt <= 4'd0;
+    end else begin
+      debt <= debt_next;
+    end
+  end
+
   // TREADY
   // Two beats can still arrive after tready falls (the one in the input register and the one
   // taken in the same cycle), so tready is only granted while the store can take both.
@@ -137,7 +208,8 @@ module ingress (
     if (reset) begin
       tready_q <= 1'b0;
     end else begin
-      tready_q <= ~hold_q & ((skid_count_next + {1'b0, tready_q}) <= 2'd1);
+      tready_q <= ~hold_q & ((skid_count_next + {1'b0, tready_q}) <= 2'd1) & ~long_start
+                & (pause_count <= 5'd1) & (debt_next < 4'd2);
     end
   end
 
@@ -173,10 +245,12 @@ module ingress (
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_valid <= 1'b0;
+      beat_head  <= 1'b0;
       beat_kind  <= KindHeader0;
       next_kind  <= KindHeader0;
     end else begin
       beat_valid <= output_load;
+      beat_head  <= output_load & (next_kind == KindHeader0);
       if (output_load) begin
         beat_kind <= next_kind;
         if (next_last) begin

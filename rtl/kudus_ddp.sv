@@ -107,6 +107,7 @@ module kudus_ddp #(
 
   // INGRESS
   logic         beat_valid;
+  logic         beat_head;
   logic [255:0] beat_data;
   logic [31:0]  beat_keep;
   logic         beat_last;
@@ -116,6 +117,7 @@ module kudus_ddp #(
   logic [24:0]  beat_offset;
   logic [15:0]  beat_length;
   logic         ingress_tready;
+  logic [1:0]   extra_beats;
 
   ingress u_ingress (
     .clk              (core_clk),
@@ -131,7 +133,9 @@ module kudus_ddp #(
     .toe_tuser_length (toe_tuser_length),
     .toe_tready       (ingress_tready),
     .hold             (ingress_hold),
+    .extra_beats      (extra_beats),
     .beat_valid       (beat_valid),
+    .beat_head        (beat_head),
     .beat_data        (beat_data),
     .beat_keep        (beat_keep),
     .beat_last        (beat_last),
@@ -160,6 +164,7 @@ module kudus_ddp #(
     .clk               (core_clk),
     .reset             (core_reset),
     .beat_valid        (beat_valid),
+    .beat_head         (beat_head),
     .beat_data         (beat_data),
     .beat_kind         (beat_kind),
     .beat_conn         (beat_conn),
@@ -398,6 +403,7 @@ module kudus_ddp #(
     .event_ready        (place_event_ready),
     .ready              (place_ready),
     .hold               (place_hold),
+    .extra_beats        (extra_beats),
     .event_valid        (place_event_valid),
     .event_data         (place_event_data),
     .sgl_miss_pulse     (sgl_miss_pulse),

@@ -34,6 +34,7 @@ module place_unit (
 
   output logic          ready,
   output logic          hold,
+  output logic [1:0]    extra_beats,
 
   output logic [3:0]    dma_awid,
   output logic [63:0]   dma_awaddr,
@@ -297,6 +298,7 @@ module place_unit (
     .control_shift    (control_shift),
     .control_strobe   (control_strobe),
     .control_last     (control_last),
+    .extra_beats      (extra_beats),
     .segment_end      (segment_end)
   );
 

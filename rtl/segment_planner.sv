@@ -622,6 +622,7 @@ module segment_planner (
   logic        miss_second;
   logic [19:0] miss_request_index;
   logic [21:0] miss_page_lower;    // list base bits 31:12 + list index + element bits 19:8
+  logic [31:0] miss_base_upper;    // list base bits 63:32 of the same cycle
   logic [63:0] miss_element;
   logic [32:0] miss_limit;
   logic        error_event;
@@ -777,6 +778,8 @@ module segment_planner (
 
   // MISS REQUESTS
   // The element address is summed in two steps: page-list start and index low part, then the carry.
+  // Both halves of LIST_BASE are taken in the first step, because a register reset can clear them
+  // at the reg_clk edge between the two steps.
   always_ff @(posedge clk) begin
     if (engine_state == ENGINE_LOOKUP && stage2_miss) begin
       miss_seen_pending  <= fills_pending;
@@ -785,10 +788,11 @@ module segment_planner (
     end
     if (engine_state == ENGINE_MISS_ADDRESS) begin
       miss_page_lower <= {2'b00, list_base[31:12]} + {2'b00, context_list_index} + {10'd0, miss_request_index[19:8]};
+      miss_base_upper <= list_base[63:32];
       miss_limit      <= {1'b0, context_expected} + {17'd0, context_first_page_offset};
     end
     if (engine_state == ENGINE_MISS_CHECK) begin
-      miss_element  <= {list_base[63:32] + {30'd0, miss_page_lower[21:20]}, miss_page_lower[19:0],
+      miss_element  <= {miss_base_upper + {30'd0, miss_page_lower[21:20]}, miss_page_lower[19:0],
                         miss_request_index[7:0], 4'd0};
       miss_prefetch <= ({17'd0, miss_request_index + 20'd1} << context_shift) < {4'd0, miss_limit};
     end

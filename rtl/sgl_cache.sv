@@ -288,6 +288,14 @@ module sgl_cache (
   command_state_t command_state;
   logic           command_read_issue;
   logic           tag_capture_ready;
+  logic [7:0]     command_set;      // set of a read command, taken with the request
+
+  // The set is read from csr_unit only in the cycle that starts the command, because a register
+  // reset can clear it before the tag port is free.
+  always_ff @(posedge clk) begin
+    if (command_state == COMMAND_IDLE)
+      command_set <= sgl_cmd_set;
+  end
 
   assign command_walk_start = command_state == COMMAND_IDLE && sgl_cmd_req && ready && sgl_cmd_op == 2'd1
                            && !walk_active && !flush_start;
@@ -494,7 +502,7 @@ module sgl_cache (
       tag_address = walk_set;
     end else if (idle_command) begin
       tag_enable  = 1'b1;
-      tag_address = sgl_cmd_set;
+      tag_address = command_set;
     end
   end
 

@@ -38,6 +38,7 @@ module place_tb;
   logic [63:12] list_base = 52'h0_0012_3456_7;
   logic         ready;
   logic         hold;
+  logic [1:0]   extra_beats;
   logic [3:0]   dma_awid;
   logic [63:0]  dma_awaddr;
   logic [7:0]   dma_awlen;
@@ -330,7 +331,7 @@ module place_tb;
       beat_last  <= b.last;
       beat_keep  <= '1;
       if (b.kind == 2'd0) begin
-        entry_due.push_back(cycle + 6);
+        entry_due.push_back(cycle + 5);
         entry_segment.push_back(b.segment);
       end
       if (b.kind == 2'd1) begin
