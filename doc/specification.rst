@@ -174,44 +174,69 @@ RTL from the first synthesis.
 - The accumulator update sums and compares every candidate old entry in parallel, so the slot
   compare only selects among finished results.
 
-Cycles count clock edges from the one at which the TOE hands over the first data beat (cycle 0).
-BHS beat 0 is taken at cycle -2 and beat 1 at cycle -1. A beat reaches the internal beat bus one
-cycle after it is taken. The task lookup is issued at cycle 0, the cycle after beat 0 is on the
-bus, and its entry arrives 4 cycles later. The place unit then runs as follows.
+Cycles count clock edges of core_clk from the edge at which the TOE hands over data beat 0 of the
+segment (edge 0). BHS beat 0 is taken at edge -2 and beat 1 at edge -1. A row of the table below
+gives the edge after which its step happens, so the step takes the interval from that edge to the
+next one, and a register loaded by the step is loaded at the next edge. A beat is on the internal
+beat bus in the interval after the edge that follows its handover, so BHS beat 0 is on the bus after
+edge -1. The task lookup is issued in that same interval, from the ingress output register, and its
+entry arrives 4 cycles later. The place unit then runs as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 8 92
 
-   * - cycle
+   * - edge
      - place unit
-   * - 4
+   * - 3
      - Entry arrives, and header and entry are paired. Page space sum, element index and set are
        computed. The tag and data macros are read for the first piece at once when the engine is
        idle and the entry comes straight from the task unit.
-   * - 5
+   * - 4
      - Macro outputs registered, piece geometry computed. A segment no longer than a page also
        reads element k + 1 now, and the result is dropped if the segment ends in its first page.
-   * - 6
+   * - 5
      - Tag compare and host address. The first piece's W descriptor is pushed, marked tentative if
        a second piece follows.
-   * - 7
+   * - 6
      - The second piece is compared. Its descriptor confirms the first one, or a discard cancels it.
        The sequencer issues the first beat.
-   * - 8
+   * - 7
      - Control register. A tentative beat waits until it is confirmed (a miss of the second piece
        holds it until the fill), and a cancelled one is dropped. Merge and 16-byte rotation step.
-   * - 9
+   * - 8
      - 1-byte rotation step into the W register.
-   * - 10
-     - W handshake.
+   * - 9
+     - dma_wvalid is high, and the W handshake is taken at edge 10.
 
-The AW of the first piece of a split segment is queued only once the second piece has hit. On a
-plain hit the first W handshake comes at cycle 10, against the limit of 13. Behind a cut, data beats
-of a segment leave 2 or 3 W beats later, and a W backlog from the segment before can add one. The
-worst measured is 13 cycles (hit_latency_cycles of ``+test=workload``). The limit does not cover a
-segment that waits for piece space behind a resend barrier, because that wait is for write
-responses, as it is for a burst that waits for a free ID (see Resend fence).
+The AW of the first piece of a split segment is queued only once the second piece has hit. The
+latency of a byte counts from the TOE handshake of the beat that brought it to the W handshake of
+the beat that carries it. On an isolated plain hit the first W handshake comes at edge 10, and a
+piece whose host lane lies above its data lane puts bytes of two data beats into each W beat, so its
+bytes leave 10 or 11 cycles after their data beat.
+
+Every piece whose host lanes do not continue those of the piece before it adds up to two W beats
+that carry no new data beat, so a W beat can leave later than its data beat by the count of such
+beats ahead of it. Without a hold this count would grow with every cut, so the block holds the TOE
+(toe_tready low) in two cases, and the hold counts against the limit because the latency runs from
+the handshake.
+
+- **Long segments.** A segment longer than 4 KiB can span more than two pages, and its elements are
+  all checked before the first piece is placed (see Placement), about one cycle per page. The
+  ingress sees the length on BHS beat 0 and holds data beat 0 back for the length in 4 KiB units
+  plus 7 cycles.
+- **Added W beats.** When the sequencer issues the first beat of a piece, it sends the number of W
+  beats that the piece adds (0 to 2) to the ingress. The ingress keeps them as a debt, pays one
+  back in every cycle in which it takes no data beat (the BHS beats of the next segment included),
+  and holds the TOE while two or more are owed.
+
+The W stream then carries at most three added beats ahead of a byte. We bound a byte of a segment
+no longer than a page at 10 cycles plus three added beats, 13 cycles, and the hold removes the debt
+before later beats of the segment or the next segment are taken, except where the segment before
+was shorter than about six data beats (see Main sizes and margins, Latency). The limit does not
+cover a segment that waits for piece space behind a resend barrier, because that wait is for
+write responses, as it is for a burst that waits for a free ID (see Resend fence), nor a segment
+taken while an earlier segment waits for an SGL fill, because bursts leave in delivery order.
 
 A segment's partial leaves the CRC unit 2 cycles after its last beat is on the beat bus, and the
 combine unit gives the verdict M + 2 cycles after the partial (6 cycles for M = 4). The combine unit
@@ -1038,10 +1063,12 @@ Main sizes and margins
   full. The digest segment of a PDU brings a verdict and no credit, so it pays for its own update.
   One-data-beat segments of 8 tasks in one bank run at 3.00 cycles per segment, with no cycle of
   hold in the task unit's rate testbench.
-- **Latency.** The first W beat leaves at cycle 10 on a plain hit, and the worst measured on split
-  segments is 13, against the limit of 13 (see Pipeline). Like a burst that waits for a free ID, a
-  segment that waits behind a resend barrier is outside the limit, because it waits for write
-  responses.
+- **Latency.** The first W handshake of a plain hit comes at edge 10, and a byte of a segment no
+  longer than a page leaves at most 13 cycles after its data beat, 10 cycles plus three added W beats
+  (see Pipeline). A long segment's data beat 0 waits for the length in 4 KiB units plus 7 cycles,
+  which costs about 2% of the TOE cycles of a 7,652-byte segment and nothing for segments up to
+  4 KiB. The debt hold takes effect about 8 cycles after data beat 0 of the segment that caused it,
+  so a segment shorter than about six data beats can pass a backlog to the segment after it.
 - **W beats.** A 1,448-byte piece needs 46 or 47 W beats, so one burst per segment keeps up with the
   48 input beats. When the pages are 4 KiB aligned in host memory, the cuts add no beat.
 - **Delay line.** On a hit a data beat leaves the 16-entry delay line about 6 cycles after it

@@ -154,8 +154,10 @@ module ingress (
   // LONG SEGMENT PAUSE
   // A segment longer than 4 KiB can span more than two pages, and the place unit checks every
   // element before it places the first piece, about one cycle per page. Data beat 0 is therefore
-  // held back for the length in 4 KiB units plus five cycles, counted from BHS beat 0 in the
-  // input register, which is two cycles before data beat 0 could be taken.
+  // held back for the length in 4 KiB units plus seven cycles, counted from BHS beat 0 in the
+  // input register, which is two cycles before data beat 0 could be taken. The margin lets the
+  // W stream of the segment run a few cycles behind its data, so that the beats added at page
+  // cuts fit before the debt below holds the stream.
   logic       long_start;
   logic [4:0] pause_count;
   logic [4:0] pause_next;
@@ -165,7 +167,7 @@ module ingress (
 
   always_comb begin
     if (long_start) begin
-      pause_next = {1'b0, input_length[15:12]} + 5'd4;
+      pause_next = {1'b0, input_length[15:12]} + 5'd7;
     end else if (pause_count != 5'd0) begin
       pause_next = pause_count - 5'd1;
     end else begin

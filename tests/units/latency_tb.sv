@@ -442,6 +442,9 @@ module latency_tb;
           fail("W beat ahead of its data");
         end else begin
           latency = edge_count + 1 - accept_edge[e.first_beat];
+          if (latency > 13 && case_worst <= 13)
+            $display("  W %0d at edge %0d carries data beat %0d taken at edge %0d", w_count, edge_count + 1,
+                     e.first_beat, accept_edge[e.first_beat]);
           case_beats++;
           if (latency > case_worst)
             case_worst = latency;
@@ -621,6 +624,8 @@ module latency_tb;
       set_lanes(1, 19, 0);
       set_lanes(2, 19, 7);
       set_lanes(3, 5, 13);
+      // Case A: both pieces start at host lane 19, the first at page offset 4079
+      element_address[1][3] = (element_address[1][3] & ~64'd31) | 64'd4;
       warm_all();
       seen = requests_seen;
 
