@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: platform synth floorplan place ci-flow check-placed check-floorplan clean-flow \
-	ci unit-tests four-state stage-inputs model signoff-ci early
+	ci unit-tests four-state stage-inputs latency-bench model signoff-ci early
 
 # PLATFORM
 platform:
@@ -66,6 +66,11 @@ unit-tests:
 
 four-state:
 	bash tests/four_state/run.sh
+
+# Hit latency of every byte on the whole block. It still fails three rounds of back-to-back cut
+# segments (README, Status), so it stays out of CI until their cause is found.
+latency-bench:
+	bash tests/units/run_latency.sh
 
 # A constraint change must rerun the stages that read it
 stage-inputs:

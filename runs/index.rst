@@ -353,3 +353,13 @@ clocks after it, unless the row says otherwise.
        their windows, 13 left to the router
      - not read
      - d1_tree_flow.rst
+   * - r2
+     - mended RTL (91bb4e9), flow of main
+     - global routing, stopped there
+     - +0.94 ps at global routing (global-route parasitics)
+     - 0
+     - +10.02 ps (global routing)
+     - 0
+     - not routed
+     - 20,429 um2 at synthesis
+     - v2_design_repairs.rst

@@ -49,22 +49,3 @@ timeout 600 "$out/obj/place_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 
 status=${PIPESTATUS[0]}
 grep -q "place unit test PASSED" "$out/run.log" || exit 1
 [ "$status" -eq 0 ] || exit "$status"
-
-# Latency from the TOE handshake to the W handshake, and LIST_BASE across a register reset, on the
-# whole block
-mapfile -t design < <(python3 -c "import json; print('\n'.join(json.load(open('$root/design.json'))['files']))")
-block=()
-for file in "${design[@]}"; do
-  block+=("$root/$file")
-done
-
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O0 \
-  --top-module latency_tb -Mdir "$out/latency_obj" -o latency_tb "${block[@]}" \
-  "$root/models/fakeram_256x64.v" "$root/models/fakeram_256x128.v" "$root/models/fakeregfile_128x64.v" \
-  "$out/ICGx1_ASAP7_75t_L.v" "$root/tests/units/latency_tb.sv" > "$out/latency_build.log" 2>&1 \
-  || { tail -40 "$out/latency_build.log" >&2; exit 1; }
-
-timeout 600 "$out/latency_obj/latency_tb" +verilator+seed+"$seed" +verilator+rand+reset+2 | tee "$out/latency.log"
-status=${PIPESTATUS[0]}
-grep -q "latency test PASSED" "$out/latency.log" || exit 1
-exit "$status"

@@ -16,6 +16,32 @@ north edge in the east.
 
 ## Status
 
+The RTL on main (commit named in runs/v2_design_repairs.rst) mends four faults that release 1.0
+has, and the flow now reruns its stages when a constraint file changes. Its bench, coverage and
+mutant figures come from `make signoff-ci` on that RTL; no layout of it has been signed off, so the
+layout figures below are still release 1.0's (run c13_eco2). One global routing of the mended RTL
+(run r2) met setup at +0.94 ps and hold at +10.02 ps. The mends:
+
+- Hit latency. The task lookup is issued one cycle earlier (first W handshake of a plain hit at
+  edge 10), the TOE is held before data beat 0 of a segment longer than 4 KiB for the check pass,
+  and held while the W beats added by unaligned pieces are owed. Release 1.0 reads 14 cycles
+  behind a page cut at unaligned host pages and up to 24 on a 9-page segment; main reads at most 13
+  in every case of the bench.
+- Throughput at short segments. The task unit applies count updates in three overlapped jobs with
+  forwarding. Release 1.0 takes 107.28 Gb/s of one-data-beat segments; main takes 271.47 Gb/s at
+  every length from 32 to 1,024 bytes and 271.24 Gb/s on the 1,448-byte workload.
+- Stray write responses. An ID is in use from its AW transfer until its response is taken, and a
+  response for an ID whose AW has not been transferred is dropped with an unmatched B event.
+- LIST_BASE across a register reset. Both halves are taken in one cycle, and the SGL read
+  command's set is taken once at its start.
+
+Open on main: the layout and sign-off of the mended RTL; mutants 13, 14, 24 and 107 survive (90%
+of 30 and 95% of 20 in control caught, above the limits); the whole-block latency bench
+(`make latency-bench`, tests/units/latency_tb.sv, outside CI for that reason) still fails three
+rounds of back-to-back cut segments with one W beat 17 to 42 cycles late, on release 1.0's RTL as
+well, and its cause has not been found; release 1.1
+(below) is paused.
+
 Release 1.0 is made (see Release). Run c13 is one `make signoff VARIANT=c13 NUM_CORES=12` in a
 fresh clone of commit b59c4a2 with an empty build folder. It built the block from synthesis to
 GDS, ran both ECO rounds, the four-state test, the own checks, the sign-off command and the
@@ -112,8 +138,8 @@ signoff/pending lists what is open with its figure.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| Throughput (throughput_gbps) | at least 271 Gb/s | 271.47 Gb/s | bench, `+test=workload` |
-| Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles, without backpressure (a wait behind the resend fence counts as backpressure) | 13 | bench, largest over the twelve runs |
+| Throughput (throughput_gbps) | at least 271 Gb/s | 271.24 Gb/s, the lowest of segments of 32 to 1,448 bytes (271.47 at 32 to 1,024) | bench on main, `+test=workload`; release 1.0's RTL: 107.28 at 32 bytes |
+| Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles for every byte, without outside backpressure (the block's own hold of the TOE counts) | 13 | bench on main, largest over the twelve runs, page cuts at unaligned host pages and segments of up to 9 pages included; release 1.0's RTL: 14 and 24 |
 | Core clock at SS, setup | 943 ps, WNS >= 0 | +2.3 ps (u_task.write_data_q[27]), met in func and shift at every corner; run c12_eco: -3.5 ps on the same endpoint | runs c13_eco2, c12_eco, sign-off slack |
 | Hold | >= 0, at FF too | +4.0 ps at FF, +8.4 ps at TT, +5.3 ps at SS, both modes | run c13_eco2, sign-off slack |
 | Register clock | 1,886 ps, divided from core_clk | defined in the SDC | flow/constraints/func.sdc |
@@ -129,8 +155,8 @@ signoff/pending lists what is open with its figure.
 | Static IR drop | at most 3% per rail | VDD 1.57% (11.0 mV), VSS 1.90% (13.3 mV) with 120 feed points per rail | run c13_eco2, sign-off ir |
 | Reserved tracks, clock layers, padding | zero violations | no shape on a reserved track, padding intact on 25,055 cells; 28,710 clock trunk shapes below M5 outside the via stacks' reach of 0.082 um (28,632 in run c12_eco2, 20,720 in run c9_eco2; 14,455 in trial run t5, not in the flow) | run c13_eco2, tests/signoff/manufacturability.tcl, open |
 | Size | about 48,000 instances | 71,035 synthesized cells; 87,236 standard cells in the final layout; 87,013 core cells after global routing in run c12 (100,321 in run c11, 93,261 in run c9) | runs c12, c13_eco2 |
-| Coverage | 90% lines and branches | 99.0% lines, 97.95% branches | sign-off of run c13_eco2, RTL of commit 54b899b |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off of run c13_eco2, RTL of commit 54b899b |
+| Coverage | 90% lines and branches | 98.96% lines, 97.65% branches | `make signoff-ci` on main (release 1.0: 99.0% and 97.95%) |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `make signoff-ci` on main (release 1.0: 29 of 30, 20 of 20) |
 
 Insertion delay is counted from the first cell behind the core_clk port. From the clock edge to
 that cell, the BUFx4 that the constraints place outside the block included, the clock tree check
@@ -164,7 +190,7 @@ commit; the tag v1.0 of the working repository does not travel with it.
 
 Release 1.1 is to close the clock trunk rule with a clock tree that its own structure balances, in
 place of the BUFx2 balance stages of 1.0, and to hand off views that time every port. It is not
-made. Done so far, each on main:
+made, and it is paused behind the RTL mends above, which its release run must include. Done so far, each on main:
 
 - The trunk of the release database sorted by class and length (runs/c14_release_repeat.rst,
   `make trunk-census`): 5,271 of run c14_eco2's 5,601 trunk nets and 25,762 of its 28,710 shapes
@@ -212,11 +238,11 @@ The test command, which CI runs:
 make ci
 ```
 
-It runs the unit benches, the four-state reset test, `signoff run signoff/kudus_ddp.toml --only
+It runs the unit benches, the four-state reset test, the stage input check, `signoff run signoff/kudus_ddp.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with the placement and
 floorplan checks, and `signoff run --early` on the placed database. Other targets: `make platform`
 (rules script), `make synth`, `make floorplan`, `make place`, `make stage-report STAGE=3_place`,
-`make stage-picture STAGE=3_place` and `make model`. build/ holds every result and can be a link to
+`make stage-picture STAGE=3_place`, `make latency-bench` (a known miss, see Status) and `make model`. build/ holds every result and can be a link to
 a cache folder.
 
 `make signoff VARIANT=name` builds everything from synthesis to GDS stage by stage
