@@ -79,6 +79,7 @@ module burst_tb;
   logic         event_ready = 1'b1;
   logic         sgl_miss_pulse;
   logic         burst_pulse;
+  logic [1:0]   extra_beats;
 
   place_unit dut (.*, .scan_en(1'b0));
 
