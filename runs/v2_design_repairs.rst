@@ -63,7 +63,7 @@ Results
 
 The unit benches each failed on the old RTL and pass on the new: the burst bench with 15 errors, the
 task unit rate bench at 7.50 cycles per segment (3.00 after), and the LIST_BASE case of the
-whole-block latency bench with 2 mixed requests.
+whole-block latency bench with 2 mixed requests (0 after).
 
 Global routing of the mended RTL (run r2, commit 91bb4e9, the flow of main at 8 threads): synthesis
 area 20,429 um2 against 19,989, the tree stage's check passed (core_clk skew 29.5 ps at SS and 24.3
@@ -73,9 +73,12 @@ The run stopped there by design, so nothing of the mended RTL is routed, extract
 Not met or not checked
 ----------------------
 
-- The whole-block latency bench (tests/units/latency_tb.sv) still fails rounds 0, 2 and 5 of
-  back-to-back cut segments with one W beat 31, 17 and 42 cycles late. The same rounds fail on the
-  old RTL (36, 17 and 54), and the cause has not been found.
+- The whole-block latency bench (`make latency-bench`) passes on the mended RTL with seeds 1 and 3:
+  page cuts at every lane up to 13 cycles, segments of 3, 6 and 9 pages at most 11, six rounds of
+  back-to-back cut segments at 13, and no mixed LIST_BASE request. With seeds 2 and 4 it stops at
+  start-up on the task unit's bank-copy assertion, while the reset synchronizer still holds random
+  values. An earlier state of the bench failed three rounds of back-to-back cut segments on the
+  old RTL (36, 17 and 54 cycles); that was not run again on the old RTL with the final bench.
 - The debt hold acts about 8 cycles after data beat 0, so a segment shorter than about six data
   beats can pass a W backlog to the segment after it (specification, Main sizes and margins).
 - Mutants 13, 14, 24 and 107 survive. 13 holds the new in-use bit at 1 after its set, 24 and 107

@@ -37,9 +37,10 @@ layout figures below are still release 1.0's (run c13_eco2). One global routing 
 
 Open on main: the layout and sign-off of the mended RTL; mutants 13, 14, 24 and 107 survive (90%
 of 30 and 95% of 20 in control caught, above the limits); the whole-block latency bench
-(`make latency-bench`, tests/units/latency_tb.sv, outside CI for that reason) still fails three
-rounds of back-to-back cut segments with one W beat 17 to 42 cycles late, on release 1.0's RTL as
-well, and its cause has not been found; release 1.1
+(`make latency-bench`, tests/units/latency_tb.sv) passes with seed 1 and 3 (every case at most 13
+cycles, no mixed LIST_BASE request), but with seeds 2 and 4 it stops at start-up on the task unit's
+bank-copy assertion while the reset synchronizer still holds random values, so it stays outside CI
+(it also takes about 10 minutes to build); release 1.1
 (below) is paused.
 
 Release 1.0 is made (see Release). Run c13 is one `make signoff VARIANT=c13 NUM_CORES=12` in a
@@ -242,7 +243,7 @@ It runs the unit benches, the four-state reset test, the stage input check, `sig
 lock,design,bench,coverage,mutants`, the flow through global placement with the placement and
 floorplan checks, and `signoff run --early` on the placed database. Other targets: `make platform`
 (rules script), `make synth`, `make floorplan`, `make place`, `make stage-report STAGE=3_place`,
-`make stage-picture STAGE=3_place`, `make latency-bench` (a known miss, see Status) and `make model`. build/ holds every result and can be a link to
+`make stage-picture STAGE=3_place`, `make latency-bench` (outside CI, see Status) and `make model`. build/ holds every result and can be a link to
 a cache folder.
 
 `make signoff VARIANT=name` builds everything from synthesis to GDS stage by stage
