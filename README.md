@@ -35,6 +35,9 @@ layout figures below are still release 1.0's (run c13_eco2). One global routing 
 - LIST_BASE across a register reset. Both halves are taken in one cycle, and the SGL read
   command's set is taken once at its start.
 
+CI (`.ci/run`, `env -i`, empty HOME, `NUM_CORES=8`) passed on commit ce36538 in 33 minutes; the
+later commits change the README, the run record and a Makefile comment.
+
 Open on main: the layout and sign-off of the mended RTL; mutants 13, 14, 24 and 107 survive (90%
 of 30 and 95% of 20 in control caught, above the limits); the whole-block latency bench
 (`make latency-bench`, tests/units/latency_tb.sv) passes with seed 1 and 3 (every case at most 13
