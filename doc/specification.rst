@@ -233,10 +233,11 @@ the handshake.
 The W stream then carries at most three added beats ahead of a byte. We bound a byte of a segment
 no longer than a page at 10 cycles plus three added beats, 13 cycles, and the hold removes the debt
 before later beats of the segment or the next segment are taken, except where the segment before
-was shorter than about six data beats (see Main sizes and margins, Latency). The limit does not
-cover a segment that waits for piece space behind a resend barrier, because that wait is for
-write responses, as it is for a burst that waits for a free ID (see Resend fence), nor a segment
-taken while an earlier segment waits for an SGL fill, because bursts leave in delivery order.
+was shorter than about six data beats (see Main sizes and margins, Latency, and Known
+limitations). The limit does not cover a segment that waits for piece space behind a resend
+barrier, because that wait is for write responses, as it is for a burst that waits for a free ID
+(see Resend fence), nor a segment taken while an earlier segment waits for an SGL fill, because
+bursts leave in delivery order.
 
 A segment's partial leaves the CRC unit 2 cycles after its last beat is on the beat bus, and the
 combine unit gives the verdict M + 2 cycles after the partial (6 cycles for M = 4). The combine unit
@@ -1063,12 +1064,18 @@ Main sizes and margins
   full. The digest segment of a PDU brings a verdict and no credit, so it pays for its own update.
   One-data-beat segments of 8 tasks in one bank run at 3.00 cycles per segment, with no cycle of
   hold in the task unit's rate testbench.
+- **Count updates behind cuts.** A segment cut at a page boundary places one burst per piece, so it
+  brings two credits and its PDU's verdict. Short cut segments that follow each other then need
+  more than the one update in two or three cycles that the bank gives, the queue reaches its hold
+  level, and the hold keeps beats that the TOE has already handed over (see Known limitations).
 - **Latency.** The first W handshake of a plain hit comes at edge 10, and a byte of a segment no
   longer than a page leaves at most 13 cycles after its data beat, 10 cycles plus three added W beats
   (see Pipeline). A long segment's data beat 0 waits for the length in 4 KiB units plus 7 cycles,
   which costs about 2% of the TOE cycles of a 7,652-byte segment and nothing for segments up to
   4 KiB. The debt hold takes effect about 8 cycles after data beat 0 of the segment that caused it,
   so a segment shorter than about six data beats can pass a backlog to the segment after it.
+  Together with the update hold above, this gives up to 36 cycles for short segments that follow
+  each other, each cut at a page boundary of unaligned host pages (see Known limitations).
 - **W beats.** A 1,448-byte piece needs 46 or 47 W beats, so one burst per segment keeps up with the
   48 input beats. When the pages are 4 KiB aligned in host memory, the cuts add no beat.
 - **Delay line.** On a hit a data beat leaves the 16-entry delay line about 6 cycles after it
@@ -1209,6 +1216,13 @@ design holds 71,107 standard cells before the clock tree and repair.
 Known limitations
 -----------------
 
+- **Short segments cut at page boundaries.** Back-to-back segments of 2 to 6 data beats, each
+  cut at a page boundary, in host pages that are not 32-byte aligned, leave bytes on W up to 36
+  cycles after their data beat, against the limit of 13. Each such segment brings three count
+  updates (see Main sizes and margins, Count updates behind cuts), and the debt hold acts too late
+  for segments this short. The bench's pages run measures this case and fails on it. Segments of
+  this kind come only when many tasks each receive a short segment exactly across a page
+  boundary.
 - **Page list changed under a running task.** A segment longer than one page whose element turns
   invalid between the two lookup passes gets an SGL error event with its earlier pieces already
   placed. This needs software to change the page list of a running task.
