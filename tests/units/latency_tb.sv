@@ -597,6 +597,14 @@ module latency_tb;
     task_list[2] = 18;
   endtask
 
+  // The RTL's assertions are disabled by the core reset, which is itself a random register until
+  // the first clock edge has loaded it.
+  initial begin
+    $assertoff;
+    repeat (2) @(posedge core_clk);
+    $asserton;
+  end
+
   // STIMULUS
   initial begin
     int seen;
