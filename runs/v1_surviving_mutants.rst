@@ -1,5 +1,5 @@
-Surviving mutants 110 and 13
-============================
+Surviving mutants
+=================
 
 The sign-off mutation run (signoff run --only mutants) left two mutants alive at RTL freeze.
 
@@ -45,3 +45,33 @@ Both the mutation run's own mutant 13 and a copy of it made by hand pass every b
 same cycle counts, and a monitor for a push into the entry being read never fired in any run. The
 mutant stays alive. A difference would show only in gate-level timing (the capture edge moves half
 a period), which the bench does not model.
+
+Mutants of the design repairs
+-----------------------------
+
+The sign-off mutation run on the repaired RTL left four mutants alive (27 of 30 and 19 of 20
+caught). Their numbers are those of that run.
+
+- 13 holds the in-use bit of write ID 14 at 1 after reset. The axi run's stray responses went to
+  random IDs and to IDs 0 and 1, so no run sent one to ID 14. The axi run now answers every ID once
+  more after all 16 have been answered, once on an idle block and once for IDs 14 and 15 while
+  their bursts wait behind a held AW, and expects an unmatched B event for each and no credit. On
+  a copy of the RTL with the fault made by hand the run fails with four errors (a write error event
+  for bid 14, a missing unmatched B event, the events out of order and task 70 at count 0x100 in
+  place of 0x200). The mutation run on that bench (``signoff run --only lock,design,bench,coverage,mutants`` on
+  the commit that adds this section) catches 28 of 30 and 19 of 20.
+- 14 inverts the clock of the second skid entry of the ingress, as mutant 13 above did in the
+  earlier draw, and stays alive for the same reason.
+- 24 sends the reset write of job 1's good flag in the task unit to another job, so job_good[1]
+  keeps its random start value after reset. Job 1 writes the flag when it takes an update from the
+  queue, which is the only way it starts, and the read pipeline is cleared by reset, so no count
+  ever sees the start value. No test can tell; a formal check of the task unit alone (outside the
+  tree, banks as free inputs) found the two equal where the flag is used.
+- 107 (108 in the mutation run after the new axi phase) loads the planner's second stash register (stash1_low) in every cycle, not only when
+  push_stash0 is high. The register is read only while stash1_valid is high, and stash1_valid is
+  push_stash0 of the cycle before, in which both designs load the same value. No test can tell; a
+  formal check of the segment planner alone (outside the tree) proved the two equal by induction,
+  and failed on a copy that loads a wrong value.
+
+The prover of the sign-off command cannot model the design's memories and loops, so it does not
+try these survivors for equivalence, and they stay on its list.
