@@ -67,8 +67,8 @@ unit-tests:
 four-state:
 	bash tests/four_state/run.sh
 
-# Hit latency of every byte on the whole block. With some seeds a task unit assertion stops it at
-# start-up, before the reset has settled (README, Status), so it stays out of CI.
+# Hit latency of every byte on the whole block. Its build takes about ten minutes, so it stays out
+# of CI.
 latency-bench:
 	bash tests/units/run_latency.sh
 
