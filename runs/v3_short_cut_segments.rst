@@ -16,8 +16,8 @@ case failing the run).
 Cause
 -----
 
-A trace of the block's hold signals over the case (a probe in a scratch copy, not in the tree)
-showed two causes.
+A trace of the block's hold and handshake signals over the case (a probe in a scratch copy, not in
+the tree) showed three causes.
 
 - Count updates. A cut segment places two bursts, so it brings two write-response credits and the
   verdict of its PDU. All eight tasks sit in one task bank, where the update port applies one
@@ -28,6 +28,12 @@ showed two causes.
   sequencer a cycle. The ingress learns of the added beats only when the sequencer issues a piece's
   first beat, about 8 cycles after its data beat 0, and later still behind a backlog, so segments
   this short pass the backlog on before the hold acts.
+- W sequencer gaps. Over 130 cycles of the case with the credit merge below (seed 3, no task unit
+  hold in the window) the TOE gave 24 segments with 75 data beats, and the W side issued 96 beats
+  and stood idle in 33 cycles, in 30 of them with the next data beat already in reach. The
+  sequencer loses about 1.25 cycles a segment at descriptor boundaries, which the debt does not
+  count, so a fix that stops at the task unit leaves a backlog that grows by about one cycle a
+  segment.
 
 Results
 -------
@@ -64,8 +70,9 @@ condition of its own that was not traced. None of these is in the RTL. The patch
 Not met or not checked
 ----------------------
 
-- The hit latency limit in this case. A fix needs both a higher update rate for cut segments and a
-  debt that the ingress sees at a fixed time after the data.
+- The hit latency limit in this case. A fix needs a higher update rate for cut segments, a W
+  sequencer that issues across descriptor boundaries without a gap (or a debt that counts the
+  gaps), and a debt that the ingress sees at a fixed time after the data.
 - The TOE beat rate of this case was not measured.
 - At seeds 2 to 6 every other case of the pages run stayed within 13 cycles (the runs passed).
   The other runs of the bench were run at their own seeds only.
