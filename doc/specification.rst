@@ -1219,9 +1219,9 @@ Known limitations
 - **Short segments cut at page boundaries.** Back-to-back segments of 2 to 6 data beats, each
   cut at a page boundary, in host pages that are not 32-byte aligned, leave bytes on W up to 36
   cycles after their data beat, against the limit of 13. Each such segment brings three count
-  updates (see Main sizes and margins, Count updates behind cuts), the W sequencer loses about a
-  cycle at each descriptor boundary, which the debt does not count, and the debt hold acts too late
-  for segments this short. The bench's pages run measures this case and fails on it. Segments of
+  updates (see Main sizes and margins, Count updates behind cuts), the segment planner takes
+  about 6 cycles for a segment of two pieces once segments queue in front of it, and the debt hold
+  acts too late for segments this short. The bench's pages run measures this case and fails on it. Segments of
   this kind come only when many tasks each receive a short segment exactly across a page
   boundary.
 - **Page list changed under a running task.** A segment longer than one page whose element turns

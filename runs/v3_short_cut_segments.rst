@@ -28,12 +28,14 @@ the tree) showed three causes.
   sequencer a cycle. The ingress learns of the added beats only when the sequencer issues a piece's
   first beat, about 8 cycles after its data beat 0, and later still behind a backlog, so segments
   this short pass the backlog on before the hold acts.
-- W sequencer gaps. Over 130 cycles of the case with the credit merge below (seed 3, no task unit
-  hold in the window) the TOE gave 24 segments with 75 data beats, and the W side issued 96 beats
-  and stood idle in 33 cycles, in 30 of them with the next data beat already in reach. The
-  sequencer loses about 1.25 cycles a segment at descriptor boundaries, which the debt does not
-  count, so a fix that stops at the task unit leaves a backlog that grows by about one cycle a
-  segment.
+- Segment planner rate. Over 130 cycles of the case with the credit merge below (seed 3, no task
+  unit hold in the window) the TOE gave 24 segments with 75 data beats, the planner took a segment
+  every 6 cycles in 14 of 21 intervals (4 to 9 in the others), and the W side stood idle in 33
+  cycles, in 30 of them holding a tentative first beat until the planner pushed the second piece's
+  descriptor. With segments queued, the take-cycle lookup is not used, and the next segment's
+  lookup waits until both lookups of the one before have left the pipeline, so a segment of two
+  pieces costs the planner about 6 cycles against the 5.4 TOE cycles of the case's segments. The
+  planner falls one to two segments behind, and the delay line holds 7 to 11 beats.
 
 Results
 -------
@@ -70,9 +72,9 @@ condition of its own that was not traced. None of these is in the RTL. The patch
 Not met or not checked
 ----------------------
 
-- The hit latency limit in this case. A fix needs a higher update rate for cut segments, a W
-  sequencer that issues across descriptor boundaries without a gap (or a debt that counts the
-  gaps), and a debt that the ingress sees at a fixed time after the data.
+- The hit latency limit in this case. A fix needs a higher update rate for cut segments, a segment
+  planner that overlaps the lookups of successive two-piece segments, and a debt that the ingress
+  sees at a fixed time after the data.
 - The TOE beat rate of this case was not measured.
 - At seeds 2 to 6 every other case of the pages run stayed within 13 cycles (the runs passed).
   The other runs of the bench were run at their own seeds only.
