@@ -8,43 +8,45 @@ table, maps the buffer offset through a 512-element SGL cache and writes the pay
 AXI4 write master. Digest errors and task completions leave on a 64-bit event stream. The block is
 hardened flat as `kudus_ddp` on ASAP7 at 943 ps (1.06 GHz), with nine SRAM macros.
 
-![kudus_ddp final layout, run c13_eco2](runs/c13_eco2_final.png)
+![kudus_ddp final layout, run e1_eco2](runs/e1_eco2_final.png)
 
-The picture is the final layout of run c13_eco2: the four task macros along the south edge in the
+The picture is the final layout of run e1_eco2 (the repaired RTL); as in release 1.0 it has the four task macros along the south edge in the
 west, the two accumulator register files east of them, and the SGL cache macros hanging from the
 north edge in the east.
 
 ## Status
 
-The RTL on main (commit named in runs/v2_design_repairs.rst) mends four faults that release 1.0
-has, and the flow now reruns its stages when a constraint file changes. Its bench, coverage and
-mutant figures come from `make signoff-ci` on that RTL; no layout of it has been signed off, so the
-layout figures below are still release 1.0's (run c13_eco2). One global routing of the mended RTL
-(run r2) met setup at +0.94 ps and hold at +10.02 ps. The mends:
+The RTL on main is the repaired RTL of commit 91da8da; the commits after it change the bench, the
+whole-block latency bench, documents and run records, not the RTL, constraints or flow. Run e1 laid
+it out: `taskset -c 0-11 make signoff VARIANT=e1 NUM_CORES=12` in a fresh clone of 91da8da, all
+stages in 2 hours 30 minutes (runs/e1_repaired_rtl.rst). Its sign-off (runs/e1_eco2_signoff.txt)
+is SIGNOFF FAIL with 24 checks passed: setup +16.8 ps at SS, hold +5.3 ps at FF in both modes,
+drc, lvs, routing, electrical, clocks, equiv and mutants pass, and gatesim, power, ir and record
+fail. So the repaired RTL is not signed off, and release 1.0 (below) remains the last signed-off
+layout. signoff/pending lists each open item with its figure.
 
-- Hit latency. The task lookup is issued one cycle earlier (first W handshake of a plain hit at
-  edge 10), the TOE is held before data beat 0 of a segment longer than 4 KiB for the check pass,
-  and held while the W beats added by unaligned pieces are owed. Release 1.0 reads 14 cycles
-  behind a page cut at unaligned host pages and up to 24 on a 9-page segment; main reads at most 13
-  in every case of the bench.
-- Throughput at short segments. The task unit applies count updates in three overlapped jobs with
-  forwarding. Release 1.0 takes 107.28 Gb/s of one-data-beat segments; main takes 271.47 Gb/s at
-  every length from 32 to 1,024 bytes and 271.24 Gb/s on the 1,448-byte workload.
-- Stray write responses. An ID is in use from its AW transfer until its response is taken, and a
-  response for an ID whose AW has not been transferred is dropped with an unmatched B event.
-- LIST_BASE across a register reset. Both halves are taken in one cycle, and the SGL read
-  command's set is taken once at its start.
+Open on main:
 
-CI (`.ci/run`, `env -i`, empty HOME, `NUM_CORES=8`) passed on commit ce36538 in 33 minutes; the
-later commits change the README, the run record and a Makefile comment.
+- Throughput on the 1,448-byte workload. Gate simulation reseeds the bench's stimulus, and the
+  final netlist reads 270.94 Gb/s; the RTL reads 270.68 to 270.94 at bench seeds 2 to 7 and 271.24
+  only at the default seed. The cycles lost are the debt hold at two owed W beats. power and ir
+  did not run, since their activity run is that workload. runs/v4_debt_level.patch (hold at three
+  owed beats, workload measured in four rounds) passes the bench at three seeds, but the latency
+  bound of the specification does not yet cover it, so it is not in the RTL.
+- Hit latency of back-to-back short segments cut at unaligned host pages: 36 cycles against 13
+  (pages run, a listed case; specification, Known limitations; runs/v3_short_cut_segments.rst).
+  Every other case of the bench is at most 13. The figure hit_latency_cycles is 36.
+- Clock trunk layers: 159 shapes below M5 away from any pin on run e1_eco2 (release 1.0: 28,710).
+- runs/signoff.csv holds release 1.0's figures; run e1 was not recorded.
 
-Open on main: the layout and sign-off of the mended RTL; mutants 13, 14, 24 and 107 survive (90%
-of 30 and 95% of 20 in control caught, above the limits); the whole-block latency bench
-(`make latency-bench`, tests/units/latency_tb.sv) passes with seed 1 and 3 (every case at most 13
-cycles, no mixed LIST_BASE request), but with seeds 2 and 4 it stops at start-up on the task unit's
-bank-copy assertion while the reset synchronizer still holds random values, so it stays outside CI
-(it also takes about 10 minutes to build); release 1.1
-(below) is paused.
+Closed since release 1.0 (each with a test that failed before its mend, in tb or tests/units):
+stray write responses before the AW transfer, LIST_BASE across a register reset, the flow's
+constraint hashing, short-segment throughput of the task unit, and hit latency behind single cuts
+and over long segments. The whole-block latency bench (`make latency-bench`) passes with seeds 1
+to 5. `signoff run signoff/kudus_ddp.toml --only lock,design,bench,coverage,mutants` on commit
+5b43f40 passes: bench 15 of 15, lines 98.96%, branches 97.65%, mutants 28 of 30 and 19 of 20
+(runs/v1_surviving_mutants.rst for the three survivors). CI (`.ci/run`, `env -i`, empty HOME,
+`NUM_CORES=3`) ran on commit 099a670 in 38 minutes without an error.
 
 Release 1.0 is made (see Release). Run c13 is one `make signoff VARIANT=c13 NUM_CORES=12` in a
 fresh clone of commit b59c4a2 with an empty build folder. It built the block from synthesis to
@@ -138,12 +140,14 @@ Open:
   views still leave out the derates
   and the clock uncertainty (integration notes, Liberty views).
 
-signoff/pending lists what is open with its figure.
+The layout figures in the table are release 1.0's (run c13_eco2) unless a row names run e1; run
+e1's are in runs/e1_repaired_rtl.rst and runs/e1_eco2_worst_paths.txt. signoff/pending lists what
+is open with its figure.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| Throughput (throughput_gbps) | at least 271 Gb/s | 271.24 Gb/s, the lowest of segments of 32 to 1,448 bytes (271.47 at 32 to 1,024) | bench on main, `+test=workload`; release 1.0's RTL: 107.28 at 32 bytes |
-| Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles for every byte, without outside backpressure (the block's own hold of the TOE counts) | 13 | bench on main, largest over the twelve runs, page cuts at unaligned host pages and segments of up to 9 pages included; release 1.0's RTL: 14 and 24 |
+| Throughput (throughput_gbps) | at least 271 Gb/s | 271.24 Gb/s at the default seed, the lowest of segments of 32 to 1,448 bytes; 270.68 to 270.94 on the workload at bench seeds 2 to 7 and 270.94 on run e1's final netlist (open) | bench on main, `+test=workload`; gatesim of run e1_eco2 |
+| Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles for every byte, without outside backpressure (the block's own hold of the TOE counts) | 36 in the listed case of back-to-back short segments cut at unaligned host pages (open); 13 in every other case | bench on main, largest over the twelve runs |
 | Core clock at SS, setup | 943 ps, WNS >= 0 | +2.3 ps (u_task.write_data_q[27]), met in func and shift at every corner; run c12_eco: -3.5 ps on the same endpoint | runs c13_eco2, c12_eco, sign-off slack |
 | Hold | >= 0, at FF too | +4.0 ps at FF, +8.4 ps at TT, +5.3 ps at SS, both modes | run c13_eco2, sign-off slack |
 | Register clock | 1,886 ps, divided from core_clk | defined in the SDC | flow/constraints/func.sdc |
