@@ -363,3 +363,13 @@ clocks after it, unless the row says otherwise.
      - not routed
      - 20,429 um2 at synthesis
      - v2_design_repairs.rst
+   * - e1, e1_eco, e1_eco2
+     - repaired RTL (91da8da), flow of main
+     - whole command to sign-off, both ECO rounds
+     - +16.8 ps (sign-off, func SS)
+     - 0
+     - +5.3 ps (sign-off, FF)
+     - 0
+     - 0 router violations; sign-off drc passes
+     - 13,024 um2 (sign-off cell area)
+     - e1_repaired_rtl.rst
