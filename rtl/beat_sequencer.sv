@@ -6,7 +6,7 @@ module beat_sequencer (
   input  logic         advance,        // every stage behind the sequencer can move
 
   input  logic [47:0]  descriptor,
-  input  logic         successor_discard,
+  input  logic [47:0]  successor,
   input  logic         descriptor_valid,
   input  logic         successor_valid,
   output logic         descriptor_pop,
@@ -22,7 +22,8 @@ module beat_sequencer (
   output logic [4:0]   control_shift,
   output logic [31:0]  control_strobe,
   output logic         control_last,
-  output logic [1:0]   extra_beats,    // W beats the piece just started adds beyond its data beats
+  output logic [1:0]   beats_done,     // data beats dropped from the window in the cycle before
+  output logic [2:0]   added_owed,     // added W beats of the next pieces to start
   output logic         segment_end     // the sequencer has finished a segment's descriptors
 );
 
@@ -53,7 +54,7 @@ module beat_sequencer (
   logic step;
 
   assign head_open    = (descriptor_valid && head_tentative && !successor_valid) || (unconfirmed && !descriptor_valid);
-  assign head_cancel  = descriptor_valid && head_tentative && successor_valid && successor_discard;
+  assign head_cancel  = descriptor_valid && head_tentative && successor_valid && successor[47];
   assign late_cancel  = unconfirmed && descriptor_valid && head_discard;
   assign control_hold = control_loaded && control_speculative && (head_open || head_cancel || late_cancel);
   assign step         = advance && !control_hold;
@@ -279,24 +280,53 @@ module beat_sequencer (
   // ADDED W BEATS
   // A piece of length 32 a + b at lane l that starts at segment byte s needs a + ceil((l + b) / 32)
   // W beats and moves the data position by a + ceil((s mod 32 + b) / 32) - ceil((s mod 32) / 32)
-  // beats. The difference (0 to 2) goes to the ingress when the piece's first beat is issued.
-  logic [5:0] lane_sum;
-  logic [5:0] data_sum;
-  logic [1:0] lane_beats;
-  logic [1:0] data_beats;
-  logic       start_inside;
+  // beats. A piece whose lane lies above its data offset also takes its first data beat a beat
+  // late. These W beats without a new data beat are owed by the head piece until its first beat
+  // issues, and by the piece after it once the head has at most AddedLead beats left, which is about
+  // the reach of the ingress hold.
+  localparam logic [11:0] AddedLead = 12'd12;
 
-  assign lane_sum     = {1'b0, head_lane} + {1'b0, head_length[4:0]};
-  assign data_sum     = {1'b0, head_start[4:0]} + {1'b0, head_length[4:0]};
-  assign start_inside = head_start[4:0] != 5'd0;
-  assign lane_beats   = lane_sum > 6'd32 ? 2'd2 : (lane_sum != 6'd0 ? 2'd1 : 2'd0);
-  assign data_beats   = (data_sum > 6'd32 ? 2'd2 : (data_sum != 6'd0 ? 2'd1 : 2'd0)) - {1'b0, start_inside};
+  logic [1:0] head_added;
+  logic [1:0] successor_added;
+  logic [2:0] owed_next;
+
+  function automatic logic [1:0] added_beats(logic [4:0] lane, logic [15:0] length, logic [4:0] start);
+    logic [5:0] lane_sum;
+    logic [5:0] data_sum;
+    logic [1:0] lane_beats;
+    logic [1:0] data_beats;
+    lane_sum   = {1'b0, lane} + {1'b0, length[4:0]};
+    data_sum   = {1'b0, start} + {1'b0, length[4:0]};
+    lane_beats = lane_sum > 6'd32 ? 2'd2 : (lane_sum != 6'd0 ? 2'd1 : 2'd0);
+    data_beats = (data_sum > 6'd32 ? 2'd2 : (data_sum != 6'd0 ? 2'd1 : 2'd0)) - {1'b0, start != 5'd0};
+    added_beats = lane_beats - data_beats + {1'b0, start < lane};
+  endfunction
+
+  assign head_added      = added_beats(head_lane, head_length, head_start[4:0]);
+  assign successor_added = added_beats(successor[43:39], successor[31:16], successor[4:0]);
+
+  always_comb begin
+    owed_next = 3'd0;
+    if (descriptor_valid && !head_discard && phase_first)
+      owed_next = {1'b0, head_added};
+    if (descriptor_valid && successor_valid && !successor[47]
+        && (phase_first ? first_beats_minus1[11:0] < AddedLead : beats_left <= AddedLead))
+      owed_next = owed_next + {1'b0, successor_added};
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
-      extra_beats <= 2'd0;
+      added_owed <= 3'd0;
     else
-      extra_beats <= (issue && phase_first) ? lane_beats - data_beats : 2'd0;
+      added_owed <= owed_next;
+  end
+
+  // DONE BEATS
+  always_ff @(posedge clk) begin
+    if (reset)
+      beats_done <= 2'd0;
+    else
+      beats_done <= {1'b0, pop_low} + {1'b0, pop_high};
   end
 
   // CONTROL REGISTER

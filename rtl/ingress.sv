@@ -13,7 +13,8 @@ module ingress (
   input  logic [15:0]  toe_tuser_length,
   output logic         toe_tready,
   input  logic         hold,
-  input  logic [1:0]   extra_beats,    // W beats a piece adds beyond its data beats
+  input  logic [1:0]   beats_done,     // data beats that the W side has finished
+  input  logic [2:0]   added_owed,     // added W beats that the next pieces will issue
   output logic         beat_valid,
   output logic         beat_head,      // beat_valid for BHS beat 0, from its own register
   output logic [255:0] beat_data,
@@ -151,55 +152,25 @@ module ingress (
     end
   end
 
-  // LONG SEGMENT PAUSE
-  // A segment longer than 4 KiB can span more than two pages, and the place unit checks every
-  // element before it places the first piece, about one cycle per page. Data beat 0 is therefore
-  // held back for the length in 4 KiB units plus seven cycles, counted from BHS beat 0 in the
-  // input register, which is two cycles before data beat 0 could be taken. The margin lets the
-  // W stream of the segment run a few cycles behind its data, so that the beats added at page
-  // cuts fit before the debt below holds the stream.
-  logic       long_start;
-  logic [4:0] pause_count;
-  logic [4:0] pause_next;
+  // W BACKLOG
+  // W beats that the block still owes for the data beats it has taken: the data beats whose W beats
+  // have not all been issued, and the added W beats of the pieces about to start. A beat taken now
+  // leaves on W about this many cycles later, plus the fixed pipeline, so the stream is held at the
+  // backlog that gives 13 cycles.
+  localparam logic [5:0] BacklogLimit = 6'd12;
 
-  assign long_start = input_valid & (input_kind == KindHeader0)
-                    & ((input_length[15:13] != 3'd0) | (input_length[12] & (input_length[11:0] != 12'd0)));
+  logic [4:0] data_owed;
+  logic [4:0] data_owed_next;
+  logic [5:0] backlog_next;
 
-  always_comb begin
-    if (long_start) begin
-      pause_next = {1'b0, input_length[15:12]} + 5'd7;
-    end else if (pause_count != 5'd0) begin
-      pause_next = pause_count - 5'd1;
-    end else begin
-      pause_next = 5'd0;
-    end
-  end
+  assign data_owed_next = data_owed + {4'd0, input_valid & (input_kind == KindData)} - {3'd0, beats_done};
+  assign backlog_next   = {1'b0, data_owed_next} + {3'd0, added_owed};
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pause_count <= 5'd0;
+      data_owed <= 5'd0;
     end else begin
-      pause_count <= pause_next;
-    end
-  end
-
-  // W BEAT DEBT
-  // Each piece whose host lanes do not continue those of the piece before adds W beats that carry
-  // no new data beat. Every cycle in which no data beat is taken pays one of them back, the two BHS
-  // beats of a segment included. The stream is held while two or more are owed, so that a byte
-  // never waits behind more than three added W beats.
-  logic [3:0] debt;
-  logic [3:0] debt_next;
-  logic       debt_paid;
-
-  assign debt_paid = ~(input_valid & (input_kind == KindData)) & (debt != 4'd0);
-  assign debt_next = debt + {2'd0, extra_beats} - {3'd0, debt_paid};
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      debt <= 4'd0;
-    end else begin
-      debt <= debt_next;
+      data_owed <= data_owed_next;
     end
   end
 
@@ -210,8 +181,7 @@ module ingress (
     if (reset) begin
       tready_q <= 1'b0;
     end else begin
-      tready_q <= ~hold_q & ((skid_count_next + {1'b0, tready_q}) <= 2'd1) & ~long_start
-                & (pause_count <= 5'd1) & (debt_next < 4'd2);
+      tready_q <= ~hold_q & ((skid_count_next + {1'b0, tready_q}) <= 2'd1) & (backlog_next < BacklogLimit);
     end
   end
 

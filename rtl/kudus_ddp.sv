@@ -117,7 +117,8 @@ module kudus_ddp #(
   logic [24:0]  beat_offset;
   logic [15:0]  beat_length;
   logic         ingress_tready;
-  logic [1:0]   extra_beats;
+  logic [1:0]   beats_done;
+  logic [2:0]   added_owed;
 
   ingress u_ingress (
     .clk              (core_clk),
@@ -133,7 +134,8 @@ module kudus_ddp #(
     .toe_tuser_length (toe_tuser_length),
     .toe_tready       (ingress_tready),
     .hold             (ingress_hold),
-    .extra_beats      (extra_beats),
+    .beats_done       (beats_done),
+    .added_owed       (added_owed),
     .beat_valid       (beat_valid),
     .beat_head        (beat_head),
     .beat_data        (beat_data),
@@ -403,7 +405,8 @@ module kudus_ddp #(
     .event_ready        (place_event_ready),
     .ready              (place_ready),
     .hold               (place_hold),
-    .extra_beats        (extra_beats),
+    .beats_done         (beats_done),
+    .added_owed         (added_owed),
     .event_valid        (place_event_valid),
     .event_data         (place_event_data),
     .sgl_miss_pulse     (sgl_miss_pulse),

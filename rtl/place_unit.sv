@@ -34,7 +34,8 @@ module place_unit (
 
   output logic          ready,
   output logic          hold,
-  output logic [1:0]    extra_beats,
+  output logic [1:0]    beats_done,
+  output logic [2:0]    added_owed,
 
   output logic [3:0]    dma_awid,
   output logic [63:0]   dma_awaddr,
@@ -284,7 +285,7 @@ module place_unit (
     .scan_en          (scan_en),
     .advance          (advance),
     .descriptor       (wdesc_head),
-    .successor_discard (wdesc_second[47]),
+    .successor        (wdesc_second),
     .descriptor_valid (wdesc_available),
     .successor_valid  (wdesc_count >= 4'd2),
     .descriptor_pop   (wdesc_pop),
@@ -298,7 +299,8 @@ module place_unit (
     .control_shift    (control_shift),
     .control_strobe   (control_strobe),
     .control_last     (control_last),
-    .extra_beats      (extra_beats),
+    .beats_done       (beats_done),
+    .added_owed       (added_owed),
     .segment_end      (segment_end)
   );
 

@@ -314,15 +314,10 @@ module segment_planner (
   logic [9:0]    context_task;
   logic [4:0]    context_shift;
   logic [16:0]   context_page_size;
-  logic [15:0]   context_place_bytes;
   logic [15:0]   context_first_page_offset;
   logic [31:0]   context_expected;
   logic [19:0]   context_list_index;
-  logic [19:0]   context_first_index;
-  logic [15:0]   context_first_offset;
-  logic [16:0]   context_first_space;
   logic          context_single;       // segment spans at most two pages, the first piece goes out tentatively
-  logic          context_commit;       // pieces are pushed as they hit
   logic [3:0]    error_code;
   logic [19:0]   error_detail;
 
@@ -532,7 +527,8 @@ module segment_planner (
   // RESULT ACTIONS
   // A two-page segment sends its first piece to the W side at once, marked tentative. The W side
   // holds it back until the next W descriptor arrives: the second piece confirms it, a discard
-  // cancels it. Its AW piece waits in the stash until the second piece has hit.
+  // cancels it. Its AW piece waits in the stash until the second piece has hit. A longer segment
+  // pushes each piece as it hits, so an invalid element leaves the pieces before it placed.
   logic push_w_now;
   logic push_w_tentative;
   logic discard_push;
@@ -540,15 +536,13 @@ module segment_planner (
   logic push_stash0;
   logic push_stash1;
   logic segment_done;
-  logic to_commit;
 
-  assign push_w_now       = stage2_good && (context_single || context_commit);
+  assign push_w_now       = stage2_good;
   assign push_w_tentative = stage2_good && context_single && !stage2_last;
   assign push_stash1      = stash1_valid;
   assign push_stash0      = stage2_good && context_single && stage2_last && stash0_valid;
-  assign push_piece_now   = stage2_good && ((context_single && stage2_last && !stash0_valid) || context_commit);
-  assign segment_done     = stage2_good && stage2_last && (context_single || context_commit);
-  assign to_commit        = stage2_good && stage2_last && !context_single && !context_commit;
+  assign push_piece_now   = stage2_good && (!context_single || (stage2_last && !stash0_valid));
+  assign segment_done     = stage2_good && stage2_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -634,14 +628,12 @@ module segment_planner (
   always_ff @(posedge clk) begin
     if (reset) begin
       engine_state   <= ENGINE_IDLE;
-      context_commit <= 1'b0;
       sgl_miss_pulse <= 1'b0;
     end else begin
       sgl_miss_pulse <= engine_state == ENGINE_LOOKUP && stage2_miss;
       case (engine_state)
         ENGINE_IDLE: begin
           if (engine_accept) begin
-            context_commit <= 1'b0;
             if (accept_error)
               engine_state <= ENGINE_ERROR;
             else
@@ -655,8 +647,6 @@ module segment_planner (
             engine_state <= ENGINE_ERROR;
           else if (segment_done)
             engine_state <= ENGINE_IDLE;
-          else if (to_commit)
-            context_commit <= 1'b1;
         end
         ENGINE_ERROR: begin
           if (error_ready)
@@ -696,13 +686,9 @@ module segment_planner (
       context_task         <= segment_task;
       context_shift        <= page_shift;
       context_page_size    <= page_size;
-      context_place_bytes  <= segment_place_bytes;
       context_first_page_offset <= segment_first_offset;
       context_expected     <= segment_expected;
       context_list_index   <= segment_list_index;
-      context_first_index  <= first_index;
-      context_first_offset <= first_offset;
-      context_first_space  <= first_space;
       context_single       <= fits_one_page;
       error_event          <= accept_code != 4'd0;
       error_code           <= accept_code;
@@ -714,7 +700,7 @@ module segment_planner (
     end
   end
 
-  // Iterator: loaded at accept, stepped on each issue, rewound to a missed piece or to the first piece.
+  // Iterator: loaded at accept, stepped on each issue, rewound to a missed piece.
   logic first_issued;
   logic second_issued;
 
@@ -727,8 +713,6 @@ module segment_planner (
     end else if (engine_accept) begin
       iterator_stop <= second_issued || (segment_early && first_last);
     end else if (engine_state == ENGINE_LOOKUP && stage2_abort) begin
-      iterator_stop <= 1'b0;
-    end else if (to_commit) begin
       iterator_stop <= 1'b0;
     end else if (stage1_valid && stage1_last) begin
       iterator_stop <= 1'b1;
@@ -759,13 +743,6 @@ module segment_planner (
       iterator_remaining <= stage2_remaining;
       iterator_space     <= stage2_space;
       iterator_first     <= stage2_first;
-    end else if (to_commit) begin
-      iterator_index     <= context_first_index;
-      iterator_offset    <= context_first_offset;
-      iterator_start     <= 16'd0;
-      iterator_remaining <= context_place_bytes;
-      iterator_space     <= context_first_space;
-      iterator_first     <= 1'b1;
     end else if (issue) begin
       iterator_index     <= iterator_index + 20'd1;
       iterator_offset    <= 16'd0;

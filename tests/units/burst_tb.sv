@@ -79,7 +79,8 @@ module burst_tb;
   logic         event_ready = 1'b1;
   logic         sgl_miss_pulse;
   logic         burst_pulse;
-  logic [1:0]   extra_beats;
+  logic [1:0]   beats_done;
+  logic [2:0]   added_owed;
 
   place_unit dut (.*, .scan_en(1'b0));
 

@@ -38,7 +38,8 @@ module place_tb;
   logic [63:12] list_base = 52'h0_0012_3456_7;
   logic         ready;
   logic         hold;
-  logic [1:0]   extra_beats;
+  logic [1:0]   beats_done;
+  logic [2:0]   added_owed;
   logic [3:0]   dma_awid;
   logic [63:0]  dma_awaddr;
   logic [7:0]   dma_awlen;
@@ -204,9 +205,14 @@ module place_tb;
       if (!element_valid[s.slot][k] && first_invalid < 0)
         first_invalid = k;
     end
+    // A segment longer than a page places its pieces up to the invalid element.
     if (first_invalid >= 0) begin
       expected_events.push_back(planner_event(s, 9, first_invalid));
-      return;
+      if (place_bytes <= size)
+        return;
+      place_bytes = longint'(first_invalid) * size - q0;
+      if (place_bytes <= 0)
+        return;
     end
 
     burst_start = 0;
@@ -935,6 +941,8 @@ module place_tb;
     s = make_segment(2, 0, 700, 700, 9 * 4096 - 16'h0ff0 + 100);
     add_segment(s);
     s = make_segment(2, 0, 600, 600, 8 * 4096 - 16'h0ff0 + 3800);
+    add_segment(s);
+    s = make_segment(2, 0, 9000, 9000, 7 * 4096 - 16'h0ff0 + 2000);
     add_segment(s);
     s = make_segment(1, 0, 100, 100, 64);
     add_segment(s);
