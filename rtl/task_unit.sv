@@ -81,19 +81,32 @@ module task_unit (
   // UPDATE QUEUE
   // Entry: [51] digest, [50] good, [49:40] task, [39:16] amount, [15:8] connection, [7:0] ITT[17:10].
   // A credit and a verdict can arrive together, and the credit is then queued first.
+  //
+  // A credit is added into a queued credit of the same task while no verdict of that task stands
+  // behind it, so the two bursts of a cut segment cost the bank one update. The sum moves ahead of
+  // other tasks' updates only, and a merge never adds an entry, so the queue bound is unchanged.
+  // Merging stops while a command runs, so that no credit taken after a flush answer joins an
+  // update that is drained to the invalid entry.
   logic [4:0]  queue_count;
   logic [4:0]  queue_count_next;
   logic [3:0]  queue_write_pointer;
   logic [3:0]  queue_read_pointer;
+  logic        credit_take;
+  logic        credit_merge;
   logic        credit_push;
+  logic        merge_allowed;
   logic        queue_pop;
   logic [51:0] credit_entry;
   logic [51:0] digest_entry;
   logic [51:0] queue_head;
   logic [51:0] queue_entry [QueueDepth];
+  logic [QueueDepth-1:0] slot_open;    // credit that a later credit of its task can join
+  logic [QueueDepth-1:0] merge_match;
 
   assign bcount_ready = ready_q & (queue_count < 5'(CreditLevel));
-  assign credit_push  = bcount_valid & bcount_ready;
+  assign credit_take  = bcount_valid & bcount_ready;
+  assign credit_merge = credit_take & |merge_match;
+  assign credit_push  = credit_take & ~|merge_match;
 
   assign credit_entry = {1'b0, 1'b0, bcount_task, 11'd0, bcount_bytes, 8'd0, 8'd0};
   assign digest_entry = {1'b1, digest_good, digest_itt[9:0], digest_dsl, digest_conn, digest_itt[17:10]};
@@ -101,21 +114,45 @@ module task_unit (
   for (genvar slot = 0; slot < QueueDepth; slot++) begin : g_queue
     logic        credit_here;
     logic        digest_here;
+    logic        merge_here;
+    logic        slot_popped;
+    logic        slot_closed;
     logic        slot_clk;
     logic [51:0] slot_entry;
 
     assign credit_here = credit_push & (queue_write_pointer == 4'(slot));
     assign digest_here = digest_valid & ((queue_write_pointer + {3'd0, credit_push}) == 4'(slot));
+    assign merge_here  = credit_merge & merge_match[slot];
+    assign slot_popped = queue_pop & (queue_read_pointer == 4'(slot));
+    assign slot_closed = digest_valid & (digest_itt[9:0] == slot_entry[49:40]);
+
+    assign merge_match[slot] = merge_allowed & slot_open[slot] & ~slot_popped & (slot_entry[49:40] == bcount_task);
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (credit_here | digest_here),
+      .enable      (credit_here | digest_here | merge_here),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_entry <= credit_here ? credit_entry : digest_entry;
+      if (merge_here) begin
+        slot_entry[39:16] <= slot_entry[39:16] + {11'd0, bcount_bytes};
+      end else begin
+        slot_entry <= credit_here ? credit_entry : digest_entry;
+      end
+    end
+
+    // A verdict of the same task in the push cycle is queued behind the new credit, so the slot
+    // opens closed.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        slot_open[slot] <= 1'b0;
+      end else if (credit_here) begin
+        slot_open[slot] <= merge_allowed & ~(digest_valid & (digest_itt[9:0] == bcount_task));
+      end else if (digest_here | slot_popped | slot_closed | ~merge_allowed) begin
+        slot_open[slot] <= 1'b0;
+      end
     end
 
     assign queue_entry[slot] = slot_entry;
@@ -146,6 +183,9 @@ module task_unit (
   assert property (@(posedge clk) disable iff (reset)
                    {1'b0, queue_count} + {5'd0, credit_push} + {5'd0, digest_valid}
                    <= 6'(QueueDepth) + {5'd0, queue_pop});
+
+  // One open credit per task, or a merge would split its sum.
+  assert property (@(posedge clk) disable iff (reset) $onehot0(merge_match));
 `endif
 `endif
 
@@ -534,7 +574,8 @@ module task_unit (
     end
   end
 
-  assign flush_task = cmd_index_q;
+  assign flush_task    = cmd_index_q;
+  assign merge_allowed = cmd_state == CmdIdle;
 
   // UPDATE JOBS
   // Up to three updates are in flight, each in its own job with its own row. Reads are issued in

@@ -141,6 +141,7 @@ module task_rate_tb;
   credit_t     credits [$];
   longint      verdict_due [$];
   logic [9:0]  verdict_task [$];
+  int          verdict_dsl [$];
   longint      cycle = 0;
   longint      first_beat = -1;
   longint      last_beat = 0;
@@ -280,6 +281,144 @@ module task_rate_tb;
     end
   endtask
 
+  // CUT SEGMENTS
+  // Every segment is a whole PDU of 2 to 6 data beats placed across a page boundary, so it brings
+  // two write-response credits a beat apart and its verdict. Segments follow back to back, round
+  // robin over the tasks.
+  task automatic run_cut(input string name, input int task_count, input int segments_per_task,
+                         input int bank_step, input bit listed_miss);
+    int           tasks [$];
+    int           dsl [];
+    int           expected [];
+    int           beats_in [];
+    int           segment_total;
+    int           segment;
+    int           beat;
+    int           task_slot;
+    int           first_part;
+    real          gbps;
+    real          cycles;
+    int           events_before;
+    logic [127:0] entry;
+
+    tasks.delete();
+    for (int index = 0; index < task_count; index++) begin
+      tasks.push_back(index * bank_step + 5);
+    end
+    segment_total = task_count * segments_per_task;
+    dsl      = new[segment_total];
+    beats_in = new[segment_total];
+    expected = new[task_count];
+    foreach (expected[index]) begin
+      expected[index] = 0;
+    end
+    for (int index = 0; index < segment_total; index++) begin
+      dsl[index]      = 36 + $urandom_range(0, 148);
+      beats_in[index] = 2 + ((((dsl[index] + 3) / 4) * 4 + 4 + 31) / 32);
+      expected[index % task_count] += dsl[index];
+    end
+    foreach (tasks[index]) begin
+      command(2'd1, 10'(tasks[index]), make_entry(32'(expected[index]), 8'h40 + 8'(index), 8'h5A));
+    end
+
+    events_before = events_seen;
+    first_beat    = -1;
+    beats         = 0;
+    held_cycles   = 0;
+    credit_wait   = 0;
+    segment       = 0;
+    beat          = 0;
+
+    while ((segment < segment_total) | (credits.size() != 0) | (verdict_due.size() != 0) | bcount_valid) begin
+      @(negedge clk);
+      lookup_valid = 1'b0;
+      digest_valid = 1'b0;
+
+      if (bcount_valid & bcount_ready_seen) begin
+        bcount_valid = 1'b0;
+      end
+      if (~bcount_valid & (credits.size() != 0) && credits[0].due <= cycle) begin
+        bcount_valid = 1'b1;
+        bcount_task  = credits[0].task_index;
+        bcount_bytes = credits[0].bytes;
+        void'(credits.pop_front());
+      end
+
+      if ((verdict_due.size() != 0) && verdict_due[0] <= cycle) begin
+        digest_valid = 1'b1;
+        digest_good  = 1'b1;
+        digest_itt   = {14'h0, 8'h5A, verdict_task[0]};
+        digest_conn  = 8'h40 + 8'(index_of(tasks, verdict_task[0]));
+        digest_dsl   = 24'(verdict_dsl[0]);
+        void'(verdict_due.pop_front());
+        void'(verdict_task.pop_front());
+        void'(verdict_dsl.pop_front());
+      end
+
+      if (segment < segment_total) begin
+        if (hold) begin
+          held_cycles++;
+        end else begin
+          if (first_beat < 0) begin
+            first_beat = cycle;
+          end
+          last_beat = cycle;
+          beats++;
+          beat++;
+          task_slot = segment % task_count;
+          if (beat == 3) begin
+            lookup_valid = 1'b1;
+            lookup_itt   = {14'h0, 8'h5A, 10'(tasks[task_slot])};
+            lookup_conn  = 8'h40 + 8'(task_slot);
+          end
+          if (beat == beats_in[segment]) begin
+            first_part = $urandom_range(1, dsl[segment] - 1);
+            verdict_due.push_back(cycle + 8);
+            verdict_task.push_back(10'(tasks[task_slot]));
+            verdict_dsl.push_back(dsl[segment]);
+            credits.push_back('{due: cycle + CreditBase + $urandom_range(2, 4),
+                                task_index: 10'(tasks[task_slot]), bytes: 13'(first_part)});
+            credits.push_back('{due: cycle + CreditBase + 1 + $urandom_range(2, 4),
+                                task_index: 10'(tasks[task_slot]), bytes: 13'(dsl[segment] - first_part)});
+            credits.sort() with (item.due);
+            beat = 0;
+            segment++;
+          end
+        end
+      end
+    end
+
+    @(negedge clk);
+    lookup_valid = 1'b0;
+    digest_valid = 1'b0;
+    repeat (200) @(negedge clk);
+    cycles = real'(last_beat - first_beat + 1);
+    gbps   = real'(beats) * 256.0 / (cycles * 0.943);
+    $display("%s: %0d tasks, %0d beats in %0d cycles, %.1f Gb/s, hold %0d cycles, credits waited %0d cycles",
+             name, task_count, beats, longint'(cycles), gbps, held_cycles, credit_wait);
+    $display("FIGURE %s_gbps %.1f", name, gbps);
+
+    if (events_seen - events_before != task_count) begin
+      $display("ERROR: %s: %0d complete events, expected %0d", name, events_seen - events_before, task_count);
+      errors++;
+    end
+    foreach (tasks[index]) begin
+      command(2'd2, 10'(tasks[index]), 128'd0);
+      entry = cmd_read_data;
+      if ((entry[33:0] !== 34'd0) | (entry[121] !== 1'b0)) begin
+        $display("ERROR: %s: task %0d count %0d valid %b after its last update", name, tasks[index], entry[33:0],
+                 entry[121]);
+        errors++;
+      end
+    end
+    if ((gbps < 271.0) & listed_miss) begin
+      $display("LISTED MISS: %s: %.1f Gb/s is below 271", name, gbps);
+    end else if (gbps < 271.0) begin
+      $display("ERROR: %s: %.1f Gb/s is below 271", name, gbps);
+      errors++;
+    end
+  endtask
+
   function automatic int index_of(ref int list [$], input logic [9:0] value);
     foreach (list[index]) begin
       if (10'(list[index]) == value) begin
@@ -303,6 +442,10 @@ module task_rate_tb;
     run("one_task", 1, 8, 0);
     run("two_tasks", 2, 4, 0);
     run("spread_8", 8, 2, 1);
+    // With all four tasks in one bank, each lookup also takes the bank, and the hold level of 4
+    // leaves about 30 held cycles in 2,470.
+    run_cut("cut_one_bank", 4, 100, 1, 1'b1);
+    run_cut("cut_four_banks", 4, 100, 256, 1'b0);
     if (errors != 0) begin
       $fatal(1, "TASK RATE FAIL: %0d errors", errors);
     end

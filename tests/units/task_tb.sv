@@ -815,6 +815,44 @@ module task_tb;
       check_count(10'h010 + 10'(index), model_count[index], 1'b1);
     end
 
+    // CREDIT MERGE
+    // A pending complete event stops every update, so the queue shows what was merged. A credit
+    // joins the queued credit of its task, but never one that a verdict of the task stands behind:
+    // merged, the two credits of task 0x0A2 would land on zero ahead of its bad verdict.
+    load_task(10'h0A1, make_entry(32'd20, 20'h00501, 3'd0, 16'd0, 8'h71, 8'h3B, 1'b1));
+    load_task(10'h0A2, make_entry(32'd40, 20'h00502, 3'd0, 16'd0, 8'h72, 8'h3C, 1'b1));
+    load_task(10'h0A3, make_entry(32'd1000, 20'h00503, 3'd0, 16'd0, 8'h73, 8'h3D, 1'b1));
+    event_log.delete();
+    event_ready = 1'b0;
+    credit(10'h0A1, 13'd20);
+    verdict(10'h0A1, 8'h3B, 8'h71, 1'b1, 24'd20);
+    repeat (30) @(posedge core_clk);
+    if (!event_valid) begin
+      $display("ERROR: no task complete event to stall the updates");
+      errors++;
+    end
+    credit(10'h0A2, 13'd40);
+    verdict(10'h0A2, 8'h3C, 8'h72, 1'b0, 24'd40);
+    credit(10'h0A2, 13'd40);
+    credit(10'h0A3, 13'd10);
+    credit(10'h0A3, 13'd20);
+    @(negedge core_clk);
+    if (u_task.queue_count != 5'd4) begin
+      $display("ERROR: %0d queued updates from five, expected 4 with the credits of task 0x0A3 merged",
+               u_task.queue_count);
+      errors++;
+    end
+    event_ready = 1'b1;
+    settle();
+    if (event_log.size() != 1) begin
+      $display("ERROR: %0d complete events, expected 1", event_log.size());
+      errors++;
+    end
+    expected_table[10'h0A1][121] = 1'b0;
+    check_count(10'h0A1, 34'd0, 1'b0);
+    check_count(10'h0A2, 34'd40, 1'b1);
+    check_count(10'h0A3, 34'd1970, 1'b1);
+
     // HOLD
     // Twelve verdicts in twelve cycles outrun the update engine, which applies one in two cycles.
     @(negedge core_clk);
