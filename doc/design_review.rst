@@ -574,3 +574,81 @@ stays open until one has been read.
        cells, and the divider gate's cell is chosen on the built tree for reg_clk's mean.
      - Trials e5 and f5 on both placements (runs/d3_tree_signoff.rst): skew 23.8 / 26.3 ps and
        20.8 / 21.7 ps, reg_clk -0.9 / -7.1 ps and +2.9 / +1.3 ps, both within every target.
+
+W backlog and long-segment placement review
+-------------------------------------------
+
+Two changes were reviewed after their RTL and before the next layout, by working cases through the
+requirements and the changed plan only: the ingress hold on the W backlog (specification,
+Pipeline), and the placement of a segment longer than a page as its elements hit (specification,
+Placement). The review modelled the plan's timing cycle by cycle. Where its model and the RTL
+disagree, the latency bench on the RTL decides, and its figures are those of ``make latency-bench``
+on the commit that adds this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case, or case examined
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - B1
+     - W beats that finish no data beat, missed by the backlog. One 7,814-byte segment from page
+       offset 4,072 over pages at host lanes 3, 6 and 28 (mod 32), and two back-to-back 1,448-byte
+       segments each cut 2 bytes before a page end at host lane 31. A count of the head piece's added
+       beats alone gives 14 cycles for a run of beats.
+     - serious
+     - The count takes the late first data beat of a piece whose host lane lies above its data
+       offset, and the next piece's beats once the head has at most 12 W beats left. The plan names
+       both.
+     - Latency bench cases "7,814 bytes over host lanes 11, 6 and 28" (12 cycles) and "two 1,448-byte
+       segments cut at host lane 31" (13 cycles).
+   * - B2
+     - A TOE pause inside a piece whose host lane lies above its data lane. The W beat with the last
+       bytes of a data beat also carries the first bytes of the next one, so it waits for that beat.
+       The block's own hold can make such a pause. On the RTL the W beat leaves about 6 cycles after
+       the later beat arrives, so a pause of 5 cycles gives 12, and longer pauses give more.
+     - moderate
+     - None in the RTL. A W beat with only the earlier beat's bytes would need a sequencer change.
+       The case is a known limitation.
+     - Latency bench case "TOE pause inside a piece above its data lane" (a pause of 10 cycles,
+       listed).
+   * - B3
+     - Throughput of cut segments over unaligned pages. Each 1,448-byte segment cut at host lane 31
+       needs 49 W beats in 48 TOE cycles (266 Gb/s), and an 8 KiB segment at lane 31 needs 260 W beats
+       in 258 cycles.
+     - minor
+     - None, since the W channel moves one beat per cycle. Known limitations gives the rule A <= 2 +
+       0.0017 (D + 2) for the added beats A of a segment of D data beats.
+     - Workload run, long segments on unaligned host pages (listed, against the W channel bound).
+   * - B4
+     - The SGL error event of a long segment can leave before the writes of its earlier pages are
+       issued, for example while all 16 IDs are in use. A host that reuses the buffer on the event
+       can be overwritten.
+     - moderate
+     - The interface says so, and that the buffer is free again only after a reload of the task
+       index, whose flush waits for every burst of the task.
+     - Document only. The errors run checks the pieces placed before the invalid element.
+   * - B5
+     - "Longer than one page" was not defined. With 4,096 placed bytes over two pages and the digest
+       in the segment, the length and the placed bytes give different outcomes.
+     - minor
+     - The plan counts placed bytes, as the RTL does.
+     - Document only.
+   * - B6
+     - The data beats of a long segment from its invalid element on must still leave the sequencer,
+       or the backlog never falls.
+     - minor
+     - The discard that follows the SGL error makes the sequencer drop them. The plan says so.
+     - Errors run, "SGL error in a long segment", which ends.
+   * - B7
+     - Checked and sound: the throughput arithmetic, the 8-cycle stay of a plain hit in the backlog,
+       4 KiB aligned pages (at most one beat per segment that finishes no data beat, no hold), random
+       1,448-byte segments, the W beat arithmetic, deadlock freedom of the hold (with the last beat
+       blocked the backlog drains to about 5), credits, the barrier hand-off, the flush on load, misses
+       and reset against long segments, and the width of the count.
+     - none
+     - None needed.
+     - Review only.

@@ -654,7 +654,11 @@ Events
 - A digest error event is sent for every finished PDU whose verdict is bad, whether its task hits or
   not. The verdict is bad when more bytes landed than T, or when the accumulator does not match.
 - A segment gets at most one of codes 3, 7, 8 and 9. The first that applies is taken, in the order
-  opcode error, tag miss, bounds error, SGL error. A segment with such an event places nothing.
+  opcode error, tag miss, bounds error, SGL error. A segment with such an event places nothing,
+  except that a segment that places more bytes than one page writes the pieces of its pages before
+  an invalid element. The SGL error event can leave before those writes are issued or answered, and
+  the buffer is free again for software only once a reload of the task index has finished, because
+  the reload waits for every burst of the task.
 - Every event is delivered, and none is dropped. Events of one source leave in the order in which
   they happened. The task unit sends code 1, the event unit code 2, and the place unit the others.
 - The complete event of a task follows every write response of the task and every digest error event

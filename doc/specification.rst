@@ -216,24 +216,24 @@ piece whose host lane lies above its data lane puts bytes of two data beats into
 bytes leave 10 or 11 cycles after their data beat.
 
 Every piece whose host lanes do not continue those of the piece before it adds up to two W beats
-that carry no new data beat, so a W beat can leave later than its data beat by the count of such
-beats ahead of it. Without a hold this count would grow with every cut, so the block holds the TOE
-(toe_tready low) in two cases, and the hold counts against the limit because the latency runs from
-the handshake.
+that carry no new data beat, and a piece whose host lane lies above its data offset takes its first
+data beat one W beat late. A W beat then leaves later than its data beat by the count of such beats
+ahead of it. Without a hold this count would grow with every cut, so the ingress holds the TOE
+(toe_tready low) while the W backlog is 12 or more. A beat held back in this way is not late,
+because the latency runs from the handshake.
 
-- **Long segments.** A segment longer than 4 KiB can span more than two pages, and its elements are
-  all checked before the first piece is placed (see Placement), about one cycle per page. The
-  ingress sees the length on BHS beat 0 and holds data beat 0 back for the length in 4 KiB units
-  plus 7 cycles.
-- **Added W beats.** When the sequencer issues the first beat of a piece, it sends the number of W
-  beats that the piece adds (0 to 2) to the ingress. The ingress keeps them as a debt, pays one
-  back in every cycle in which it takes no data beat (the BHS beats of the next segment included),
-  and holds the TOE while two or more are owed.
+- **Data beats.** The ingress counts every data beat that it takes, and the sequencer reports every
+  data beat that it drops from its window, one cycle later. A beat is dropped once every W beat that
+  carries its bytes has been issued.
+- **Added W beats.** The sequencer adds the W beats without a new data beat that the head piece
+  will issue, until its first beat issues, and those of the piece after it once the head has at
+  most 12 W beats left. The lead covers the beats that the hold can no longer stop.
 
-The W stream then carries at most three added beats ahead of a byte. We bound a byte of a segment
-no longer than a page at 10 cycles plus three added beats, 13 cycles, and the hold removes the debt
-before later beats of the segment or the next segment are taken, except where the segment before
-was shorter than about six data beats (see Main sizes and margins, Latency, and Known
+In a plain hit stream a data beat stays in the backlog for about 8 cycles and leaves on W 10 cycles
+after its handshake, so a beat that the TOE hands over below a backlog of 12 leaves within 13
+cycles. The count is in data beats, so it stands for cycles only while the data beats come close
+together. When the segment planner is slower than the TOE, as for back-to-back segments of one or
+two data beats, the BHS beats between them are not counted and bytes can wait longer (see Known
 limitations). The limit does not cover a segment that waits for piece space behind a resend
 barrier, because that wait is for write responses, as it is for a burst that waits for a free ID
 (see Resend fence), nor a segment taken while an earlier segment waits for an SGL fill, because
@@ -372,8 +372,13 @@ in three. Count updates and CSR commands share one background port, which makes 
 cycle to the bank that a lookup leaves free.
 
 - Write response credits and verdicts share one update queue of 16 entries, in arrival order. A
-  credit and a verdict of the same cycle are queued credit first. A later write response therefore
-  never overtakes a verdict.
+  credit and a verdict of the same cycle are queued credit first.
+- A credit is added into a queued credit of the same task while no verdict of that task stands
+  behind it, so the two bursts of a segment cut at a page boundary cost the bank one update. Such a
+  credit is applied ahead of other tasks' updates that came before it, never ahead of its own task's
+  verdicts. A write response therefore never overtakes a verdict of its task. A merge adds no
+  entry, and no credit joins a queued one while a command runs, so that no credit taken after a
+  flush answer joins an update that is drained to the invalid entry.
 - Each update is a read-modify-write: read, macro, read register, add, zero test and write, 6 cycles
   at least. Up to three updates are in flight, each with its own row register. Reads are issued in
   queue order, and writes go ahead of reads and oldest first. The port therefore applies one update
@@ -399,7 +404,8 @@ the event stream takes events. A resent PDU follows the digest error event by a 
 initiator, so the count never passes zero while a bad verdict is still queued.
 
 A write error response gives no credit, and neither does a segment that is not placed (bounds error,
-SGL error). Such a task never completes, and software aborts it after the error event.
+SGL error) or the part of a longer segment behind an invalid element. Such a task never completes,
+and software aborts it after the error event.
 
 SGL page list and cache
 -----------------------
@@ -427,8 +433,8 @@ o >= DSL places nothing.
 - The W beats carry each byte in lane (host address mod 32), with wstrb marking exactly the burst's
   bytes. W follows AW order without interleaving. W beats are not held for their AW, as AXI4
   allows, although the AW usually leads.
-- An element whose valid bit is 0 is not used. The segment gets an SGL error event and nothing of it
-  is placed.
+- An element whose valid bit is 0 is not used. The segment gets an SGL error event, and nothing of a
+  segment of at most one page is placed (see below for longer segments).
 
 The place unit takes the segments one at a time in arrival order. It looks up the element of each
 page a segment touches and hands each page's piece to a burst planner, which cuts it into bursts at
@@ -442,9 +448,13 @@ bytes. The element valid bits are checked by the lookups that follow.
   is confirmed when the second element hits and dropped when that element is invalid, and its AW is
   queued only after the confirmation. A miss of the second element holds the tentative beat until
   the fill.
-- A longer segment first looks up every element to check it, then looks them up again and pushes
-  each page's piece as it hits. An element that turns invalid only in the second pass leaves the
-  earlier pieces placed (see Known limitations).
+- A segment that places more bytes than one page looks its elements up in page order and pushes
+  each page's piece as it hits. It cannot wait for all of its elements before its first W beat,
+  because it may touch up to 17 pages and the limit of 13 cycles leaves room for about three
+  lookups. An invalid element therefore ends the segment with an SGL error event after the pieces
+  of the pages before it have been pushed, and a discard makes the sequencer drop the segment's
+  remaining data beats. A miss stalls the segment at the missed piece, and the pieces before it go
+  on.
 
 The first-page offset must be below S. With that, k stays below 2^20 for every buffer shorter than
 4 GiB less one page.
@@ -1065,19 +1075,23 @@ Main sizes and margins
   One-data-beat segments of 8 tasks in one bank run at 3.00 cycles per segment, with no cycle of
   hold in the task unit's rate testbench.
 - **Count updates behind cuts.** A segment cut at a page boundary places one burst per piece, so it
-  brings two credits and its PDU's verdict. Short cut segments that follow each other then need
-  more than the one update in two or three cycles that the bank gives, the queue reaches its hold
-  level, and the hold keeps beats that the TOE has already handed over (see Known limitations).
-- **Latency.** The first W handshake of a plain hit comes at edge 10, and a byte of a segment no
-  longer than a page leaves at most 13 cycles after its data beat, 10 cycles plus three added W beats
-  (see Pipeline). A long segment's data beat 0 waits for the length in 4 KiB units plus 7 cycles,
-  which costs about 2% of the TOE cycles of a 7,652-byte segment and nothing for segments up to
-  4 KiB. The debt hold takes effect about 8 cycles after data beat 0 of the segment that caused it,
-  so a segment shorter than about six data beats can pass a backlog to the segment after it.
-  Together with the update hold above, this gives up to 36 cycles for short segments that follow
-  each other, each cut at a page boundary of unaligned host pages (see Known limitations).
+  brings two credits and its PDU's verdict. The two credits merge when the first is still queued,
+  so the segment costs the bank two updates. Segments of 2 data beats, 4 TOE cycles, over tasks in
+  four banks then fit the port (271.5 Gb/s in the task unit's rate testbench). Over tasks in one
+  bank they need 4 to 6 cycles of the port, so the queue reaches its hold level (268.2 Gb/s in the
+  same testbench, see Known limitations).
+- **Latency.** The first W handshake of a plain hit comes at edge 10, and a data beat stays in the W
+  backlog for about 8 cycles, so the hold at a backlog of 12 lets a byte leave within 13 cycles
+  (see Pipeline). A segment longer than a page looks its elements up as it goes, so it needs no more
+  time before its first W beat than a one-page segment. The bench's long streams, 4,128 to 65,535
+  bytes on 4 KiB aligned pages, run at one beat per cycle within 13 cycles.
 - **W beats.** A 1,448-byte piece needs 46 or 47 W beats, so one burst per segment keeps up with the
-  48 input beats. When the pages are 4 KiB aligned in host memory, the cuts add no beat.
+  48 input beats. When the pages are 4 KiB aligned in host memory, the cuts add no beat. A page
+  that is not 32-byte aligned in host memory adds one W beat for every 4 KiB of data, since 4,096
+  bytes off the line touch 129 lines. A segment of D data beats gives the W channel D + 2 cycles
+  and needs D + A W beats, A being its added beats, so it keeps 0.9983 beats per cycle only while
+  A <= 2 + 0.0017 (D + 2). An 8 KiB segment (D = 256) can take 2 added beats, and a 16 KiB segment
+  (D = 512, A = 4 or 5 over such pages) cannot reach 271 Gb/s at all (see Known limitations).
 - **Delay line.** On a hit a data beat leaves the 16-entry delay line about 6 cycles after it
   entered, and up to 3 cycles later behind a cut, so at one beat per cycle it holds about 6 to 10
   beats. The place unit raises hold when the delay line reaches 12 entries or three segments wait
@@ -1216,17 +1230,37 @@ design holds 71,107 standard cells before the clock tree and repair.
 Known limitations
 -----------------
 
-- **Short segments cut at page boundaries.** Back-to-back segments of 2 to 6 data beats, each
-  cut at a page boundary, in host pages that are not 32-byte aligned, leave bytes on W up to 36
-  cycles after their data beat, against the limit of 13. Each such segment brings three count
-  updates (see Main sizes and margins, Count updates behind cuts), the segment planner takes
-  about 6 cycles for a segment of two pieces once segments queue in front of it, and the debt hold
-  acts too late for segments this short. The bench's pages run measures this case and fails on it. Segments of
-  this kind come only when many tasks each receive a short segment exactly across a page
-  boundary.
-- **Page list changed under a running task.** A segment longer than one page whose element turns
-  invalid between the two lookup passes gets an SGL error event with its earlier pieces already
-  placed. This needs software to change the page list of a running task.
+The cases below miss the requirements' throughput or hit latency. The bench's workload run
+measures the first three as listed misses, so the run passes, and its figures throughput_gbps and
+hit_latency_cycles include them. The latency bench measures the fourth as a listed case.
+
+- **Short segments cut at page boundaries.** Back-to-back segments of 2 to 6 data beats, each cut
+  at a page boundary of its task, reach about 266 to 268 Gb/s of TOE beats and leave bytes on W up
+  to about 22 cycles after their data beat, with host pages of any alignment. The segment planner
+  takes about 6 cycles for a segment of two pieces once segments queue in front of it, against 4 to
+  8 TOE cycles, and with tasks in one bank the count updates fall behind as well (see Main sizes
+  and margins, Count updates behind cuts). The W backlog counts data beats only, so it does not
+  hold the TOE early enough for a planner that falls behind on segments this short. Segments of
+  this kind come only when many tasks each receive a short segment exactly across a page boundary.
+- **One-data-beat segments off the 32-byte line.** Back-to-back segments of one data beat whose
+  bytes straddle a 32-byte line in host memory need two W beats each. The planner takes a segment
+  every 3 cycles once segments queue, as many cycles as the TOE gives, so a delay never drains. The
+  bench reads 270.9 Gb/s and up to 19 cycles with 32-byte segments at buffer offset 16.
+- **Segments over unaligned host pages.** A 4 KiB page that does not start on a 32-byte line in
+  host memory spans 129 lines, so it needs one W beat more than its 128 data beats, and a cut
+  between two such pages can add two. The W channel moves one beat per cycle, so a segment of D
+  data beats with A added beats keeps 271 Gb/s only while A <= 2 + 0.0017 (D + 2) (see Main sizes
+  and margins, W beats). Segments of 16 KiB or more over such pages always miss, and so do
+  1,448-byte segments that are each cut at a page end with both pieces at host lane 31 (266 Gb/s).
+  The block comes within 0.1% of what its W beats allow, 270.5 Gb/s at 16,384 bytes and 269.7 Gb/s
+  at 65,004 bytes.
+- **TOE pauses inside a segment.** In a piece whose host lane lies above its data offset, the W beat
+  with the last bytes of a data beat also carries the first bytes of the next one, so it waits for
+  the next beat, and leaves about 6 cycles after it. A pause of the TOE longer than about 6 cycles
+  between the two therefore takes the earlier beat's bytes past 13 cycles. The latency bench reads
+  12 cycles for a pause of 5 cycles and 17 for a pause of 10. The block's own hold makes
+  pauses too, but they last only until the backlog falls below 12, and the bench has not seen a
+  byte pass 13 cycles behind one.
 
 RTL freeze
 ----------

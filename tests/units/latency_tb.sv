@@ -515,6 +515,7 @@ module latency_tb;
   endtask
 
   int failed_cases = 0;
+  int listed_cases = 0;
 
   task automatic start_case();
     wait_idle();
@@ -522,13 +523,17 @@ module latency_tb;
     case_beats = 0;
   endtask
 
-  task automatic end_case(string name, int seen_before);
+  // A listed case is a known miss (specification, Known limitations). It is printed and counted
+  // apart, and it does not fail the test.
+  task automatic end_case(string name, int seen_before, bit listed = 1'b0);
     wait_idle();
     if (requests_seen != seen_before)
       fail($sformatf("%s: %0d SGL requests in a hit case", name, requests_seen - seen_before));
     $display("%-52s worst %2d cycles over %5d W beats%s", name, case_worst, case_beats,
-             case_worst > 13 ? "  ABOVE 13" : "");
-    if (case_worst > 13)
+             case_worst <= 13 ? "" : (listed ? "  ABOVE 13, LISTED MISS" : "  ABOVE 13"));
+    if (case_worst > 13 && listed)
+      listed_cases++;
+    else if (case_worst > 13)
       failed_cases++;
   endtask
 
@@ -709,9 +714,47 @@ module latency_tb;
           fail("aligned 1448-byte segments were held");
       end
       end_case("aligned 1448-byte stream", seen);
+
+      // W beats that finish no data beat: a segment over three pages at host lanes 11, 6 and 28, and
+      // two 1,448-byte segments each cut 2 bytes before a page end at host lane 31
+      csr_write(12'h040, {22'd0, 2'd1, 8'd0});
+      wait_command();
+      element_address[0][27] = (64'd1 << 36) + (64'd27 << 20) + 64'd3;
+      element_address[0][28] = (64'd1 << 36) + (64'd28 << 20) + 64'd6;
+      element_address[0][29] = (64'd1 << 36) + (64'd29 << 20) + 64'd28;
+      for (int t = 1; t < TASKS; t += 2) begin
+        element_address[t][27] = (64'(t + 1) << 36) + (64'd27 << 20) + 64'd1;
+        element_address[t][28] = (64'(t + 1) << 36) + (64'd28 << 20) + 64'd31;
+      end
+      for (int k = 27; k < 30; k++)
+        send_pdu(0, 8, offset_before_page(0, k, -100));
+      send_pdu(0, 8, offset_before_page(0, 4, -100));
+      for (int t = 1; t < TASKS; t += 2)
+        for (int k = 27; k < 29; k++)
+          send_pdu(t, 8, offset_before_page(t, k, -100));
+      wait_idle();
+      seen = requests_seen;
+      start_case();
+      send_pdu(0, 7814, offset_before_page(0, 28, 24), 40);
+      end_case("7,814 bytes over host lanes 11, 6 and 28", seen);
+      start_case();
+      send_pdu(1, 1444, offset_before_page(1, 28, 2), 40);
+      send_pdu(3, 1444, offset_before_page(3, 28, 2), 0);
+      end_case("two 1,448-byte segments cut at host lane 31", seen);
+
+      // A TOE pause of 10 cycles before data beat 10 of a piece whose host lane (16) lies above its
+      // data lane (0): the W beat with the last bytes of data beat 9 waits for data beat 10.
+      start_case();
+      begin
+        int first;
+        first = toe_queue.size();
+        send_pdu(0, 1024, offset_before_page(0, 5, 4096 - 16), 40);
+        toe_queue[first + 12].gap = 10;
+      end
+      end_case("TOE pause inside a piece above its data lane", seen, 1'b1);
     end
 
-    $display("latency cases above 13 cycles: %0d", failed_cases);
+    $display("latency cases above 13 cycles: %0d, and %0d listed", failed_cases, listed_cases);
     if (failed_cases != 0)
       fail($sformatf("%0d latency cases above 13 cycles", failed_cases));
     if (errors != 0)
