@@ -789,6 +789,40 @@ module task_tb;
     settle();
     check_count(10'h018, 34'd1988, 1'b1);
 
+    // A missing verdict and a credit of its task in the next cycle, in both orders. The second update
+    // goes to job 1 while job 0 still holds the first, and each job must finish on its own hit flag.
+    @(negedge core_clk);
+    digest_valid = 1'b1;
+    digest_good  = 1'b1;
+    digest_itt   = {14'h1234, 8'hC8, 10'h018};
+    digest_conn  = 8'h99;
+    digest_dsl   = 24'd40;
+    @(negedge core_clk);
+    digest_valid = 1'b0;
+    bcount_valid = 1'b1;
+    bcount_task  = 10'h018;
+    bcount_bytes = 13'd9;
+    @(negedge core_clk);
+    bcount_valid = 1'b0;
+    settle();
+    check_count(10'h018, 34'd1979, 1'b1);
+
+    @(negedge core_clk);
+    bcount_valid = 1'b1;
+    bcount_task  = 10'h018;
+    bcount_bytes = 13'd4;
+    @(negedge core_clk);
+    bcount_valid = 1'b0;
+    digest_valid = 1'b1;
+    digest_good  = 1'b1;
+    digest_itt   = {14'h1234, 8'hC8, 10'h018};
+    digest_conn  = 8'h99;
+    digest_dsl   = 24'd40;
+    @(negedge core_clk);
+    digest_valid = 1'b0;
+    settle();
+    check_count(10'h018, 34'd1975, 1'b1);
+
     // A load during traffic. Credits of task 0x019 queued before the flush answer must find the
     // entry invalid, while the credits of its neighbours go on.
     flush_delay = 60;
