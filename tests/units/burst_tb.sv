@@ -566,13 +566,38 @@ module burst_tb;
     $display("fill at the request edge: fill at cycle %0d; request at %0d, fill at the next edge, errors %0d",
              edge_fill, stray, errors);
 
+    // A response behind a refused credit
+    // The task unit refuses credits while its update queue is at the credit level. The first
+    // response fills the credit register, and the second must wait behind it in the write master
+    // until the credit is taken.
+    start = cycle;
+    bcount_ready = 1'b0;
+    last_w = last_w_count;
+    quiet = aw_count;
+    add_segment(1, 64);
+    add_segment(2, 64);
+    wait_for(aw_count, quiet + 2, 300, "two AWs");
+    wait_for(last_w_count, last_w + 2, 300, "last W beats");
+    step(5);
+    respond(aw_id[$ - 1]);
+    respond(aw_id[$]);
+    step(20);
+    if (!bcount_valid || bcount_task != task_of(1) || bcount_bytes != 13'd64)
+      fail($sformatf("response behind a refused credit: waiting credit valid %b task %0d bytes %0d, expected task %0d",
+                     bcount_valid, bcount_task, bcount_bytes, task_of(1)));
+    bcount_ready = 1'b1;
+    step(20);
+    if (credits_for(1, start, cycle, 64) != 1 || credits_for(2, start, cycle, 64) != 1)
+      fail("response behind a refused credit: each task must be credited once");
+    expect_events("response behind a refused credit", '{}, start);
+
     // Nothing else arrives
     quiet = credits.size() + events.size();
     step(200);
     if (credits.size() + events.size() != quiet)
       fail("credit or event after the last case");
-    if (credits.size() != 9)
-      fail($sformatf("%0d credits in all, expected 9", credits.size()));
+    if (credits.size() != 11)
+      fail($sformatf("%0d credits in all, expected 11", credits.size()));
 
     if (errors == 0)
       $display("burst unit test PASSED");
