@@ -75,3 +75,81 @@ caught). Their numbers are those of that run.
 
 The prover of the sign-off command cannot model the design's memories and loops, so it does not
 try these survivors for equivalence, and they stay on its list.
+
+Mutants 28 and 107 after the credit merge
+-----------------------------------------
+
+The mutation run on the RTL of commit c95ca69, which merges a credit into a queued credit of its
+task, left five mutants alive: 14, 24 and 108 as above, and two new ones. Their numbers are those of
+that run. Both now fail a bench run, and we list what each needed.
+
+- 28 makes job 1 of the task unit read job 0's hit flag in its finish step. Job 1 takes an update
+  only while job 0 is busy, and reads are issued in queue order, so job 0's flag is then that of the
+  update just ahead. The fault shows only when a miss and a hit follow each other within about four
+  cycles. A hit behind a miss is then dropped, and a miss behind a hit is written. No run had such a
+  pair, because misses are rare and scattered.
+- 107 lets the burst table take an OKAY write response while the task unit refuses its credit, so
+  the credit waiting in the table is overwritten. The task unit refuses credits only while 8 updates
+  wait. The held-response phase of the axi run filled the queue with credits of one task, and since
+  these now merge into one entry (specification, Task count and completion), the queue no longer
+  reaches 8 there.
+
+The new checks are as follows:
+
+- The errors run ends with six short segments of loaded tasks, each right behind a 3-beat tag miss.
+  The segments are 3 to 5 beats long, so the hit's verdict follows the miss's by as many cycles and
+  is taken by job 1. Every task must complete.
+- The axi run ends with the held responses again, but with one task per burst, 16 in all. One
+  response must wait at least 50 of the 100 cycles before the event stream restarts, and every
+  task must complete. The RTL holds a response for 75 cycles. A copy whose task unit never refuses
+  a credit holds none for more than 1 cycle, and fails.
+
+On copies of the RTL with each fault made by hand, and in the mutation run itself, the runs fail:
+
+.. code-block:: text
+
+   ERROR cycle 22634: task 130 behind a tag miss does not finish
+   pending: completion of task 130
+   28,all,caught,test=errors
+
+   ERROR cycle 32422: credits of sixteen tasks: the longest wait of a write response is 1 cycles,
+   expected a response held at least 50 of the 100 cycles with the queue at the credit level
+   ERROR cycle 52422: credits of sixteen tasks does not finish
+   pending: completion of task 101
+   pending: completion of task 102
+   pending: completion of task 103
+   pending: completion of task 104
+   107,control,caught,test=axi
+
+The twelve runs pass on the RTL. The errors run grows from 17,783 to 23,627 cycles and the axi run
+from 18,225 to 32,633, and every other figure is unchanged, the workload run's included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutation run (lock, design, bench, coverage, mutants)
+     - Before
+     - After
+   * - Mutants caught
+     - 27 of 30 (90.0%)
+     - 28 of 30 (93.3%)
+   * - Control mutants caught
+     - 18 of 20 (90.0%)
+     - 19 of 20 (95.0%)
+   * - Lines
+     - 98.96%
+     - 98.96%
+   * - Branches
+     - 97.80%
+     - 97.95%
+
+The unit benches tell both mutants apart as well, although the mutation run does not run them:
+
+- The task unit bench sends a verdict that misses and a credit of its task in consecutive cycles,
+  in both orders. With the fault made by hand the counts read 1,988 and 1,944 in place of 1,979 and
+  1,975. Its earlier cases already failed on this fault (tasks 0x2C3 and 0x011).
+- The burst unit bench answers two bursts while bcount_ready is low. The waiting credit must stay
+  the first task's until it is taken. With the fault it turns into the second task's, and the first
+  task is never credited.
+
+Mutants 14, 24 and 108 stay alive for the reasons given above.
