@@ -190,15 +190,21 @@ module segment_planner (
   );
 
   // Segments from BHS beat 0 to take; one more can start after hold rises, so four never overflow.
+  // Both counts are formed ahead of take, which comes late in the cycle from the tag compare.
   logic [2:0] segments_waiting;
+  logic [2:0] waiting_kept;
+  logic [2:0] waiting_taken;
+
+  assign waiting_kept  = segments_waiting + ((beat_valid && beat_kind == 2'd0) ? 3'd1 : 3'd0);
+  assign waiting_taken = waiting_kept - 3'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       segments_waiting <= 3'd0;
       hold             <= 1'b1;
     end else begin
-      segments_waiting <= segments_waiting + ((beat_valid && beat_kind == 2'd0) ? 3'd1 : 3'd0) - (take ? 3'd1 : 3'd0);
-      hold             <= segments_waiting + ((beat_valid && beat_kind == 2'd0) ? 3'd1 : 3'd0) - (take ? 3'd1 : 3'd0) >= 3'd3;
+      segments_waiting <= take ? waiting_taken : waiting_kept;
+      hold             <= take ? waiting_taken >= 3'd3 : waiting_kept >= 3'd3;
     end
   end
 
@@ -233,8 +239,13 @@ module segment_planner (
 
   logic        segment_valid;
   logic        segment_barrier;
-  logic        segment_early;         // first element lookup issued in the take cycle
+  logic        segment_first_issued;  // lookups already issued from the segment registers
+  logic        segment_second_issued;
+  logic        segment_settled;       // segment registers loaded at least one cycle ago
+  logic        segment_ends_first;    // registered first_last, good once settled
+  logic        segment_single;        // registered fits_one_page, good once settled
   logic        engine_accept;
+  logic        segment_done;
   logic [5:0]  segment_opcode;
   logic [7:0]  segment_conn;
   logic [11:0] segment_pdu;
@@ -306,6 +317,18 @@ module segment_planner (
   assign second_remaining = segment_place_bytes + first_offset - page_size[15:0];
   assign fits_one_page    = (segment_place_last >> page_shift) == 16'd0;
 
+  always_ff @(posedge clk) begin
+    if (reset)
+      segment_settled <= 1'b0;
+    else
+      segment_settled <= segment_valid && !take;
+  end
+
+  always_ff @(posedge clk) begin
+    segment_ends_first <= first_last;
+    segment_single     <= fits_one_page;
+  end
+
   // ENGINE CONTEXT
   engine_state_t engine_state;
   logic [7:0]    context_conn;
@@ -322,7 +345,6 @@ module segment_planner (
   logic [19:0]   error_detail;
 
   logic accept_error;
-  logic accept_lookup;
   logic [3:0] accept_code;
 
   always_comb begin
@@ -340,8 +362,9 @@ module segment_planner (
       accept_error = 1'b0;
   end
 
-  assign engine_accept = engine_state == ENGINE_IDLE && segment_valid;
-  assign accept_lookup = engine_accept && !accept_error;
+  // The next segment is accepted in the cycle in which the last piece of the one before hits, so
+  // its lookups, issued ahead from the segment registers, reach the hit stage with its own context.
+  assign engine_accept = segment_valid && (engine_state == ENGINE_IDLE || (engine_state == ENGINE_LOOKUP && segment_done));
 
   // ITERATOR (next piece to look up)
   logic [19:0] iterator_index;
@@ -356,12 +379,14 @@ module segment_planner (
   // A lookup issued in the take cycle has its stage 1 fields computed from the segment registers.
   logic        stage1_valid;
   logic        stage1_early;
+  logic        stage1_next;          // lookup of the segment waiting behind the engine's one
   logic [19:0] stage1_index_q;
   logic [15:0] stage1_offset_q;
   logic [15:0] stage1_start_q;
   logic [15:0] stage1_remaining_q;
   logic [16:0] stage1_space_q;
   logic        stage1_first_q;
+  logic        stage1_last_q;
   logic [19:0] stage1_index;
   logic [15:0] stage1_offset;
   logic [15:0] stage1_start;
@@ -397,7 +422,7 @@ module segment_planner (
       stage1_remaining = stage1_remaining_q;
       stage1_space     = stage1_space_q;
       stage1_first     = stage1_first_q;
-      stage1_last      = {1'b0, stage1_remaining_q} <= stage1_space_q;
+      stage1_last      = stage1_last_q;
     end
   end
 
@@ -412,6 +437,7 @@ module segment_planner (
   logic [63:0] stash1_address;
   logic [16:0] stash1_low;
   logic [15:0] stash1_length;
+  logic [9:0]  stash1_task;         // the next segment can be accepted before this piece leaves
 
   // Every piece in flight or stashed has a queue place reserved before its lookup starts.
   logic [2:0] pieces_owed;
@@ -426,28 +452,41 @@ module segment_planner (
   logic issue_from_segment;
   logic issue_from_iterator;
   logic issue;
+  logic iterator_active;
+  logic engine_issue_done;
+  logic segment_lookup_left;
+  logic stash_collision;
   logic [7:0] early_set;
   logic [7:0] segment_set;
   logic [7:0] iterator_set;
 
-  assign issue_early         = take && !segment_valid && engine_state == ENGINE_IDLE && !entry_queued
-                            && !stage1_valid && !stage2_valid && space_for_piece;
-  assign issue_from_segment  = accept_lookup && space_for_piece && (!segment_early || fits_one_page);
-  assign issue_from_iterator = engine_state == ENGINE_LOOKUP && !iterator_stop && !(stage1_valid && stage1_last)
-                            && !(stage2_valid && stage2_last) && space_for_piece;
+  // A take-cycle lookup is in stage 1 only while the engine is idle, so the issue logic can use the
+  // registered last flag of stage 1 and keep the first-page sums off the macro path.
+  assign iterator_active     = !iterator_stop && !(stage1_valid && stage1_last_q) && !(stage2_valid && stage2_last);
+  assign engine_issue_done   = engine_state == ENGINE_IDLE || (engine_state == ENGINE_LOOKUP && !iterator_active);
+
+  // A segment that ends in its first page reads its second element only in the cycle after the take,
+  // before its registered end is ready, and the result is dropped.
+  assign segment_lookup_left = !segment_first_issued
+                            || (!segment_second_issued && fits_one_page && (!segment_settled || !segment_ends_first));
+
+  // A lookup that would reach the hit stage as the stash pushes the second piece of a two-page
+  // segment waits one cycle, because the piece queue takes one push a cycle. A tentative first
+  // piece pushes no piece and goes ahead.
+  assign stash_collision     = stage1_valid && !stage1_early && !stage1_first_q && stage1_last_q
+                            && !(segment_settled && !segment_first_issued && segment_single && !segment_ends_first);
+
+  assign issue_early         = header_available && entry_available && !segment_valid && engine_state == ENGINE_IDLE
+                            && !entry_queued && !stage1_valid && !stage2_valid && space_for_piece;
+  assign issue_from_segment  = segment_valid && !accept_error && segment_lookup_left && engine_issue_done
+                            && !stash_collision && space_for_piece;
+  assign issue_from_iterator = engine_state == ENGINE_LOOKUP && iterator_active && space_for_piece;
   assign early_set           = take_index[7:0] ^ take_task[7:0];
-  assign segment_set         = (segment_early ? second_index[7:0] : first_index[7:0]) ^ segment_task[7:0];
+  assign segment_set         = (segment_first_issued ? second_index[7:0] : first_index[7:0]) ^ segment_task[7:0];
   assign iterator_set        = iterator_index[7:0] ^ context_task[7:0];
   assign lookup_request      = issue_early || issue_from_segment || issue_from_iterator;
-  assign lookup_set          = issue_early ? early_set : (engine_state == ENGINE_IDLE ? segment_set : iterator_set);
+  assign lookup_set          = issue_early ? early_set : (engine_issue_done ? segment_set : iterator_set);
   assign issue               = lookup_request && lookup_grant;
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      segment_early <= 1'b0;
-    else if (take)
-      segment_early <= issue_early && lookup_grant;
-  end
 
   // HIT STAGE
   logic        hit0;
@@ -473,30 +512,51 @@ module segment_planner (
   assign stage2_good     = stage2_valid && (hit0 || hit1) && element_valid;
   assign stage2_abort    = stage2_valid && !stage2_good;
 
-  // Nothing follows a piece that failed or the last piece, and a take-cycle lookup of a segment in
-  // error is dropped.
-  assign stage1_kill = stage2_abort || (stage2_good && stage2_last) || (stage1_early && engine_accept && accept_error);
+  // A piece that failed drops every lookup behind it, the next segment's as well, and that segment
+  // starts its lookups again. The last piece drops only lookups of its own segment. A take-cycle
+  // lookup of a segment in error is dropped.
+  assign stage1_kill = stage2_abort || (stage2_good && stage2_last && !stage1_next)
+                    || (stage1_early && engine_accept && accept_error);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage1_valid <= 1'b0;
       stage1_early <= 1'b0;
+      stage1_next  <= 1'b0;
       stage2_valid <= 1'b0;
     end else begin
-      stage1_valid <= issue && !stage2_abort && !(stage2_good && stage2_last);
+      stage1_valid <= issue && !stage2_abort;
       stage1_early <= issue && issue_early;
+      stage1_next  <= (issue_early || issue_from_segment) && !engine_accept;
       stage2_valid <= stage1_valid && !stage1_kill;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue && issue_from_segment && segment_early) begin
+    if (reset) begin
+      segment_first_issued  <= 1'b0;
+      segment_second_issued <= 1'b0;
+    end else if (take) begin
+      segment_first_issued  <= issue_early && lookup_grant;
+      segment_second_issued <= 1'b0;
+    end else if (stage2_abort) begin
+      segment_first_issued  <= 1'b0;
+      segment_second_issued <= 1'b0;
+    end else if (issue && issue_from_segment) begin
+      segment_first_issued  <= 1'b1;
+      segment_second_issued <= segment_first_issued;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue && issue_from_segment && segment_first_issued) begin
       stage1_index_q     <= second_index;
       stage1_offset_q    <= 16'd0;
       stage1_start_q     <= first_space[15:0];
       stage1_remaining_q <= second_remaining;
       stage1_space_q     <= page_size;
       stage1_first_q     <= 1'b0;
+      stage1_last_q      <= {1'b0, second_remaining} <= page_size;
     end else if (issue && issue_from_segment) begin
       stage1_index_q     <= first_index;
       stage1_offset_q    <= first_offset;
@@ -504,6 +564,7 @@ module segment_planner (
       stage1_remaining_q <= segment_place_bytes;
       stage1_space_q     <= first_space;
       stage1_first_q     <= 1'b1;
+      stage1_last_q      <= {1'b0, segment_place_bytes} <= first_space;
     end else if (issue) begin
       stage1_index_q     <= iterator_index;
       stage1_offset_q    <= iterator_offset;
@@ -511,6 +572,7 @@ module segment_planner (
       stage1_remaining_q <= iterator_remaining;
       stage1_space_q     <= iterator_space;
       stage1_first_q     <= iterator_first;
+      stage1_last_q      <= {1'b0, iterator_remaining} <= iterator_space;
     end
     if (stage1_valid) begin
       stage2_index     <= stage1_index;
@@ -535,7 +597,6 @@ module segment_planner (
   logic push_piece_now;
   logic push_stash0;
   logic push_stash1;
-  logic segment_done;
 
   assign push_w_now       = stage2_good;
   assign push_w_tentative = stage2_good && context_single && !stage2_last;
@@ -567,6 +628,7 @@ module segment_planner (
       stash1_address <= element_address;
       stash1_low     <= piece_low;
       stash1_length  <= stage2_length;
+      stash1_task    <= context_task;
     end
   end
 
@@ -592,19 +654,24 @@ module segment_planner (
 
   // BARRIER HANDOFF
   // The accepted segment's barrier goes to the next piece pushed. A piece of the previous segment
-  // can still be pushed in the accept cycle, and it must stay ahead of the barrier. A segment that
+  // can still be pushed in the accept cycle, and it must stay ahead of the barrier. The second
+  // piece of a two-page segment leaves the stash in the cycle after its segment is done, when the
+  // next segment can already hold the barrier, so a stash push never takes it. A segment that
   // pushes no piece leaves the barrier to the next one that does.
   logic barrier_pending;
+  logic barrier_push;
+
+  assign barrier_push = barrier_pending && !push_stash1;
 
   always_ff @(posedge clk) begin
     if (reset)
       barrier_pending <= 1'b0;
     else
-      barrier_pending <= (barrier_pending && !piece_push) || (engine_accept && segment_barrier);
+      barrier_pending <= (barrier_pending && !(piece_push && !push_stash1)) || (engine_accept && segment_barrier);
   end
 
   assign piece_push = push_stash1 || push_stash0 || push_piece_now;
-  assign piece_data = {barrier_pending, context_task, push_low, push_length, push_address};
+  assign piece_data = {barrier_push, push_stash1 ? stash1_task : context_task, push_low, push_length, push_address};
   assign wdesc_push = push_w_now || discard_push;
   assign wdesc_data = discard_push ? {1'b1, 47'd0}
                                    : {1'b0, push_w_tentative, stage2_first, stage2_last, piece_low[4:0], piece_low[11:5],
@@ -645,7 +712,9 @@ module segment_planner (
             engine_state <= ENGINE_MISS_DRAIN;
           else if (stage2_abort)
             engine_state <= ENGINE_ERROR;
-          else if (segment_done)
+          else if (segment_done && engine_accept && accept_error)
+            engine_state <= ENGINE_ERROR;
+          else if (segment_done && !engine_accept)
             engine_state <= ENGINE_IDLE;
         end
         ENGINE_ERROR: begin
@@ -704,14 +773,14 @@ module segment_planner (
   logic first_issued;
   logic second_issued;
 
-  assign first_issued  = segment_early || (issue_from_segment && lookup_grant);
-  assign second_issued = segment_early && issue_from_segment && lookup_grant;
+  assign first_issued  = segment_first_issued || (issue_from_segment && lookup_grant);
+  assign second_issued = segment_second_issued || (segment_first_issued && issue_from_segment && lookup_grant);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       iterator_stop <= 1'b0;
     end else if (engine_accept) begin
-      iterator_stop <= second_issued || (segment_early && first_last);
+      iterator_stop <= second_issued || (first_issued && first_last);
     end else if (engine_state == ENGINE_LOOKUP && stage2_abort) begin
       iterator_stop <= 1'b0;
     end else if (stage1_valid && stage1_last) begin
@@ -743,7 +812,7 @@ module segment_planner (
       iterator_remaining <= stage2_remaining;
       iterator_space     <= stage2_space;
       iterator_first     <= stage2_first;
-    end else if (issue) begin
+    end else if (issue_from_iterator && lookup_grant) begin
       iterator_index     <= iterator_index + 20'd1;
       iterator_offset    <= 16'd0;
       iterator_start     <= iterator_start + iterator_space[15:0];

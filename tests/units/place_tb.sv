@@ -125,6 +125,7 @@ module place_tb;
     longint      buffer_offset;
     logic        measure;
     logic [1:0]  bresp;
+    int          rate_class;    // 1 one-piece, 2 two-piece, 0 not in the planner rate
   } segment_t;
 
   typedef struct {
@@ -309,6 +310,7 @@ module place_tb;
     s.buffer_offset = buffer_offset;
     s.measure       = 1'b0;
     s.bresp         = 2'd0;
+    s.rate_class    = 0;
     return s;
   endfunction
 
@@ -322,6 +324,7 @@ module place_tb;
   int         ingress_gap_percent = 0;
   int         hold_cycles = 0;
   int         hold_watch = 0;
+  logic       entry_pause = 1'b0;
 
   always @(posedge clk) begin
     hold_history <= {hold_history[2:0], hold};
@@ -401,7 +404,7 @@ module place_tb;
       hdr_offset        <= 25'(s.offset);
       hdr_length        <= 16'(s.length);
     end
-    if (entry_due.size() > 0 && entry_due[0] == cycle + 1) begin
+    if (entry_due.size() > 0 && entry_due[0] <= cycle + 1 && !entry_pause) begin
       segment_t s;
       void'(entry_due.pop_front());
       s = segments[entry_segment.pop_front()];
@@ -775,6 +778,69 @@ module place_tb;
       burst_pulses++;
   end
 
+  // PLANNER RATE
+  // Cycles from the last W descriptor of one segment to that of the next, counted only when the next
+  // segment was already taken or waiting at the head at the earlier one. The burst planner drains
+  // the piece queue more slowly than the planner fills it, so the planner's own figure counts only
+  // the intervals in which neither the piece nor the W descriptor queue held it. The place unit's
+  // figure counts them all.
+  localparam real ONE_PIECE_LIMIT = 2.0;
+  localparam real TWO_PIECE_LIMIT = 3.0;
+
+  int   takes = 0;
+  int   rate_first = -1;       // first segment of the case, -1 outside it
+  int   rate_done = 0;
+  int   last_done = 0;
+  int   held_cycles = 0;
+  int   held_at_done = 0;
+  logic next_ready = 1'b0;
+  int   rate_cycles [3] = '{0, 0, 0};
+  int   rate_samples [3] = '{0, 0, 0};
+  int   free_cycles [3] = '{0, 0, 0};
+  int   free_samples [3] = '{0, 0, 0};
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      if (rate_first >= 0 && dut.u_planner.wdesc_push && !dut.u_planner.wdesc_data[47] && dut.u_planner.wdesc_data[44]) begin
+        int index;
+        index = rate_first + rate_done;
+        if (rate_done > 0 && next_ready && segments[index].rate_class == segments[index - 1].rate_class) begin
+          rate_cycles[segments[index].rate_class] += cycle - last_done;
+          rate_samples[segments[index].rate_class]++;
+          if (held_cycles == held_at_done) begin
+            free_cycles[segments[index].rate_class] += cycle - last_done;
+            free_samples[segments[index].rate_class]++;
+          end
+        end
+        last_done    = cycle;
+        held_at_done = held_cycles;
+        rate_done++;
+        next_ready = takes > index + 1
+                     || (takes == index + 1 && dut.u_planner.header_available && dut.u_planner.entry_available);
+      end
+      if (rate_first >= 0 && !dut.u_planner.space_for_piece)
+        held_cycles++;
+      if (dut.u_planner.take)
+        takes++;
+    end
+  end
+
+  task automatic check_rate(int rate_class, real limit, string name);
+    real planner;
+    real place;
+    if (free_samples[rate_class] < 20) begin
+      fail($sformatf("planner rate, %s: only %0d of %0d queued intervals free of a full queue", name,
+                     free_samples[rate_class], rate_samples[rate_class]));
+      return;
+    end
+    planner = real'(free_cycles[rate_class]) / real'(free_samples[rate_class]);
+    place   = real'(rate_cycles[rate_class]) / real'(rate_samples[rate_class]);
+    $display("planner rate: %s, %.2f cycles per segment over %0d free intervals (limit %.1f), %.2f over all %0d",
+             name, planner, free_samples[rate_class], limit, place, rate_samples[rate_class]);
+    if (planner > limit)
+      fail($sformatf("planner rate, %s: %.2f cycles per segment, above %.1f", name, planner, limit));
+  endtask
+
   // SEQUENCE HELPERS
   task automatic wait_idle(int limit);
     int start;
@@ -817,6 +883,8 @@ module place_tb;
     element_address[0][2] = 64'h0000_0010_0000_0E00;     // 16 KiB page at 0xE00 into a 4 KiB line
     element_address[0][3] = 64'h0000_0020_0000_0FFF;
     element_valid[2][9]   = 1'b0;
+    for (int k = 4; k < 8; k++)
+      element_address[0][k][4:0] = 5'd0;                // whole W beats for the planner rate case
     element_address[2][4] = 64'h0000_0030_0000_0800;     // first piece of the long barrier segment is cut at 4 KiB
 
     repeat (5) @(posedge clk);
@@ -924,6 +992,39 @@ module place_tb;
       fail($sformatf("sustained run took %0d cycles", page_cycles));
     $display("sustained run: %0d segments, %0d beats in %0d cycles", 120, 120 * 48, page_cycles);
     report_phase("sustained 1448-byte segments");
+
+    // Planner rate on short segments that queue behind held entries. Every piece is one whole W
+    // beat on a cached page, so that neither the W channel nor a miss sets the pace.
+    seen = requests_seen;
+    rate_first = segments.size();
+    for (int rate_class = 1; rate_class <= 2; rate_class++)
+      for (int round = 0; round < 25; round++) begin
+        entry_pause = 1'b1;
+        for (int i = 0; i < 6; i++) begin
+          longint b;
+          int     k;
+          if (rate_class == 1) begin
+            k = 4 + int'($urandom % 4);
+            b = longint'(k) * page_size(0) - task_first[0] + 64 * i;
+            s = make_segment(0, 0, 32, 32, b);
+          end else begin
+            k = 5 + int'($urandom % 3);
+            b = longint'(k) * page_size(0) - task_first[0] - 32;
+            s = make_segment(0, 0, 64, 64, b);
+          end
+          s.rate_class = rate_class;
+          add_segment(s);
+        end
+        repeat (30) @(posedge clk);
+        entry_pause = 1'b0;
+        wait_idle(2000);
+      end
+    rate_first = -1;
+    if (requests_seen != seen)
+      fail($sformatf("%0d misses in the planner rate case", requests_seen - seen));
+    check_rate(1, ONE_PIECE_LIMIT, "one-piece segments");
+    check_rate(2, TWO_PIECE_LIMIT, "two-piece segments across a page cut");
+    report_phase("planner rate");
 
     // Errors: opcode, tag miss, bounds, digest-only, SGL error
     s = make_segment(1, 0, 100, 100, 0);
