@@ -45,7 +45,10 @@ module burst_planner (
   logic        held_barrier;
   logic        fence_wait;
 
-  assign load      = !busy && piece_valid;
+  logic        final_burst;
+
+  // A piece is loaded as the last burst of the one before it is computed, one piece per cycle.
+  assign load      = piece_valid && (!busy || (compute && final_burst));
   assign piece_pop = load;
 
   logic [47:0] upper_next;
@@ -72,7 +75,7 @@ module burst_planner (
       busy <= 1'b0;
     else if (load)
       busy <= 1'b1;
-    else if (handoff && held_final)
+    else if (compute && final_burst)
       busy <= 1'b0;
   end
 
@@ -85,7 +88,8 @@ module burst_planner (
   assign bytes = remaining <= {3'd0, room} ? remaining[12:0] : room;
   assign span  = {9'd0, address[4:0]} + {1'b0, bytes} - 14'd1;
 
-  assign compute    = !held_valid && busy;
+  assign final_burst = remaining <= {3'd0, room};
+  assign compute     = busy && (!held_valid || handoff);
   assign fence_wait = held_barrier && !table_empty;
   assign handoff    = held_valid && id_available && burst_ready && !fence_wait;
 
@@ -97,7 +101,7 @@ module burst_planner (
     end else begin
       if (load)
         piece_barrier <= piece[107];
-      else if (handoff)
+      else if (compute)
         piece_barrier <= 1'b0;
       if (compute)
         held_barrier <= piece_barrier;
@@ -121,9 +125,9 @@ module burst_planner (
       remaining   <= piece[79:64];
       task_index  <= piece[106:97];
       at_boundary <= 1'b0;
-    end else if (handoff) begin
+    end else if (compute) begin
       address     <= {address[63:12] + 52'd1, 12'd0};
-      remaining   <= remaining - {3'd0, held_bytes};
+      remaining   <= remaining - {3'd0, bytes};
       at_boundary <= 1'b1;
     end
     if (compute) begin
@@ -131,7 +135,7 @@ module burst_planner (
       held_length  <= span[12:5];
       held_bytes   <= bytes;
       held_task    <= task_index;
-      held_final   <= remaining == {3'd0, bytes};
+      held_final   <= final_burst;
     end
   end
 
