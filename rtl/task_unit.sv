@@ -45,14 +45,16 @@ module task_unit (
 );
 
   // Update queue sizing. Credits are taken only while fewer than CreditLevel updates wait, and hold
-  // rises the cycle after the queue reaches HoldLevel. A verdict arrives 8 cycles after the last beat
-  // of its segment left the ingress, which passes at most 4 more beats once hold is high, so at most
-  // 12 beats (4 segment ends) are still on their way. The queue then peaks at 8 + 4 = 12 entries,
-  // even while a stalled event stream keeps the jobs from taking any. Updates in flight have left
-  // the queue and do not count.
+  // rises the cycle after the queue reaches HoldLevel. A credit and a verdict can both join a queue
+  // of HoldLevel - 1, so it holds at most 9 entries when hold rises. A verdict arrives 8 cycles after
+  // the last beat of its segment left the ingress, which passes at most 4 more beats once hold is
+  // high, so at most 12 beats (4 segment ends) are still on their way. The queue then peaks at
+  // 9 + 4 = 13 entries, even while a stalled event stream keeps the jobs from taking any. Updates in
+  // flight have left the queue and do not count. A lower HoldLevel would hold the TOE behind short
+  // bursts of updates that the jobs clear at their average rate.
   localparam int QueueDepth  = 16;
   localparam int CreditLevel = 8;
-  localparam int HoldLevel   = 4;
+  localparam int HoldLevel   = 8;
 
   localparam logic [1:0] OpLoad       = 2'd1;
   localparam logic [1:0] OpRead       = 2'd2;
