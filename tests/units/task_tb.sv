@@ -888,13 +888,14 @@ module task_tb;
     check_count(10'h0A3, 34'd1970, 1'b1);
 
     // HOLD
-    // Twelve verdicts in twelve cycles outrun the update engine, which applies one in two cycles.
+    // Sixteen verdicts in sixteen cycles outrun the update engine, which applies one in two cycles,
+    // and fill the queue past the hold level of 8.
     @(negedge core_clk);
     digest_valid = 1'b1;
     digest_good  = 1'b1;
     digest_itt   = 32'h0000_03FF;
     digest_dsl   = 24'd1;
-    repeat (12) @(negedge core_clk);
+    repeat (16) @(negedge core_clk);
     digest_valid = 1'b0;
     repeat (1) @(negedge core_clk);
     if (!hold) begin
