@@ -780,10 +780,10 @@ module place_tb;
 
   // PLANNER RATE
   // Cycles from the last W descriptor of one segment to that of the next, counted only when the next
-  // segment was already taken or waiting at the head at the earlier one. The burst planner drains
-  // the piece queue more slowly than the planner fills it, so the planner's own figure counts only
-  // the intervals in which neither the piece nor the W descriptor queue held it. The place unit's
-  // figure counts them all.
+  // segment had already been taken at the earlier one. A segment taken later is paced by its own
+  // take-to-descriptor delay (4 cycles for two pieces), not by the planner's rate. The planner's own
+  // figure counts only the intervals in which neither the piece nor the W descriptor queue held it,
+  // and the place unit's figure counts them all.
   localparam real ONE_PIECE_LIMIT = 2.0;
   localparam real TWO_PIECE_LIMIT = 3.0;
 
@@ -815,8 +815,7 @@ module place_tb;
         last_done    = cycle;
         held_at_done = held_cycles;
         rate_done++;
-        next_ready = takes > index + 1
-                     || (takes == index + 1 && dut.u_planner.header_available && dut.u_planner.entry_available);
+        next_ready = takes > index + 1;
       end
       if (rate_first >= 0 && !dut.u_planner.space_for_piece)
         held_cycles++;
