@@ -456,7 +456,8 @@ module latency_tb;
     end
     if (dma_bvalid && dma_bready)
       dma_bvalid <= 1'b0;
-    if (last_w_seen > 0 && b_ids.size() > 0) begin
+    // A W burst can end ahead of its AW, so a response waits for an AW that no response has claimed.
+    if (last_w_seen > 0 && b_ids.size() > b_due.size()) begin
       last_w_seen--;
       b_due.push_back(edge_count + 2 + int'($urandom % 9));
     end
