@@ -167,12 +167,12 @@ module latency_tb;
   endtask
 
   // TASKS AND PAGE LISTS
-  localparam int TASKS = 4;
+  localparam int TASKS = 8;
   localparam int ELEMENTS = 32;
   logic [63:0] list_base = 64'h0000_0123_4560_0000;
-  int          task_index [TASKS] = '{7, 300, 513, 1000};
-  int          task_list [TASKS] = '{16, 17, 18, 19};
-  int          task_first [TASKS] = '{200, 0, 4000, 1};
+  int          task_index [TASKS] = '{7, 300, 513, 1000, 64, 352, 640, 928};
+  int          task_list [TASKS] = '{16, 17, 18, 19, 20, 21, 22, 23};
+  int          task_first [TASKS] = '{200, 0, 4000, 1, 0, 0, 0, 0};
   logic [63:0] element_address [TASKS][ELEMENTS];
 
   function automatic logic [127:0] task_entry(int slot);
@@ -260,6 +260,7 @@ module latency_tb;
   int     accept_edge [int];
   int     case_worst = 0;
   int     case_beats = 0;
+  int     case_late = 0;
 
   // The byte of segment position j lands at element k of q / 4096 plus q mod 4096; bursts are cut
   // at pages and 4 KiB host lines.
@@ -309,14 +310,10 @@ module latency_tb;
     end
   endfunction
 
-  // One PDU of DSL bytes in one segment at buffer offset buffer_offset of the task in slot.
-  task automatic send_pdu(int slot, int dsl, longint buffer_offset, int gap = 0);
-    logic [7:0] bytes [];
-    int         total;
-    int         beats;
+  // Data, pad and digest bytes of a PDU
+  function automatic void make_pdu(int dsl, output logic [7:0] bytes []);
+    int          total;
     logic [31:0] digest;
-    logic [31:0] itt;
-    beat_t      b;
     total = ((dsl + 3) / 4) * 4 + 4;
     bytes = new[total];
     for (int i = 0; i < total; i++)
@@ -324,14 +321,36 @@ module latency_tb;
     digest = crc32c(bytes, total - 4);
     for (int i = 0; i < 4; i++)
       bytes[total - 4 + i] = digest[8 * i +: 8];
-    model_bursts(slot, task_first[slot] + buffer_offset, dsl, bytes, next_beat_id);
+  endfunction
+
+  function automatic logic [11:0] new_handle();
+    logic [11:0] handle;
+    handle = {4'(next_pdu / 256), 8'(next_pdu % 256)};
+    next_pdu++;
+    return handle;
+  endfunction
+
+  // Positions offset to offset + length - 1 of a PDU at buffer offset buffer_offset of the task in slot
+  task automatic send_segment(int slot, int dsl, longint buffer_offset, logic [11:0] handle, logic [7:0] bytes [],
+                              int offset, int length, int gap = 0);
+    logic [7:0]  placed_bytes [];
+    int          placed;
+    int          beats;
+    logic [31:0] itt;
+    beat_t       b;
+    placed = (offset + length < dsl ? offset + length : dsl) - offset;
+    if (placed > 0) begin
+      placed_bytes = new[placed];
+      for (int i = 0; i < placed; i++)
+        placed_bytes[i] = bytes[offset + i];
+      model_bursts(slot, task_first[slot] + buffer_offset + offset, placed, placed_bytes, next_beat_id);
+    end
 
     itt = {14'd0, 8'(slot * 3 + 1), 10'(task_index[slot])};
     b.conn   = 8'(slot + 40);
-    b.pdu    = {4'(next_pdu / 256), 8'(next_pdu % 256)};
-    b.offset = '0;
-    b.length = 16'(total);
-    next_pdu++;
+    b.pdu    = handle;
+    b.offset = 25'(offset);
+    b.length = 16'(length);
     b.beat_id = -1;
     b.kind = 2'd0;
     b.data = '0;
@@ -356,19 +375,66 @@ module latency_tb;
     b.keep = 32'h0000_FFFF;
     b.gap  = 0;
     toe_queue.push_back(b);
-    beats = (total + 31) / 32;
+    beats = (length + 31) / 32;
     for (int m = 0; m < beats; m++) begin
       b.kind = 2'd2;
       b.data = '0;
       b.keep = '0;
       for (int lane = 0; lane < 32; lane++)
-        if (32 * m + lane < total) begin
-          b.data[lane*8 +: 8] = bytes[32 * m + lane];
+        if (32 * m + lane < length) begin
+          b.data[lane*8 +: 8] = bytes[offset + 32 * m + lane];
           b.keep[lane] = 1'b1;
         end
       b.last    = m == beats - 1;
       b.beat_id = next_beat_id++;
       toe_queue.push_back(b);
+    end
+  endtask
+
+  // One PDU of DSL bytes in one segment at buffer offset buffer_offset of the task in slot.
+  task automatic send_pdu(int slot, int dsl, longint buffer_offset, int gap = 0);
+    logic [7:0] bytes [];
+    make_pdu(dsl, bytes);
+    send_segment(slot, dsl, buffer_offset, new_handle(), bytes, 0, bytes.size(), gap);
+  endtask
+
+  // Two PDUs of every task at buffer offset 16 and 16 bytes into the next free page, cut into
+  // segments of 32 bytes. Eight PDUs are open at a time, a waiting PDU takes the place of one that
+  // ends, and each PDU's segments come in order.
+  task automatic send_open_pdus(int dsl);
+    logic [7:0]  bytes [2 * TASKS][];
+    longint      offsets [2 * TASKS];
+    logic [11:0] handles [2 * TASKS];
+    int          sent [2 * TASKS];
+    int          open [$];
+    int          waiting;
+    int          pick;
+    int          pdu;
+    int          length;
+    bit          first;
+    for (pdu = 0; pdu < 2 * TASKS; pdu++) begin
+      offsets[pdu] = pdu < TASKS ? 16 : 16 + (dsl + 16 + 4095) / 4096 * 4096;
+      make_pdu(dsl, bytes[pdu]);
+      handles[pdu] = new_handle();
+      sent[pdu] = 0;
+    end
+
+    for (waiting = 0; waiting < 8; waiting++)
+      open.push_back(waiting);
+    first = 1'b1;
+    while (open.size() > 0) begin
+      pick = int'($urandom % open.size());
+      pdu = open[pick];
+      length = bytes[pdu].size() - sent[pdu] < 32 ? bytes[pdu].size() - sent[pdu] : 32;
+      send_segment(pdu % TASKS, dsl, offsets[pdu], handles[pdu], bytes[pdu], sent[pdu], length, first ? 40 : 0);
+      first = 1'b0;
+      sent[pdu] += length;
+      if (sent[pdu] < bytes[pdu].size())
+        continue;
+      if (waiting < 2 * TASKS)
+        open[pick] = waiting++;
+      else
+        open.delete(pick);
     end
   endtask
 
@@ -446,6 +512,8 @@ module latency_tb;
             $display("  W %0d at edge %0d carries data beat %0d taken at edge %0d", w_count, edge_count + 1,
                      e.first_beat, accept_edge[e.first_beat]);
           case_beats++;
+          if (latency > 13)
+            case_late++;
           if (latency > case_worst)
             case_worst = latency;
         end
@@ -522,6 +590,7 @@ module latency_tb;
     wait_idle();
     case_worst = 0;
     case_beats = 0;
+    case_late = 0;
   endtask
 
   // A listed case is a known miss (specification, Known limitations). It is printed and counted
@@ -531,7 +600,7 @@ module latency_tb;
     if (requests_seen != seen_before)
       fail($sformatf("%s: %0d SGL requests in a hit case", name, requests_seen - seen_before));
     $display("%-52s worst %2d cycles over %5d W beats%s", name, case_worst, case_beats,
-             case_worst <= 13 ? "" : (listed ? "  ABOVE 13, LISTED MISS" : "  ABOVE 13"));
+             case_worst <= 13 ? "" : $sformatf("  ABOVE 13 in %0d%s", case_late, listed ? ", LISTED MISS" : ""));
     if (case_worst > 13 && listed)
       listed_cases++;
     else if (case_worst > 13)
@@ -753,6 +822,25 @@ module latency_tb;
         toe_queue[first + 12].gap = 10;
       end
       end_case("TOE pause inside a piece above its data lane", seen, 1'b1);
+
+      // One-data-beat segments of eight open PDUs. Every task is reloaded onto 4 KiB aligned host
+      // pages from buffer offset 0, so each data beat lands on host lanes 16 to 31 and 0 to 15. The
+      // 8,000-byte PDUs cross a page, and the segment across it is cut into two pieces of 16 bytes.
+      for (int t = 0; t < TASKS; t++) begin
+        task_first[t] = 0;
+        set_lanes(t, 0, 0);
+        load_task(t);
+        for (int k = 0; k < 4; k++)
+          send_pdu(t, 8, offset_before_page(t, k, -100));
+      end
+      wait_idle();
+      seen = requests_seen;
+      start_case();
+      send_open_pdus(8000);
+      end_case("32-byte segments of eight open PDUs across a page", seen);
+      start_case();
+      send_open_pdus(4000);
+      end_case("32-byte segments of eight open PDUs within a page", seen);
     end
 
     $display("latency cases above 13 cycles: %0d, and %0d listed", failed_cases, listed_cases);
