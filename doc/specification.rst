@@ -232,9 +232,11 @@ because the latency runs from the handshake.
 In a plain hit stream a data beat stays in the backlog for about 8 cycles and leaves on W 10 cycles
 after its handshake, so a beat that the TOE hands over below a backlog of 12 leaves within 13
 cycles. The count is in data beats, so it stands for cycles only while the data beats come close
-together. When the segment planner is slower than the TOE, as for back-to-back segments of one or
-two data beats, the BHS beats between them are not counted and bytes can wait longer (see Known
-limitations). The limit does not cover a segment that waits for piece space behind a resend
+together. Both planners keep pace with the TOE for segments of any length (see Placement), so a
+queue of planned segments does not build up behind the count. The added beats of a piece are known
+only once its element has hit, and for segments of two or three data beats that can be after their
+data beats have been taken, so a run of such segments cut at unaligned host pages can take a byte
+one cycle past 13 (see Known limitations). The limit does not cover a segment that waits for piece space behind a resend
 barrier, because that wait is for write responses, as it is for a burst that waits for a free ID
 (see Resend fence), nor a segment taken while an earlier segment waits for an SGL fill, because
 bursts leave in delivery order.
@@ -391,15 +393,16 @@ cycle to the bank that a lookup leaves free.
 - An update that lands on zero waits until the event register is free, then sends the task complete
   event and writes the entry with its valid bit clear. Later updates of the task find it invalid.
   No update starts while a task complete event waits for the event unit.
-- Credits are taken while fewer than 8 updates wait in the queue, and hold rises when 4 or more
-  wait. Verdicts have no ready. A verdict reaches the task unit 8 cycles after its segment's last
-  beat left the ingress, and the ingress passes at most 4 beats once hold has risen, so at most 4
-  verdicts arrive after hold and the queue peaks at 12 entries. Updates in flight have left the
+- Credits are taken while fewer than 8 updates wait in the queue, and hold rises when 8 or more
+  wait. A credit and a verdict can both join a queue of 7, so the queue holds at most 9 entries
+  when hold rises. Verdicts have no ready. A verdict reaches the task unit 8 cycles after its
+  segment's last beat left the ingress, and the ingress passes at most 4 beats once hold has risen,
+  so at most 4 verdicts arrive after hold and the queue peaks at 13 entries. Updates in flight have left the
   queue, so they do not add to this bound. An assertion in the RTL fires on an overflow.
 - A command waits until no update is in flight and then goes ahead of the queued updates. While a
   load waits to be taken, no update starts.
 
-A verdict waits behind at most 11 queued updates and 3 in flight, which takes under 50 cycles while
+A verdict waits behind at most 12 queued updates and 3 in flight, which takes under 50 cycles while
 the event stream takes events. A resent PDU follows the digest error event by a round trip to the
 initiator, so the count never passes zero while a bad verdict is still queued.
 
@@ -455,6 +458,16 @@ bytes. The element valid bits are checked by the lookups that follow.
   of the pages before it have been pushed, and a discard makes the sequencer drop the segment's
   remaining data beats. A miss stalls the segment at the missed piece, and the pieces before it go
   on.
+
+The planner overlaps consecutive segments. Once the segment in the engine has issued its last
+lookup, the next segment issues its lookups from the segment registers, and the engine accepts it
+in the cycle in which the last piece of the one before hits. A stage 1 flag marks the lookups of
+the waiting segment, so a piece that fails drops them too, and that segment starts its lookups
+again after the miss or the SGL error. A lookup that would reach the hit stage in the cycle in which
+the stash pushes the second piece of a two-page segment waits one cycle, because the piece queue
+takes one push per cycle. With segments queued, the planner takes a one-piece segment in 1.67 cycles
+and a two-piece segment in 3 (place unit testbench). The burst planner loads the next piece in the
+cycle in which it computes the last burst of the one before, so it takes one piece per cycle.
 
 The first-page offset must be below S. With that, k stays below 2^20 for every buffer shorter than
 4 GiB less one page.
@@ -613,9 +626,10 @@ bursts behind the barrier would wait all the same, because the burst planner is 
   handed off in the cycle the table is empty, and its AW is valid in the next one, t + 3 at the
   earliest.
 
-While ``held_barrier`` is set and the table is not empty, the burst planner takes no further piece.
-An AW already handed to the write master goes out. Lookups and fills of the segments behind the
-barrier go on until the piece queue holds four pieces, and their W descriptors are pushed, so their
+While ``held_barrier`` is set and the table is not empty, the burst planner hands off no burst and
+computes none, although it may already have loaded the next piece. An AW already handed to the write
+master goes out. Lookups and fills of the segments behind the barrier go on until the piece queue
+holds four pieces, and their W descriptors are pushed, so their
 W beats and those of the barrier burst can leave ahead of their AWs, as AXI4 allows. A segment
 beyond those four pieces waits for piece space, because its W descriptors are reserved together
 with its pieces, and its W beats wait with it in the delay line. Such a segment is outside the
@@ -1078,8 +1092,10 @@ Main sizes and margins
   brings two credits and its PDU's verdict. The two credits merge when the first is still queued,
   so the segment costs the bank two updates. Segments of 2 data beats, 4 TOE cycles, over tasks in
   four banks then fit the port (271.5 Gb/s in the task unit's rate testbench). Over tasks in one
-  bank they need 4 to 6 cycles of the port, so the queue reaches its hold level (268.2 Gb/s in the
-  same testbench, see Known limitations).
+  bank they need 4 to 6 cycles of the port. The hold level of 8 leaves room for the bursts of
+  updates that random segment lengths bring, and the bench's cut streams over two banks run at
+  271.47 Gb/s. With a hold level of 4 they read 268.9 (aligned host pages) and 264.9 Gb/s
+  (unaligned).
 - **Latency.** The first W handshake of a plain hit comes at edge 10, and a data beat stays in the W
   backlog for about 8 cycles, so the hold at a backlog of 12 lets a byte leave within 13 cycles
   (see Pipeline). A segment longer than a page looks its elements up as it goes, so it needs no more
@@ -1231,21 +1247,18 @@ Known limitations
 -----------------
 
 The cases below miss the requirements' throughput or hit latency. The bench's workload run
-measures the first three as listed misses, so the run passes, and its figures throughput_gbps and
-hit_latency_cycles include them. The latency bench measures the fourth as a listed case.
+measures the first two as listed misses, so the run passes, and its figures throughput_gbps and
+hit_latency_cycles include them. The latency bench measures the third as a listed case.
 
-- **Short segments cut at page boundaries.** Back-to-back segments of 2 to 6 data beats, each cut
-  at a page boundary of its task, reach about 266 to 268 Gb/s of TOE beats and leave bytes on W up
-  to about 22 cycles after their data beat, with host pages of any alignment. The segment planner
-  takes about 6 cycles for a segment of two pieces once segments queue in front of it, against 4 to
-  8 TOE cycles, and with tasks in one bank the count updates fall behind as well (see Main sizes
-  and margins, Count updates behind cuts). The W backlog counts data beats only, so it does not
-  hold the TOE early enough for a planner that falls behind on segments this short. Segments of
+- **Short segments cut at unaligned host pages.** Back-to-back segments of 2 to 6 data beats, each
+  cut at a page boundary of its task into pieces off the 32-byte line, run at 271.47 Gb/s, but a
+  few bytes leave on W 14 cycles after their data beat (9 of 65,855 bytes in the workload run and
+  10 of 12,177 in the pages run, seed 1). Such a piece needs one W beat more than its data beats,
+  so the W channel is busy in every cycle, and the added beats of the next pieces reach the W
+  backlog only once their elements have hit, after their data beats have been taken. A trial that
+  counted every segment not yet planned as two added beats held the TOE earlier but left more bytes
+  at 14 cycles (74 of 65,881) and cut the stream to 265.97 Gb/s, so it was not kept. Segments of
   this kind come only when many tasks each receive a short segment exactly across a page boundary.
-- **One-data-beat segments off the 32-byte line.** Back-to-back segments of one data beat whose
-  bytes straddle a 32-byte line in host memory need two W beats each. The planner takes a segment
-  every 3 cycles once segments queue, as many cycles as the TOE gives, so a delay never drains. The
-  bench reads 270.9 Gb/s and up to 19 cycles with 32-byte segments at buffer offset 16.
 - **Segments over unaligned host pages.** A 4 KiB page that does not start on a 32-byte line in
   host memory spans 129 lines, so it needs one W beat more than its 128 data beats, and a cut
   between two such pages can add two. The W channel moves one beat per cycle, so a segment of D
