@@ -373,3 +373,23 @@ clocks after it, unless the row says otherwise.
      - 0 router violations; sign-off drc passes
      - 13,024 um2 (sign-off cell area)
      - e1_repaired_rtl.rst
+   * - e2
+     - fe1beba, flow of main
+     - tree stage; stopped at global routing to take in the credit merge
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not read
+     - e3_credit_merge_rtl.rst
+   * - e3, e3_eco, e3_eco2
+     - c95ca69, flow of main
+     - whole command to sign-off, both ECO rounds
+     - +2.5 ps (sign-off, func SS)
+     - 0
+     - +5.1 ps (sign-off, FF)
+     - 0
+     - 0 router violations; sign-off drc passes
+     - 13,233 um2 (sign-off cell area)
+     - e3_credit_merge_rtl.rst
