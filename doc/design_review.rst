@@ -652,3 +652,66 @@ on the commit that adds this section.
      - none
      - None needed.
      - Review only.
+
+Planner rate review
+-------------------
+
+The segment planner's look-ahead, the burst planner's one piece per cycle and the task unit's hold
+level of 8 were checked after their RTL by counting, with a monitor bound into the whole-block
+testbench for one build (not kept in the repository), how often each hazard below occurs in the
+twelve runs at seed 1 and in the place unit testbench, and by planting faults in a copy of the RTL.
+Counts are from the RTL of the commit that adds this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case, or case examined
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - A segment queued behind the engine's segment has issued its first lookup when the engine's
+       last piece meets an invalid element. The lookup must be dropped and the segment started again.
+       No run reached this before.
+     - serious
+     - None needed in the RTL. With the restart removed, every run passes and only the new case
+       fails. Letting the dropped lookup reach the hit stage passes the new case as well, because
+       the restarted segment writes the same stash entry. Where the discard waits for a full event
+       or descriptor queue, that stray result would confirm the tentative piece before it, and no
+       run makes the discard wait here.
+     - Errors run, "SGL error with the next segment's lookup issued ahead".
+   * - P2
+     - The same with a miss of the engine's piece.
+     - serious
+     - None needed. Counted 598 times in the workload run, 70 in the pages run, and 9 in the place
+       unit testbench, all passing.
+     - Workload and pages runs, place unit testbench.
+   * - P3
+     - A lookup that would reach the hit stage as the stash pushes the second piece of a two-page
+       segment, since the piece queue takes one push per cycle.
+     - moderate
+     - The lookup waits one cycle unless it is a tentative first piece. Counted 29 times in the
+       place unit testbench and once in the spacing run.
+     - Place unit testbench, spacing run.
+   * - P4
+     - The burst planner loads the next piece while the barrier burst waits for an empty table.
+     - moderate
+     - It computes no burst of that piece until the barrier burst is handed off, so no burst passes
+       the barrier. Counted 10 times in the place unit testbench and 1 to 3 times in the errors and
+       random runs.
+     - Place unit testbench fence cases, errors run.
+   * - P5
+     - The task unit's update queue at a hold level of 8: at most 9 entries when hold rises and 13
+       at the peak, within 16.
+     - serious
+     - The RTL assertion on an overflow stays. The largest queue seen was 8, in the axi run.
+     - RTL assertion in every run, task unit testbench hold case.
+   * - P6
+     - Short segments cut at unaligned host pages keep the W channel busy in every cycle, and the
+       added beats of pieces not yet looked up are outside the W backlog.
+     - moderate
+     - None kept. Counting each segment not yet planned as two added beats left more bytes at 14
+       cycles and cost throughput. The case is a known limitation.
+     - Workload run and pages run, listed.
