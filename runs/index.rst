@@ -393,3 +393,13 @@ clocks after it, unless the row says otherwise.
      - 0 router violations; sign-off drc passes
      - 13,233 um2 (sign-off cell area)
      - e3_credit_merge_rtl.rst
+   * - f1, f1_eco, f1_eco2
+     - adbcae1 (RTL of every later commit), flow of main
+     - whole command to sign-off, both ECO rounds, and a recorded sign-off from 9db403a
+     - +16.6 ps (sign-off, func SS)
+     - 0
+     - +5.3 ps (sign-off, FF)
+     - 0
+     - 0 router violations; sign-off drc passes
+     - 13,313 um2 (sign-off cell area)
+     - f1_planner_rate_rtl.rst
