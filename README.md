@@ -62,9 +62,9 @@ issued its lookup (design review, Planner rate review).
 
 Checks on main: all twelve bench runs and the unit benches pass, and so do the recorded sign-off's
 bench, coverage and mutants checks on commit 9db403a (lines 99.23%, branches 98.12%, mutants 28 of
-30 and 19 of 20); the latency bench passes with
-seed 1 on commit 9db403a. CI (`.ci/run` with `env -i`, an empty HOME and `NUM_CORES=3`) passed on
-commit 75e0ea3 in 25 minutes. The patches runs/v3_credit_merge.patch and runs/v4_debt_level.patch
+30 and 19 of 20), and the latency bench passes with seed 1 on commit 9db403a. CI (`.ci/run` with `env -i`, an empty HOME and `NUM_CORES=3`) passed on
+commit beb8ab6 in 19 minutes, and on 75e0ea3 in 25; the commit after beb8ab6 changes only this
+README. The patches runs/v3_credit_merge.patch and runs/v4_debt_level.patch
 are trials that the RTL on main does not need; both apply with `git apply` at commit cda57ae.
 
 The figures in the table below come from run f1_eco2 and the bench on main unless a row names
