@@ -709,9 +709,18 @@ Counts are from the RTL of the commit that adds this section.
      - The RTL assertion on an overflow stays. The largest queue seen was 8, in the axi run.
      - RTL assertion in every run, task unit testbench hold case.
    * - P6
-     - Short segments cut at unaligned host pages keep the W channel busy in every cycle, and the
-       added beats of pieces not yet looked up are outside the W backlog.
+     - Short segments cut at unaligned host pages. A data beat at a cut can have bytes in four W
+       beats (a short first piece across a 32-byte line, then a second piece whose host lane lies
+       above its data lane), which leave at edges 10 to 13 with nothing queued ahead. A W beat still
+       queued ahead, from a segment that needs more W beats than its TOE beats or from a cycle in
+       which the sequencer waited for a descriptor, takes them to 14. The pieces of a short segment,
+       and of the short segments ahead of it, are known only after its data beats are taken.
      - moderate
-     - None kept. Counting each segment not yet planned as two added beats left more bytes at 14
-       cycles and cost throughput. The case is a known limitation.
-     - Workload run and pages run, listed.
+     - None in this RTL. Counting each segment not yet planned as two added beats, or holding the
+       TOE ahead of each segment's data beats at a backlog 1 to 3 below the limit, left bytes at 14
+       cycles and cost throughput. A probe in which the sequencer issues from a descriptor in the
+       cycle it is pushed left no byte above 13, but that path needs about 1.5 ns at SS on run
+       f1_eco2's cells (runs/v5_cut_latency.rst). The mend is a cycle out of the hit path ahead of
+       the sequencer. Until then the case is a known limitation.
+     - Latency bench, listed case "the same cut behind a segment one W beat over" (14 cycles);
+       workload and pages runs, listed.

@@ -234,9 +234,9 @@ after its handshake, so a beat that the TOE hands over below a backlog of 12 lea
 cycles. The count is in data beats, so it stands for cycles only while the data beats come close
 together. Both planners keep pace with the TOE for segments of any length (see Placement), so a
 queue of planned segments does not build up behind the count. The added beats of a piece are known
-only once its element has hit, and for segments of two or three data beats that can be after their
-data beats have been taken, so a run of such segments cut at unaligned host pages can take a byte
-one cycle past 13 (see Known limitations). The limit does not cover a segment that waits for piece space behind a resend
+only once its element has hit, at edge 5, which for a short segment comes after its data beats have
+been taken, so a run of short segments cut at unaligned host pages can take a byte one cycle past
+13 (see Known limitations). The limit does not cover a segment that waits for piece space behind a resend
 barrier, because that wait is for write responses, as it is for a burst that waits for a free ID
 (see Resend fence), nor a segment taken while an earlier segment waits for an SGL fill, because
 bursts leave in delivery order.
@@ -1248,17 +1248,25 @@ Known limitations
 
 The cases below miss the requirements' throughput or hit latency. The bench's workload run
 measures the first two as listed misses, so the run passes, and its figures throughput_gbps and
-hit_latency_cycles include them. The latency bench measures the third as a listed case.
+hit_latency_cycles include them. The latency bench measures the first and the third as listed
+cases.
 
-- **Short segments cut at unaligned host pages.** Back-to-back segments of 2 to 6 data beats, each
-  cut at a page boundary of its task into pieces off the 32-byte line, run at 271.47 Gb/s, but a
-  few bytes leave on W 14 cycles after their data beat (9 of 65,855 bytes in the workload run and
-  10 of 12,177 in the pages run, seed 1). Such a piece needs one W beat more than its data beats,
-  so the W channel is busy in every cycle, and the added beats of the next pieces reach the W
-  backlog only once their elements have hit, after their data beats have been taken. A trial that
-  counted every segment not yet planned as two added beats held the TOE earlier but left more bytes
-  at 14 cycles (74 of 65,881) and cut the stream to 265.97 Gb/s, so it was not kept. Segments of
-  this kind come only when many tasks each receive a short segment exactly across a page boundary.
+- **Short segments cut at unaligned host pages.** A data beat at a cut can have bytes in four W
+  beats: two from a short first piece that crosses a 32-byte line in host memory, and the first two
+  of the second piece when its host lane lies above its data lane. With nothing queued ahead they
+  leave 10 to 13 cycles after the data beat, the limit itself. One W beat still queued ahead of them
+  takes them to 14. It comes from a segment ahead that needs more W beats than its TOE beats (two
+  data beats over five W beats), or from a cycle in which the sequencer waited for a descriptor.
+  The block learns a segment's pieces at edge 5 (see Pipeline), after the data beats of a short
+  segment have been taken, and it learns the pieces of the short segments ahead of it no sooner, so
+  it cannot hold the TOE ahead of exactly these segments. Back-to-back segments of 2 to 6 data beats
+  cut at unaligned host pages run at 271.47 Gb/s and leave 9 of 65,855 bytes (workload run) and 10
+  of 12,177 (pages run) at 14 cycles, seed 1, and the latency bench's case "the same cut behind a
+  segment one W beat over" reads 14. In a probe that took one cycle out of the hit path ahead of
+  the sequencer, no byte passed 13 cycles in the workload and pages runs at seeds 1 to 3, but the
+  probe's path does not fit the clock. A lower backlog limit ahead of each segment's data beats
+  left bytes at 14 and cost throughput. Segments of this kind come only when many tasks each receive a short segment
+  exactly across a page boundary.
 - **Segments over unaligned host pages.** A 4 KiB page that does not start on a 32-byte line in
   host memory spans 129 lines, so it needs one W beat more than its 128 data beats, and a cut
   between two such pages can add two. The W channel moves one beat per cycle, so a segment of D

@@ -40,9 +40,15 @@ Open on main:
   stream of the workload run reads at least 271.33 Gb/s.
 - Hit latency (hit_latency_cycles 14 against 13). Back-to-back short segments cut at unaligned host
   pages leave 9 of 65,855 bytes (workload run) and 10 of 12,177 bytes (pages run) on W 14 cycles
-  after their data beat, at 271.47 Gb/s: the added W beats of pieces not yet looked up are outside
-  the W backlog. The latency bench reads 17 cycles behind a TOE pause of 10 cycles inside a piece
-  above its data lane, a listed case. Every other stream and case is at most 13.
+  after their data beat, at 271.47 Gb/s. A data beat at such a cut can have bytes in four W beats,
+  which leave 10 to 13 cycles after it with nothing queued ahead, and one W beat still queued ahead
+  takes them to 14; the block learns a short segment's pieces only after its data beats are taken.
+  The latency bench's listed case "the same cut behind a segment one W beat over" reads 14. A probe
+  that takes one cycle out of the hit path ahead of the sequencer leaves no byte above 13, but its
+  path does not fit the clock, and a lower backlog limit ahead of each segment costs throughput
+  without removing them (runs/v5_cut_latency.rst). The latency bench also reads 17 cycles behind a
+  TOE pause of 10 cycles inside a piece above its data lane, a listed case. Every other stream and
+  case is at most 13.
 - Clock trunk layers: 150 shapes below M5 away from any pin on run f1_eco2 (release 1.0: 28,710),
   the manufacturability report's only miss.
 - Mutants 14, 24 and 108 survive; runs/v1_surviving_mutants.rst says why no bench run can tell
@@ -66,6 +72,9 @@ bench, coverage and mutants checks on commit 9db403a (lines 99.23%, branches 98.
 commit beb8ab6 in 19 minutes, and on 75e0ea3 in 25; the commit after beb8ab6 changes only this
 README. The patches runs/v3_credit_merge.patch and runs/v4_debt_level.patch
 are trials that the RTL on main does not need; both apply with `git apply` at commit cda57ae.
+runs/v5_boundary_hold.patch and runs/v5_descriptor_bypass.patch are the trial and the probe of
+runs/v5_cut_latency.rst, not mends; both apply with `git apply` at commit d9c3ceb and at every
+later commit with the same RTL.
 
 The figures in the table below come from run f1_eco2 and the bench on main unless a row names
 another run. Release 1.0's own figures are in its record (runs/c13_release.rst) and at its commit.
