@@ -1,23 +1,20 @@
-// Basic header segment field extraction for the task lookup and the segment descriptor.
+// Basic header segment field extraction for the segment descriptor and the digest.
 module header_unit (
   input  logic         clk,
   input  logic         reset,
   input  logic         beat_valid,
-  input  logic         beat_head,
   input  logic [255:0] beat_data,
   input  logic [1:0]   beat_kind,
   input  logic [7:0]   beat_conn,
   input  logic [11:0]  beat_pdu,
   input  logic [24:0]  beat_offset,
   input  logic [15:0]  beat_length,
-  output logic         lookup_valid,
-  output logic [31:0]  lookup_itt,
-  output logic [7:0]   lookup_conn,
+  output logic         place_valid,        // BHS beat 1 on the beat bus, for the segment planner
+  output logic [31:0]  place_buffer_offset,
   output logic         hdr_valid,
   output logic [5:0]   hdr_opcode,
   output logic [23:0]  hdr_dsl,
   output logic [31:0]  hdr_itt,
-  output logic [31:0]  hdr_buffer_offset,
   output logic [7:0]   hdr_conn,
   output logic [11:0]  hdr_pdu,
   output logic [24:0]  hdr_offset,
@@ -55,17 +52,6 @@ module header_unit (
     end
   end
 
-  // BEAT 1 FIELDS
-  logic [31:0] buffer_offset_q;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      buffer_offset_q <= 32'd0;
-    end else if (header1) begin
-      buffer_offset_q <= {lane[8], lane[9], lane[10], lane[11]};
-    end
-  end
-
   // STROBES
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -76,17 +62,16 @@ module header_unit (
   end
 
   // OUTPUTS
-  // The task lookup is issued in the cycle in which beat 0 is on the beat bus, straight from the
-  // ingress output register and its own copy of the beat 0 strobe, one cycle ahead of the header
-  // registers. The segment sideband is held by the ingress from beat 0 until the next segment's
-  // beat 0, which comes at least three cycles later, so it is passed on without another register.
-  assign lookup_valid      = beat_head;
-  assign lookup_itt        = {lane[16], lane[17], lane[18], lane[19]};
-  assign lookup_conn       = beat_conn;
+  // The segment planner takes the header in the cycle in which beat 1 is on the beat bus, with the
+  // buffer offset straight from the bus, one cycle ahead of the header registers that the CRC unit
+  // reads. The beat 0 fields are registered by then. The segment sideband is held by the ingress
+  // from beat 0 until the next segment's beat 0, which comes at least three cycles later, so it is
+  // passed on without another register.
+  assign place_valid         = header1;
+  assign place_buffer_offset = {lane[8], lane[9], lane[10], lane[11]};
   assign hdr_opcode        = opcode_q;
   assign hdr_dsl           = dsl_q;
   assign hdr_itt           = itt_q;
-  assign hdr_buffer_offset = buffer_offset_q;
   assign hdr_conn          = beat_conn;
   assign hdr_pdu           = beat_pdu;
   assign hdr_offset        = beat_offset;

@@ -15,8 +15,10 @@ module ingress (
   input  logic         hold,
   input  logic [1:0]   beats_done,     // data beats that the W side has finished
   input  logic [2:0]   added_owed,     // added W beats that the next pieces will issue
+  output logic         lookup_valid,   // BHS beat 0 enters the output register at the next edge
+  output logic [31:0]  lookup_itt,     // its bytes 16 to 19
+  output logic [7:0]   lookup_conn,    // its toe_tuser_conn
   output logic         beat_valid,
-  output logic         beat_head,      // beat_valid for BHS beat 0, from its own register
   output logic [255:0] beat_data,
   output logic [31:0]  beat_keep,
   output logic         beat_last,
@@ -157,7 +159,7 @@ module ingress (
   // have not all been issued, and the added W beats of the pieces about to start. A beat taken now
   // leaves on W about this many cycles later, plus the fixed pipeline, so the stream is held at the
   // backlog that gives 13 cycles.
-  localparam logic [5:0] BacklogLimit = 6'd12;
+  localparam logic [5:0] BacklogLimit = 6'd11;
 
   logic [4:0] data_owed;
   logic [4:0] data_owed_next;
@@ -217,12 +219,10 @@ module ingress (
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_valid <= 1'b0;
-      beat_head  <= 1'b0;
       beat_kind  <= KindHeader0;
       next_kind  <= KindHeader0;
     end else begin
       beat_valid <= output_load;
-      beat_head  <= output_load & (next_kind == KindHeader0);
       if (output_load) begin
         beat_kind <= next_kind;
         if (next_last) begin
@@ -235,6 +235,14 @@ module ingress (
       end
     end
   end
+
+  // TASK LOOKUP
+  // The task lookup is issued as BHS beat 0 enters the output register, one cycle before it is on
+  // the beat bus, so that the task entry meets the header in the segment planner (specification,
+  // Pipeline). The ITT is big-endian in bytes 16 to 19.
+  assign lookup_valid = output_load & (next_kind == KindHeader0);
+  assign lookup_itt   = {next_data[135:128], next_data[143:136], next_data[151:144], next_data[159:152]};
+  assign lookup_conn  = next_user[60:53];
 
   // SEGMENT SIDEBAND
   // tuser is taken from beat 0 and held until the next segment's beat 0.

@@ -106,8 +106,10 @@ module kudus_ddp #(
   assign ingress_hold = place_hold | task_hold | event_hold | ~core_ready;
 
   // INGRESS
+  logic         lookup_valid;
+  logic [31:0]  lookup_itt;
+  logic [7:0]   lookup_conn;
   logic         beat_valid;
-  logic         beat_head;
   logic [255:0] beat_data;
   logic [31:0]  beat_keep;
   logic         beat_last;
@@ -136,8 +138,10 @@ module kudus_ddp #(
     .hold             (ingress_hold),
     .beats_done       (beats_done),
     .added_owed       (added_owed),
+    .lookup_valid     (lookup_valid),
+    .lookup_itt       (lookup_itt),
+    .lookup_conn      (lookup_conn),
     .beat_valid       (beat_valid),
-    .beat_head        (beat_head),
     .beat_data        (beat_data),
     .beat_keep        (beat_keep),
     .beat_last        (beat_last),
@@ -149,14 +153,12 @@ module kudus_ddp #(
   );
 
   // HEADER
-  logic         lookup_valid;
-  logic [31:0]  lookup_itt;
-  logic [7:0]   lookup_conn;
+  logic         place_valid;
+  logic [31:0]  place_buffer_offset;
   logic         hdr_valid;
   logic [5:0]   hdr_opcode;
   logic [23:0]  hdr_dsl;
   logic [31:0]  hdr_itt;
-  logic [31:0]  hdr_buffer_offset;
   logic [7:0]   hdr_conn;
   logic [11:0]  hdr_pdu;
   logic [24:0]  hdr_offset;
@@ -166,21 +168,18 @@ module kudus_ddp #(
     .clk               (core_clk),
     .reset             (core_reset),
     .beat_valid        (beat_valid),
-    .beat_head         (beat_head),
     .beat_data         (beat_data),
     .beat_kind         (beat_kind),
     .beat_conn         (beat_conn),
     .beat_pdu          (beat_pdu),
     .beat_offset       (beat_offset),
     .beat_length       (beat_length),
-    .lookup_valid      (lookup_valid),
-    .lookup_itt        (lookup_itt),
-    .lookup_conn       (lookup_conn),
+    .place_valid         (place_valid),
+    .place_buffer_offset (place_buffer_offset),
     .hdr_valid         (hdr_valid),
     .hdr_opcode        (hdr_opcode),
     .hdr_dsl           (hdr_dsl),
     .hdr_itt           (hdr_itt),
-    .hdr_buffer_offset (hdr_buffer_offset),
     .hdr_conn          (hdr_conn),
     .hdr_pdu           (hdr_pdu),
     .hdr_offset        (hdr_offset),
@@ -347,11 +346,11 @@ module kudus_ddp #(
     .beat_keep          (beat_keep),
     .beat_last          (beat_last),
     .beat_kind          (beat_kind),
-    .hdr_valid          (hdr_valid),
+    .hdr_valid          (place_valid),
     .hdr_opcode         (hdr_opcode),
     .hdr_dsl            (hdr_dsl),
     .hdr_itt            (hdr_itt),
-    .hdr_buffer_offset  (hdr_buffer_offset),
+    .hdr_buffer_offset  (place_buffer_offset),
     .hdr_conn           (hdr_conn),
     .hdr_pdu            (hdr_pdu),
     .hdr_offset         (hdr_offset),

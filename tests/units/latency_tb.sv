@@ -815,12 +815,12 @@ module latency_tb;
       // The same cut right behind a 60-byte segment cut 8 bytes before a page end, whose pieces (8
       // bytes at host lane 25, 52 at lane 31) need five W beats for its two data beats. One W beat
       // of it is still queued when the cut's first beat is due. Data beat 0 of the cut has bytes in
-      // four W beats, which leave 10 to 13 cycles after it with nothing queued ahead, and 11 to 14
-      // here (specification, Known limitations).
+      // four W beats, which leave at edges 9 to 12 with nothing queued ahead, and one cycle later
+      // here.
       start_case();
       send_pdu(3, 60, offset_before_page(3, 28, 8), 40);
       send_pdu(1, 1444, offset_before_page(1, 28, 2), 0);
-      end_case("the same cut behind a segment one W beat over", seen, 1'b1);
+      end_case("the same cut behind a segment one W beat over", seen);
 
       // A TOE pause of 10 cycles before data beat 10 of a piece whose host lane (16) lies above its
       // data lane (0): the W beat with the last bytes of data beat 9 waits for data beat 10.
