@@ -711,16 +711,81 @@ Counts are from the RTL of the commit that adds this section.
    * - P6
      - Short segments cut at unaligned host pages. A data beat at a cut can have bytes in four W
        beats (a short first piece across a 32-byte line, then a second piece whose host lane lies
-       above its data lane), which leave at edges 10 to 13 with nothing queued ahead. A W beat still
-       queued ahead, from a segment that needs more W beats than its TOE beats or from a cycle in
-       which the sequencer waited for a descriptor, takes them to 14. The pieces of a short segment,
-       and of the short segments ahead of it, are known only after its data beats are taken.
+       above its data lane). With the first W handshake of a hit at edge 10 these left at edges 10
+       to 13, so one W beat still queued ahead, from a segment that needs more W beats than its TOE
+       beats or from a cycle in which the sequencer waited for a descriptor, took them to 14. The
+       pieces of a short segment, and of the short segments ahead of it, are known only after its
+       data beats are taken.
+     - serious
+     - The task lookup and the planner's header are taken one cycle earlier (see Early lookup
+       review), so the first W handshake comes at edge 9, and the backlog limit is 11. Holding the
+       TOE ahead of each segment's data beats at a lower backlog, or counting each segment not yet
+       planned as two added beats, had left bytes at 14 cycles and cost throughput
+       (runs/v5_cut_latency.rst).
+     - Latency bench case "the same cut behind a segment one W beat over" (14 cycles before, 13
+       now); workload and pages runs, no longer listed (14 before, 13 and 12 now).
+
+Early lookup review
+-------------------
+
+The task lookup moved from the beat bus to the beat that enters the ingress output register, and
+the segment planner takes beat 1's buffer offset from the beat bus, one cycle ahead of the header
+registers. Each case below was worked through on the RTL of commit b99600d and counted or run where
+a run could reach it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case, or case examined
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - Two lookups closer than three cycles would overwrite the task unit's capture register.
      - moderate
-     - None in this RTL. Counting each segment not yet planned as two added beats, or holding the
-       TOE ahead of each segment's data beats at a backlog 1 to 3 below the limit, left bytes at 14
-       cycles and cost throughput. A probe in which the sequencer issues from a descriptor in the
-       cycle it is pushed left no byte above 13, but that path needs about 1.5 ns at SS on run
-       f1_eco2's cells (runs/v5_cut_latency.rst). The mend is a cycle out of the hit path ahead of
-       the sequencer. Until then the case is a known limitation.
-     - Latency bench, listed case "the same cut behind a segment one W beat over" (14 cycles);
-       workload and pages runs, listed.
+     - None needed for legal input: BHS beats 0 enter the output register at most one beat a cycle
+       and at least three beats apart, since a segment has at least three beats. An RTL assertion
+       of the spacing fired in the reset_handshake run, whose random phase before the first
+       transfer drives toe_tlast at random and so makes segments of one or two beats, outside the
+       interface. The assertion was not kept, and the spacing rests on the interface's segment
+       minimum, as it did before the change.
+     - Every bench run with legal segments; reasoning for the rest.
+   * - E2
+     - The header fields that the planner takes with beat 1 on the bus: opcode, DSL and ITT come from
+       the header unit's beat 0 registers, loaded one edge earlier, and the sideband is held from
+       beat 0, so all belong to the same segment.
+     - serious
+     - None needed. A stale field would misplace a segment, which the bench's reference model
+       checks for every byte.
+     - All twelve bench runs.
+   * - E3
+     - The resend fence: a header is queued one cycle earlier, so a bad verdict in the cycle that
+       used to come before the push now gives its barrier to the next header.
+     - serious
+     - None needed. Every segment of the bad PDU is queued at cycle 1 after its beat 0, before its
+       verdict (cycle 9 at the earliest), so it stays ahead of the barrier, and a resent segment
+       follows the digest error event.
+     - Errors run (digest errors, then their PDUs resent).
+   * - E4
+     - A task load racing a lookup of the same entry: the lookup now reads the bank one cycle
+       earlier against the TOE stream.
+     - minor
+     - The interface gives the rule by the bank read, which is unchanged: a lookup before the load's
+       first write sees the old entry, and one after its last write the new one.
+     - sgl and csr runs.
+   * - E5
+     - The backlog limit of 11 against throughput: the limit holds the TOE one beat earlier.
+     - moderate
+     - All streams of the workload run read at least 271 Gb/s at seeds 1 to 6, except the listed
+       long segments over unaligned host pages, which stay within 0.3% of their W bound. The
+       1,448-byte workload reads 271.27 to 271.36 Gb/s at seed 1.
+     - Workload run.
+   * - E6
+     - Two paths get longer: the ingress's next beat through the task unit's bank select to the
+       bank address registers, and the beat bus through the planner's header adders. On run f1_eco2
+       at SS their old forms had +256 ps and +87 ps.
+     - serious
+     - Judged on the layout run of the change (run g1).
+     - Run g1's placement, global routing and sign-off timing.

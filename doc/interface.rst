@@ -817,7 +817,7 @@ Where requests meet
        or after its AW, as AXI4 allows, although the AW usually leads. The AW of the first piece of a
        segment that is cut in two waits until the second piece has hit, and its W beat waits as well.
    * - Task load, and a lookup of the same entry
-     - A segment looks its entry up the cycle after its BHS beat 0 leaves the ingress, which can be
+     - A segment looks its entry up as its BHS beat 0 enters the ingress output register, which can be
        long after that beat was taken while toe_tready is low. A lookup that reads the bank before
        the load's first write sees the old entry. The load first writes the new entry with valid
        clear, so lookups from then until its last write (after the flush) are tag misses. Lookups

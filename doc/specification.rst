@@ -126,11 +126,12 @@ Units
      -
    * - ``ingress``
      - TOE skid buffer with registered tready. Classifies beats as BHS beat 0, BHS beat 1 or data.
-       Stops the stream on hold.
+       Issues the task lookup (ITT and connection) as BHS beat 0 enters its output register. Stops
+       the stream on hold.
      -
    * - ``header_unit``
-     - Issues the task lookup from BHS beat 0 (ITT and connection) and passes the header fields
-       (opcode, DSL, ITT, buffer offset) with the sideband after beat 1.
+     - Passes the header fields (opcode, DSL, ITT) with the sideband after beat 1, and beat 1's
+       buffer offset to the segment planner while beat 1 is on the beat bus.
      -
    * - ``task_unit``
      - Task table lookup with a fixed latency of 4 cycles, hit check, count updates from write
@@ -179,8 +180,10 @@ segment (edge 0). BHS beat 0 is taken at edge -2 and beat 1 at edge -1. A row of
 gives the edge after which its step happens, so the step takes the interval from that edge to the
 next one, and a register loaded by the step is loaded at the next edge. A beat is on the internal
 beat bus in the interval after the edge that follows its handover, so BHS beat 0 is on the bus after
-edge -1. The task lookup is issued in that same interval, from the ingress output register, and its
-entry arrives 4 cycles later. The place unit then runs as follows.
+edge -1. The task lookup is issued one interval earlier, after edge -2, as BHS beat 0 enters the
+ingress output register, and its entry arrives 4 cycles later, after edge 2. The segment planner
+takes beat 1's buffer offset straight from the beat bus after edge 0 and queues the header after
+edge 1, so header and entry meet after edge 2. The place unit then runs as follows.
 
 .. list-table::
    :header-rows: 1
@@ -188,38 +191,41 @@ entry arrives 4 cycles later. The place unit then runs as follows.
 
    * - edge
      - place unit
-   * - 3
+   * - 2
      - Entry arrives, and header and entry are paired. Page space sum, element index and set are
        computed. The tag and data macros are read for the first piece at once when the engine is
        idle and the entry comes straight from the task unit.
-   * - 4
+   * - 3
      - Macro outputs registered, piece geometry computed. A segment no longer than a page also
        reads element k + 1 now, and the result is dropped if the segment ends in its first page.
-   * - 5
+   * - 4
      - Tag compare and host address. The first piece's W descriptor is pushed, marked tentative if
        a second piece follows.
-   * - 6
+   * - 5
      - The second piece is compared. Its descriptor confirms the first one, or a discard cancels it.
        The sequencer issues the first beat.
-   * - 7
+   * - 6
      - Control register. A tentative beat waits until it is confirmed (a miss of the second piece
        holds it until the fill), and a cancelled one is dropped. Merge and 16-byte rotation step.
-   * - 8
+   * - 7
      - 1-byte rotation step into the W register.
-   * - 9
-     - dma_wvalid is high, and the W handshake is taken at edge 10.
+   * - 8
+     - dma_wvalid is high, and the W handshake is taken at edge 9.
 
 The AW of the first piece of a split segment is queued only once the second piece has hit. The
 latency of a byte counts from the TOE handshake of the beat that brought it to the W handshake of
-the beat that carries it. On an isolated plain hit the first W handshake comes at edge 10, and a
+the beat that carries it. On an isolated plain hit the first W handshake comes at edge 9, and a
 piece whose host lane lies above its data lane puts bytes of two data beats into each W beat, so its
-bytes leave 10 or 11 cycles after their data beat.
+bytes leave 9 or 10 cycles after their data beat. At a cut, a data beat can have bytes in four W
+beats: two from a short first piece that crosses a 32-byte line in host memory, and the first two of
+the second piece when its host lane lies above its data lane. Alone they leave at edges 9 to 12, so
+one W beat still queued ahead of them leaves room within 13 cycles.
 
 Every piece whose host lanes do not continue those of the piece before it adds up to two W beats
 that carry no new data beat, and a piece whose host lane lies above its data offset takes its first
 data beat one W beat late. A W beat then leaves later than its data beat by the count of such beats
 ahead of it. Without a hold this count would grow with every cut, so the ingress holds the TOE
-(toe_tready low) while the W backlog is 12 or more. A beat held back in this way is not late,
+(toe_tready low) while the W backlog is 11 or more. A beat held back in this way is not late,
 because the latency runs from the handshake.
 
 - **Data beats.** The ingress counts every data beat that it takes, and the sequencer reports every
@@ -229,14 +235,14 @@ because the latency runs from the handshake.
   will issue, until its first beat issues, and those of the piece after it once the head has at
   most 12 W beats left. The lead covers the beats that the hold can no longer stop.
 
-In a plain hit stream a data beat stays in the backlog for about 8 cycles and leaves on W 10 cycles
-after its handshake, so a beat that the TOE hands over below a backlog of 12 leaves within 13
+In a plain hit stream a data beat stays in the backlog for about 7 cycles and leaves on W 9 cycles
+after its handshake, so a beat that the TOE hands over below a backlog of 11 leaves within 13
 cycles. The count is in data beats, so it stands for cycles only while the data beats come close
 together. Both planners keep pace with the TOE for segments of any length (see Placement), so a
 queue of planned segments does not build up behind the count. The added beats of a piece are known
-only once its element has hit, at edge 5, which for a short segment comes after its data beats have
-been taken, so a run of short segments cut at unaligned host pages can take a byte one cycle past
-13 (see Known limitations). The limit does not cover a segment that waits for piece space behind a resend
+only once its element has hit, at edge 4, which for a short segment comes after its data beats have
+been taken. The cycle of margin at a cut (above) covers the W beat that such a segment ahead can
+leave queued. The limit does not cover a segment that waits for piece space behind a resend
 barrier, because that wait is for write responses, as it is for a burst that waits for a free ID
 (see Resend fence), nor a segment taken while an earlier segment waits for an SGL fill, because
 bursts leave in delivery order.
@@ -610,7 +616,7 @@ bursts behind the barrier would wait all the same, because the burst planner is 
 - A verdict with digest_good low sets ``fence_armed`` at the end of its cycle V, whatever its ITT.
 - The first header pushed into the header queue from cycle V + 1 on takes the barrier and clears
   ``fence_armed``. A verdict in the cycle of a push sets it again, and the next header takes a
-  barrier of its own. A segment's header is pushed at cycle 2 and its earliest verdict comes at
+  barrier of its own. A segment's header is pushed at cycle 1 and its earliest verdict comes at
   cycle 9 (M = 4), so every segment of the bad PDU is ahead of the barrier. A resent segment
   follows the digest error event and is always behind it.
 - When the engine accepts the segment, its barrier sets ``barrier_pending``. The next piece pushed
@@ -1096,8 +1102,8 @@ Main sizes and margins
   updates that random segment lengths bring, and the bench's cut streams over two banks run at
   271.47 Gb/s. With a hold level of 4 they read 268.9 (aligned host pages) and 264.9 Gb/s
   (unaligned).
-- **Latency.** The first W handshake of a plain hit comes at edge 10, and a data beat stays in the W
-  backlog for about 8 cycles, so the hold at a backlog of 12 lets a byte leave within 13 cycles
+- **Latency.** The first W handshake of a plain hit comes at edge 9, and a data beat stays in the W
+  backlog for about 7 cycles, so the hold at a backlog of 11 lets a byte leave within 13 cycles
   (see Pipeline). A segment longer than a page looks its elements up as it goes, so it needs no more
   time before its first W beat than a one-page segment. The bench's long streams, 4,128 to 65,535
   bytes on 4 KiB aligned pages, run at one beat per cycle within 13 cycles.
@@ -1247,26 +1253,9 @@ Known limitations
 -----------------
 
 The cases below miss the requirements' throughput or hit latency. The bench's workload run
-measures the first two as listed misses, so the run passes, and its figures throughput_gbps and
-hit_latency_cycles include them. The latency bench measures the first and the third as listed
-cases.
+measures the first as a listed miss, so the run passes, and its figure throughput_gbps includes it.
+The latency bench measures the second as a listed case.
 
-- **Short segments cut at unaligned host pages.** A data beat at a cut can have bytes in four W
-  beats: two from a short first piece that crosses a 32-byte line in host memory, and the first two
-  of the second piece when its host lane lies above its data lane. With nothing queued ahead they
-  leave 10 to 13 cycles after the data beat, the limit itself. One W beat still queued ahead of them
-  takes them to 14. It comes from a segment ahead that needs more W beats than its TOE beats (two
-  data beats over five W beats), or from a cycle in which the sequencer waited for a descriptor.
-  The block learns a segment's pieces at edge 5 (see Pipeline), after the data beats of a short
-  segment have been taken, and it learns the pieces of the short segments ahead of it no sooner, so
-  it cannot hold the TOE ahead of exactly these segments. Back-to-back segments of 2 to 6 data beats
-  cut at unaligned host pages run at 271.47 Gb/s and leave 9 of 65,855 bytes (workload run) and 10
-  of 12,177 (pages run) at 14 cycles, seed 1, and the latency bench's case "the same cut behind a
-  segment one W beat over" reads 14. In a probe that took one cycle out of the hit path ahead of
-  the sequencer, no byte passed 13 cycles in the workload and pages runs at seeds 1 to 3, but the
-  probe's path does not fit the clock. A lower backlog limit ahead of each segment's data beats
-  left bytes at 14 and cost throughput. Segments of this kind come only when many tasks each receive a short segment
-  exactly across a page boundary.
 - **Segments over unaligned host pages.** A 4 KiB page that does not start on a 32-byte line in
   host memory spans 129 lines, so it needs one W beat more than its 128 data beats, and a cut
   between two such pages can add two. The W channel moves one beat per cycle, so a segment of D
@@ -1277,16 +1266,16 @@ cases.
   at 65,004 bytes.
 - **TOE pauses inside a segment.** In a piece whose host lane lies above its data offset, the W beat
   with the last bytes of a data beat also carries the first bytes of the next one, so it waits for
-  the next beat, and leaves about 6 cycles after it. A pause of the TOE longer than about 6 cycles
-  between the two therefore takes the earlier beat's bytes past 13 cycles. The latency bench reads
-  12 cycles for a pause of 5 cycles and 17 for a pause of 10. The block's own hold makes
-  pauses too, but they last only until the backlog falls below 12, and the bench has not seen a
-  byte pass 13 cycles behind one.
+  the next beat. A pause of the TOE of more than a few cycles between the two therefore takes the
+  earlier beat's bytes past 13 cycles. The latency bench reads 17 cycles for a pause of 10. The
+  block's own hold makes pauses too, but they last only until the backlog falls below 11, and the
+  bench has not seen a byte pass 13 cycles behind one.
 
 RTL freeze
 ----------
 
 The RTL froze at commit 3fba07a, when the outline (181.44 um by 254.88 um) joined the sign-off
 limits and coverage joined CI. One change followed, the resend fence of model finding M2 (commit
-54b899b), after the same review as the plan (Kudus-DDP design review, Resend fence review). Any
-further change needs a failing test or a report.
+54b899b), after the same review as the plan (Kudus-DDP design review, Resend fence review). The
+changes after it are design repairs, each with a test that fails on the RTL before it. Any further
+change needs a failing test or a report.
