@@ -403,3 +403,13 @@ clocks after it, unless the row says otherwise.
      - 0 router violations; sign-off drc passes
      - 13,313 um2 (sign-off cell area)
      - f1_planner_rate_rtl.rst
+   * - g1, g1_eco, g1_eco2
+     - b99600d (RTL of every later commit), flow of main
+     - whole command to sign-off, both ECO rounds, and a recorded sign-off from c25d4a7
+     - +11.0 ps (sign-off, func SS)
+     - 0
+     - +4.9 ps (sign-off, FF)
+     - 0
+     - 0 router violations; sign-off drc passes
+     - 13,342 um2 (sign-off cell area)
+     - g1_early_lookup_rtl.rst

@@ -1,10 +1,10 @@
 Hit latency of short segments cut at unaligned host pages
 =========================================================
 
-This record finds the cause of the bytes that leave on W 14 cycles after their data beat in back-to-
-back short segments cut at unaligned host pages, and gives the trials made against it. The RTL is
-that of run f1 (commit adbcae1), which main still has. No layout was run, and the RTL on main is
-unchanged.
+This record finds the cause of the bytes that left on W 14 cycles after their data beat in back-to-
+back short segments cut at unaligned host pages, and gives the trials made against it. It was made
+on the RTL of run f1 (commit adbcae1), before the mend of commit b99600d (Mend, below), and no
+layout was run for it.
 
 What was run:
 
@@ -117,8 +117,14 @@ register takes 826.3 ps (slack +48.6 ps); in one cycle they add to about 1.5 ns 
 943 ps. The cycle has to come out elsewhere in the hit path ahead of the sequencer, for example in
 the task lookup's four cycles, and has not been tried.
 
-Open
+Mend
 ----
 
-The 14-cycle bytes stay a known limitation (specification, Known limitations), listed in the
-workload and pages runs and in the latency bench, and counted in hit_latency_cycles.
+Commit b99600d takes the cycle out of the task lookup and the segment planner's header instead: the
+ingress issues the lookup as BHS beat 0 enters its output register, and the planner takes beat 1's
+buffer offset from the beat bus, so entry and header meet at edge 2 and the first W handshake of a
+hit comes at edge 9. A probe of the lookup alone (runs/v5_early_lookup.patch) made things worse
+(workload run 15 cycles, 1,448-byte workload at 270.01 to 270.42 Gb/s), because the entry then
+waited for its header. The three patches of this record apply with ``git apply`` at commit d9c3ceb. With both, and the backlog limit at 11, no byte passes 13 cycles in the
+twelve runs at seed 1, the workload, pages and random runs at seeds 2 to 6, and the latency bench
+(except its listed TOE pause). Its layout is run g1 (runs/g1_early_lookup_rtl.rst).

@@ -8,48 +8,40 @@ table, maps the buffer offset through a 512-element SGL cache and writes the pay
 AXI4 write master. Digest errors and task completions leave on a 64-bit event stream. The block is
 hardened flat as `kudus_ddp` on ASAP7 at 943 ps (1.06 GHz), with nine SRAM macros.
 
-![kudus_ddp final layout, run f1_eco2](runs/f1_eco2_final.png)
+![kudus_ddp final layout, run g1_eco2](runs/g1_eco2_final.png)
 
-The picture is the final layout of run f1_eco2, the RTL on main. As in release 1.0 it has the four
+The picture is the final layout of run g1_eco2, the RTL on main. As in release 1.0 it has the four
 task macros along the south edge in the west, the two accumulator register files east of them, and the SGL cache macros hanging from the
 north edge in the east.
 
 ## Status
 
-The RTL on main last changed in commit 530aae5, and run f1 laid it out: `taskset -c 0-9 make
-signoff VARIANT=f1 NUM_CORES=10` in a fresh clone of commit adbcae1 with an empty build folder,
-all stages in 1 hour 42 minutes and the whole command in 2 hours 28 minutes
-(runs/f1_planner_rate_rtl.rst). The commits after adbcae1 change the bench, documents, the pending
-list and run records, not the RTL, constraints or flow. The recorded sign-off of its final variant,
-`signoff run signoff/kudus_ddp.toml -D variant=f1_eco2 -j 10 --record` from commit 9db403a on the
-same build (runs/f1_eco2_signoff.txt), gives SIGNOFF OPEN: 27 checks passed, the lock check
-among them, and only the goals open, both on the pending list. Setup is +16.6 ps at SS and hold +5.3 ps
-at FF in both modes at every corner; drc, lvs, routing, electrical, clocks, equiv, gatesim, power
-and ir pass. Only SIGNOFF PASS is signed off, so the block on main is not, and release 1.0 (below)
-remains the last signed-off layout. signoff/pending lists each open item with its figure.
-runs/signoff.csv holds run f1_eco2's figures, written by that `--record` run; release 1.0's are in
-the file at its commit.
+The RTL on main last changed in commit b99600d, and run g1 laid it out: `taskset -c 0-9 make
+signoff VARIANT=g1 NUM_CORES=10` in a fresh clone of commit b99600d with an empty build folder,
+all stages in about 2 hours (runs/g1_early_lookup_rtl.rst). The commits after b99600d change
+documents, the pending list and run records, not the RTL, constraints or flow. The recorded
+sign-off of its final variant, `signoff run signoff/kudus_ddp.toml -D variant=g1_eco2 -j 11
+--record` from commit c25d4a7 on the same build (runs/g1_eco2_signoff.txt), gives SIGNOFF OPEN: 26
+checks passed and only the throughput goal open, on the pending list. It ran in a clone outside the
+working folder, so its lock check did not apply; the sign-off inside `make signoff` and run f1's
+recorded one passed it. Setup is +11.0 ps at SS and hold +4.9 ps at FF in both modes at every
+corner; drc, lvs, routing, electrical, clocks, equiv, gatesim, power and ir pass. Only SIGNOFF PASS
+is signed off, so the block on main is not, and release 1.0 (below) remains the last signed-off
+layout. signoff/pending lists each open item with its figure. runs/signoff.csv holds run g1_eco2's
+figures, written by that `--record` run; release 1.0's are in the file at its commit.
 
 Open on main:
 
-- Throughput (throughput_gbps 269.68 Gb/s against 271). Segments over host pages that do not start
+- Throughput (throughput_gbps 269.72 Gb/s against 271). Segments over host pages that do not start
   on a 32-byte line need one W beat more than their data beats for every 4 KiB, and the W channel
-  moves one beat per cycle, so 65,004-byte segments over such pages read 269.68 Gb/s against a W
-  bound of 269.73, and 16,384-byte ones 270.51 against 270.60 (specification, Known limitations).
+  moves one beat per cycle, so 65,004-byte segments over such pages read 269.72 Gb/s against a W
+  bound of 269.80, and 16,384-byte ones 270.42 against 270.47 (specification, Known limitations).
   No design with one 256-bit W beat per cycle can meet 271 Gb/s of TOE beats here. Every other
-  stream of the workload run reads at least 271.33 Gb/s.
-- Hit latency (hit_latency_cycles 14 against 13). Back-to-back short segments cut at unaligned host
-  pages leave 9 of 65,855 bytes (workload run) and 10 of 12,177 bytes (pages run) on W 14 cycles
-  after their data beat, at 271.47 Gb/s. A data beat at such a cut can have bytes in four W beats,
-  which leave 10 to 13 cycles after it with nothing queued ahead, and one W beat still queued ahead
-  takes them to 14; the block learns a short segment's pieces only after its data beats are taken.
-  The latency bench's listed case "the same cut behind a segment one W beat over" reads 14. A probe
-  that takes one cycle out of the hit path ahead of the sequencer leaves no byte above 13, but its
-  path does not fit the clock, and a lower backlog limit ahead of each segment costs throughput
-  without removing them (runs/v5_cut_latency.rst). The latency bench also reads 17 cycles behind a
-  TOE pause of 10 cycles inside a piece above its data lane, a listed case. Every other stream and
-  case is at most 13.
-- Clock trunk layers: 150 shapes below M5 away from any pin on run f1_eco2 (release 1.0: 28,710),
+  stream of the workload run reads at least 271.27 Gb/s.
+- Hit latency behind a TOE pause: the latency bench reads 17 cycles behind a pause of 10 cycles
+  inside a piece above its data lane, a listed case (specification, Known limitations). The bench's
+  hit_latency_cycles reads 13.
+- Clock trunk layers: 137 shapes below M5 away from any pin on run g1_eco2 (release 1.0: 28,710),
   the manufacturability report's only miss.
 - Mutants 14, 24 and 108 survive; runs/v1_surviving_mutants.rst says why no bench run can tell
   them apart (108 loads the planner's second stash register in every cycle).
@@ -64,43 +56,47 @@ segments off the 32-byte line and short cut segments to 271.47 Gb/s. The workloa
 one-data-beat segments of eight open 8,000-byte PDUs, each crossing a page, fails on the RTL of
 8dc13f7 (270.93 Gb/s, up to 22 cycles) and reads 271.47 Gb/s within 12 cycles now; the latency
 bench has the same case. The errors run also covers an SGL error behind which the next segment has
-issued its lookup (design review, Planner rate review).
+issued its lookup (design review, Planner rate review). Hit latency at cuts: the task lookup and the
+planner's header are taken one cycle earlier and the backlog limit is 11, so a data beat at a cut
+whose bytes are in four W beats leaves within 13 cycles with a W beat queued ahead; the workload and
+pages runs and the latency bench fail on the RTL of d9c3ceb (14 cycles) and pass now
+(runs/v5_cut_latency.rst, design review, Early lookup review).
 
-Checks on main: all twelve bench runs and the unit benches pass, and so do the recorded sign-off's
-bench, coverage and mutants checks on commit 9db403a (lines 99.23%, branches 98.12%, mutants 28 of
-30 and 19 of 20), and the latency bench passes with seed 1 on commit 9db403a. CI (`.ci/run` with `env -i`, an empty HOME and `NUM_CORES=3`) passed on
-commit beb8ab6 in 19 minutes, and on 75e0ea3 in 25; the commit after beb8ab6 changes only this
-README. The patches runs/v3_credit_merge.patch and runs/v4_debt_level.patch
+Checks on main: all twelve bench runs pass at seed 1 and the workload, pages and random runs at
+seeds 2 to 6 on the RTL of b99600d, the latency bench passes with seed 1, and the recorded
+sign-off's bench, coverage and mutants checks pass on commit c25d4a7. CI (`.ci/run` with `env -i`,
+an empty HOME, FLOW_HOME and `NUM_CORES=3`) passed on commit c25d4a7 in 24 minutes; the later
+commits change run records and this README. The patches runs/v3_credit_merge.patch and runs/v4_debt_level.patch
 are trials that the RTL on main does not need; both apply with `git apply` at commit cda57ae.
-runs/v5_boundary_hold.patch and runs/v5_descriptor_bypass.patch are the trial and the probe of
-runs/v5_cut_latency.rst, not mends; both apply with `git apply` at commit d9c3ceb and at every
-later commit with the same RTL.
+runs/v5_boundary_hold.patch, runs/v5_descriptor_bypass.patch and runs/v5_early_lookup.patch are
+the trial and the probes of runs/v5_cut_latency.rst, not mends; they apply with `git apply` at
+commit d9c3ceb.
 
-The figures in the table below come from run f1_eco2 and the bench on main unless a row names
-another run. Release 1.0's own figures are in its record (runs/c13_release.rst) and at its commit.
+The figures in the table below come from run g1_eco2 and the bench on main unless a row names
+another run; rows that name run f1_eco2 were not read again on run g1. Release 1.0's own figures are in its record (runs/c13_release.rst) and at its commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| Throughput (throughput_gbps) | at least 271 Gb/s | 269.68 Gb/s, the lowest stream: 65,004-byte segments over unaligned host pages at their W bound (open); every other stream at least 271.33 | bench on main, `+test=workload`, seed 1 |
-| Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles for every byte, without outside backpressure (the block's own hold of the TOE counts) | 14 for 9 of 65,855 bytes of short segments cut at unaligned host pages (open); at most 13 in every other stream and case | bench on main, largest over the twelve runs |
-| Core clock at SS, setup | 943 ps, WNS >= 0 | +16.6 ps (u_task.g_queue[11] clock gate enable), met in func and shift at every corner | run f1_eco2, sign-off slack |
-| Hold | >= 0, at FF too | +5.3 ps at FF, both modes | run f1_eco2, sign-off slack |
+| Throughput (throughput_gbps) | at least 271 Gb/s | 269.72 Gb/s, the lowest stream: 65,004-byte segments over unaligned host pages at their W bound (open); every other stream at least 271.27 | bench on main, `+test=workload`, seed 1 |
+| Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles for every byte, without outside backpressure (the block's own hold of the TOE counts) | 13; the latency bench's listed TOE pause case reads 17 | bench on main, largest over the twelve runs |
+| Core clock at SS, setup | 943 ps, WNS >= 0 | +11.0 ps (evt_ready to the event queue's count), met in func and shift at every corner | run g1_eco2, sign-off slack |
+| Hold | >= 0, at FF too | +4.9 ps at FF, both modes | run g1_eco2, sign-off slack |
 | Register clock | 1,886 ps, divided from core_clk | defined in the SDC | flow/constraints/func.sdc |
 | Scan shift | 100 MHz | shift mode SDC at 10 ns, +4,047 ps setup at SS; shift through all 8 chains passes on the final database | run f1_eco2, tests/signoff/scan_shift.sh |
 | Uncertainty | 28 ps setup, 8 ps hold | as the SDC sets | flow/constraints/func.sdc |
 | Port budgets (toe 613, dma 377, sgl and evt 470, csr 849 ps) | as stated | port registers at most 18.5 ps (core_clk) and 13.4 ps (reg_clk) from the mean at SS | run f1_eco2, sign-off clocks |
-| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | SS: core_clk 264.1 to 304.4 ps, skew 40.3 ps; reg_clk 262.5 to 286.8 ps, skew 24.3 ps; FF: core_clk skew 31.1 ps | run f1_eco2, tests/signoff/clock_tree.tcl on the flow's extraction |
+| Clock skew, insertion delay | 80 ps, 350 ps (420 ps reg_clk) | SS: core_clk 242.7 to 280.3 ps, skew 37.5 ps; reg_clk 241.9 to 264.2 ps, skew 22.3 ps; FF: core_clk skew 27.6 ps | run g1_eco2, tests/signoff/clock_tree.tcl on the flow's extraction |
 | Clock slew at the tree's pins | sign-off clocks limit, 60 ps at TT | 53.4 ps at worst | run f1_eco2, sign-off clocks |
 | Slew, capacitance, fanout | Liberty limits (320 ps) | no pin over, worst slew 277.3 ps at FF | run f1_eco2, sign-off electrical |
-| SLVT share | at most 32% | 5.23% of the standard cells | run f1_eco2, tests/signoff/cell_mix.tcl |
+| SLVT share | at most 32% | 5.60% of the standard cells | run g1_eco2, tests/signoff/cell_mix.tcl |
 | Outline | height 1.4 times width, 50% start | 181.44 x 254.88 um, 52.3% final | run f1_eco2 |
-| Signal layers | M1 to M7 outside reserved tracks | global route with no overflow; detailed and ECO route with no router violation; sign-off routing and drc pass | run f1 |
-| Static IR drop | at most 3% per rail | VDD 1.58% (11.0 mV), VSS 2.03% (14.2 mV) with 120 feed points per rail | run f1_eco2, sign-off ir |
-| Power | reported | 83.99 mW on the workload at TT | run f1_eco2, sign-off power |
-| Reserved tracks, clock layers, padding | zero violations | no shape on a reserved track; 150 clock trunk shapes below M5 away from any pin (open) | run f1_eco2, tests/signoff/manufacturability.tcl |
-| Size | about 48,000 instances | 77,947 synthesized cells; 83,664 standard cells in the final layout | run f1 |
-| Coverage | 90% lines and branches | 99.23% lines, 98.12% branches | run f1_eco2's recorded sign-off, commit 9db403a |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | run f1_eco2's recorded sign-off, commit 9db403a |
+| Signal layers | M1 to M7 outside reserved tracks | global route with no overflow; detailed and ECO route with no router violation; sign-off routing and drc pass | run g1 |
+| Static IR drop | at most 3% per rail | worst rail 2.01% (14.1 mV) with 120 feed points per rail | run g1_eco2, sign-off ir |
+| Power | reported | 84.49 mW on the workload at TT | run g1_eco2, sign-off power |
+| Reserved tracks, clock layers, padding | zero violations | no shape on a reserved track; 137 clock trunk shapes below M5 away from any pin (open) | run g1_eco2, tests/signoff/manufacturability.tcl |
+| Size | about 48,000 instances | 77,819 synthesized cells; 84,089 standard cells in the final layout | run g1 |
+| Coverage | 90% lines and branches | 99.10% lines, 98.26% branches | run g1_eco2's recorded sign-off, commit c25d4a7 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (survivors 14, 24, 108) | run g1_eco2's sign-off in make signoff |
 
 Insertion delay is counted from the first cell behind the core_clk port. The design is about 62%
 above the planned 48,000 instances; the size section of the specification says why.
