@@ -5,7 +5,8 @@ Run g1 is ``taskset -c 0-9 make signoff VARIANT=g1 NUM_CORES=10`` in a fresh clo
 b99600d in the working folder, with an empty build folder. Its RTL differs from run f1's in three
 places: the ingress issues the task lookup as BHS beat 0 enters its output register, the header unit
 hands the segment planner beat 1's buffer offset straight from the beat bus, and the ingress holds
-the TOE at a W backlog of 11 instead of 12. The cause and the trials that led to it are in
+the TOE at a W backlog of 11 instead of 12. The stages took 1 hour 34 minutes, and the whole command 2 hours 19
+minutes. The cause and the trials that led to it are in
 runs/v5_cut_latency.rst. Later commits change documents and run records only.
 
 .. list-table::

@@ -18,7 +18,8 @@ north edge in the east.
 
 The RTL on main last changed in commit b99600d, and run g1 laid it out: `taskset -c 0-9 make
 signoff VARIANT=g1 NUM_CORES=10` in a fresh clone of commit b99600d with an empty build folder,
-all stages in about 2 hours (runs/g1_early_lookup_rtl.rst). The commits after b99600d change
+all stages in 1 hour 34 minutes and the whole command in 2 hours 19 minutes
+(runs/g1_early_lookup_rtl.rst). The commits after b99600d change
 documents, the pending list and run records, not the RTL, constraints or flow. The recorded
 sign-off of its final variant, `signoff run signoff/kudus_ddp.toml -D variant=g1_eco2 -j 11
 --record` from commit c25d4a7 on the same build (runs/g1_eco2_signoff.txt), gives SIGNOFF OPEN: 26
