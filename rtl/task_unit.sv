@@ -81,14 +81,16 @@ module task_unit (
   assign ready = ready_q;
 
   // UPDATE QUEUE
-  // Entry: [51] digest, [50] good, [49:40] task, [39:16] amount, [15:8] connection, [7:0] ITT[17:10].
-  // A credit and a verdict can arrive together, and the credit is then queued first.
+  // Entry: [75] verdict, [74] good, [73:64] task, [63:40] credit sum, [39:16] DSL, [15:8] connection,
+  // [7:0] ITT[17:10].
   //
-  // A credit is added into a queued credit of the same task while no verdict of that task stands
-  // behind it, so the two bursts of a cut segment cost the bank one update. The sum moves ahead of
-  // other tasks' updates only, and a merge never adds an entry, so the queue bound is unchanged.
-  // Merging stops while a command runs, so that no credit taken after a flush answer joins an
-  // update that is drained to the invalid entry.
+  // Each task has at most one open entry, which later credits and one good verdict of the task join,
+  // so the bursts and the verdict of a segment can cost the bank one update. Credits and good
+  // verdicts only subtract from the count, so their order does not matter. A bad verdict adds its
+  // length back and is never joined or passed: it closes the open entry of its task and is queued
+  // closed. The job applies the verdict's part only when the verdict matches the entry. A merge
+  // never adds an entry, so the queue bound is unchanged. Merging stops while a command runs, so
+  // that no credit taken after a flush answer joins an update that is drained to the invalid entry.
   logic [4:0]  queue_count;
   logic [4:0]  queue_count_next;
   logic [3:0]  queue_write_pointer;
@@ -96,63 +98,80 @@ module task_unit (
   logic        credit_take;
   logic        credit_merge;
   logic        credit_push;
+  logic        verdict_merge;
+  logic        verdict_fold;    // a good verdict joins the credit pushed in the same cycle
+  logic        digest_push;
   logic        merge_allowed;
   logic        queue_pop;
-  logic [51:0] credit_entry;
-  logic [51:0] digest_entry;
-  logic [51:0] queue_head;
-  logic [51:0] queue_entry [QueueDepth];
-  logic [QueueDepth-1:0] slot_open;    // credit that a later credit of its task can join
-  logic [QueueDepth-1:0] merge_match;
+  logic [75:0] queue_head;
+  logic [75:0] queue_entry [QueueDepth];
+  logic [QueueDepth-1:0] slot_open;
+  logic [QueueDepth-1:0] credit_match;
+  logic [QueueDepth-1:0] verdict_match;
 
-  assign bcount_ready = ready_q & (queue_count < 5'(CreditLevel));
-  assign credit_take  = bcount_valid & bcount_ready;
-  assign credit_merge = credit_take & |merge_match;
-  assign credit_push  = credit_take & ~|merge_match;
-
-  assign credit_entry = {1'b0, 1'b0, bcount_task, 11'd0, bcount_bytes, 8'd0, 8'd0};
-  assign digest_entry = {1'b1, digest_good, digest_itt[9:0], digest_dsl, digest_conn, digest_itt[17:10]};
+  assign bcount_ready  = ready_q & (queue_count < 5'(CreditLevel));
+  assign credit_take   = bcount_valid & bcount_ready;
+  assign credit_merge  = credit_take & |credit_match;
+  assign credit_push   = credit_take & ~|credit_match;
+  assign verdict_fold  = digest_valid & digest_good & merge_allowed & credit_push & ~|verdict_match
+                       & (digest_itt[9:0] == bcount_task);
+  assign verdict_merge = digest_valid & (|verdict_match | verdict_fold);
+  assign digest_push   = digest_valid & ~verdict_merge;
 
   for (genvar slot = 0; slot < QueueDepth; slot++) begin : g_queue
     logic        credit_here;
     logic        digest_here;
-    logic        merge_here;
+    logic        credit_join;
+    logic        verdict_join;
     logic        slot_popped;
     logic        slot_closed;
     logic        slot_clk;
-    logic [51:0] slot_entry;
+    logic [75:0] slot_entry;
 
-    assign credit_here = credit_push & (queue_write_pointer == 4'(slot));
-    assign digest_here = digest_valid & ((queue_write_pointer + {3'd0, credit_push}) == 4'(slot));
-    assign merge_here  = credit_merge & merge_match[slot];
-    assign slot_popped = queue_pop & (queue_read_pointer == 4'(slot));
-    assign slot_closed = digest_valid & (digest_itt[9:0] == slot_entry[49:40]);
+    assign credit_here  = credit_push & (queue_write_pointer == 4'(slot));
+    assign digest_here  = digest_push & ((queue_write_pointer + {3'd0, credit_push}) == 4'(slot));
+    assign credit_join  = credit_merge & credit_match[slot];
+    assign verdict_join = digest_valid & verdict_match[slot];
+    assign slot_popped  = queue_pop & (queue_read_pointer == 4'(slot));
+    assign slot_closed  = (credit_push & (slot_entry[73:64] == bcount_task))
+                        | (digest_push & (slot_entry[73:64] == digest_itt[9:0]));
 
-    assign merge_match[slot] = merge_allowed & slot_open[slot] & ~slot_popped & (slot_entry[49:40] == bcount_task);
+    // A credit sum with bit 23 set takes no more credits, so it cannot overflow.
+    assign credit_match[slot]  = merge_allowed & slot_open[slot] & ~slot_popped & ~slot_entry[63]
+                               & (slot_entry[73:64] == bcount_task);
+    assign verdict_match[slot] = merge_allowed & slot_open[slot] & ~slot_popped & ~slot_entry[75] & digest_good
+                               & (slot_entry[73:64] == digest_itt[9:0]);
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (credit_here | digest_here | merge_here),
+      .enable      (credit_here | digest_here | credit_join | verdict_join),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      if (merge_here) begin
-        slot_entry[39:16] <= slot_entry[39:16] + {11'd0, bcount_bytes};
+      if (credit_here) begin
+        slot_entry <= {verdict_fold, verdict_fold, bcount_task, 11'd0, bcount_bytes,
+                       verdict_fold ? {digest_dsl, digest_conn, digest_itt[17:10]} : 40'd0};
+      end else if (digest_here) begin
+        slot_entry <= {1'b1, digest_good, digest_itt[9:0], 24'd0, digest_dsl, digest_conn, digest_itt[17:10]};
       end else begin
-        slot_entry <= credit_here ? credit_entry : digest_entry;
+        if (credit_join)
+          slot_entry[63:40] <= slot_entry[63:40] + {11'd0, bcount_bytes};
+        if (verdict_join)
+          {slot_entry[75:74], slot_entry[39:0]} <= {2'b11, digest_dsl, digest_conn, digest_itt[17:10]};
       end
     end
 
-    // A verdict of the same task in the push cycle is queued behind the new credit, so the slot
-    // opens closed.
+    // An entry pushed behind an open one of the same task takes over as the open one.
     always_ff @(posedge clk) begin
       if (reset) begin
         slot_open[slot] <= 1'b0;
       end else if (credit_here) begin
-        slot_open[slot] <= merge_allowed & ~(digest_valid & (digest_itt[9:0] == bcount_task));
-      end else if (digest_here | slot_popped | slot_closed | ~merge_allowed) begin
+        slot_open[slot] <= merge_allowed & ~(digest_push & (digest_itt[9:0] == bcount_task));
+      end else if (digest_here) begin
+        slot_open[slot] <= merge_allowed & digest_good;
+      end else if (slot_popped | slot_closed | ~merge_allowed) begin
         slot_open[slot] <= 1'b0;
       end
     end
@@ -162,7 +181,7 @@ module task_unit (
 
   assign queue_head = queue_entry[queue_read_pointer];
 
-  assign queue_count_next = queue_count + {4'd0, credit_push} + {4'd0, digest_valid} - {4'd0, queue_pop};
+  assign queue_count_next = queue_count + {4'd0, credit_push} + {4'd0, digest_push} - {4'd0, queue_pop};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -171,7 +190,7 @@ module task_unit (
       queue_read_pointer  <= 4'd0;
     end else begin
       queue_count         <= queue_count_next;
-      queue_write_pointer <= queue_write_pointer + {3'd0, credit_push} + {3'd0, digest_valid};
+      queue_write_pointer <= queue_write_pointer + {3'd0, credit_push} + {3'd0, digest_push};
       if (queue_pop) begin
         queue_read_pointer <= queue_read_pointer + 4'd1;
       end
@@ -183,11 +202,12 @@ module task_unit (
 `ifndef SYNTHESIS
 `ifndef __ICARUS__
   assert property (@(posedge clk) disable iff (reset)
-                   {1'b0, queue_count} + {5'd0, credit_push} + {5'd0, digest_valid}
+                   {1'b0, queue_count} + {5'd0, credit_push} + {5'd0, digest_push}
                    <= 6'(QueueDepth) + {5'd0, queue_pop});
 
-  // One open credit per task, or a merge would split its sum.
-  assert property (@(posedge clk) disable iff (reset) $onehot0(merge_match));
+  // One open entry per task, or a merge would split its sum.
+  assert property (@(posedge clk) disable iff (reset) $onehot0(credit_match));
+  assert property (@(posedge clk) disable iff (reset) $onehot0(verdict_match));
 `endif
 `endif
 
@@ -219,7 +239,8 @@ module task_unit (
   logic         job_command [Jobs];
   logic         job_digest [Jobs];
   logic         job_good [Jobs];
-  logic [23:0]  job_amount [Jobs];
+  logic [23:0]  job_credit [Jobs];
+  logic [23:0]  job_dsl [Jobs];
   logic [7:0]   job_conn [Jobs];
   logic [7:0]   job_check [Jobs];
   logic [121:0] job_row [Jobs];
@@ -637,7 +658,9 @@ module task_unit (
 
   // READ PIPELINE
   // Stage 0 is the macro access, stage 1 the bank read register, stage 2 the modify step. The
-  // operand and the forwarded result are registered in stage 1, off the adder's path.
+  // operands and the forwarded result are registered in stage 1, off the adders' path. The credit
+  // operand subtracts the credit sum alone, the verdict operand also the DSL of a good verdict or
+  // adds that of a bad one.
   logic [Jobs-1:0] fetch_job [3];
   logic [3:0]      fetch_bank [3];
   logic [Jobs-1:0] fetch_source [2];
@@ -647,8 +670,9 @@ module task_unit (
   logic            modify_digest;
   logic [7:0]      modify_conn;
   logic [7:0]      modify_check;
-  logic [33:0]     modify_operand;
-  logic            modify_carry;
+  logic [33:0]     credit_operand;
+  logic [33:0]     verdict_operand;
+  logic            modify_credit;   // the entry carries credits
   logic            forward_use;
   logic            forward_valid;
   logic [33:0]     forward_count;
@@ -686,11 +710,13 @@ module task_unit (
     logic        command;
     logic        digest;
     logic        good;
-    logic [23:0] amount;
+    logic [23:0] credit;
+    logic [23:0] dsl;
     command = 1'b0;
     digest  = 1'b0;
     good    = 1'b0;
-    amount  = 24'd0;
+    credit  = 24'd0;
+    dsl     = 24'd0;
     modify_conn   <= 8'd0;
     modify_check  <= 8'd0;
     forward_count <= 34'd0;
@@ -700,7 +726,8 @@ module task_unit (
         command = job_command[job];
         digest  = job_digest[job];
         good    = job_good[job];
-        amount  = job_amount[job];
+        credit  = job_credit[job];
+        dsl     = job_dsl[job];
         modify_conn  <= job_conn[job];
         modify_check <= job_check[job];
       end
@@ -713,13 +740,13 @@ module task_unit (
     modify_load    <= command & (cmd_op_q == OpLoad);
     modify_read    <= command & (cmd_op_q == OpRead);
     modify_digest  <= digest;
-    modify_carry   <= ~command & (~digest | good);
+    modify_credit  <= ~command & (credit != 24'd0);
     if (command) begin
-      modify_operand <= 34'd0;
-    end else if (~digest | good) begin
-      modify_operand <= ~{10'd0, amount};
+      credit_operand  <= 34'd0;
+      verdict_operand <= 34'd0;
     end else begin
-      modify_operand <= {10'd0, amount};
+      credit_operand  <= 34'd0 - {10'd0, credit};
+      verdict_operand <= good ? 34'd0 - {10'd0, credit} - {10'd0, dsl} : {10'd0, dsl} - {10'd0, credit};
     end
     forward_use  <= |fetch_source[1];
     count_select <= fetch_bank[1] & {4{~|fetch_source[1]}};
@@ -732,6 +759,7 @@ module task_unit (
   logic         modify_valid;
   logic [33:0]  modify_count;
   logic         modify_hit;
+  logic         verdict_hit;
 
   always_comb begin
     modify_entry       = 128'd0;
@@ -744,13 +772,12 @@ module task_unit (
     end
   end
 
-  assign modify_count = modify_count_entry + modify_operand + {33'd0, modify_carry};
-
-  // The final step of a load finds the entry it wrote itself, with the valid bit clear.
-  assign modify_hit = (modify_valid | modify_load)
-                    & (~modify_digest | ((modify_entry[112:105] == modify_conn)
-                                       & (modify_entry[120:113] == modify_check)
-                                       & (modify_entry[88:86] <= 3'd4)));
+  // The final step of a load finds the entry it wrote itself, with the valid bit clear. A verdict
+  // that does not match the entry is dropped, and its credits are applied alone.
+  assign verdict_hit  = modify_digest & (modify_entry[112:105] == modify_conn)
+                      & (modify_entry[120:113] == modify_check) & (modify_entry[88:86] <= 3'd4);
+  assign modify_count = verdict_hit ? modify_count_entry + verdict_operand : modify_count_entry + credit_operand;
+  assign modify_hit   = (modify_valid | modify_load) & (~modify_digest | verdict_hit | modify_credit);
 
   // EVENT SLOT
   // A job that lands on zero waits in its finish step until the event register is free, and the
@@ -781,7 +808,8 @@ module task_unit (
         job_command[job] <= 1'b0;
         job_digest[job]  <= 1'b0;
         job_good[job]    <= 1'b0;
-        job_amount[job]  <= 24'd0;
+        job_credit[job]  <= 24'd0;
+        job_dsl[job]     <= 24'd0;
         job_conn[job]    <= 8'd0;
         job_check[job]   <= 8'd0;
         job_older[job]   <= '0;
@@ -838,12 +866,13 @@ module task_unit (
 
         // A job takes the queue head in the cycle it becomes free.
         if (pop_job[job]) begin
-          job_task[job]    <= queue_head[49:40];
-          job_bank[job]    <= 4'b0001 << queue_head[49:48];
+          job_task[job]    <= queue_head[73:64];
+          job_bank[job]    <= 4'b0001 << queue_head[73:72];
           job_command[job] <= 1'b0;
-          job_digest[job]  <= queue_head[51];
-          job_good[job]    <= queue_head[50];
-          job_amount[job]  <= queue_head[39:16];
+          job_digest[job]  <= queue_head[75];
+          job_good[job]    <= queue_head[74];
+          job_credit[job]  <= queue_head[63:40];
+          job_dsl[job]     <= queue_head[39:16];
           job_conn[job]    <= queue_head[15:8];
           job_check[job]   <= queue_head[7:0];
           job_state[job]   <= JobRead;
