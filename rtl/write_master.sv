@@ -151,22 +151,36 @@ module write_master (
   end
 
   // B CHANNEL
-  assign dma_bready = ready && !response_valid;
+  // A second register takes a response while the first waits, so a response can be taken every
+  // cycle with a registered dma_bready.
+  logic       response_skid_valid;
+  logic [5:0] response_skid;
+  logic       response_in;
+
+  assign dma_bready  = ready && !response_skid_valid;
+  assign response_in = dma_bvalid && dma_bready;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      response_valid <= 1'b0;
-    else if (dma_bvalid && dma_bready)
-      response_valid <= 1'b1;
-    else if (response_taken)
-      response_valid <= 1'b0;
+    if (reset) begin
+      response_valid      <= 1'b0;
+      response_skid_valid <= 1'b0;
+    end else if (!response_valid || response_taken) begin
+      response_valid      <= response_skid_valid || response_in;
+      response_skid_valid <= response_skid_valid && response_in;
+    end else if (response_in) begin
+      response_skid_valid <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (dma_bvalid && dma_bready) begin
-      response_id   <= dma_bid;
-      response_code <= dma_bresp;
+    if (!response_valid || response_taken) begin
+      if (response_skid_valid)
+        {response_id, response_code} <= response_skid;
+      else if (response_in)
+        {response_id, response_code} <= {dma_bid, dma_bresp};
     end
+    if (response_in && response_valid && !response_taken)
+      response_skid <= {dma_bid, dma_bresp};
   end
 
 endmodule
