@@ -31,35 +31,14 @@ module byte_rotator (
 
   assign coarse = control_shift[4] ? {merged[127:0], merged[255:128]} : merged;
 
-  logic         stage_clk;
-  logic [255:0] stage_data;
-  logic [3:0]   stage_shift;
-
-  clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (advance && control_valid),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clk)
-  );
-
-  always_ff @(posedge stage_clk) begin
-    stage_data     <= coarse;
-    stage_shift    <= control_shift[3:0];
-    rotated_strobe <= control_strobe;
-    rotated_last   <= control_last;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      rotated_valid <= 1'b0;
-    else if (advance)
-      rotated_valid <= control_valid;
-  end
+  assign rotated_valid  = control_valid;
+  assign rotated_strobe = control_strobe;
+  assign rotated_last   = control_last;
 
   // 1-BYTE STEPS
   logic [511:0] doubled;
 
-  assign doubled      = {stage_data, stage_data};
-  assign rotated_data = doubled[{2'b00, stage_shift, 3'b000} +: 256];
+  assign doubled      = {coarse, coarse};
+  assign rotated_data = doubled[{2'b00, control_shift[3:0], 3'b000} +: 256];
 
 endmodule
