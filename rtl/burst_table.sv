@@ -17,6 +17,9 @@ module burst_table (
   input  logic         response_valid,
   input  logic [3:0]   response_id,
   input  logic [1:0]   response_code,
+  input  logic         response_delayed,
+  input  logic         skid_fresh,
+  input  logic [3:0]   skid_id,
   output logic         response_taken,
 
   output logic         bcount_valid,
@@ -80,8 +83,14 @@ module burst_table (
   logic       matched;
   logic       okay;
   logic [9:0] response_task;
+  logic       skid_in_use;
 
-  assign matched       = entry_in_use[response_id];
+  always_ff @(posedge clk) begin
+    if (skid_fresh)
+      skid_in_use <= entry_in_use[skid_id];
+  end
+
+  assign matched       = entry_in_use[response_id] && (!response_delayed || skid_in_use);
   assign okay          = response_code == 2'd0;
   assign response_task = entry_task[response_id];
 

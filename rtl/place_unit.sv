@@ -360,6 +360,9 @@ module place_unit (
   logic       response_valid;
   logic [3:0] response_id;
   logic [1:0] response_code;
+  logic       response_delayed;
+  logic       skid_fresh;
+  logic [3:0] skid_id;
   logic       response_taken;
   logic [3:0] transfer_id;
 
@@ -398,8 +401,11 @@ module place_unit (
     .dma_bready     (dma_bready),
     .response_valid (response_valid),
     .response_id    (response_id),
-    .response_code  (response_code),
-    .response_taken (response_taken),
+    .response_code    (response_code),
+    .response_delayed (response_delayed),
+    .skid_fresh       (skid_fresh),
+    .skid_id          (skid_id),
+    .response_taken   (response_taken),
     .burst_pulse    (burst_pulse),
     .transfer_id    (transfer_id)
   );
@@ -423,8 +429,11 @@ module place_unit (
     .transfer_id    (transfer_id),
     .response_valid (response_valid),
     .response_id    (response_id),
-    .response_code  (response_code),
-    .response_taken (response_taken),
+    .response_code    (response_code),
+    .response_delayed (response_delayed),
+    .skid_fresh       (skid_fresh),
+    .skid_id          (skid_id),
+    .response_taken   (response_taken),
     .bcount_valid   (bcount_valid),
     .bcount_task    (bcount_task),
     .bcount_bytes   (bcount_bytes),

@@ -39,6 +39,9 @@ module write_master (
   output logic         response_valid,
   output logic [3:0]   response_id,
   output logic [1:0]   response_code,
+  output logic         response_delayed,  // the response waited in the second register
+  output logic         skid_fresh,        // a response entered the second register at the edge before
+  output logic [3:0]   skid_id,
   input  logic         response_taken,
   output logic         burst_pulse,     // AW transferred at the edge before
   output logic [3:0]   transfer_id      // its ID, with burst_pulse
@@ -152,10 +155,13 @@ module write_master (
 
   // B CHANNEL
   // A second register takes a response while the first waits, so a response can be taken every
-  // cycle with a registered dma_bready.
+  // cycle with a registered dma_bready. The burst table checks a response in that register in its
+  // first cycle there, as it would have in the first register.
   logic       response_skid_valid;
   logic [5:0] response_skid;
   logic       response_in;
+
+  assign skid_id = response_skid[5:2];
 
   assign dma_bready  = ready && !response_skid_valid;
   assign response_in = dma_bvalid && dma_bready;
@@ -164,11 +170,17 @@ module write_master (
     if (reset) begin
       response_valid      <= 1'b0;
       response_skid_valid <= 1'b0;
-    end else if (!response_valid || response_taken) begin
-      response_valid      <= response_skid_valid || response_in;
-      response_skid_valid <= response_skid_valid && response_in;
-    end else if (response_in) begin
-      response_skid_valid <= 1'b1;
+      response_delayed    <= 1'b0;
+      skid_fresh          <= 1'b0;
+    end else begin
+      skid_fresh <= response_in && response_valid && !response_taken;
+      if (!response_valid || response_taken) begin
+        response_valid      <= response_skid_valid || response_in;
+        response_skid_valid <= 1'b0;
+        response_delayed    <= response_skid_valid;
+      end else if (response_in) begin
+        response_skid_valid <= 1'b1;
+      end
     end
   end
 

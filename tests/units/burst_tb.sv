@@ -591,13 +591,56 @@ module burst_tb;
       fail("response behind a refused credit: each task must be credited once");
     expect_events("response behind a refused credit", '{}, start);
 
+    // A stray response in the second B register
+    // A refused credit and a waiting response fill the registers ahead of it, and the AW of its ID
+    // transfers while it waits there. It was taken before that AW, so it stays a stray.
+    start = cycle;
+    bcount_ready = 1'b0;
+    dma_awready = 1'b1;
+    last_w = last_w_count;
+    quiet = aw_count;
+    add_segment(3, 64);
+    add_segment(4, 64);
+    wait_for(aw_count, quiet + 2, 300, "two AWs");
+    wait_for(last_w_count, last_w + 2, 300, "last W beats");
+    dma_awready = 1'b0;
+    add_segment(5, 64);
+    wait_awvalid(500);
+    step(5);
+    respond(aw_id[$ - 1]);
+    respond(aw_id[$]);
+    respond(dma_awid);
+    stray = b_cycle;
+    if (dma_bready)
+      fail("second B register: dma_bready high with two responses waiting");
+    dma_awready = 1'b1;
+    wait_for(aw_count, quiet + 3, 10, "AW of the third segment");
+    step(5);
+    bcount_ready = 1'b1;
+    step(20);
+    if (!event_near(unmatched_b(aw_id[$]), stray, 40))
+      fail("second B register: no unmatched B event for the stray response");
+    if (credits_for(3, start, cycle, 64) != 1 || credits_for(4, start, cycle, 64) != 1)
+      fail("second B register: each waiting response must be credited once");
+    if (credits_for(5, start, cycle, 64) != 0)
+      fail("second B register: the stray response was credited");
+    wait_for(last_w_count, last_w + 3, 300, "last W beat of the third segment");
+    respond(aw_id[$]);
+    real_b[0] = b_cycle;
+    step(20);
+    if (credits_for(5, real_b[0], cycle, 64) != 1)
+      fail("second B register: credit after the real response");
+    expect_events("second B register", '{unmatched_b(aw_id[$])}, start);
+    $display("second B register: stray response at cycle %0d, real response at %0d, errors %0d", stray,
+             real_b[0], errors);
+
     // Nothing else arrives
     quiet = credits.size() + events.size();
     step(200);
     if (credits.size() + events.size() != quiet)
       fail("credit or event after the last case");
-    if (credits.size() != 11)
-      fail($sformatf("%0d credits in all, expected 11", credits.size()));
+    if (credits.size() != 14)
+      fail($sformatf("%0d credits in all, expected 14", credits.size()));
 
     if (errors == 0)
       $display("burst unit test PASSED");
