@@ -789,3 +789,73 @@ a run could reach it.
      - serious
      - Judged on the layout run of the change (run g1).
      - Run g1's placement, global routing and sign-off timing.
+
+Update merge and W path review
+------------------------------
+
+Three changes mend the rate and hit latency of back-to-back cut segments of two data beats: each
+task's open update entry takes its credits and one good verdict, the write master takes a write
+response every cycle, and the byte rotator feeds the W output register without a stage of its own.
+Each case below was worked through on the RTL of commit e16fb76 and counted or run where a run could
+reach it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case, or case examined
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - U1
+     - Credits and a good verdict applied together, out of their arrival order, could bring the
+       count to zero early and send the complete event before a write response.
+     - serious
+     - None needed. Both only subtract, and the count starts at the sum of all of them, so it
+       reaches zero only with the last one. The bench fails a complete event that comes before its
+       model count reaches zero or while a burst of the task still waits for its response.
+     - All twelve bench runs, workload streams of cut segments.
+   * - U2
+     - A bad verdict adds its DSL back, so a credit applied before it could reach zero early.
+     - serious
+     - A bad verdict joins no entry, closes the open entry of its task and is queued closed, so a
+       later credit opens a new entry behind it.
+     - Errors run (digest errors, then the PDUs resent).
+   * - U3
+     - A verdict whose connection or ITT check bits do not match the entry, in an entry that also
+       holds credits.
+     - moderate
+     - The job applies the credit sum alone, as the two entries would have done apart. Merging
+       stops while a command runs, so a reloaded entry never receives an old task's credit from a
+       merge made after the flush answer.
+     - Reasoning. No bench run was checked to reach a joined entry with a mismatching verdict.
+   * - U4
+     - A credit sum that overflows its 24 bits.
+     - minor
+     - An entry whose sum has bit 23 set takes no more credits, and a burst brings at most 4,096
+       bytes, so the sum stays below 2^24.
+     - Reasoning. The bench never builds a sum of 2^23 bytes.
+   * - U5
+     - The queue bound of 16 with joined verdicts.
+     - serious
+     - None needed. A join adds no entry, so the bound of 13 at the hold level of 8 stands. The RTL
+       asserts one open entry per task for credits and for verdicts, and no overflow.
+     - RTL assertions in every run, task unit testbenches.
+   * - U6
+     - A write response that waits in the second B register reaches the burst table one or more
+       cycles later than it was taken.
+     - moderate
+     - None needed. The in-use check only gets later, so a response taken after the AW transfer
+       still finds the bit set. A response taken at the transfer edge or before it can find the bit
+       set when it waited in the second register, and is then credited to the burst (see
+       Kudus-DDP specification, Outstanding bursts).
+     - Burst unit testbench stray-response cases, axi run.
+   * - U7
+     - Without the rotator stage a W beat leaves one cycle after its issue, so it can come before its
+       burst's AW more often, and the W output register's input path is longer.
+     - serious
+     - W ahead of AW is legal AXI4 and was already allowed (Kudus-DDP interface, corner cases). The
+       burst unit testbench took its W count after the probe's AW and now takes it before. The path
+       is judged on the layout run of the change.
+     - All bench runs, burst unit testbench; layout run h2.

@@ -418,8 +418,8 @@ page list and cache.
 - W beats follow AW order, and the beats of two bursts never interleave.
 - An ID is in use from its AW transfer until its response has been taken, and it is not used
   again before then. Responses can come in any order.
-  dma_bready is low in the cycle after each response, so responses are taken at most one every two
-  cycles.
+  dma_bready is registered and falls only while two responses wait in the block, so a response can
+  be taken every cycle.
 
 The host resends a PDU with a bad digest to the same addresses, so the block orders the resent
 writes after the failed ones. After a PDU with a bad digest, no burst of a segment delivered after

@@ -169,7 +169,8 @@ and no path has more than one macro access between registers. We cut the known l
 RTL from the first synthesis.
 
 - The 256-bit CRC XOR tree is split over two stages.
-- The byte rotator is split into a 16-byte step and a 1-byte step, one stage each.
+- The byte rotator reads only registers (the sequencer's window and control register), so its merge,
+  16-byte step and 1-byte step share the stage that loads the W output register.
 - Each task macro's output is registered before the 4:1 bank select.
 - toe_tready and dma_wready each drive only a skid buffer.
 - The accumulator update sums and compares every candidate old entry in parallel, so the slot
@@ -206,20 +207,19 @@ edge 1, so header and entry meet after edge 2. The place unit then runs as follo
        The sequencer issues the first beat.
    * - 6
      - Control register. A tentative beat waits until it is confirmed (a miss of the second piece
-       holds it until the fill), and a cancelled one is dropped. Merge and 16-byte rotation step.
+       holds it until the fill), and a cancelled one is dropped. Merge and rotation into the W
+       register.
    * - 7
-     - 1-byte rotation step into the W register.
-   * - 8
-     - dma_wvalid is high, and the W handshake is taken at edge 9.
+     - dma_wvalid is high, and the W handshake is taken at edge 8.
 
 The AW of the first piece of a split segment is queued only once the second piece has hit. The
 latency of a byte counts from the TOE handshake of the beat that brought it to the W handshake of
-the beat that carries it. On an isolated plain hit the first W handshake comes at edge 9, and a
+the beat that carries it. On an isolated plain hit the first W handshake comes at edge 8, and a
 piece whose host lane lies above its data lane puts bytes of two data beats into each W beat, so its
-bytes leave 9 or 10 cycles after their data beat. At a cut, a data beat can have bytes in four W
+bytes leave 8 or 9 cycles after their data beat. At a cut, a data beat can have bytes in four W
 beats: two from a short first piece that crosses a 32-byte line in host memory, and the first two of
-the second piece when its host lane lies above its data lane. Alone they leave at edges 9 to 12, so
-one W beat still queued ahead of them leaves room within 13 cycles.
+the second piece when its host lane lies above its data lane. Alone they leave at edges 8 to 11, so
+two W beats still queued ahead of them leave room within 13 cycles.
 
 Every piece whose host lanes do not continue those of the piece before it adds up to two W beats
 that carry no new data beat, and a piece whose host lane lies above its data offset takes its first
@@ -235,10 +235,13 @@ because the latency runs from the handshake.
   will issue, until its first beat issues, and those of the piece after it once the head has at
   most 12 W beats left. The lead covers the beats that the hold can no longer stop.
 
-In a plain hit stream a data beat stays in the backlog for about 7 cycles and leaves on W 9 cycles
-after its handshake, so a beat that the TOE hands over below a backlog of 11 leaves within 13
+In a plain hit stream a data beat stays in the backlog for about 7 cycles and leaves on W 8 cycles
+after its handshake, so a beat that the TOE hands over below a backlog of 11 leaves within 12
 cycles. The count is in data beats, so it stands for cycles only while the data beats come close
-together. Both planners keep pace with the TOE for segments of any length (see Placement), so a
+together. Segments of two data beats that are cut at a page boundary and land on host pages off the
+32-byte line need up to five W beats in their four TOE cycles, and runs of them keep the W channel
+busy for tens of cycles while the count stays below 11. Their bytes leave within 13 cycles only
+through the cycle of margin that the limit leaves. Both planners keep pace with the TOE for segments of any length (see Placement), so a
 queue of planned segments does not build up behind the count. The added beats of a piece are known
 only once its element has hit, at edge 4, which for a short segment comes after its data beats have
 been taken. The cycle of margin at a cut (above) covers the W beat that such a segment ahead can
@@ -379,13 +382,19 @@ Lookups have priority in a task bank, with a fixed latency of 4 cycles, and take
 in three. Count updates and CSR commands share one background port, which makes one access per
 cycle to the bank that a lookup leaves free.
 
-- Write response credits and verdicts share one update queue of 16 entries, in arrival order. A
-  credit and a verdict of the same cycle are queued credit first.
-- A credit is added into a queued credit of the same task while no verdict of that task stands
-  behind it, so the two bursts of a segment cut at a page boundary cost the bank one update. Such a
-  credit is applied ahead of other tasks' updates that came before it, never ahead of its own task's
-  verdicts. A write response therefore never overtakes a verdict of its task. A merge adds no
-  entry, and no credit joins a queued one while a command runs, so that no credit taken after a
+- Write response credits and verdicts share one update queue of 16 entries. A credit and a verdict
+  of the same cycle are queued credit first.
+- Each task has at most one open entry in the queue. Later credits of the task are added into its
+  credit sum, and one good verdict of the task joins it as well, so the bursts and the verdict of a
+  segment can cost the bank one update. Credits and good verdicts only subtract, so their order does
+  not change the count, and the count reaches zero only with the last of them. A bad verdict adds
+  its DSL back, so it joins no entry and none joins it: it closes the open entry of its task and is
+  queued closed. A second verdict also closes the open entry and opens its own. A credit sum of 2^23
+  bytes or more takes no further credit.
+- An entry with a verdict applies the credit sum and the verdict's DSL when the verdict's connection,
+  ITT check bits and page size code match the entry, and the credit sum alone when they do not. An
+  entry whose verdict does not match and that holds no credit changes nothing. A merge adds no
+  entry, and nothing joins a queued entry while a command runs, so that no credit taken after a
   flush answer joins an update that is drained to the invalid entry.
 - Each update is a read-modify-write: read, macro, read register, add, zero test and write, 6 cycles
   at least. Up to three updates are in flight, each with its own row register. Reads are issued in
@@ -553,7 +562,9 @@ register or its skid register, and waits when none is free. That sets the valid 
 is set at the edge after the AW transfer, from a registered copy of the transfer and of dma_awid, so
 the match adds no logic behind dma_awready. The B input register adds the same cycle, so a response
 taken at any edge after the AW transfer finds the bit set, and one taken at the transfer edge or
-before does not.
+before does not. A response taken while an earlier one still waits for the table goes to a second
+register and reaches the table in the cycle after the earlier one is taken, so dma_bready stays
+registered and a response can be taken every cycle.
 
 A response is matched by the in-use bit of its ID. An OKAY response credits the bytes to the task
 and clears both bits. Any other response sends a write error event and clears both bits without
@@ -1094,16 +1105,20 @@ Main sizes and margins
   full. The digest segment of a PDU brings a verdict and no credit, so it pays for its own update.
   One-data-beat segments of 8 tasks in one bank run at 3.00 cycles per segment, with no cycle of
   hold in the task unit's rate testbench.
-- **Count updates behind cuts.** A segment cut at a page boundary places one burst per piece, so it
-  brings two credits and its PDU's verdict. The two credits merge when the first is still queued,
-  so the segment costs the bank two updates. Segments of 2 data beats, 4 TOE cycles, over tasks in
-  four banks then fit the port (271.5 Gb/s in the task unit's rate testbench). Over tasks in one
-  bank they need 4 to 6 cycles of the port. The hold level of 8 leaves room for the bursts of
-  updates that random segment lengths bring, and the bench's cut streams over two banks run at
-  271.47 Gb/s. With a hold level of 4 they read 268.9 (aligned host pages) and 264.9 Gb/s
-  (unaligned).
-- **Latency.** The first W handshake of a plain hit comes at edge 9, and a data beat stays in the W
-  backlog for about 7 cycles, so the hold at a backlog of 11 lets a byte leave within 13 cycles
+- **Count updates behind cuts.** A segment cut at a page boundary places one burst per piece, or
+  more where a piece crosses a 4 KiB host boundary, so it brings two to four credits and its PDU's
+  verdict. Over tasks in one bank a segment of 2 data beats has 4 TOE cycles, one of which the
+  bank gives to its lookup, and an update takes two accesses, so the segment can afford 1.5 updates.
+  The open entry of a task takes every credit and the good verdict that arrive while it waits, so
+  the queue settles at about one entry per task, each carrying a segment's worth of updates or more,
+  and stays below the hold level of 8. The bench's streams of such segments, over four tasks in one
+  bank or in four banks and on aligned or unaligned host pages, run at 271.47 Gb/s, and so do the
+  mixed streams of 2 to 6 data beats.
+- **Write responses.** The same segments over host pages off the 4 KiB line place two to four
+  bursts in four cycles. B is taken every cycle, so each ID is in use from its AW until 2 to 4
+  cycles after its last W beat, and such streams hold 2 to 5 of the 16 IDs.
+- **Latency.** The first W handshake of a plain hit comes at edge 8, and a data beat stays in the W
+  backlog for about 7 cycles, so the hold at a backlog of 11 lets a byte leave within 12 cycles
   (see Pipeline). A segment longer than a page looks its elements up as it goes, so it needs no more
   time before its first W beat than a one-page segment. The bench's long streams, 4,128 to 65,535
   bytes on 4 KiB aligned pages, run at one beat per cycle within 13 cycles.
@@ -1252,9 +1267,9 @@ design holds 71,107 standard cells before the clock tree and repair.
 Known limitations
 -----------------
 
-The cases below miss the requirements' throughput or hit latency. The bench's workload run
-measures the first as a listed miss, so the run passes, and its figure throughput_gbps includes it.
-The latency bench measures the second as a listed case.
+The cases below miss the requirements' throughput or hit latency. The bench measures both as
+listed misses, so its runs pass, and its figures include them: the workload run's throughput_gbps
+the first, and the pages run's hit_latency_cycles the second.
 
 - **Segments over unaligned host pages.** A 4 KiB page that does not start on a 32-byte line in
   host memory spans 129 lines, so it needs one W beat more than its 128 data beats, and a cut
@@ -1266,10 +1281,12 @@ The latency bench measures the second as a listed case.
   at 65,004 bytes.
 - **TOE pauses inside a segment.** In a piece whose host lane lies above its data offset, the W beat
   with the last bytes of a data beat also carries the first bytes of the next one, so it waits for
-  the next beat. A pause of the TOE of more than a few cycles between the two therefore takes the
-  earlier beat's bytes past 13 cycles. The latency bench reads 17 cycles for a pause of 10. The
-  block's own hold makes pauses too, but they last only until the backlog falls below 11, and the
-  bench has not seen a byte pass 13 cycles behind one.
+  the next beat. A pause of the TOE between the two takes the earlier beat's bytes past 13 cycles
+  once it is 8 cycles or longer: the bench reads 9 to 13 cycles for pauses of 1 to 7 cycles and 14
+  to 18 for pauses of 8 to 12. A burst's length is on AW before the pause is known, so the beat
+  cannot be split at the pause without holding the AW back. The block's own hold makes pauses too,
+  but they last only until the backlog falls below 11, and the bench has not seen a byte pass 13
+  cycles behind one.
 
 RTL freeze
 ----------
