@@ -796,7 +796,7 @@ Update merge and W path review
 Three changes mend the rate and hit latency of back-to-back cut segments of two data beats: each
 task's open update entry takes its credits and one good verdict, the write master takes a write
 response every cycle, and the byte rotator feeds the W output register without a stage of its own.
-Each case below was worked through on the RTL of commit e16fb76 and counted or run where a run could
+Each case below was worked through on the RTL of commit 1b82228 and counted or run where a run could
 reach it.
 
 .. list-table::
@@ -846,11 +846,11 @@ reach it.
      - A write response that waits in the second B register reaches the burst table one or more
        cycles later than it was taken.
      - moderate
-     - None needed. The in-use check only gets later, so a response taken after the AW transfer
-       still finds the bit set. A response taken at the transfer edge or before it can find the bit
-       set when it waited in the second register, and is then credited to the burst (see
-       Kudus-DDP specification, Outstanding bursts).
-     - Burst unit testbench stray-response cases, axi run.
+     - The table takes the in-use bit of a response in its first cycle in the second register, as
+       it would have in the first, and a delayed response matches only when that bit and the live
+       one are both set.
+     - Burst unit testbench case "second B register", which fails on the RTL of commit 1fe21d6,
+       where a delayed response was checked only when it reached the table.
    * - U7
      - Without the rotator stage a W beat leaves one cycle after its issue, so it can come before its
        burst's AW more often, and the W output register's input path is longer.

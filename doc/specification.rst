@@ -563,8 +563,9 @@ is set at the edge after the AW transfer, from a registered copy of the transfer
 the match adds no logic behind dma_awready. The B input register adds the same cycle, so a response
 taken at any edge after the AW transfer finds the bit set, and one taken at the transfer edge or
 before does not. A response taken while an earlier one still waits for the table goes to a second
-register and reaches the table in the cycle after the earlier one is taken, so dma_bready stays
-registered and a response can be taken every cycle.
+register, so dma_bready stays registered and a response can be taken every cycle. The table takes
+the in-use bit of such a response in its first cycle there, as it would have in the first register,
+and the response matches only when that bit and the live one are both set.
 
 A response is matched by the in-use bit of its ID. An OKAY response credits the bytes to the task
 and clears both bits. Any other response sends a write error event and clears both bits without
