@@ -416,6 +416,10 @@ page list and cache.
 - Bursts are issued in byte order: segments in the order the TOE delivered them and, within a
   segment, in increasing position.
 - W beats follow AW order, and the beats of two bursts never interleave.
+- A burst can end early at a line that carries bytes of two data beats, when the TOE took the
+  second of them at least 2 cycles after the first. That beat has WLAST and only the lanes of the
+  first data beat. The next burst starts at the first byte of the other lanes, writes them in the
+  same line and ends where the cut burst would have ended. No byte is written twice.
 - An ID is in use from its AW transfer until its response has been taken, and it is not used
   again before then. Responses can come in any order.
   dma_bready is low in the cycle after each response, so responses are taken at most one every two
@@ -813,9 +817,12 @@ Where requests meet
        taken. Fills are taken at most one every two cycles, and fills that match a request at most
        one every four.
    * - W beat ready before its AW
-     - W beats are not held for their AW. The first W beat of a burst can be presented before, with
-       or after its AW, as AXI4 allows, although the AW usually leads. The AW of the first piece of a
-       segment that is cut in two waits until the second piece has hit, and its W beat waits as well.
+     - W beats are not held for their AW, as AXI4 allows. The AW of a burst is presented about when
+       its last W beat is, so W usually leads, and the AW can come after the last W beat. When
+       dma_wready stays low on a burst whose AW has not been presented, the AW follows within a few
+       cycles, as long as an ID is free and no resend barrier holds it. The AW of the first piece of
+       a segment that is cut in two waits until the second piece has hit, and its W beat waits as
+       well.
    * - Task load, and a lookup of the same entry
      - A segment looks its entry up as its BHS beat 0 enters the ingress output register, which can be
        long after that beat was taken while toe_tready is low. A lookup that reads the bank before

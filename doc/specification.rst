@@ -440,8 +440,8 @@ o >= DSL places nothing.
   Each piece is one AXI4 burst of at most 4 KiB, so at most 128 beats. A piece never crosses a
   4 KiB line of host memory.
 - The W beats carry each byte in lane (host address mod 32), with wstrb marking exactly the burst's
-  bytes. W follows AW order without interleaving. W beats are not held for their AW, as AXI4
-  allows, although the AW usually leads.
+  bytes. W follows AW order without interleaving. The AW of a burst waits for the burst's commit
+  from the W side (see Burst commits and cuts), so W beats usually lead their AW, as AXI4 allows.
 - An element whose valid bit is 0 is not used. The segment gets an SGL error event, and nothing of a
   segment of at most one page is placed (see below for longer segments).
 
@@ -544,6 +544,52 @@ entry. The beat has left once toe_tready has been high in two consecutive cycles
 handshake. When the new task uses other ITT bits 17 to 10, whatever of the old task still arrives is
 rejected as a tag miss.
 
+Burst commits and cuts
+~~~~~~~~~~~~~~~~~~~~~~
+
+The burst planner computes each burst from its piece, but it hands the burst off (ID and AW) only
+with a commit from the W side. The sequencer commits the bursts in W order through a commit queue of
+8 entries, as the last beat of each burst leaves the control register. A commit is either whole or
+a cut, which gives the line and lane at which the burst ends early.
+
+In a piece whose host lane lies above its data lane, each W beat after the first carries the end of
+data beat n and the start of data beat n + 1, so it waits for beat n + 1. When the TOE pauses between
+the two, we cut the burst at that beat rather than hold the bytes of beat n.
+
+- The sequencer cuts the pending W beat when, for 2 cycles in a row, the high data beat is the only
+  thing it lacks to issue.
+- The cut beat carries the lanes of beat n and WLAST. The same line then issues again with the lanes
+  of beat n + 1 as the first beat of a new burst, which runs on to where the cut burst would have
+  ended.
+- The burst planner hands off the first part with the original address, the bytes up to the cut
+  lane and the barrier. The rest stays held and starts at the cut byte, with the remaining bytes.
+- A tentative head's first beat and a burst already committed are never cut.
+- A cut costs one W beat and one burst. The extra W beat is not counted in the W backlog of the
+  ingress hold, which is low after a pause anyway.
+
+Verification accepts a cut at a W beat that carries bytes of data beats n and n + 1 only when the
+TOE took beat n + 1 at least 2 cycles after beat n, or has not taken it when the cut is seen. The
+workload run makes no cut.
+
+A slave may hold dma_wready low until it has the AW. So when the W output was stalled at the edge
+before (dma_wvalid high, dma_wready low) while the burst with beats past the control register is not
+committed, the sequencer commits it whole at once. That burst can no longer be cut. A burst's last
+beat and a cut issue only while the commit queue holds at most 5 commits, which leaves room for the
+commit of the beat in the control register and for one forced by a stall.
+
+With a TOE pause of P cycles before data beat 11 of a 996-byte segment at host lane 1 to 31 (latency
+bench, pages test), the worst byte leaves as below. Without the cut it took 7 + P cycles from P = 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - P
+     - worst latency (cycles)
+   * - 1 to 3
+     - 10
+   * - 4 to 12
+     - 11
+
 Outstanding bursts
 ~~~~~~~~~~~~~~~~~~
 
@@ -623,7 +669,8 @@ bursts behind the barrier would wait all the same, because the burst planner is 
   into the piece queue carries the barrier and clears it, but a piece of the previous segment pushed
   in the accept cycle does not. A segment that pushes no piece (an error, or no bytes to place)
   leaves the barrier to the next one that does.
-- The burst planner gives the barrier to the first burst of the piece only. While that burst holds
+- The burst planner gives the barrier to the first burst of the piece only, and to the first part
+  of a cut burst. While that burst holds
   it and any table entry is valid, burst_valid and the handoff stay low, so no ID is allocated and
   no AW is queued.
 - The write master registers a B in its handshake cycle t, and the table frees the ID at the end of

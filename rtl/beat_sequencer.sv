@@ -24,7 +24,12 @@ module beat_sequencer (
   output logic         control_last,
   output logic [1:0]   beats_done,     // data beats dropped from the window in the cycle before
   output logic [2:0]   added_owed,     // added W beats of the next pieces to start
-  output logic         segment_end     // the sequencer has finished a segment's descriptors
+  output logic         segment_end,    // the sequencer has finished a segment's descriptors
+
+  input  logic         stalled,        // W output held by dma_wready in the cycle before
+  input  logic [3:0]   commit_count,
+  output logic         commit_push,
+  output logic [12:0]  commit_data     // cut, cut line, first lane of the rest
 );
 
   // DESCRIPTOR FIELDS
@@ -96,6 +101,8 @@ module beat_sequencer (
   logic [31:0] pending_mask;
   logic [4:0]  pending_shift;
   logic        pending_wlast;
+  logic [6:0]  pending_line;
+  logic [31:0] high_lanes;      // host lanes filled from the high beat
   logic [31:0] lanes_from_start;
   logic [31:0] lanes_to_end;
   logic        later_final;
@@ -107,8 +114,11 @@ module beat_sequencer (
       lanes_from_start[lane] = 5'(lane) >= head_lane;
       lanes_to_end[lane]     = 5'(lane) <= (phase_first ? first_end : end_lane);
       pending_mask[lane]     = 5'(lane) < (phase_first ? head_start[4:0] : shift);
+      high_lanes[lane]       = 6'(lane) + {1'b0, pending_shift} >= 6'd32;
     end
   end
+
+  assign pending_line = phase_first ? head_chunk : chunk;
 
   always_comb begin
     if (phase_first) begin
@@ -187,9 +197,14 @@ module beat_sequencer (
   logic issue_final;
   logic take_discard;
   logic ends_added;
+  logic low_ready;
+  logic commit_room;
 
-  assign issue        = step && pending && ends_after == 2'd0 && pending_target[0] == position_next[0]
-                     && low_valid_next && (high_valid_next || !pending_needs_high);
+  // Room for the commit of this beat, one in the control register and one forced by a stall.
+  assign commit_room  = commit_count < 4'd6;
+  assign low_ready    = step && pending && ends_after == 2'd0 && pending_target[0] == position_next[0]
+                     && low_valid_next;
+  assign issue        = low_ready && (high_valid_next || !pending_needs_high) && (!pending_wlast || commit_room);
   assign issue_final  = issue && pending_final;
   assign take_discard = step && phase_first && descriptor_valid && head_discard && ends_after != 2'd3;
   assign ends_added   = (issue_final && head_last) || take_discard;
@@ -218,6 +233,36 @@ module beat_sequencer (
         unconfirmed <= 1'b1;
       else if (descriptor_valid)
         unconfirmed <= 1'b0;
+    end
+  end
+
+  // CUT
+  // A beat that has waited CutWait cycles for its high data beat is cut. The lanes of the low beat
+  // leave at once with WLAST, and the same beat issues again with the high lanes as the first beat
+  // of a new burst. A tentative head is never cut, nor a burst already committed whole.
+  localparam logic [1:0] CutWait = 2'd2;
+
+  logic       starved;
+  logic [1:0] starved_cycles;
+  logic       cut;
+  logic       resume;            // the pending beat has its low lanes issued
+  logic       force_commit;
+  logic       open_committed;
+
+  assign starved = low_ready && pending_needs_high && !high_valid_next && !resume;
+  assign cut     = starved && starved_cycles == CutWait - 2'd1 && commit_room
+                && !(phase_first && head_tentative) && !open_committed && !force_commit;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      starved_cycles <= 2'd0;
+      resume         <= 1'b0;
+    end else begin
+      starved_cycles <= starved && starved_cycles != 2'd3 ? starved_cycles + 2'd1 : 2'd0;
+      if (cut)
+        resume <= 1'b1;
+      else if (issue)
+        resume <= 1'b0;
     end
   end
 
@@ -332,9 +377,13 @@ module beat_sequencer (
   // CONTROL REGISTER
   logic control_clk;
 
+  logic       control_cut;
+  logic [6:0] control_line;
+  logic [4:0] control_lane;
+
   clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (issue),
+    .enable      (issue || cut),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -342,9 +391,13 @@ module beat_sequencer (
   always_ff @(posedge control_clk) begin
     control_mask        <= pending_mask;
     control_shift       <= pending_shift;
-    control_strobe      <= pending_strobe;
-    control_last        <= pending_wlast;
+    control_strobe      <= cut ? pending_strobe & ~high_lanes
+                         : resume ? pending_strobe & high_lanes : pending_strobe;
+    control_last        <= pending_wlast || cut;
     control_speculative <= head_open;
+    control_cut         <= cut;
+    control_line        <= pending_line;
+    control_lane        <= 5'd0 - pending_shift;
   end
 
   always_ff @(posedge clk) begin
@@ -353,9 +406,36 @@ module beat_sequencer (
     else if ((head_cancel || late_cancel) && control_speculative)
       control_loaded <= 1'b0;
     else if (step)
-      control_loaded <= issue;
+      control_loaded <= issue || cut;
   end
 
   assign control_valid = control_loaded && !control_hold;
+
+  // BURST COMMITS
+  // The burst planner hands off a burst only with its commit, in W order. A burst commits when its
+  // last beat leaves the control register, whole or cut. A burst whose beats stall on W commits
+  // whole at once, because the slave may wait for its AW before it takes them.
+  logic pass;
+  logic open_started;    // a beat of the burst leaving the control register has gone
+
+  assign pass         = advance && control_valid;
+  assign force_commit = stalled && open_started && !open_committed;
+  assign commit_push  = (pass && control_last && !open_committed) || force_commit;
+  assign commit_data  = control_loaded && control_last ? {control_cut, control_line, control_lane} : 13'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_started   <= 1'b0;
+      open_committed <= 1'b0;
+    end else if (pass && control_last) begin
+      open_started   <= 1'b0;
+      open_committed <= 1'b0;
+    end else begin
+      if (pass)
+        open_started <= 1'b1;
+      if (force_commit)
+        open_committed <= 1'b1;
+    end
+  end
 
 endmodule

@@ -7,6 +7,10 @@ module burst_planner (
   input  logic         piece_valid,
   output logic         piece_pop,
 
+  input  logic         commit_valid,
+  input  logic [12:0]  commit,           // cut, cut line, first lane of the rest
+  output logic         commit_pop,
+
   input  logic         id_available,
   input  logic         table_empty,
   input  logic [3:0]   free_id,
@@ -39,6 +43,7 @@ module burst_planner (
   logic        held_final;
   logic        compute;
   logic        handoff;
+  logic        split;
 
   // RESEND FENCE
   logic        piece_barrier;
@@ -89,9 +94,22 @@ module burst_planner (
   assign span  = {9'd0, address[4:0]} + {1'b0, bytes} - 14'd1;
 
   assign final_burst = remaining <= {3'd0, room};
-  assign compute     = busy && (!held_valid || handoff);
+  assign compute     = busy && (!held_valid || (handoff && !split));
   assign fence_wait = held_barrier && !table_empty;
-  assign handoff    = held_valid && id_available && burst_ready && !fence_wait;
+  assign handoff    = held_valid && commit_valid && id_available && burst_ready && !fence_wait;
+  assign commit_pop = handoff;
+
+  // CUT COMMIT
+  // The W side cut the burst at a line that both parts write. The first part ends there, and the
+  // rest stays held from the cut byte on, without the barrier.
+  logic [6:0]  cut_line;
+  logic [4:0]  cut_lane;
+  logic [7:0]  first_length;
+  logic [12:0] first_bytes;
+
+  assign {split, cut_line, cut_lane} = commit;
+  assign first_length = {1'b0, cut_line - held_address[11:5]};
+  assign first_bytes  = {1'b0, cut_line, cut_lane} - {1'b0, held_address[11:0]};
 
   // The first burst of a piece takes its barrier and is handed off only into an empty table.
   always_ff @(posedge clk) begin
@@ -105,6 +123,8 @@ module burst_planner (
         piece_barrier <= 1'b0;
       if (compute)
         held_barrier <= piece_barrier;
+      else if (handoff)
+        held_barrier <= 1'b0;
     end
   end
 
@@ -114,7 +134,7 @@ module burst_planner (
     end else begin
       if (compute)
         held_valid <= 1'b1;
-      else if (handoff)
+      else if (handoff && !split)
         held_valid <= 1'b0;
     end
   end
@@ -136,16 +156,20 @@ module burst_planner (
       held_bytes   <= bytes;
       held_task    <= task_index;
       held_final   <= final_burst;
+    end else if (handoff && split) begin
+      held_address <= {held_address[63:12], cut_line, cut_lane};
+      held_length  <= held_length - first_length;
+      held_bytes   <= held_bytes - first_bytes;
     end
   end
 
-  assign burst_valid    = held_valid && id_available && !fence_wait;
+  assign burst_valid    = held_valid && commit_valid && id_available && !fence_wait;
   assign burst_id       = free_id;
   assign burst_address  = held_address;
-  assign burst_length   = held_length;
+  assign burst_length   = split ? first_length : held_length;
   assign allocate       = handoff;
   assign allocate_task  = held_task;
-  assign allocate_bytes = held_bytes;
-  assign piece_done     = handoff && held_final;
+  assign allocate_bytes = split ? first_bytes : held_bytes;
+  assign piece_done     = handoff && held_final && !split;
 
 endmodule

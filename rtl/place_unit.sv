@@ -278,6 +278,13 @@ module place_unit (
   logic [255:0] rotated_data;
   logic [31:0]  rotated_strobe;
   logic         rotated_last;
+  logic         beat_stalled;
+  logic         commit_push;
+  logic [12:0]  commit_data;
+  logic [12:0]  commit_head;
+  logic         commit_valid;
+  logic         commit_pop;
+  logic [3:0]   commit_count;
 
   beat_sequencer u_sequencer (
     .clk              (clk),
@@ -301,7 +308,27 @@ module place_unit (
     .control_last     (control_last),
     .beats_done       (beats_done),
     .added_owed       (added_owed),
-    .segment_end      (segment_end)
+    .segment_end      (segment_end),
+    .stalled          (beat_stalled),
+    .commit_count     (commit_count),
+    .commit_push      (commit_push),
+    .commit_data      (commit_data)
+  );
+
+  gated_fifo #(
+    .WIDTH (13),
+    .DEPTH (8)
+  ) u_commit_queue (
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .push      (commit_push),
+    .push_data (commit_data),
+    .pop       (commit_pop),
+    .head      (commit_head),
+    .second    (),
+    .not_empty (commit_valid),
+    .count     (commit_count)
   );
 
   byte_rotator u_rotator (
@@ -342,6 +369,9 @@ module place_unit (
     .piece          (piece_head),
     .piece_valid    (piece_available),
     .piece_pop      (piece_pop),
+    .commit_valid   (commit_valid),
+    .commit         (commit_head),
+    .commit_pop     (commit_pop),
     .id_available   (id_available),
     .table_empty    (table_empty),
     .free_id        (free_id),
@@ -400,6 +430,7 @@ module place_unit (
     .response_id    (response_id),
     .response_code  (response_code),
     .response_taken (response_taken),
+    .beat_stalled   (beat_stalled),
     .burst_pulse    (burst_pulse),
     .transfer_id    (transfer_id)
   );

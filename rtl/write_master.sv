@@ -40,6 +40,7 @@ module write_master (
   output logic [3:0]   response_id,
   output logic [1:0]   response_code,
   input  logic         response_taken,
+  output logic         beat_stalled,    // W held by dma_wready at the edge before
   output logic         burst_pulse,     // AW transferred at the edge before
   output logic [3:0]   transfer_id      // its ID, with burst_pulse
 );
@@ -148,6 +149,13 @@ module write_master (
 
   always_ff @(posedge data_skid_clk) begin
     data_skid <= {beat_last, beat_strobe, beat_data};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      beat_stalled <= 1'b0;
+    else
+      beat_stalled <= dma_wvalid && !dma_wready;
   end
 
   // B CHANNEL
