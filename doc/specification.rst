@@ -550,7 +550,7 @@ Burst commits and cuts
 The burst planner computes each burst from its piece, but it hands the burst off (ID and AW) only
 with a commit from the W side. The sequencer commits the bursts in W order through a commit queue of
 8 entries, as the last beat of each burst leaves the control register. A commit is either whole or
-a cut, which gives the line and lane at which the burst ends early.
+a burst cut, which gives the line and lane at which the burst ends early.
 
 In a piece whose host lane lies above its data lane, each W beat after the first carries the end of
 data beat n and the start of data beat n + 1, so it waits for beat n + 1. When the TOE pauses between
@@ -564,12 +564,12 @@ the two, we cut the burst at that beat rather than hold the bytes of beat n.
 - The burst planner hands off the first part with the original address, the bytes up to the cut
   lane and the barrier. The rest stays held and starts at the cut byte, with the remaining bytes.
 - A tentative head's first beat and a burst already committed are never cut.
-- A cut costs one W beat and one burst. The extra W beat is not counted in the W backlog of the
+- A burst cut costs one W beat and one burst. The extra W beat is not counted in the W backlog of the
   ingress hold, which is low after a pause anyway.
 
-Verification accepts a cut at a W beat that carries bytes of data beats n and n + 1 only when the
+Verification accepts a burst cut at a W beat that carries bytes of data beats n and n + 1 only when the
 TOE took beat n + 1 at least 2 cycles after beat n, or has not taken it when the cut is seen. The
-workload run makes no cut.
+workload run makes no burst cut.
 
 A slave may hold dma_wready low until it has the AW. So when the W output was stalled at the edge
 before (dma_wvalid high, dma_wready low) while the burst with beats past the control register is not
@@ -1299,9 +1299,8 @@ design holds 71,107 standard cells before the clock tree and repair.
 Known limitations
 -----------------
 
-The cases below miss the requirements' throughput or hit latency. The bench's workload run
-measures the first as a listed miss, so the run passes, and its figure throughput_gbps includes it.
-The latency bench measures the second as a listed case.
+The case below misses the requirements' throughput. The bench's workload run measures it as a
+listed miss, so the run passes, and its figure throughput_gbps includes it.
 
 - **Segments over unaligned host pages.** A 4 KiB page that does not start on a 32-byte line in
   host memory spans 129 lines, so it needs one W beat more than its 128 data beats, and a cut
@@ -1311,12 +1310,6 @@ The latency bench measures the second as a listed case.
   1,448-byte segments that are each cut at a page end with both pieces at host lane 31 (266 Gb/s).
   The block comes within 0.1% of what its W beats allow, 270.5 Gb/s at 16,384 bytes and 269.7 Gb/s
   at 65,004 bytes.
-- **TOE pauses inside a segment.** In a piece whose host lane lies above its data offset, the W beat
-  with the last bytes of a data beat also carries the first bytes of the next one, so it waits for
-  the next beat. A pause of the TOE of more than a few cycles between the two therefore takes the
-  earlier beat's bytes past 13 cycles. The latency bench reads 17 cycles for a pause of 10. The
-  block's own hold makes pauses too, but they last only until the backlog falls below 11, and the
-  bench has not seen a byte pass 13 cycles behind one.
 
 RTL freeze
 ----------
