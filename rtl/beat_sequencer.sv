@@ -237,28 +237,26 @@ module beat_sequencer (
   end
 
   // CUT
-  // A beat that has waited CutWait cycles for its high data beat is cut. The lanes of the low beat
+  // A beat that has waited two cycles for its high data beat alone is cut. The lanes of the low beat
   // leave at once with WLAST, and the same beat issues again with the high lanes as the first beat
   // of a new burst. A tentative head is never cut, nor a burst already committed whole.
-  localparam logic [1:0] CutWait = 2'd2;
-
   logic       starved;
-  logic [1:0] starved_cycles;
+  logic       starved_before;
   logic       cut;
   logic       resume;            // the pending beat has its low lanes issued
   logic       force_commit;
   logic       open_committed;
 
   assign starved = low_ready && pending_needs_high && !high_valid_next && !resume;
-  assign cut     = starved && starved_cycles == CutWait - 2'd1 && commit_room
+  assign cut     = starved && starved_before && commit_room
                 && !(phase_first && head_tentative) && !open_committed && !force_commit;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      starved_cycles <= 2'd0;
+      starved_before <= 1'b0;
       resume         <= 1'b0;
     end else begin
-      starved_cycles <= starved && starved_cycles != 2'd3 ? starved_cycles + 2'd1 : 2'd0;
+      starved_before <= starved;
       if (cut)
         resume <= 1'b1;
       else if (issue)

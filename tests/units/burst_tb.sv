@@ -381,14 +381,15 @@ module burst_tb;
       fail($sformatf("no AW within %0d cycles", limit));
   endtask
 
-  // A probe segment issued while earlier IDs wait for responses must take the next ID.
+  // A probe segment issued while earlier IDs wait for responses must take the next ID. Its W
+  // beats can end before its AW.
   task automatic probe(int slot, logic [3:0] expected_id, string name);
     int start;
+    start = last_w_count;
     add_segment(slot, 64);
     wait_for(aw_count, aw_id.size() + 1, 200, "probe AW");
     if (aw_id[$] != expected_id)
       fail($sformatf("%s: probe AW took ID %0d, expected %0d", name, aw_id[$], expected_id));
-    start = last_w_count;
     wait_for(last_w_count, start + 1, 200, "probe W");
     step(5);
     respond(aw_id[$]);

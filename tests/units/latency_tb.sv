@@ -483,11 +483,12 @@ module latency_tb;
   int         aw_count = 0;
   int         w_count = 0;
 
+  // A burst cut at a TOE pause adds an AW, which can come before the cut W beat shows it.
   always @(posedge core_clk) begin
     if (core_rst_n && dma_awvalid && dma_awready) begin
       b_ids.push_back(dma_awid);
       aw_count++;
-      if (aw_count > expected_aw)
+      if (aw_count > expected_aw + 1)
         fail($sformatf("unexpected AW %h", dma_awaddr));
     end
     if (core_rst_n && dma_wvalid && dma_wready) begin
@@ -497,6 +498,16 @@ module latency_tb;
         wbeat_t e;
         int     latency;
         e = expected_w.pop_front();
+        if (dma_wlast && dma_wstrb != 32'd0 && dma_wstrb != e.strobe && (dma_wstrb & ~e.strobe) == 32'd0) begin
+          wbeat_t rest;
+          rest = e;
+          rest.strobe = e.strobe & ~dma_wstrb;
+          rest.first_beat = e.first_beat + 1;
+          expected_w.push_front(rest);
+          e.strobe = dma_wstrb;
+          e.last = 1'b1;
+          expected_aw++;
+        end
         if (dma_wstrb != e.strobe || dma_wlast != e.last)
           fail($sformatf("W %0d strobe %h last %0d, expected %h %0d", w_count, dma_wstrb, dma_wlast, e.strobe, e.last));
         for (int lane = 0; lane < 32; lane++)
@@ -823,7 +834,8 @@ module latency_tb;
       end_case("the same cut behind a segment one W beat over", seen);
 
       // A TOE pause of 10 cycles before data beat 10 of a piece whose host lane (16) lies above its
-      // data lane (0): the W beat with the last bytes of data beat 9 waits for data beat 10.
+      // data lane (0). The W beat with the last bytes of data beat 9 leaves without data beat 10, as
+      // the end of a burst, and its other lanes start the next burst.
       start_case();
       begin
         int first;
@@ -831,7 +843,7 @@ module latency_tb;
         send_pdu(0, 1024, offset_before_page(0, 5, 4096 - 16), 40);
         toe_queue[first + 12].gap = 10;
       end
-      end_case("TOE pause inside a piece above its data lane", seen, 1'b1);
+      end_case("TOE pause inside a piece above its data lane", seen);
 
       // One-data-beat segments of eight open PDUs. Every task is reloaded onto 4 KiB aligned host
       // pages from buffer offset 0, so each data beat lands on host lanes 16 to 31 and 0 to 15. The
