@@ -578,8 +578,8 @@ beat and a cut issue only while the commit queue holds at most 5 commits, which 
 commit of the beat in the control register and for one forced by a stall.
 
 With a TOE pause of P cycles before data beat 11 of a 996-byte segment at host lane 1 to 31 (bench
-pages run, seeds 1 to 4), the worst byte leaves as below. Without the cut it took 7 + P cycles from
-P = 4. The latency bench's pause of 10 cycles reads 11 cycles, against 17 before.
+pages run, seeds 1 to 4), the worst byte leaves as below. The latency bench's pause of 10 cycles
+reads 11 cycles.
 
 .. list-table::
    :header-rows: 1
