@@ -39,9 +39,6 @@ Open on main:
   bound of 269.80, and 16,384-byte ones 270.42 against 270.47 (specification, Known limitations).
   No design with one 256-bit W beat per cycle can meet 271 Gb/s of TOE beats here. Every other
   stream of the workload run reads at least 271.27 Gb/s.
-- Hit latency behind a TOE pause: the latency bench reads 17 cycles behind a pause of 10 cycles
-  inside a piece above its data lane, a listed case (specification, Known limitations). The bench's
-  hit_latency_cycles reads 13.
 - Clock trunk layers: 137 shapes below M5 away from any pin on run g1_eco2 (release 1.0: 28,710),
   the manufacturability report's only miss.
 - Mutants 14, 24 and 108 survive; runs/v1_surviving_mutants.rst says why no bench run can tell
@@ -61,7 +58,11 @@ issued its lookup (design review, Planner rate review). Hit latency at cuts: the
 planner's header are taken one cycle earlier and the backlog limit is 11, so a data beat at a cut
 whose bytes are in four W beats leaves within 13 cycles with a W beat queued ahead; the workload and
 pages runs and the latency bench fail on the RTL of d9c3ceb (14 cycles) and pass now
-(runs/v5_cut_latency.rst, design review, Early lookup review).
+(runs/v5_cut_latency.rst, design review, Early lookup review). Hit latency behind a TOE pause: a W
+beat that waits 2 cycles for its next data beat ends its burst with the lanes it has, and the burst
+planner hands off each burst only with the W side's commit, so the pages run's pauses of 1 to 12
+cycles read at most 11 cycles and the latency bench's pause of 10 reads 11, against 11 to 19 and 17
+on the RTL of 5445804 (specification, Burst commits and cuts).
 
 Checks on main: all twelve bench runs pass at seed 1 and the workload, pages and random runs at
 seeds 2 to 6 on the RTL of b99600d, the latency bench passes with seed 1, and the recorded
@@ -79,7 +80,7 @@ another run; rows that name run f1_eco2 were not read again on run g1. Release 1
 | target | limit | measured | source |
 |---|---|---|---|
 | Throughput (throughput_gbps) | at least 271 Gb/s | 269.72 Gb/s, the lowest stream: 65,004-byte segments over unaligned host pages at their W bound (open); every other stream at least 271.27 | bench on main, `+test=workload`, seed 1 |
-| Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles for every byte, without outside backpressure (the block's own hold of the TOE counts) | 13; the latency bench's listed TOE pause case reads 17 | bench on main, largest over the twelve runs |
+| Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles for every byte, without outside backpressure (the block's own hold of the TOE counts) | 13 | bench on main, largest over the twelve runs |
 | Core clock at SS, setup | 943 ps, WNS >= 0 | +11.0 ps (evt_ready to the event queue's count), met in func and shift at every corner | run g1_eco2, sign-off slack |
 | Hold | >= 0, at FF too | +4.9 ps at FF, both modes | run g1_eco2, sign-off slack |
 | Register clock | 1,886 ps, divided from core_clk | defined in the SDC | flow/constraints/func.sdc |
