@@ -416,10 +416,11 @@ page list and cache.
 - Bursts are issued in byte order: segments in the order the TOE delivered them and, within a
   segment, in increasing position.
 - W beats follow AW order, and the beats of two bursts never interleave.
-- A burst can end early, but only at a line that carries bytes of two data beats and only when the
-  TOE took the second of them at least 2 cycles after the first. That beat has WLAST and only the lanes of the
-  first data beat. The next burst starts at the first byte of the other lanes, writes them in the
-  same line and ends where the cut burst would have ended. No byte is written twice.
+- A burst can end early, but only at a line that carries bytes of two data beats, and only when
+  the TOE took the second data beat at least 2 cycles after the first. That W beat has WLAST and
+  only the lanes of the first data beat. The next burst starts at the first byte of the other lanes,
+  writes them in the same line and ends where the first burst would have ended. No byte is written
+  twice.
 - An ID is in use from its AW transfer until its response has been taken, and it is not used
   again before then. Responses can come in any order.
   dma_bready is low in the cycle after each response, so responses are taken at most one every two

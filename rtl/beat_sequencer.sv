@@ -204,7 +204,8 @@ module beat_sequencer (
   assign commit_room  = commit_count < 4'd6;
   assign low_ready    = step && pending && ends_after == 2'd0 && pending_target[0] == position_next[0]
                      && low_valid_next;
-  assign issue        = low_ready && (high_valid_next || !pending_needs_high) && (!pending_wlast || commit_room);
+  assign issue        = low_ready && (high_valid_next || !pending_needs_high)
+                     && (!pending_wlast || commit_room);
   assign issue_final  = issue && pending_final;
   assign take_discard = step && phase_first && descriptor_valid && head_discard && ends_after != 2'd3;
   assign ends_added   = (issue_final && head_last) || take_discard;
