@@ -43,6 +43,7 @@ module write_master (
   output logic         skid_fresh,        // a response entered the second register at the edge before
   output logic [3:0]   skid_id,
   input  logic         response_taken,
+  output logic         beat_stalled,    // W held by dma_wready at the edge before
   output logic         burst_pulse,     // AW transferred at the edge before
   output logic [3:0]   transfer_id      // its ID, with burst_pulse
 );
@@ -151,6 +152,13 @@ module write_master (
 
   always_ff @(posedge data_skid_clk) begin
     data_skid <= {beat_last, beat_strobe, beat_data};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      beat_stalled <= 1'b0;
+    else
+      beat_stalled <= dma_wvalid && !dma_wready;
   end
 
   // B CHANNEL

@@ -381,7 +381,8 @@ module burst_tb;
       fail($sformatf("no AW within %0d cycles", limit));
   endtask
 
-  // A probe segment issued while earlier IDs wait for responses must take the next ID.
+  // A probe segment issued while earlier IDs wait for responses must take the next ID. Its W
+  // beats can end before its AW.
   task automatic probe(int slot, logic [3:0] expected_id, string name);
     int start;
     start = last_w_count;
