@@ -611,10 +611,9 @@ on the commit that adds this section.
        The block's own hold can make such a pause. On the RTL the W beat leaves about 6 cycles after
        the later beat arrives, so a pause of 5 cycles gives 12, and longer pauses give more.
      - moderate
-     - None in the RTL. A W beat with only the earlier beat's bytes would need a sequencer change.
-       The case is a known limitation.
-     - Latency bench case "TOE pause inside a piece above its data lane" (a pause of 10 cycles,
-       listed).
+     - The burst is cut at the pause (see Update merge and W path review, U8).
+     - Latency bench case "TOE pause inside a piece above its data lane" (a pause of 10 cycles, 10
+       cycles), pages run case of pauses of 1 to 12 cycles.
    * - B3
      - Throughput of cut segments over unaligned pages. Each 1,448-byte segment cut at host lane 31
        needs 49 W beats in 48 TOE cycles (266 Gb/s), and an 8 KiB segment at lane 31 needs 260 W beats
@@ -796,8 +795,9 @@ Update merge and W path review
 Three changes mend the rate and hit latency of back-to-back cut segments of two data beats: each
 task's open update entry takes its credits and one good verdict, the write master takes a write
 response every cycle, and the byte rotator feeds the W output register without a stage of its own.
-Each case below was worked through on the RTL of commit 1b82228 and counted or run where a run could
-reach it.
+A fourth mends the hit latency behind a TOE pause: the W side commits each burst before its AW, and
+cuts a burst at the pause. Each case below was worked through on the RTL of commit c1ecebd and
+counted or run where a run could reach it.
 
 .. list-table::
    :header-rows: 1
@@ -859,3 +859,32 @@ reach it.
        burst unit testbench took its W count after the probe's AW and now takes it before. The path
        is judged on the layout run of the change.
      - All bench runs, burst unit testbench; layout run h2.
+   * - U8
+     - A TOE pause between two data beats whose bytes share a W beat held the earlier beat's bytes
+       for the whole pause (14 to 18 cycles for pauses of 8 to 12).
+     - serious
+     - The sequencer cuts the burst at that beat after 2 cycles of waiting for the later data beat
+       alone, and the burst planner splits the burst on the cut commit.
+     - Pages run case of pauses of 1 to 12 cycles (9 to 10 cycles now), latency bench pause case.
+   * - U9
+     - The AW of a burst now waits for its commit, so a slave that holds dma_wready low until it has
+       the AW could deadlock the block.
+     - serious
+     - A W beat stalled at the edge before commits the burst in progress whole, and the commit queue
+       keeps room for that commit. With the forced commit taken out, the axi run's slave that takes
+       W only after the AW hangs.
+     - Axi run, phase with that slave.
+   * - U10
+     - Throughput and IDs with the AW late: each burst holds its ID for a shorter time, W can lead
+       AW by at most about 6 bursts, and a slave that waits for AW loses about 3 cycles per burst.
+     - moderate
+     - None needed for the DMA that the requirements name, which takes W before AW. The workload
+       run makes no cut, and on the RTL of commit 5445804 its throughput lines were the same with and
+       without the cut at seeds 1 to 6.
+     - Workload run. The rate with a slave that waits for AW is not measured.
+   * - U11
+     - Cut paths that no run was seen to take: a cut at a piece's first beat, and a W stall while a
+       cut beat waits in the control register (which pushes the cut commit at once).
+     - moderate
+     - None found by reading the RTL.
+     - Reasoning only. The bench cuts 1 to 20 times in nine of its twelve runs at seed 1.

@@ -404,6 +404,11 @@ System rules
   bad digest stops the block's AW issue for about one write-response latency.
 - A write whose response has been taken lands before any later write to the same bytes, as AXI4
   requires also of a response given by an intermediate point.
+- The PCIe DMA takes W beats before their AW, as AXI4 allows. The block presents a burst's AW about
+  when its last W beat leaves, so that it can end a burst early when the TOE pauses (the
+  specification's Burst commits and cuts). A slave that holds dma_wready low until it has the AW
+  still works, because a stalled W beat makes the block present the AW within a few cycles, but it
+  then loses about 3 cycles per burst. The bench measures this case for correctness, not for rate.
 
 Runs c12_eco2 and c13_eco2 are built from RTL with the fence.
 

@@ -212,8 +212,8 @@ edge 1, so header and entry meet after edge 2. The place unit then runs as follo
    * - 7
      - dma_wvalid is high, and the W handshake is taken at edge 8.
 
-The AW of the first piece of a split segment is queued only once the second piece has hit. The
-latency of a byte counts from the TOE handshake of the beat that brought it to the W handshake of
+The AW of a burst is queued once its last W beat has left the control register (see Burst commits
+and cuts). The latency of a byte counts from the TOE handshake of the beat that brought it to the W handshake of
 the beat that carries it. On an isolated plain hit the first W handshake comes at edge 8, and a
 piece whose host lane lies above its data lane puts bytes of two data beats into each W beat, so its
 bytes leave 8 or 9 cycles after their data beat. At a cut, a data beat can have bytes in four W
