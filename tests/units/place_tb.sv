@@ -487,6 +487,9 @@ module place_tb;
 
   // AXI4 SLAVE MODEL
   int          ready_percent = 100;
+  logic        aw_hold = 1'b0;      // AW ready held low
+  int          w_cycles [$];        // cycle and WLAST of every W beat
+  logic        w_lasts [$];
   int          b_delay = 10;
   int          b_minimum = 0;
   int          awcount = 0;
@@ -518,7 +521,7 @@ module place_tb;
   end
 
   always @(posedge clk) begin
-    dma_awready <= ($urandom % 100) < ready_percent;
+    dma_awready <= (($urandom % 100) < ready_percent) && !aw_hold;
     dma_wready  <= ($urandom % 100) < ready_percent;
     event_ready <= ($urandom % 100) < ready_percent;
     bcount_ready <= ($urandom % 100) < ready_percent;
@@ -547,6 +550,13 @@ module place_tb;
         open_beats.push_back(int'(dma_awlen) + 1);
       end
       awcount++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset && dma_wvalid && dma_wready) begin
+      w_cycles.push_back(cycle);
+      w_lasts.push_back(dma_wlast);
     end
   end
 
@@ -991,6 +1001,31 @@ module place_tb;
       fail($sformatf("sustained run took %0d cycles", page_cycles));
     $display("sustained run: %0d segments, %0d beats in %0d cycles", 120, 120 * 48, page_cycles);
     report_phase("sustained 1448-byte segments");
+
+    // W while the commit queue is full
+    // With AW held, bursts wait for their handoff and their commits queue up. Only a burst's last
+    // beat waits for room in the queue, so W stops right before a last beat and goes on with it.
+    // Every segment crosses a 4 KiB host line inside a 16 KiB page, so its piece is two bursts.
+    aw_hold = 1'b1;
+    for (int page = 2; page <= 4; page++)
+      for (int line = 1; line <= 3; line++) begin
+        s = make_segment(0, 0, 1448, 1448, longint'(page) * 16384 + longint'(line) * 4096 - 16'h1234 - 700);
+        add_segment(s);
+      end
+    start = cycle;
+    do
+      @(posedge clk);
+    while (cycle - start < 5000 && (w_cycles.size() == 0 || cycle - w_cycles[$] < 100));
+    if (dut.commit_count < 4'd6)
+      fail($sformatf("W with AW held: W stopped with %0d commits queued, expected 6", dut.commit_count));
+    if (w_lasts.size() == 0 || w_lasts[$])
+      fail("W with AW held: W stopped after a burst's last beat, not before one");
+    start = w_cycles.size();
+    aw_hold = 1'b0;
+    wait_idle(20000);
+    if (w_cycles.size() == start || !w_lasts[start])
+      fail("W with AW held: the first W beat after AW is released is not a burst's last beat");
+    report_phase("W while the commit queue is full");
 
     // Planner rate on short segments that queue behind held entries. Every piece is one whole W
     // beat on a cached page, so that neither the W channel nor a miss sets the pace.
