@@ -237,8 +237,14 @@ if {[llength $slew_modes]} {
 }
 
 # VERDICT
+# KUDUS_TREE_ADVISORY=1 lets the flow go on past a miss of the working targets, which then stays in
+# the log and in the run's record. It has no effect on the limits.
 if {[llength $failures]} {
   puts "clock_tree: [llength $failures] failures"
+  if {$targets && [info exists ::env(KUDUS_TREE_ADVISORY)] && $::env(KUDUS_TREE_ADVISORY) eq "1"} {
+    puts "clock_tree: working targets missed at $corner, flow goes on (KUDUS_TREE_ADVISORY=1)"
+    exit 0
+  }
   exit 1
 }
 puts "clock_tree: passed at $corner"
