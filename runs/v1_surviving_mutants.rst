@@ -153,3 +153,23 @@ The unit benches tell both mutants apart as well, although the mutation run does
   task is never credited.
 
 Mutants 14, 24 and 108 stay alive for the reasons given above.
+
+Mutant 95 after the burst cut
+-----------------------------
+
+The mutation run on the RTL of commit c1ecebd, which commits each burst from the W side before its
+AW, left 14 and 24 as above and control mutant 95. It applies the commit queue's room term to every
+W beat instead of a burst's last beat and a cut, so W stops one burst earlier while AW is held. No
+run held AW long enough for six commits to queue.
+
+The axi run now holds AW over nine segments whose pieces are two bursts each, waits until W stops,
+and checks that the next predicted W beat is a burst's last beat. The place unit testbench has the
+same case. On the RTL W stops after 205 beats, before a last beat, at seeds 1 to 8. On a copy with
+the fault made by hand:
+
+.. code-block:: text
+
+   ERROR cycle 14316: W with AW held: W stopped after 184 beats, before one that is not a burst's last
+
+The mutation run in CI on commit cd3024f (``signoff run --only lock,design,bench,coverage,mutants``)
+then catches 28 of 30 and 20 of 20 control mutants, with 99.13% of lines and 98.21% of branches.

@@ -16,71 +16,69 @@ north edge in the east.
 
 ## Status
 
-The RTL on main last changed in commit b99600d, and run g1 laid it out: `taskset -c 0-9 make
-signoff VARIANT=g1 NUM_CORES=10` in a fresh clone of commit b99600d with an empty build folder,
-all stages in 1 hour 34 minutes and the whole command in 2 hours 19 minutes
-(runs/g1_early_lookup_rtl.rst). The commits after b99600d change
-documents, the pending list and run records, not the RTL, constraints or flow. The recorded
-sign-off of its final variant, `signoff run signoff/kudus_ddp.toml -D variant=g1_eco2 -j 11
---record` from commit c25d4a7 on the same build (runs/g1_eco2_signoff.txt), gives SIGNOFF OPEN: 26
-checks passed and only the throughput goal open, on the pending list. It ran in a clone outside the
-working folder, so its lock check did not apply; the sign-off inside `make signoff` and run f1's
-recorded one passed it. Setup is +11.0 ps at SS and hold +4.9 ps at FF in both modes at every
-corner; drc, lvs, routing, electrical, clocks, equiv, gatesim, power and ir pass. Only SIGNOFF PASS
+The RTL on main last changed in commit c1ecebd. No layout of it has finished yet: run h4
+(`KUDUS_TREE_ADVISORY=1 taskset -c 0-9 make signoff VARIANT=h4 NUM_CORES=10` in a clone of the
+working repository) is the layout of that RTL, and its tree stage missed the working targets:
+44.8 ps of core_clk skew at SS and 52.9 ps at FF against 40, with the read registers of task banks 1
+and 2 about 20 ps later than the rest. Without the variable `make signoff` at this commit stops at
+the tree stage. The last finished layout is run g1 of the RTL of commit b99600d
+(runs/g1_early_lookup_rtl.rst, runs/g1_eco2_signoff.txt: SIGNOFF OPEN, 26 checks passed, only the
+throughput goal open), and the layout figures in the table below are that run's. Only SIGNOFF PASS
 is signed off, so the block on main is not, and release 1.0 (below) remains the last signed-off
-layout. signoff/pending lists each open item with its figure. runs/signoff.csv holds run g1_eco2's
-figures, written by that `--record` run; release 1.0's are in the file at its commit.
+layout.
 
 Open on main:
 
-- Throughput (throughput_gbps 269.72 Gb/s against 271). Segments over host pages that do not start
+- Throughput (throughput_gbps 269.65 Gb/s against 271). Segments over host pages that do not start
   on a 32-byte line need one W beat more than their data beats for every 4 KiB, and the W channel
-  moves one beat per cycle, so 65,004-byte segments over such pages read 269.72 Gb/s against a W
-  bound of 269.80, and 16,384-byte ones 270.42 against 270.47 (specification, Known limitations).
+  moves one beat per cycle, so 65,004-byte segments over such pages read 269.65 Gb/s against a W
+  bound of 269.72, and 16,384-byte ones 270.42 against 270.55 (specification, Known limitations).
   No design with one 256-bit W beat per cycle can meet 271 Gb/s of TOE beats here. Every other
-  stream of the workload run reads at least 271.27 Gb/s.
+  stream of the workload run reads at least 271.25 Gb/s at seed 1 and 271.15 at seeds 2 to 6.
+- The clock tree of the RTL of c1ecebd misses the tree stage's working skew target (above).
 - Clock trunk layers: 137 shapes below M5 away from any pin on run g1_eco2 (release 1.0: 28,710),
   the manufacturability report's only miss.
-- Mutants 14, 24 and 108 survive; runs/v1_surviving_mutants.rst says why no bench run can tell
-  them apart (108 loads the planner's second stash register in every cycle).
+- Mutants 14 and 24 survive (sign-off's mutants check in CI on commit cd3024f, 28 of 30 and 20 of
+  20 in control); runs/v1_surviving_mutants.rst says why no bench run can tell them apart.
 
 Closed since release 1.0, each with a test in tb/ or tests/units/ that fails on the RTL before its
 mend: stray write responses before the AW transfer, LIST_BASE across a register reset, the flow's
 constraint hashing, hit latency behind single cuts and over long segments, long segments placed as
 their elements hit, the W backlog hold in place of the debt hold, throughput of short segments in
-the task unit (credit merge and a hold level of 8), and the planners' rate: the burst planner takes
-one piece per cycle and the segment planner overlaps queued segments, which brings 32-byte
-segments off the 32-byte line and short cut segments to 271.47 Gb/s. The workload run's stream of
-one-data-beat segments of eight open 8,000-byte PDUs, each crossing a page, fails on the RTL of
-8dc13f7 (270.93 Gb/s, up to 22 cycles) and reads 271.47 Gb/s within 12 cycles now; the latency
-bench has the same case. The errors run also covers an SGL error behind which the next segment has
-issued its lookup (design review, Planner rate review). Hit latency at cuts: the task lookup and the
-planner's header are taken one cycle earlier and the backlog limit is 11, so a data beat at a cut
-whose bytes are in four W beats leaves within 13 cycles with a W beat queued ahead; the workload and
-pages runs and the latency bench fail on the RTL of d9c3ceb (14 cycles) and pass now
-(runs/v5_cut_latency.rst, design review, Early lookup review). Hit latency behind a TOE pause: a W
-beat that waits 2 cycles for its next data beat ends its burst with the lanes it has, and the burst
-planner hands off each burst only with the W side's commit, so the pages run's pauses of 1 to 12
-cycles read at most 11 cycles and the latency bench's pause of 10 reads 11, against 11 to 19 and 17
-on the RTL of 5445804 (specification, Burst commits and cuts).
+the task unit, the planners' rate, and hit latency at cuts (runs/v5_cut_latency.rst). The latest:
+
+- Back-to-back PDUs of two data beats, each cut at a page boundary, over four tasks in four banks
+  or in one bank, on aligned and unaligned host pages: 198.10 to 270.01 Gb/s and up to 20 cycles on
+  the RTL of d65197a, 271.47 Gb/s within 12 cycles now. Each task's open update entry takes its
+  credits and one good verdict, a second B register takes a write response every cycle, and the
+  byte rotator feeds the W output register directly (specification, Task count and completion,
+  Outstanding bursts, Pipeline).
+- Hit latency behind a TOE pause inside a piece above its data lane: 14 to 19 cycles for pauses of
+  7 to 12 cycles on the RTL of d65197a, 9 to 10 cycles now. A W beat that waits 2 cycles for its
+  next data beat ends its burst with the lanes it has, and the burst planner hands off each burst
+  only with the W side's commit (specification, Burst commits and cuts).
 
 Checks on main: all twelve bench runs pass at seed 1 and the workload, pages and random runs at
-seeds 2 to 6 on the RTL of b99600d, the latency bench passes with seed 1, and the recorded
-sign-off's bench, coverage and mutants checks pass on commit c25d4a7. CI (`.ci/run` with `env -i`,
-an empty HOME, FLOW_HOME and `NUM_CORES=3`) passed on commit c25d4a7 in 24 minutes; the later
-commits change run records and this README. The patches runs/v3_credit_merge.patch and runs/v4_debt_level.patch
-are trials that the RTL on main does not need; both apply with `git apply` at commit cda57ae.
-runs/v5_boundary_hold.patch, runs/v5_descriptor_bypass.patch and runs/v5_early_lookup.patch are
-the trial and the probes of runs/v5_cut_latency.rst, not mends; they apply with `git apply` at
-commit d9c3ceb.
+seeds 2 to 6 on the RTL of c1ecebd, the workload and pages runs also with COMBINE_MULTIPLIERS 3 and
+6 at seeds 1 to 3, and the unit benches, the four-state test and the latency bench (at most 12
+cycles) pass. On the RTL of d65197a the workload, pages and axi runs fail. CI (`.ci/run` with
+`env -i`, an empty HOME, FLOW_HOME and `NUM_CORES=3`) passed on commit cd3024f in 38 minutes,
+beside run h4; the later commits change a sign-off excerpt, the clock tree check's advisory
+switch, run records and this README. The patches runs/v3_credit_merge.patch and
+runs/v4_debt_level.patch are trials that the RTL on main does not need; both apply with `git apply`
+at commit cda57ae. runs/v5_boundary_hold.patch, runs/v5_descriptor_bypass.patch and
+runs/v5_early_lookup.patch are the trial and the probes of runs/v5_cut_latency.rst; they apply at
+commit d9c3ceb. runs/h4_early_added_backlog.patch is a trial of runs/h4_burst_cut_rtl.rst; it
+applies at commit 1fe21d6.
 
-The figures in the table below come from run g1_eco2 and the bench on main unless a row names
-another run; rows that name run f1_eco2 were not read again on run g1. Release 1.0's own figures are in its record (runs/c13_release.rst) and at its commit.
+The layout figures in the table below come from run g1_eco2 (RTL of b99600d) unless a row names
+another run, and the bench figures from the bench on main. Release 1.0's own figures
+are in its record (runs/c13_release.rst) and at its commit.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| Throughput (throughput_gbps) | at least 271 Gb/s | 269.72 Gb/s, the lowest stream: 65,004-byte segments over unaligned host pages at their W bound (open); every other stream at least 271.27 | bench on main, `+test=workload`, seed 1 |
-| Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles for every byte, without outside backpressure (the block's own hold of the TOE counts) | 13 | bench on main, largest over the twelve runs |
+| Throughput (throughput_gbps) | at least 271 Gb/s | 269.65 Gb/s, the lowest stream: 65,004-byte segments over unaligned host pages at their W bound (open); every other stream at least 271.25 | bench on main (RTL of c1ecebd), `+test=workload`, seed 1 |
+| Ingress to W beat on an SGL hit (hit_latency_cycles) | at most 13 cycles for every byte, without outside backpressure (the block's own hold of the TOE counts) | 12, the TOE pause case of the pages run 10; the latency bench at most 12 | bench on main (RTL of c1ecebd), largest over the twelve runs |
 | Core clock at SS, setup | 943 ps, WNS >= 0 | +11.0 ps (evt_ready to the event queue's count), met in func and shift at every corner | run g1_eco2, sign-off slack |
 | Hold | >= 0, at FF too | +4.9 ps at FF, both modes | run g1_eco2, sign-off slack |
 | Register clock | 1,886 ps, divided from core_clk | defined in the SDC | flow/constraints/func.sdc |
@@ -97,8 +95,8 @@ another run; rows that name run f1_eco2 were not read again on run g1. Release 1
 | Power | reported | 84.49 mW on the workload at TT | run g1_eco2, sign-off power |
 | Reserved tracks, clock layers, padding | zero violations | no shape on a reserved track; 137 clock trunk shapes below M5 away from any pin (open) | run g1_eco2, tests/signoff/manufacturability.tcl |
 | Size | about 48,000 instances | 77,819 synthesized cells; 84,089 standard cells in the final layout | run g1 |
-| Coverage | 90% lines and branches | 99.10% lines, 98.26% branches | run g1_eco2's recorded sign-off, commit c25d4a7 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (survivors 14, 24, 108) | run g1_eco2's sign-off in make signoff |
+| Coverage | 90% lines and branches | 99.13% lines, 98.21% branches | sign-off coverage check in CI, commit cd3024f |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 (survivors 14 and 24) | sign-off mutants check in CI, commit cd3024f |
 
 Insertion delay is counted from the first cell behind the core_clk port. The design is about 62%
 above the planned 48,000 instances; the size section of the specification says why.
