@@ -78,3 +78,55 @@ cycles, and the 1,448-byte workload reads 271.15 to 271.42 Gb/s. With COMBINE_MU
 the workload and pages runs pass at seeds 1 to 3. The latency bench reads at most 12 cycles, the
 pause case 10. On the RTL of d65197a the workload, pages and axi runs fail with the bench of commit
 01e942e.
+
+Layout
+------
+
+Run h4 is ``KUDUS_TREE_ADVISORY=1 taskset -c 0-9 make signoff VARIANT=h4 NUM_CORES=10`` in a clone
+of the working repository with an empty build folder. Synthesis, floorplan and placement ran at
+commit c1ecebd. The tree stage then stopped on its working targets, and the command went on at
+commit afe6534, which adds the switch, from the tree stage. Every stage took about twice as long as
+on run g1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - result
+   * - synthesis, floorplan, placement
+     - 5.5, 1.5, 19.6
+     - 80,531 synthesized cells (run g1: 77,819); setup -11.7 ps and hold -12.5 ps with ideal clocks
+   * - tree
+     - 29.0
+     - working targets missed (below)
+   * - global routing
+     - 17.1
+     - no overflow on any layer, 840,985 um of wire; setup -0.001 ps, hold +10.01 ps after repair
+   * - trunk
+     - 14.7
+     - trunk nets copied as FIXED
+   * - detailed routing
+     - 50.2
+     - 29,496 violations after the first iteration, 0 after the fifth
+   * - finish, extraction
+     - 8.8, 5.8
+     - sign-off extraction: setup -1.17 ps, hold -4.78 ps, both before the ECO
+
+The worst placement paths run from the burst pulse to the event counters, as on earlier runs, and
+from the ingress's skid count through the task lookup, the bank grant and the queue pop into the
+task unit's queue entries, where the new join terms end.
+
+The tree check with the working targets reads 44.8 ps of core_clk skew at SS (insertion 277.3 to
+322.1 ps) and 52.9 ps at FF (183.5 to 236.3 ps), against 40. reg_clk and the offset between the
+clocks are within their targets. The late sinks are the read registers of task banks 1 and 2, at
+317.8 and 322.1 ps at SS, behind read clock gates that sit about 80 um south of their trunk buffer;
+every other group lies between 277 and 298 ps. The sizing can only slow a leaf, and the earliest
+leaves are already at the slowest cell of their ladder, so a scratch tree with the leaf quantile at
+0.99 in place of 0.9 read 44.9 and 52.9 ps. The limit after routing is 80 ps, and the skew of
+this tree after routing is not known yet. The working target is missed and stays open.
+
+The ECO had started when the session ended, and no sign-off of the layout ran, so there are no
+figures of power, IR drop, DRC, LVS, equivalence or gate-level simulation for this RTL yet. The
+picture runs/h4_final.png is the routed layout before the ECO (variant h4). The next run repeats
+the command, and the stages whose inputs are unchanged are reused where the build folder survives.

@@ -10,18 +10,22 @@ hardened flat as `kudus_ddp` on ASAP7 at 943 ps (1.06 GHz), with nine SRAM macro
 
 ![kudus_ddp final layout, run g1_eco2](runs/g1_eco2_final.png)
 
-The picture is the final layout of run g1_eco2, the RTL on main. As in release 1.0 it has the four
+The picture is the final layout of run g1_eco2 (RTL of commit b99600d), the last layout that
+finished; runs/h4_final.png is the routed layout of the RTL on main before its ECO. As in release 1.0 it has the four
 task macros along the south edge in the west, the two accumulator register files east of them, and the SGL cache macros hanging from the
 north edge in the east.
 
 ## Status
 
-The RTL on main last changed in commit c1ecebd. No layout of it has finished yet: run h4
-(`KUDUS_TREE_ADVISORY=1 taskset -c 0-9 make signoff VARIANT=h4 NUM_CORES=10` in a clone of the
-working repository) is the layout of that RTL, and its tree stage missed the working targets:
-44.8 ps of core_clk skew at SS and 52.9 ps at FF against 40, with the read registers of task banks 1
-and 2 about 20 ps later than the rest. Without the variable `make signoff` at this commit stops at
-the tree stage. The last finished layout is run g1 of the RTL of commit b99600d
+The RTL on main last changed in commit c1ecebd, and no layout of it has finished. Run h4,
+`KUDUS_TREE_ADVISORY=1 taskset -c 0-9 make signoff VARIANT=h4 NUM_CORES=10` in a clone of the
+working repository with an empty build folder (runs/h4_burst_cut_rtl.rst), routed and finished it:
+global routing with no overflow, detailed routing with 0 violations after the fifth iteration, and
+on sign-off's extraction setup -1.17 ps and hold -4.78 ps before the ECO. The ECO had started, and
+no sign-off had run, when the session ended. Its tree stage missed the working targets: 44.8 ps of
+core_clk skew at SS and 52.9 ps at FF against 40, with the read registers of task banks 1 and 2
+about 20 ps later than the rest. The variable lets the flow go on past that miss; without it `make
+signoff` stops at the tree stage. The last finished layout is run g1 of the RTL of commit b99600d
 (runs/g1_early_lookup_rtl.rst, runs/g1_eco2_signoff.txt: SIGNOFF OPEN, 26 checks passed, only the
 throughput goal open), and the layout figures in the table below are that run's. Only SIGNOFF PASS
 is signed off, so the block on main is not, and release 1.0 (below) remains the last signed-off
@@ -35,6 +39,8 @@ Open on main:
   bound of 269.72, and 16,384-byte ones 270.42 against 270.55 (specification, Known limitations).
   No design with one 256-bit W beat per cycle can meet 271 Gb/s of TOE beats here. Every other
   stream of the workload run reads at least 271.25 Gb/s at seed 1 and 271.15 at seeds 2 to 6.
+- The layout of the RTL of c1ecebd: run h4 stopped in its ECO when the session ended, so its ECO,
+  own checks and sign-off are still to run (above).
 - The clock tree of the RTL of c1ecebd misses the tree stage's working skew target (above).
 - Clock trunk layers: 137 shapes below M5 away from any pin on run g1_eco2 (release 1.0: 28,710),
   the manufacturability report's only miss.
