@@ -112,6 +112,14 @@ on run g1.
    * - finish, extraction
      - 8.8, 5.8
      - sign-off extraction: setup -1.17 ps, hold -4.78 ps, both before the ECO
+   * - ECO round 1
+     - 6.6, 23.7, 9.6, 6.0
+     - setup +5.18 ps after the threshold swaps, hold still below zero, so 35 cells added or resized
+       for hold and 70 nets routed again; on sign-off's extraction of the result setup +5.15 ps and
+       hold -0.97 ps
+   * - ECO round 2
+     - under way
+     - adding cells for the hold miss when the session ended
 
 The worst placement paths run from the burst pulse to the event counters, as on earlier runs, and
 from the ingress's skid count through the task lookup, the bank grant and the queue pop into the
@@ -126,7 +134,7 @@ leaves are already at the slowest cell of their ladder, so a scratch tree with t
 0.99 in place of 0.9 read 44.9 and 52.9 ps. The limit after routing is 80 ps, and the skew of
 this tree after routing is not known yet. The working target is missed and stays open.
 
-The ECO had started when the session ended, and no sign-off of the layout ran, so there are no
+The second ECO round was under way when the session ended, and no sign-off of the layout ran, so there are no
 figures of power, IR drop, DRC, LVS, equivalence or gate-level simulation for this RTL yet. The
 picture runs/h4_final.png is the routed layout before the ECO (variant h4). The next run repeats
 the command, and the stages whose inputs are unchanged are reused where the build folder survives.

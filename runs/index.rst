@@ -415,11 +415,11 @@ clocks after it, unless the row says otherwise.
      - g1_early_lookup_rtl.rst
    * - h4, h4_eco
      - c1ecebd (RTL of every later commit), flow of afe6534 from the tree stage on
-     - routed and finished; tree working targets missed (skew 44.8 ps SS, 52.9 ps FF); ECO under way
-       when the session ended, no sign-off
-     - -1.17 ps (sign-off extraction, before the ECO)
+     - routed, finished and one ECO round; tree working targets missed (skew 44.8 ps SS, 52.9 ps
+       FF); second ECO round under way when the session ended, no sign-off
+     - +5.15 ps (sign-off extraction after ECO round 1)
      - not read
-     - -4.78 ps (sign-off extraction, before the ECO)
+     - -0.97 ps (sign-off extraction after ECO round 1)
      - 0
      - 0 router violations; sign-off drc not run
      - not read

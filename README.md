@@ -21,8 +21,9 @@ The RTL on main last changed in commit c1ecebd, and no layout of it has finished
 `KUDUS_TREE_ADVISORY=1 taskset -c 0-9 make signoff VARIANT=h4 NUM_CORES=10` in a clone of the
 working repository with an empty build folder (runs/h4_burst_cut_rtl.rst), routed and finished it:
 global routing with no overflow, detailed routing with 0 violations after the fifth iteration, and
-on sign-off's extraction setup -1.17 ps and hold -4.78 ps before the ECO. The ECO had started, and
-no sign-off had run, when the session ended. Its tree stage missed the working targets: 44.8 ps of
+on sign-off's extraction setup -1.17 ps and hold -4.78 ps before the ECO and +5.15 ps and -0.97 ps
+after its first round. The second round was adding cells for hold, and no sign-off had run, when
+the session ended. Its tree stage missed the working targets: 44.8 ps of
 core_clk skew at SS and 52.9 ps at FF against 40, with the read registers of task banks 1 and 2
 about 20 ps later than the rest. The variable lets the flow go on past that miss; without it `make
 signoff` stops at the tree stage. The last finished layout is run g1 of the RTL of commit b99600d
@@ -39,8 +40,8 @@ Open on main:
   bound of 269.72, and 16,384-byte ones 270.42 against 270.55 (specification, Known limitations).
   No design with one 256-bit W beat per cycle can meet 271 Gb/s of TOE beats here. Every other
   stream of the workload run reads at least 271.25 Gb/s at seed 1 and 271.15 at seeds 2 to 6.
-- The layout of the RTL of c1ecebd: run h4 stopped in its ECO when the session ended, so its ECO,
-  own checks and sign-off are still to run (above).
+- The layout of the RTL of c1ecebd: run h4 was in its second ECO round when the session ended, so
+  that round, the own checks and sign-off are still to run (above).
 - The clock tree of the RTL of c1ecebd misses the tree stage's working skew target (above).
 - Clock trunk layers: 137 shapes below M5 away from any pin on run g1_eco2 (release 1.0: 28,710),
   the manufacturability report's only miss.
